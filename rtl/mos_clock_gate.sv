@@ -1,0 +1,16 @@
+// Integrated clock gate from the standard-cell library, held open in test mode.
+module mos_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_mode,
+  output logic gated_clk
+);
+
+  sky130_fd_sc_hd__sdlclkp_1 u_cell (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (test_mode),
+    .GCLK (gated_clk)
+  );
+
+endmodule
