@@ -1,0 +1,91 @@
+# LAYOUT FLOW
+THREADS ?= 8
+BUILD ?= build
+PYTHON ?= python3
+MOS := $(BUILD)/mos
+NETLIST ?= $(MOS)/synth/mos.v
+SDC ?= constraints/mos_func.sdc
+MACRO_VIEWS := $(MOS)/macros
+SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
+
+ifndef PNR
+include tools/pnr.mk
+endif
+
+STAGE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) MACRO_VIEWS=$(MACRO_VIEWS) NETLIST=$(NETLIST) SDC=$(SDC)
+COMMON := flow/settings.tcl flow/procs.tcl tools/pnr.mk flow/flow.mk
+
+.PHONY: floorplan pdn place reduced-trial check-floorplan check-floorplan-cases layout-picture FORCE
+
+floorplan: $(MOS)/floorplan/mos.odb
+pdn: $(MOS)/pdn/mos.odb
+place: $(MOS)/place/mos.odb
+reduced-trial: $(MOS)/reduced/mos.odb
+
+# CONTENT STAMPS
+# A stage's stamp is rewritten only when the hash of its inputs changes, so a new date alone
+# redoes nothing. A missing input stops make here.
+define stamp
+$(MOS)/$(1)/inputs.sha256: $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call stamp,macros,$(SRAM_LIB)))
+$(eval $(call stamp,floorplan,$(COMMON) flow/floorplan.tcl flow/outline.tcl flow/scan_swap.tcl $(NETLIST) $(MACRO_VIEWS)/$(SRAM)_TT_1p8V_25C.lib))
+$(eval $(call stamp,pdn,$(COMMON) flow/pdn.tcl flow/grid.tcl $(MOS)/floorplan/mos.odb))
+$(eval $(call stamp,place,$(COMMON) flow/place.tcl flow/scan_stitch.tcl $(SDC) $(MOS)/pdn/mos.odb))
+$(eval $(call stamp,reduced,$(COMMON) flow/reduced_trial.tcl flow/outline.tcl flow/grid.tcl $(SDC) $(MOS)/place/mos.odb))
+
+# RUN-TIME VIEWS
+# The SRAM's 0.04 ns slew limit on address and mask pins is met by no cell and stops repair.
+$(MACRO_VIEWS)/$(SRAM)_TT_1p8V_25C.lib: $(MOS)/macros/inputs.sha256
+	sed 's/max_transition *: 0.04;/max_transition : 0.5;/' $(SRAM_LIB) > $@
+
+# STAGES
+define run_stage
+	@echo "$(1): $(2)"
+	@$(STAGE_ENV) STAGE_DIR=$(@D) STAGE_INPUT=$(3) $(PNR) flow/$(2) > $(@D)/$(1).log 2>&1 \
+	  || { tail -20 $(@D)/$(1).log; exit 1; }
+endef
+
+$(MOS)/floorplan/mos.odb: $(MOS)/floorplan/inputs.sha256
+	$(call run_stage,floorplan,floorplan.tcl,)
+
+$(MOS)/pdn/mos.odb: $(MOS)/pdn/inputs.sha256
+	$(call run_stage,pdn,pdn.tcl,$(MOS)/floorplan/mos.odb)
+
+$(MOS)/place/mos.odb: $(MOS)/place/inputs.sha256
+	$(call run_stage,place,place.tcl,$(MOS)/pdn/mos.odb)
+	@head -3 $(@D)/timing.rpt
+
+$(MOS)/reduced/mos.odb: $(MOS)/reduced/inputs.sha256
+	$(call run_stage,reduced,reduced_trial.tcl,$(MOS)/place/mos.odb)
+	@cat $(@D)/trial.rpt
+
+# CHECKS
+CHECK_FLOORPLAN = PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_floorplan.py
+
+check-floorplan: $(MOS)/place/mos.odb check-floorplan-cases
+	$(CHECK_FLOORPLAN) --stage place $(MOS)/place/mos.def
+
+# The check must reject a north pin east of 1,263 um.
+check-floorplan-cases:
+	@if $(CHECK_FLOORPLAN) --only pins tests/cases/floorplan_pin_east.def > $(MOS)/check_pin_east.log; then \
+	  echo "floorplan check passed a pin east of the span"; exit 1; \
+	elif grep -q "snap_data\[127\] at x 1270" $(MOS)/check_pin_east.log; then \
+	  echo "floorplan check rejects tests/cases/floorplan_pin_east.def as it should"; \
+	else \
+	  cat $(MOS)/check_pin_east.log; exit 1; \
+	fi
+
+# PICTURES
+layout-picture: $(MOS)/floorplan/mos.odb $(MOS)/place/mos.odb
+	@mkdir -p $(MOS)/pictures
+	$(STAGE_ENV) PICTURE_DEF=$(MOS)/floorplan/mos.def PICTURE_FILE=$(MOS)/pictures/floorplan.png $(PICTURE) flow/picture.tcl > $(MOS)/pictures/floorplan.log 2>&1
+	$(STAGE_ENV) PICTURE_DEF=$(MOS)/place/mos.def PICTURE_FILE=$(MOS)/pictures/place.png $(PICTURE) flow/picture.tcl > $(MOS)/pictures/place.log 2>&1
+	@if [ -f $(MOS)/reduced/mos.def ]; then \
+	  $(STAGE_ENV) PICTURE_DEF=$(MOS)/reduced/mos.def PICTURE_FILE=$(MOS)/pictures/reduced.png $(PICTURE) flow/picture.tcl > $(MOS)/pictures/reduced.log 2>&1; \
+	fi
