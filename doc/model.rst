@@ -75,20 +75,22 @@ Checks
 seconds and exits non-zero on any failure. The file also runs under pytest where it is
 installed.
 
-* The constants match their definitions (39797, 96667, the AIC penalties of the plan, the
+* The constants match their definitions (636751, 96667, the AIC penalties of the plan, the
   log table), LOG2 is exact at powers of two, monotonic and within 1.5 units of
   ``1024 log2(v)``.
 * The literal block formulas of the unitary transform equal ``Q^H G Q`` exactly.
 * A diagonal matrix (every ``apq = 0``) and ``V = 2^22 I`` come back unchanged, and the
   angle unit gives ``cos`` and ``sin`` within 12 LSB and the length within 4 LSB plus
   ``2e-5`` of itself, with no wrap even at the corner ``app = 2^23 - 1``, ``aqq = -2^23``.
+* Over 3,000 random pivots the rounded pair keeps ``|c + j s|`` within 1.5 LSB of 2^16. The
+  pair without guard bits missed by up to 9 LSB and fails this check.
 * No width wraps and no ``sat24`` clips in any case or in 60 further random scenes.
 * The eigenvalues sum to ``t`` minus 0 to 168. A diagonal update floors ``sum - r`` and
   ``sum + r``, which have the same parity, so a rotation loses 0 or 1 of the trace and no other
   step changes it.
-* ``V`` stays orthonormal within ``1e-2`` and the eigenvalues agree with the floating-point
-  reference within ``1e-3`` of the trace. Both bounds are two to four times the worst figure
-  of the study below.
+* ``V`` stays orthonormal within ``1e-3`` and the eigenvalues agree with the floating-point
+  reference within ``1e-4`` of the trace. Both bounds are three to four times the worst
+  figure of the study below.
 * The review cases give their expected counts and clamp bits, record 4 exercises ``neg = 1``,
   the trace records give ``2^22 - 1`` and ``2^22``, and the zero record gives ``e = 0``,
   ``t = 0`` and a count of 0.
@@ -112,66 +114,74 @@ accumulator        32       2^30 exactly         every sample at -32768, the bou
 ``T``              40       2^35.3               same record
 working array      24       2^22.0 (4,195,776)   largest eigenvalue, one guard bit left
 vectoring x, y     27       2^23.4               2^25.94 at the corner of the 24-bit inputs
-cosine, sine       18       65,543               one bit above the 2^16 of the pair
+cosine, sine pair  22       1,048,583            ``2^20 + 7``, just above the pair's 2^20
+cosine, sine       18       65,536               exactly 2^16 after rounding
 ================== ======== ==================== =============================================
 
 The vectoring width is set by the corner case, not by the scenes: inputs of 25 bits grow by
 ``sqrt(2)`` and by the double-step gain of 2.712, which leaves 2^25.94 against 2^26.
 
-Accuracy against floating point, over the 25,000 random scenes:
+Accuracy against floating point, over the 25,000 random scenes, with the pair in 18 bits
+throughout (the first run of this study) and with four guard bits (the plan now):
 
-========================================================= ========== ==========
-figure                                                    median     max
-========================================================= ========== ==========
-eigenvalue error, relative to the trace                   2.2e-5     2.4e-4
-eigenvector error, component, gap above 1% of the trace   2.8e-4     3.1e-3
-``V`` orthogonality, ``max |V^T V / 2^44 - I|``           1.4e-3     4.1e-3
-trace lost in the diagonal updates                                   80 LSB
-========================================================= ========== ==========
+========================================================= ================= =================
+figure                                                    18 bits           22 bits
+                                                          median / max      median / max
+========================================================= ================= =================
+eigenvalue error, relative to the trace                   2.2e-5 / 2.4e-4   9.8e-6 / 2.6e-5
+eigenvector error, component, gap above 1% of the trace   2.8e-4 / 3.1e-3   6.1e-5 / 7.4e-4
+``V`` orthogonality, ``max |V^T V / 2^44 - I|``           1.4e-3 / 4.1e-3   1.3e-4 / 3.0e-4
+trace lost in the diagonal updates, max                   80 LSB            76 LSB
+========================================================= ================= =================
 
-The 40 records reach an eigenvalue error of 2.8e-4 of the trace.
-Eigenvectors of eigenvalues closer than 1% of the trace are not unique, and are left out of
-the vector figure.
+The 40 records reach an eigenvalue error of 1.9e-5 of the trace and an orthogonality error
+of 1.8e-4 (2.8e-4 and 3.4e-3 with 18 bits). Eigenvectors of eigenvalues closer than 1% of
+the trace are not unique, and are left out of the vector figure.
 
-The error is set by the cosine and sine pair. Its 18 truncating steps leave ``|c + j s|``
-off 2^16 by up to about 1e-4, the lanes apply that gain to every pair, and the diagonal is
-taken from the exact length. As a diagnostic we replaced the pair by the rounded cosine and
-sine of the same angle, on the 40 records and 300 random scenes. The largest eigenvalue error
-fell from 2.8e-4 to 2.0e-5 of the trace, and the orthogonality from 3.4e-3 to 1.2e-4.
-Starting the same recursion with four more fractional bits, rounded off at the end, gave
-1.9e-5 and 2.4e-4. The plan keeps 18 bits, and the model follows it.
+With 18 bits throughout, the error was set by the cosine and sine pair. Its 18 truncating
+steps left ``|c + j s|`` off 2^16 by up to about 1e-4, the lanes applied that gain to every
+pair, and the diagonal was taken from the exact length. A diagnostic on the 40 records and
+300 random scenes had replaced the pair by the rounded cosine and sine of the same angle
+(eigenvalue error 2.0e-5 of the trace, orthogonality 1.2e-4) and by the same recursion with
+four more fractional bits (1.9e-5 and 2.4e-4). We adopted the second. The pair now stays
+within about 1.2 LSB of unit length, and the eigenvalue error of the records is close to
+what the exact cosine and sine gave, so the pair no longer sets it.
 
 Source count
 ------------
 
-The fixed-point count differed from the floating-point count in 152 of 20,000 MDL scenes
-(0.76%) and in 49 of 5,000 AIC scenes (0.98%). Nearly every difference is at high SNR:
+The fixed-point count differed from the floating-point count in 85 of 20,000 MDL scenes
+(0.42%, against 152 with 18 bits) and in 24 of 5,000 AIC scenes (0.48%, against 49). The
+differences are still mostly at high SNR:
 
 ============== ============== ================= =================
 SNR (dB)       MDL scenes     MDL differ        AIC differ
 ============== ============== ================= =================
 below 10       3,725          3 (0.08%)         0 of 922
-10 to 20       2,443          1 (0.04%)         0 of 622
-20 to 30       2,434          13 (0.53%)        2 of 568
-30 to 40       2,498          36 (1.44%)        14 of 624
-40 to 50       2,441          43 (1.76%)        12 of 582
-50 to 60       2,454          56 (2.28%)        21 of 663
+10 to 20       2,443          0                 1 of 622
+20 to 30       2,434          9 (0.37%)         3 of 568
+30 to 40       2,498          21 (0.84%)        4 of 624
+40 to 50       2,441          22 (0.90%)        4 of 582
+50 to 60       2,454          30 (1.22%)        12 of 663
 noise only     4,005          0                 0 of 1,019
 ============== ============== ================= =================
 
-* The fixed-point count was the higher one in 130 of the 152 MDL differences. Above about
-  30 dB the true noise eigenvalues fall below the floor, but the solver's own rounding leaves
-  noise eigenvalues near 1e-4 of the trace (for one source above 45 dB, median 4.7e-5 and
-  maximum 1.2e-4), which is three to eight times the default floor of 2^-16. MDL usually
-  absorbs this, AIC less often. Record 29 (``aic_03``, floor shift 20) is such a case, with a
-  count of 6 against 4.
-* 52 of the 152 had two sources closer than 5 degrees, and 96 had a floating-point score
+* The fixed-point count was the higher one in 78 of the 85 MDL differences and in 22 of the
+  24 AIC ones. For one source above 45 dB, the fixed-point noise eigenvalues now differ from
+  the floating-point ones by a median of 8.7e-6 and at most 2.3e-5 of the trace, and the
+  largest of them has a median of 9.6e-6 of the trace (4.7e-5 with 18 bits). The default
+  floor of 2^-16 (1.5e-5) sits inside that error, so a scene whose true noise eigenvalues lie
+  under the floor can still be counted one higher. The largest noise eigenvalue of those
+  scenes, 1.2e-4 of the trace, is now a real one, which the floating-point reference finds
+  within 2 LSB. Record 29 (``aic_03``, floor shift 20) still gives a count of 6 against 4.
+  Its floor of 2^-20 (9.5e-7 of the trace) lies well below the remaining error.
+* 36 of the 85 had two sources closer than 5 degrees, and 74 had a floating-point score
   margin below 2,048 (two bits of a log), so the decision was near its threshold anyway.
-* Against the true number of sources, the fixed-point count was right in 15,054 MDL scenes
-  and the floating-point count in 15,103.
+* Against the true number of sources, the fixed-point count was right in 15,088 MDL scenes
+  (15,054 with 18 bits) and the floating-point count in 15,103.
 
-Software can raise the floor for high-SNR use. On the first 6,000 MDL scenes
+Software can still raise the floor for high-SNR use. On the first 6,000 MDL scenes
 (``--detections 6000 --aic 0 --floor-shift 12``, against the same run at 16), a floor shift
-of 12 (2.4e-4 of the trace, above the rounding noise) cut the differences from 44 to 5, and
-the true count was then found in 4,487 scenes against 4,520 with the default shift, because
-the higher floor also hides the weakest sources.
+of 12 (2.4e-4 of the trace, well above the rounding noise) cut the differences from 28 to 5
+(from 44 to 5 with 18 bits). The true count was then found in 4,486 scenes against 4,530
+with the default shift, because the higher floor also hides the weakest sources.

@@ -10,7 +10,8 @@ SIZE = 8
 SUBARRAYS = 5
 SWEEPS = 6
 STEPS = 18
-COSINE_START = 39797                  # round(2^16 / K), K of 18 single steps
+COSINE_START = 636751                 # round(2^20 / K), K of 18 single steps
+PAIR_GUARD = 4                        # guard bits of the pair
 LENGTH_SCALE = 96667                  # round(2^18 / K^2)
 VECTOR_ONE = 1 << 22
 PAIRS = [(p, q) for p in range(SIZE) for q in range(p + 1, SIZE)]
@@ -207,9 +208,11 @@ def angle(app, aqq, apq, events=None):
         x = wrap(x, 27, "vectoring", events)
         y = wrap(y, 27, "vectoring", events)
         c, s = c - d * (s >> i), s + d * (c >> i)
-        c = wrap(c, 18, "cosine", events)
-        s = wrap(s, 18, "cosine", events)
+        c = wrap(c, 22, "pair", events)
+        s = wrap(s, 22, "pair", events)
         directions.append(d)
+    c = wrap(rnd(c, PAIR_GUARD), 18, "cosine", events)
+    s = wrap(rnd(s, PAIR_GUARD), 18, "cosine", events)
     r = rnd(x * LENGTH_SCALE, 18)
     return {"c": c, "s": s, "r": r, "neg": neg, "x": x, "y": y, "directions": directions}
 

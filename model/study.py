@@ -14,8 +14,8 @@ import mos_model as model
 import scenes
 
 PEAKS = {}
-WIDTHS = {"accumulator": 32, "transform": 40, "load": 24, "vectoring": 27, "cosine": 18,
-          "array": 24}
+WIDTHS = {"accumulator": 32, "transform": 40, "load": 24, "vectoring": 27, "pair": 22,
+          "cosine": 18, "array": 24}
 
 
 # PEAK TRACKING
@@ -63,6 +63,7 @@ def evaluate(beats, chosen, scene=None):
     separated = [error for gap, error in comparison["vector_errors"] if gap > 1e-2]
     values = np.array(details["eigenvalues"], dtype=np.float64)
     noise_values = values[reference["count"]:] if reference["count"] < model.SIZE else []
+    noise_errors = np.abs(noise_values - reference["eigenvalues"][reference["count"]:])
     return {
         "scene": scene, "criterion": chosen["criterion"], "count": details["count"],
         "float_count": reference["count"], "t": details["t"], "e": details["e"],
@@ -75,6 +76,8 @@ def evaluate(beats, chosen, scene=None):
         "peaks": dict(PEAKS),
         "trace_loss": details["t"] - sum(details["eigenvalues"]),
         "noise_floor": float(np.abs(noise_values).max() / max(details["t"], 1))
+        if len(noise_values) else 0.0,
+        "noise_error": float(noise_errors.max() / max(reference["trace"], 1.0))
         if len(noise_values) else 0.0,
     }
 
@@ -153,6 +156,10 @@ def bands(rows):
     if single:
         lines.append(f"    one source above 45 dB: largest noise eigenvalue over t median "
                      f"{percentile(single, 0.5):.1e}, max {max(single):.1e}")
+        errors = [row["noise_error"] for row in rows
+                  if row["scene"]["sources"] == 1 and row["scene"]["snr"] >= 45.0]
+        lines.append(f"    one source above 45 dB: noise eigenvalue error over the trace median "
+                     f"{percentile(errors, 0.5):.1e}, max {max(errors):.1e}")
     return lines
 
 

@@ -12,10 +12,10 @@ import scenes
 
 CASES = os.environ.get("MOS_CASES", gen_cases.CASES)
 
-# Bounds from the study in doc/model.rst, with margin. The cosine and sine pair misses unit
-# length by up to about 1e-4 a rotation, and every column of V takes part in 42 rotations.
-ORTHOGONALITY_BOUND = 1.0e-2
-EIGENVALUE_BOUND = 1.0e-3
+# Bounds from the study in doc/model.rst, with margin. The rounded cosine and sine pair misses
+# unit length by up to about 2e-5 a rotation, and every column of V takes part in 42 rotations.
+ORTHOGONALITY_BOUND = 1.0e-3
+EIGENVALUE_BOUND = 1.0e-4
 
 
 def cases():
@@ -43,7 +43,7 @@ def test_constants():
     gain = 1.0
     for i in range(model.STEPS):
         gain *= math.sqrt(1.0 + 2.0 ** (-2 * i))
-    assert model.COSINE_START == round(2 ** 16 / gain)
+    assert model.COSINE_START == round(2 ** (16 + model.PAIR_GUARD) / gain)
     assert model.LENGTH_SCALE == round(2 ** 18 / gain ** 2)
     assert model.PENALTY_AIC == [0, 44320, 82730, 115231, 141823, 162505, 177278, 186142]
     assert model.PENALTY_MDL[7] == 1536 * 7 * 9
@@ -103,6 +103,18 @@ def test_angle_unit():
         assert abs(unit["c"] - 65536 * math.cos(theta)) < 12
         assert abs(unit["s"] - 65536 * math.sin(theta)) < 12
         assert abs(unit["r"] - math.hypot(aqq - app, 2 * apq)) <= 4 + 2e-5 * abs(unit["r"])
+
+
+def test_pair_length():
+    # The guard bits keep |c + j s| within about one LSB of 2^16, where 18 bits throughout
+    # missed by up to 9.
+    generator = np.random.default_rng(31)
+    worst = 0.0
+    for _ in range(3000):
+        app, aqq, apq = (int(v) for v in generator.integers(-(1 << 23), 1 << 23, 3))
+        unit = model.angle(app, aqq, apq)
+        worst = max(worst, abs(math.hypot(unit["c"], unit["s"]) - 65536))
+    assert worst < 1.5, worst
 
 
 # INVARIANTS

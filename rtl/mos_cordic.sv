@@ -13,8 +13,8 @@ module mos_cordic (
   output logic signed [23:0] diagonal_q
 );
 
-  localparam logic signed [17:0] CosineStart = 18'sd39797;
-  localparam logic signed [17:0] CosineOne   = 18'sd65536;
+  localparam logic signed [21:0] PairStart = 22'sd636751;   // round(2^20 / K)
+  localparam logic signed [17:0] CosineOne = 18'sd65536;
 
   // SETUP
   logic signed [24:0] difference;
@@ -108,29 +108,44 @@ module mos_cordic (
   assign y_next  = y_total[27:1];
 
   // COSINE AND SINE
-  logic signed [17:0] cosine_shifted;
-  logic signed [17:0] sine_shifted;
-  logic [18:0]        cosine_total;        // bit 0 unused
-  logic [18:0]        sine_total;
-  logic signed [17:0] cosine_next;
-  logic signed [17:0] sine_next;
+  // The pair steps with four guard bits. The 18-bit outputs are rounded from the sums of the last
+  // step, off the loop, and registered at the edge that ends the last step.
+  logic signed [21:0] pair_cosine;
+  logic signed [21:0] pair_sine;
+  logic signed [21:0] cosine_shifted;
+  logic signed [21:0] sine_shifted;
+  logic [21:0]        cosine_term;
+  logic [21:0]        sine_term;
+  logic [22:0]        cosine_total;        // bit 0 unused
+  logic [22:0]        sine_total;
+  logic signed [21:0] cosine_next;
+  logic signed [21:0] sine_next;
 
   always_comb begin
     cosine_shifted = '0;
     sine_shifted   = '0;
     for (int i = 0; i < 18; i++) begin
       if (step_select[i]) begin
-        cosine_shifted = cosine_shifted | (cosine >>> i);
-        sine_shifted   = sine_shifted | (sine >>> i);
+        cosine_shifted = cosine_shifted | (pair_cosine >>> i);
+        sine_shifted   = sine_shifted | (pair_sine >>> i);
       end
     end
   end
 
   // c - d (s >>> i) and s + d (c >>> i), one adder each
-  assign cosine_total = {cosine, 1'b1} + {(direction ? ~sine_shifted : sine_shifted), direction};
-  assign sine_total   = {sine, 1'b1} + {(direction ? cosine_shifted : ~cosine_shifted), ~direction};
-  assign cosine_next  = cosine_total[18:1];
-  assign sine_next    = sine_total[18:1];
+  assign cosine_term  = direction ? ~sine_shifted : sine_shifted;
+  assign sine_term    = direction ? cosine_shifted : ~cosine_shifted;
+  assign cosine_total = {pair_cosine, 1'b1} + {cosine_term, direction};
+  assign sine_total   = {pair_sine, 1'b1} + {sine_term, ~direction};
+  assign cosine_next  = cosine_total[22:1];
+  assign sine_next    = sine_total[22:1];
+
+  // rnd(c', 4) and rnd(s', 4) into the output registers
+  logic signed [17:0] cosine_rounded;
+  logic signed [17:0] sine_rounded;
+
+  assign cosine_rounded = cosine_next[21:4] + 18'(cosine_next[3]);
+  assign sine_rounded   = sine_next[21:4] + 18'(sine_next[3]);
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -139,13 +154,24 @@ module mos_cordic (
       diagonal_sum <= 25'(app) + 25'(aqq);
       x            <= 27'(swap ? difference_negated : difference);
       y            <= 27'(swap ? twice_apq_negated : twice_apq);
-      cosine       <= (apq == 24'sd0) ? CosineOne : CosineStart;
-      sine         <= '0;
+      pair_cosine  <= PairStart;
+      pair_sine    <= '0;
     end else if (running && !apq_zero) begin
-      x <= x_next;
-      y <= y_next;
-      cosine <= cosine_next;
-      sine   <= sine_next;
+      x           <= x_next;
+      y           <= y_next;
+      pair_cosine <= cosine_next;
+      pair_sine   <= sine_next;
+    end
+  end
+
+  // exactly 2^16 and 0 when apq is zero
+  always_ff @(posedge clk) begin
+    if (start) begin
+      cosine <= CosineOne;
+      sine   <= '0;
+    end else if (step_select[17] && !apq_zero) begin
+      cosine <= cosine_rounded;
+      sine   <= sine_rounded;
     end
   end
 
@@ -237,16 +263,22 @@ module mos_cordic (
   // CHECKS
   logic signed [28:0] x_wide;
   logic signed [28:0] y_wide;
+  logic signed [23:0] cosine_wide;
+  logic signed [23:0] sine_wide;
 
   always_comb begin
-    x_wide = 29'(x) - 29'(x_square) + (direction ? 29'(y_cross) : -29'(y_cross));
-    y_wide = 29'(y) - 29'(y_square) - (direction ? 29'(x_cross) : -29'(x_cross));
+    x_wide      = 29'(x) - 29'(x_square) + (direction ? 29'(y_cross) : -29'(y_cross));
+    y_wide      = 29'(y) - 29'(y_square) - (direction ? 29'(x_cross) : -29'(x_cross));
+    cosine_wide = 24'(pair_cosine) - (direction ? 24'(sine_shifted) : -24'(sine_shifted));
+    sine_wide   = 24'(pair_sine) + (direction ? 24'(cosine_shifted) : -24'(cosine_shifted));
   end
 
-  // Vectoring never leaves 27 bits, the length is never negative and the diagonal never clips.
+  // Vectoring never leaves 27 bits nor the pair 22, the length is never negative and the
+  // diagonal never clips.
   always_ff @(posedge clk) begin
     if (running && !apq_zero) begin
       assert (x_wide == 29'(x_next) && y_wide == 29'(y_next));
+      assert (cosine_wide == 24'(cosine_next) && sine_wide == 24'(sine_next));
     end
     if (length_valid) begin
       assert (length >= 27'sd0);

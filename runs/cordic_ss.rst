@@ -94,3 +94,57 @@ Hold, the fast corner, real wires after placement and clock skew were not
 checked. The input and output delays are guesses, so the setup-cycle paths
 from ``app``, ``aqq`` and ``apq`` are only as good as the 1 ns assumed for
 the array's pivot registers.
+
+Guard bits in the cosine and sine pair
+--------------------------------------
+
+The pair now steps in 22 bits from ``round(2^20 / K) = 636751`` and is
+rounded to 18 bits after the last step. The loop registers ``pair_cosine``
+and ``pair_sine`` grew by four bits, and the 18-bit ``cosine`` and ``sine``
+became registers of their own, loaded at the edge that ends the last step
+from ``next[21:4] + next[3]``. The increment hangs off the pair's adder and
+does not feed back, so the loop keeps one carry-propagate adder and the
+rotation keeps its 37 cycles. We reran the same script with the same
+settings, writing into a scratch folder::
+
+   CORDIC_BUILD=build/precision/cordic tools/unit/cordic.sh
+
+The timing script now also reports the path into the rounded pair.
+
+========== ========= ======= ========= =========== ============ ========== ==========
+build      pair      cells   registers area (um2)  vectoring    rounded    worst path
+                                                   loop         pair
+========== ========= ======= ========= =========== ============ ========== ==========
+balanced   18 bits   3,584   327       28,315      -2.45 ns                -2.63 ns
+balanced   22 bits   3,964   371       31,172      -2.54 ns     -2.88 ns   -3.19 ns
+speed      18 bits   5,424   327       36,815      +5.39 ns                +4.94 ns
+speed      22 bits   6,022   371       40,934      +4.98 ns     +4.81 ns   +4.35 ns
+========== ========= ======= ========= =========== ============ ========== ==========
+
+The 44 new registers are the eight guard bits and the two 18-bit outputs.
+In the speed build the loop arrives at 7.44 ns and the rounded pair at
+7.62 ns::
+
+   Startpoint: step_select[15]$_DFFE_PN0P_
+   Endpoint: cosine[13]$_SDFFE_PP0P_
+       28    0.636    1.886 ^ _05997_/X (sky130_fd_sc_hd__clkbuf_8)
+        ...  shifter, the pair's adder and the increment
+                  7.619   data arrival time
+                 12.430   data required time
+                  4.811   slack (MET)
+
+The worst path of the speed build is again the setup cycle, from ``aqq``
+into ``y`` at 8.04 ns. That logic did not change, so the 0.6 ns it lost
+against the first run is synthesis taking a different structure, not the
+pair. In the balanced build the setup path, the loop and the rounded pair
+all miss by 2.5 to 3.2 ns, as before, so the conclusion stands that this
+unit needs a speed goal.
+
+We also tried the rounding as a carry-save level that adds the constant 8
+to the step's two operands with a second 22-bit adder beside the pair's
+own. It was faster (rounded pair at 6.85 ns) but cost 406 more cells and
+2,536 um2 in the speed build, with time to spare either way, so we kept
+the increment.
+
+The hold check, the fast corner and real wires are still unchecked, as for
+the first run.

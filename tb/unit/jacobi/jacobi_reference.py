@@ -1,4 +1,5 @@
-COSINE_START = 39797
+PAIR_START = 636751
+PAIR_GUARD = 4
 LENGTH_SCALE = 96667
 VECTOR_ONE = 1 << 22
 
@@ -24,7 +25,7 @@ def angle(app, aqq, apq, clips):
     if apq == 0:
         c, s, length = 1 << 16, 0, x
     else:
-        c, s = COSINE_START, 0
+        c, s = PAIR_START, 0
         for i in range(18):
             d = 1 if y >= 0 else -1
             u = y << 1 if i == 0 else y >> (i - 1)
@@ -32,6 +33,8 @@ def angle(app, aqq, apq, clips):
             x, y = x - (x >> (2 * i)) + d * u, y - (y >> (2 * i)) - d * w
             assert -(1 << 26) <= x < (1 << 26) and -(1 << 26) <= y < (1 << 26)
             c, s = c - d * (s >> i), s + d * (c >> i)
+            assert -(1 << 21) <= c < (1 << 21) and -(1 << 21) <= s < (1 << 21)
+        c, s = rnd(c, PAIR_GUARD), rnd(s, PAIR_GUARD)
         length = rnd(x * LENGTH_SCALE, 18)
     total = app + aqq
     low = sat24((total - length) >> 1, clips)

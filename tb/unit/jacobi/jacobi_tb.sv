@@ -4,7 +4,7 @@ module jacobi_tb #(
   parameter int LANES = 1
 );
 
-  localparam int Cases       = 12;
+  localparam int Cases       = 52;
   localparam int CaseWords   = 36 + 72;
   localparam int Rotation    = (LANES == 1) ? 37 : 30;
 
@@ -60,7 +60,7 @@ module jacobi_tb #(
 
   // WATCHDOG
   initial begin
-    #(13.333 * 200000);
+    #(13.333 * 1000000);
     $fatal(1, "watchdog");
   end
 

@@ -1,11 +1,16 @@
 import argparse
-import importlib.util
 import random
+import sys
 from pathlib import Path
 
 import jacobi_reference as reference
 
 ROOT = Path(__file__).resolve().parents[3]
+sys.path.insert(0, str(ROOT / "model"))
+
+import gen_cases
+import mos_model as model
+
 LIMIT = (1 << 22) - 1
 
 
@@ -63,6 +68,15 @@ def solver_cases(generator):
     return cases
 
 
+def record_cases():
+    """The normalised matrix of every record in tests/cases."""
+    cases = {}
+    for name, beats, chosen, _ in gen_cases.case_list():
+        matrix = model.detection_details(beats, 0, chosen)["A"]
+        cases[name] = [matrix[a][b] for a in range(8) for b in range(a, 8)]
+    return cases
+
+
 def angle_cases(generator):
     rows = [(0, 0, 0), (100, 100, 5), (-4000000, 4000000, 0), (4194303, 0, 0),
             (0, 0, 4194303), (0, 0, -4194304), (8388607, -8388608, 0), (5, 5, -7),
@@ -79,14 +93,24 @@ def angle_cases(generator):
     return rows
 
 
-def model_solver():
-    path = ROOT / "model" / "mos_model.py"
-    if not path.exists():
-        return None
-    spec = importlib.util.spec_from_file_location("mos_model", path)
-    module = importlib.util.module_from_spec(spec)
-    spec.loader.exec_module(module)
-    return module
+# MODEL
+def model_words(upper):
+    matrix = [[0] * 8 for _ in range(8)]
+    words = iter(upper)
+    for a in range(8):
+        for b in range(a, 8):
+            matrix[a][b] = next(words)
+    final, vectors = model.solve(matrix)
+    values, columns = model.sort_eigen(final, vectors)
+    return list(values) + [w for column in columns for w in column]
+
+
+def model_angle(app, aqq, apq):
+    matrix = [[0] * 8 for _ in range(8)]
+    matrix[0][0], matrix[1][1], matrix[0][1] = app, aqq, apq
+    vectors = [[0] * 8 for _ in range(8)]
+    unit = model.rotate(matrix, vectors, 0, 1)
+    return unit["c"], unit["s"], matrix[0][0], matrix[1][1]
 
 
 def hex24(value):
@@ -103,24 +127,16 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
 
     cases = solver_cases(generator)
-    model = model_solver()
+    cases.update(record_cases())
     lines = []
     names = []
+    differ = []
     for name, upper in cases.items():
         clips = []
         words = reference.result_words(upper)
         values = words[:8]
-        if model is not None:
-            matrix = [[0] * 8 for _ in range(8)]
-            words_in = iter(upper)
-            for a in range(8):
-                for b in range(a, 8):
-                    matrix[a][b] = next(words_in)
-            final, vectors = model.solve(matrix)
-            model_values, model_columns = model.sort_eigen(final, vectors)
-            model_words = list(model_values) + [w for column in model_columns for w in column]
-            status = "same" if model_words == words else "DIFFERENT"
-            print(f"model {name}: {status}")
+        if model_words(upper) != words:
+            differ.append(name)
         reference.solve(upper, clips)
         print(f"case {name}: eigenvalues {values} clips {len(clips)}")
         names.append(name)
@@ -132,12 +148,19 @@ def main():
     angle_lines = []
     for app, aqq, apq in angle_cases(generator):
         clips = []
-        c, s, low, high = reference.angle(app, aqq, apq, clips)
+        row = reference.angle(app, aqq, apq, clips)
         if clips:
             continue
-        angle_lines.append("".join(hex24(v) for v in (app, aqq, apq, c, s, low, high)))
+        if model_angle(app, aqq, apq) != row:
+            differ.append(f"angle {app} {aqq} {apq}")
+        angle_lines.append("".join(hex24(v) for v in (app, aqq, apq) + row))
     (out / "angle.hex").write_text("\n".join(angle_lines) + "\n")
     print(f"solver cases {len(cases)}, angle vectors {len(angle_lines)}")
+    if differ:
+        for name in differ:
+            print(f"MODEL DIFFERS {name}")
+        sys.exit(1)
+    print("reference equals the model on every solver case and angle vector")
 
 
 if __name__ == "__main__":

@@ -1,7 +1,7 @@
 #!/bin/bash
 set -euo pipefail
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=$root/build/unit_jacobi
+out=${JACOBI_BUILD:-$root/build/unit_jacobi}
 bench=$root/tb/unit/jacobi
 mkdir -p "$out"
 
