@@ -1,6 +1,7 @@
 {
   "top": "mos",
   "files": [
+    "rtl/mos_pkg.sv",
     "rtl/mos_clock_gate.sv",
     "rtl/mos_reset_sync.sv",
     "rtl/mos_clock_reset.sv",
@@ -20,22 +21,68 @@
     "rtl/mos.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 13.333, "target_ns": 13.333}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 13.333,
+      "target_ns": 13.333
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "mos_tb",
-    "files": ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v", "tb/mos_tb.sv"],
+    "files": [
+      "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v",
+      "tb/mos_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=scenes",
+      "+test=slots_full",
+      "+test=resets +part=0",
+      "+test=resets +part=1",
+      "+test=resets +part=2",
+      "+test=framing",
+      "+test=regs",
+      "+test=interrupts",
+      "+test=collisions"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/mos_model.py",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/mos_func.sdc"]},
-  "goal": {"figure": "bench_detection_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/mos_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_detection_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

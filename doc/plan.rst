@@ -90,12 +90,14 @@ Normalisation
 ~~~~~~~~~~~~~
 
 The trace ``tr = sum of T[a][a]`` is at least zero. The block exponent is
-``e = bitlength(tr) - 22`` for ``tr > 0`` and 0 for ``tr = 0``; it lies in
--21 to 18. Each entry becomes ``A[a][b] = rnd(T[a][b], e)`` for ``e > 0``,
-and ``T[a][b] << -e`` otherwise. The normalised trace is ``t = sum of
-A[a][a]``. The trace bounds every eigenvalue and is below 2^22 before
-rounding, so the largest eigenvalue keeps one guard bit below the sign of a
-24-bit entry. The eigenvector matrix starts as ``V = 2^22 I``.
+``e = bitlength(tr) - 22`` for ``tr > 0`` and 0 for ``tr = 0``. ``tr`` is a
+multiple of 4 and at most 160 * 2^30, so ``e`` lies in -19 to 16. Each entry
+becomes ``A[a][b] = rnd(T[a][b], e)`` for ``e > 0``, and ``T[a][b] << -e``
+otherwise. The normalised trace is ``t = sum of A[a][a]``. The trace bounds
+every eigenvalue. It is below 2^22 before rounding, so the largest
+eigenvalue keeps one guard bit below the sign of a 24-bit entry, and the
+eight roundings can lift ``t`` to at most 2^22 + 3. The eigenvector matrix
+starts as ``V = 2^22 I``.
 
 Rotation
 ~~~~~~~~
@@ -118,14 +120,16 @@ before it. ``A[k][p]`` with ``k > p`` means the stored ``A[p][k]``.
      and ``w = x >>> (i - 1)`` otherwise,
    - ``x' = x - (x >>> 2i) + d u``, ``y' = y - (y >>> 2i) - d w``.
 
-   The same direction drives the cosine and sine pair, from ``c = 39797``
-   (``round(2^16 / K)``, ``K`` the gain of eighteen single micro-rotations)
-   and ``s = 0``, 18 bits each:
+   The same direction drives the cosine and sine pair, 22 bits each, from
+   ``c = 636751`` (``round(2^20 / K)``, ``K`` the gain of eighteen single
+   micro-rotations) and ``s = 0``:
 
    - ``c' = c - d (s >>> i)``, ``s' = s + d (c >>> i)``.
 
-   The vectoring turns ``(x, y)`` by twice the angle that the pair turns, so
-   the pair ends at ``c = 2^16 cos(theta)``, ``s = 2^16 sin(theta)`` with
+   After step 17 the pair is rounded to 18 bits, ``c = rnd(c, 4)`` and
+   ``s = rnd(s, 4)``, and the lanes use these values. The vectoring turns
+   ``(x, y)`` by twice the angle that the pair turns, so the pair ends at
+   ``c = 2^16 cos(theta)``, ``s = 2^16 sin(theta)`` with
    ``tan(2 theta) = 2 apq / (aqq - app)`` and ``|theta| <= 45`` degrees.
 5. Length: the final ``x`` is the vector length times the gain of the double
    steps, 2.71182. ``r = rnd(x * 96667, 18)`` (``96667 = round(2^18 /
@@ -160,8 +164,9 @@ detection's set:
 * ``LOG2(v)`` for ``v >= 1``, in units of 2^-10: with ``n`` the position of
   the leading one of ``v`` and ``m = v << (16 - n)`` (or ``v >>> (n - 16)``
   when ``n > 16``), ``g = m - 2^16``, ``h = g >>> 10`` and ``fr = g & 1023``,
-  ``LOG2(v) = 1024 n + L[h] + ((L[h + 1] - L[h]) fr + 512) >>> 10`` with
-  ``L[h] = round(1024 log2(1 + h / 64))`` for ``h = 0..64``.
+  the interpolation term is ``ip = ((L[h + 1] - L[h]) fr + 512) >>> 10``
+  and ``LOG2(v) = 1024 n + L[h] + ip``, with ``L[h] = round(1024 log2(1 +
+  h / 64))`` for ``h = 0..64``. The shift applies to ``ip`` alone.
 * For ``k = 0..7``: ``S_k = sum of l'i for i >= k``, the arithmetic mean
   ``M_k = floor(S_k / (8 - k))`` by integer division, and
   ``D_k = (8 - k) LOG2(M_k) - sum of LOG2(l'i) for i >= k``.
@@ -267,3 +272,614 @@ the core as a strobe of one core cycle (the write pulse together with
 ``rst_n`` and two flops on ``axi_clk`` for ``axi_rst_n``, bypassed by
 ``test_mode``. Every flop is a scan flop, in eight chains stitched by
 location after the first global placement.
+
+Eigensolver
+-----------
+
+The eigensolver is ``mos_jacobi`` with the angle unit ``mos_cordic``, one
+or two ``mos_rotation_lane`` and the working array ``mos_work_array``. It
+takes the 36 words of ``A`` on its load port, runs 168 rotations, sorts the
+eigenvalues and offers the 72 result words in the order of the unit
+boundaries. A rotation takes 37 cycles with one lane and 30 with two, from
+the pivot read to the last write back, both counted.
+
+Schedule
+~~~~~~~~
+
+A rotation runs on a fixed schedule, counted from its pivot read (cycle 0):
+
+============== ==========================================================
+cycle          work
+============== ==========================================================
+0              pivot read: ``app``, ``aqq`` and ``apq`` into the array's
+               pivot registers
+1              setup: ``x = |aqq - app|``, ``y = +-2 apq``, ``neg``, the
+               sum of the diagonal and the ``apq = 0`` flag
+2 to 19        the 18 doubled vectoring steps, one a cycle, with the
+               cosine and sine pair stepped by the same direction, and
+               in cycle 19 the pair rounded to 18 bits
+18 to 31       pair issue, one pair a cycle (two with two lanes): the
+               pair's two entries go into the read address registers
+19 to 32       pair read into the lane's operand registers
+20 to 33       lane stage 1: eight 24x9 or 24x10 partial products
+21 to 34       lane stage 2: both sums with the rounding constant
+22 to 35       lane stage 3: shift by 16 and ``sat24``
+23 to 36       write back of the pair
+20 to 23       length: ``3 x`` and ``5 x``, the product, ``sum +- r``,
+               ``sat24`` and the swap for ``neg``
+24             write back of the diagonal, and ``apq`` cleared
+37             pivot read of the next rotation
+============== ==========================================================
+
+The next rotation's pivot reads what this one writes, so it waits for the
+last pair to be written. The issue starts two cycles before the cosine and
+sine are final, because the reads do not depend on them. Slot ``s`` of a
+rotation (0 to 13) is the ``A`` pair at the ``s``-th row other than ``p``
+and ``q`` for ``s < 6`` and the ``V`` pair at row ``s - 6`` otherwise. With
+two lanes, lane ``l`` takes slots ``l``, ``l + 2`` and so on, and the 14
+pairs issue in 7 cycles. No entry is written twice in a rotation, and the
+pivot entries are written only by the diagonal update, so the pairs of one
+rotation never depend on each other.
+
+Cycle counts, measured in the unit testbench:
+
+================================================= ========== ==========
+step                                              one lane   two lanes
+================================================= ========== ==========
+rotation, pivot read to last write back           37         30
+168 rotations                                     6,216      5,040
+last load word to first result word               6,228      5,052
+result words at one a cycle                       72         72
+================================================= ========== ==========
+
+The last load word is written one cycle after it is taken, the pivot read
+follows in the next cycle, the sort takes 8 cycles after the last rotation
+and the first result word leaves 3 cycles later. Against the budget of 38
+cycles a rotation, one lane saves 168 cycles a detection.
+
+Read paths
+~~~~~~~~~~
+
+The array holds 100 entries of 24 bits in 25 groups of four:
+
+* groups 0 to 6, the 28 off-diagonal entries of ``A``. Each group is one
+  perfect matching of the indices 0 to 7: index 7 with ``m`` and
+  ``m - t`` with ``m + t`` modulo 7 for ``t`` = 1 to 3. The two entries of
+  an ``A`` pair share an index, so they never share a group.
+* groups 7 and 8, the diagonal.
+* groups 9 to 24, the columns of ``V`` in halves, so that ``V[r][j]`` is
+  entry ``36 + 8 j + r``.
+
+A pair read goes through a 4:1 mux in every group, whose select is the
+position of whichever side of the lane reads that group, and a 25:1 mux
+for each side at the lane. The result goes straight into the lane's operand
+registers. The addresses come from registers, so the read cycle holds the
+address compare, the two mux levels and the wires across the array. Each
+lane has its own group muxes. The pivot reads have their own 8:1 muxes for
+``app`` and ``aqq`` and a 28:1 mux for ``apq``, all registered. The result
+words reuse them: an eigenvalue comes through the ``app`` mux and a vector
+word through side a of lane 0.
+
+Writes
+~~~~~~
+
+Each entry compares the write addresses of the lane outputs, which travel
+with the pair through the lane, and takes its data from the side that
+names it. The diagonal entries take the new diagonal from the angle unit,
+and the load words come in through side a of lane 0. ``V`` is set to
+``2^22 I`` in the cycle that writes the last load word.
+
+Each group has its own ``mos_clock_gate``, enabled only in a cycle that
+writes one of its four entries. During a rotation the 7 off-diagonal
+groups, the diagonal groups and the 4 groups of columns ``p`` and ``q`` of
+``V`` are written. The other 12 groups of ``V`` stay gated, and the whole
+array is gated while the solver is idle, sorting or sending results.
+
+Angle unit
+~~~~~~~~~~
+
+The direction of step ``i + 1`` is the sign of ``y`` after step ``i``, so
+the loop from the ``y`` register back to ``y`` is the critical path. Each
+step takes one carry-save level and one carry-propagate adder, with the
+negations folded into the carry-ins. The shift amounts come from a one-hot
+step register, so each shifter is a single AND-OR level. With ``apq = 0``
+the steps are skipped, ``c = 2^16`` and ``s = 0`` are loaded at setup, and
+``x`` stays at ``|aqq - app|``, which is taken as the length.
+
+The pair registers are 22 bits wide and have their own one-hot shifters
+and one adder each. The 18-bit outputs are separate registers, loaded
+with ``2^16`` and 0 at setup and otherwise at the edge that ends the last
+step, from the top 18 bits of that step's sums plus their bit 3. That
+increment is off the loop, so the lanes start in the cycle after the last
+step, as in the schedule above, and a rotation takes 37 cycles.
+
+The unit alone was synthesised and timed at ss_100C_1v60 with 0.4 ns
+uncertainty, 5% derates, scan flops and an estimate of the wires (the run
+record ``runs/cordic_ss.rst``). In a speed build the loop arrives at
+7.44 ns against 12.42 ns required, 5.0 ns to spare, the rounded pair at
+7.62 ns, and the worst path of the unit has 4.4 ns. In a balanced build
+synthesis makes every adder a ripple chain and the loop misses by 2.5 ns,
+so the block's synthesis must keep this unit fast. Two doubled steps a
+cycle would need about 13 ns, so the angle takes 18 cycles.
+
+Sort and results
+~~~~~~~~~~~~~~~~
+
+The sort ranks one eigenvalue a cycle against all eight. Its rank is the
+number of larger values plus the number of equal values at lower indexes,
+so equal eigenvalues keep their index order. The 8 ranks fill the order
+table in 8 cycles. The result words go through a queue of 4 words. A read
+is issued only while the queue and the reads in flight leave room, so
+``result_ready`` can stall at any cycle without losing a word.
+
+``rotation_max`` is a monitor of the real schedule. It counts the cycles
+from each pivot read to the cycle in which the last pair is written. A
+clear in the cycle a rotation ends wins, and that rotation is not counted.
+The unit testbench reads 37 with one lane and 30 with two.
+
+Registers, scoring and streamer
+-------------------------------
+
+The register block ``mos_regs`` sits on two clocks. The AXI4-Lite slave,
+the shadow settings and IRQ_ENABLE run on ``axi_clk``. The frame-sync
+sample, the commit, both active sets, IRQ_STATUS, the counters, ``irq`` and
+``rotation_max_clear`` run on ``clk``. Every flop of the block is cleared by
+``axi_rst_sync_n``, and every output comes from a flop.
+
+Register port
+~~~~~~~~~~~~~
+
+The write address and the write data each have a holding register, so AW
+and W can be taken in either order or together. ``s_axi_awready`` and
+``s_axi_wready`` are high while their holding register is empty and no
+response is pending. The AXI4-Lite cycle in which both are held is the
+write cycle: its closing edge updates the register and raises
+``s_axi_bvalid``, and the edge that takes the response raises the readies
+again. A read address is decoded at the edge that takes it, and that same
+edge loads ``s_axi_rdata``, ``s_axi_rresp`` and ``s_axi_rvalid``.
+``s_axi_arready`` stays low until the response is taken.
+
+======================================== ======================================
+transfer, master always ready            AXI4-Lite edges
+======================================== ======================================
+write, AW and W together                 take at E0, write and ``bvalid`` at
+                                         E1, response taken at E2, next take
+                                         at E3
+write, one channel a cycle later         one more edge
+read                                     take and ``rvalid`` at E0, response
+                                         taken at E1, next take at E2
+first take after ``axi_rst_n`` rises     fourth edge (the synchroniser
+                                         releases at the second, the readies
+                                         rise at the third)
+======================================== ======================================
+
+SLVERR is answered for any word index (address bits 11:2) outside 0 to 8
+and 16 to 31. Writes to the read-only registers answer OKAY and change
+nothing. Byte lanes without their ``s_axi_wstrb`` bit are not written. The
+fields of IRQ_STATUS, COMMIT and ROT_MAX all lie in byte 0, so a write
+without ``s_axi_wstrb[0]`` clears, arms and resets nothing.
+
+Core strobes
+~~~~~~~~~~~~
+
+A write that acts on ``clk`` state is the write cycle ANDed with
+``axi_clk_en``. That is high only in the core cycle that ends at the write
+cycle's closing edge, so the W1C of IRQ_STATUS and the arming of COMMIT
+take effect at the same edge as a register on ``axi_clk`` would, and last
+exactly one core cycle. While the SoC holds ``axi_clk_en`` low the write
+cycle cannot close and no strobe is made. ``rotation_max_clear`` is
+registered, so it is high in the core cycle after that edge, and the
+eigensolver gives it priority over a rotation ending in the same cycle.
+
+A write of 0 to COMMIT[0] is ignored. An armed commit is withdrawn only by
+applying it or by ``axi_rst_n``.
+
+Settings sets and commit
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``frame_sync`` is sampled once on ``clk``, and the frame event is a cycle
+whose sample is high after a low one. A commit applies in a frame-event
+cycle in which it is armed and ``set_in_use`` is clear for the set that is
+not current. At the closing edge the shadow CONFIG and OFFSET0 to 7 are
+copied into that set, ``set_current`` flips, the commit is disarmed and
+IRQ_STATUS.COMMIT is set. The next armed state is the COMMIT strobe, or the
+armed state when no commit applies. This gives the outcomes of the
+interface's table:
+
+* a COMMIT write in the cycle of a frame event arms a commit that waits for
+  the next event, whether or not an earlier commit applies at this one.
+* a shadow write whose strobe cycle is a frame-event cycle, or whose write
+  cycle holds a frame event one core cycle earlier, leaves its old value in
+  the copy, because the shadow flops change at the write cycle's closing
+  edge.
+
+Interrupts and counters
+~~~~~~~~~~~~~~~~~~~~~~~
+
+IRQ_STATUS is set by the event strobes and by an applied commit, and a set
+wins over a W1C in the same core cycle. ``irq`` is registered from
+IRQ_STATUS and IRQ_ENABLE, so an event in core cycle ``c`` sets its bit at
+the end of ``c`` and raises ``irq`` in cycle ``c + 2``. The two 16-bit
+counters of COUNTS wrap. The read mux samples every ``clk`` level at the
+edge that takes the read, so an increment at that edge is not seen.
+
+Scoring
+~~~~~~~
+
+``mos_score`` registers each eigenvalue at its handshake and floors it in
+the next cycle against ``max(1, t >>> shift)``, which is registered from the
+held ``trace`` and ``floor_shift`` every cycle. The floored values and their
+logs are kept, eight of each. One log pipeline of six stages (input, leading
+one, shift to bit 22, the 64-entry table of ``L[h]`` and ``L[h + 1] - L[h]``,
+the 5x10 product, the sum) serves the eight values first and then the eight
+means. The orders run from ``k = 7`` down to 0, so each tail sum grows by one
+value, and a score equal to the best so far replaces it, which keeps the
+lowest ``k`` on a tie. The means come from a restoring divider with a 3-bit
+remainder that takes two quotient bits a cycle over the 26-bit sum, 13
+cycles. The tail multiplies the mean's log by ``8 - k`` (the divisor),
+subtracts the log sum, adds the penalty to ``8 D`` or ``16 D`` and adds the
+offset in 34 bits, one stage each.
+
+============================================= ============================
+core edges after the eighth value is taken    step
+============================================= ============================
+1                                             floor, clamp, log input
+2 to 6                                        log of ``l'7``
+7                                             last log stored
+8 + 14 j                                      tail sums, divider load for
+                                              ``k = 7 - j``
+9 + 14 j to 21 + 14 j                         division
+22 + 14 j                                     mean into the log pipeline
+27 + 14 j                                     log of the mean
+28 + 14 j to 31 + 14 j                        ``(8 - k) LOG2(M)``,
+                                              ``D``, criterion, offset
+32 + 14 j                                     compare with the best
+130                                           ``done``, ``count``,
+                                              ``clamp``
+============================================= ============================
+
+That is 130 of the 155 cycles in the budget. The datapath runs on its own
+``mos_clock_gate``, open from the first eigenvalue until ``done``. A new
+eigenvalue must not arrive while the orders are being scored. An assertion
+checks this.
+
+Streamer
+~~~~~~~~
+
+``mos_stream`` starts a result when ``slot_valid`` is high, it is idle, and
+``slot_done`` is low, so the slot store must move to the next record at the
+edge that ends the ``slot_done`` cycle. The header is loaded at that start,
+with the sequence number of results completed since the core reset
+(0 for the first). The word requests follow from the next cycle, indexes 0
+to ``8 k + 7`` of ``read_slot``, one a cycle while ``read_ready`` allows.
+
+The answers go into a buffer of 8 words. A request is raised only while
+the requests raised, the answers in flight and the words held together stay
+below 8, so the answers never wait and need no ready. A pair of words is
+moved into the output register whenever it is free, and ``res_valid`` and
+``res_data`` then hold until the beat is taken. With a ready receiver the
+stream moves one word a cycle, a beat every two cycles, as long as the
+memory side answers within 4 cycles. A result then takes ``8 + 8 k`` cycles
+plus 6 and the answer latency (38 cycles for ``k = 3`` at latency 1, 41 at
+latency 4). At longer latencies the 8 words held limit the rate to 8 words
+per latency plus 4 cycles (65 cycles for ``k = 3`` at latency 10).
+``res_last`` is on beat ``4 + 4 k``, and ``slot_done`` is high in
+the cycle after that beat is taken. The buffer and the output data run on
+the streamer's own clock gate, open while a record is offered or a result
+is in progress.
+
+Unit benches
+~~~~~~~~~~~~
+
+The benches in ``tb/unit/control`` run in the simulator with the kit's cell
+models, so the clock gates and synchronisers are the real cells. The
+register bench drives AXI4-Lite from a master on the true ``clk / 2``
+phase with random inputs until 14.7 ns after each edge, and checks that
+the port's outputs change only at register-port edges. The scoring vectors
+come from a Python scoring written from the section above, which is
+compared with the reference model on every case. ``run_units.sh`` builds
+and runs them all and fails if any does not end with a pass.
+
+Memory side
+-----------
+
+The memory side takes the snapshot stream into six SRAM banks, keeps the
+twelve detection slots in order, smooths a slot's covariance into the
+eigensolver's working array, and serves the result write-back and the
+streamer's word requests. It is made of ``mos_cmac``, ``mos_bank_arbiter``,
+six ``mos_bank`` with their ``mos_sram``, ``mos_slots`` and ``mos_smooth``,
+with the word map and the smoothing schedule in ``mos_pkg``. The top
+``mos`` wires them to the other units and picks the scoring settings of the
+slot being solved from ``mos_regs``' two sets.
+
+Word map
+~~~~~~~~
+
+Slot ``n`` owns words ``42 n`` to ``42 n + 41`` of every bank. Word
+``(i, d, part)`` holds ``C[i][i + d]``, real part (``part`` 0) or imaginary
+part (``part`` 1).
+
+============== ================================ =================================
+words          bank                             offset in the slot
+============== ================================ =================================
+covariance     ``(i + d[1] + 2 part) mod 6``    ``2 (d + 7 part) + (i >= 6)``, 0
+                                                to 29
+result ``r``   ``r mod 6``                      ``30 + r div 6``, 30 to 41
+============== ================================ =================================
+
+Along one diagonal the bank steps by one with ``i``, so the five words
+``C[a + m][b + m]`` of a forward-sum part lie in five banks and the part
+costs one cycle of reads. The two parts of one product lie two banks apart.
+Only lags 0 to 7 are kept: no forward sum reaches lags 8 to 11, so their 20
+words are neither computed nor stored, and a slot holds 124 covariance
+words. The result index ``r`` is the eigensolver's ``result_index``.
+
+Bank pipeline and arbitration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A request granted in cycle ``c`` moves as follows.
+
+====== ====================================================================
+edge   step
+====== ====================================================================
+c+1    command register of the bank, on the logic side
+c+2    macro takes the command (read, write, or the read of an accumulate)
+c+3    read word registered beside the macro
+c+4    read word registered on the logic side: the answer
+c+4    accumulate: sum of the read word and the addend registered
+c+5    accumulate: the sum is written
+====== ====================================================================
+
+Reads therefore answer four cycles after their grant, in grant order. An
+accumulate owns its bank at ``c+2`` and ``c+5``, so no request is granted on
+that bank in cycle ``c+3``. The first snapshot of a detection is written,
+not added: its command skips the read and writes at ``c+5`` like an
+accumulate. A word accumulated again one or two cycles later reads the old
+value from the macro, so the bank forwards the sum in stage ``c+4`` or the
+word written at ``c+5``; the match is registered a stage early to keep the
+adder path short.
+
+Each cycle the arbiter serves, in this order: the ingest's two commands,
+the result write-back, the smoothing step and the streamer. A smoothing step
+is granted only if all its five banks are free. The ingest is never refused:
+its product order puts successive products in alternate halves of the banks
+(0, 2, 4 and 1, 3, 5), so a bank sees at most one accumulate every second
+cycle and never one three cycles after another. A snapshot run is either
+back to back with the previous one or starts at least three cycles after
+it, which keeps that property across runs. An assertion in the arbiter
+checks it. While a smoothing pass runs, the ingest finishes the snapshot in
+hand and starts no other, so the smoothing finds five free banks almost
+every cycle; the snapshot buffer then fills and ``snap_ready`` falls.
+
+Ingest
+~~~~~~
+
+``mos_cmac`` counts beats from the core reset: beat, snapshot, and a
+discard flag for a detection whose 24th beat had no ``snap_last``. A beat
+is kept unless it ends a bad detection or belongs to a discarded one. A
+bad detection raises ``event_framing`` once, and if it had taken a slot the
+slot is returned (``detection_abort``). Beats go into one of two snapshot
+buffers (12 channels of 32 bits each). ``snap_ready`` is a register: high
+in the next cycle if the ingest will be discarding, or if the buffer to be
+filled next is free and the next beat is not a first beat meeting twelve
+used slots.
+
+A full buffer is run as 68 products, lag by lag and row by row, one a
+cycle. The product pipeline has three stages: the two channels from the
+buffer; eight 16x8 partial products (each 16x16 product split into a signed
+high byte and an unsigned low byte of the second operand); the two sums
+with the rounding constant 8, shifted by 4. The commands leave with their
+banks and addresses. The last product of snapshot 8 marks the slot filled
+three cycles after its command, when its write is only two cycles away and
+no smoothing read can overtake it.
+
+Slots
+~~~~~
+
+``mos_slots`` keeps a head (oldest), a solve pointer and a tail (next free)
+over the ring of 12 slots, with counts of slots in use, filled slots
+waiting and scored slots waiting for the streamer. A first beat takes the
+tail; an abort gives back the newest slot. Smoothing of the slot at the
+solve pointer starts when a filled slot waits and the previous one has its
+score and all 72 result words written; the slot then counts as scored and
+the solve pointer moves on. The streamer frees the head.
+
+============= ===== ================================= =====================
+field         bits  written                           read by
+============= ===== ================================= =====================
+tag           16    first beat (``snap_tag``)         streamer
+set           1     first beat (``set_current``)      settings of the score
+exponent      6     end of smoothing                  streamer (as 8 bits)
+trace         24    end of smoothing                  streamer
+count         3     score done                        streamer
+clamp         1     score done                        streamer
+criterion     1     score done                        streamer
+============= ===== ================================= =====================
+
+``set_in_use[n]`` is high while any slot that took set ``n`` is not yet
+scored. ``slots_full_next`` tells the ingest that no slot will be free in
+the next cycle.
+
+Smoothing schedule
+~~~~~~~~~~~~~~~~~~
+
+Every entry of ``T`` is twice a sum of at most four forward-sum parts with
+coefficients of plus or minus one or two, and the trace of ``T`` is four
+times the sum of the eight real diagonal parts ``F[x][x]``. The table
+``SMOOTH_SCHEDULE`` in ``mos_pkg`` holds 132 steps, one forward-sum part
+each: 8 trace steps, then for each of the 36 entries in load order its 1 to
+4 distinct parts (124 steps). A step reads five banks. The answer is summed
+in two halves of three banks, and the next stage adds both halves, with
+the coefficient, into a 38-bit accumulator or into the trace sum. 38 bits
+hold ``T / 2`` for any 32-bit bank contents.
+
+With ``acc = T / 2``, ``e = bitlength(trace sum) - 20`` (0 when the trace
+sum is not positive). Both ``rnd(T, e)`` for ``e > 0`` and ``T << -e``
+are the upper 24 bits of ``W + 1``, where ``W`` is the low 25 bits of
+``acc`` shifted left by ``2 - e``. One stage shifts, the next rounds and
+writes the entry into a four-entry load queue, and adds the diagonal entries
+into the normalised trace ``t``. An entry's first step is issued only while
+fewer than four finished entries wait, so the queue never overflows when
+the eigensolver holds ``load_ready`` low. ``done`` hands ``e`` and ``t`` to
+the slot record; ``t`` stays on the scoring unit's ``trace`` input until
+the next pass.
+
+Cycle counts
+~~~~~~~~~~~~
+
+================================================== ========== ============
+step                                               budget     measured
+================================================== ========== ============
+one snapshot into the banks                        about 78   68 + 8
+smoothing pass, start to last load word            125        141
+same, waiting for a snapshot in hand               (none)     up to 207
+last beat to last load word, block idle            325        281
+last beat to result header, whole block            7,800      6,651
+sustained cycles per detection (workload)          7,600      6,510
+================================================== ========== ============
+
+The first four rows come from the memory-side unit bench and the last two
+from the top-level bench (``latency_cycles``, ``detection_cycles``). The
+pass is 16 cycles over its line because every entry reads its own parts,
+which needs no storage of ``T``; the idle latency stays within the sum of
+the ingest and smoothing lines.
+
+Clock gates
+~~~~~~~~~~~
+
+================== ============================================= =========
+gate               enable                                        flops
+================== ============================================= =========
+each bank          a command or any stage of its pipeline valid  about 190
+product pipeline   a run, or any pipeline stage or done bit set  about 430
+smoothing          start, or the pass busy                       about 390
+slot records       a first beat, end of smoothing or score done  about 600
+================== ============================================= =========
+
+Ports
+~~~~~
+
+Every unit also has ``clk`` and ``rst_n`` (``core_rst_n``), and
+``test_mode`` where it holds a clock gate. Buses of the six banks are
+packed by bank, bank 0 in the low bits.
+
+``mos_cmac``:
+
+========================================= ===== ======= ==========================
+port                                      dir   width   function
+========================================= ===== ======= ==========================
+``snap_valid``, ``snap_data``,            in    1, 128, snapshot stream
+``snap_last``                                   1
+``snap_ready``                            out   1       snapshot stream
+``hold``                                  in    1       smoothing busy
+``slots_full_next``                       in    1       no slot next cycle
+``free_slot``                             in    4       slot of a first beat
+``detection_open``                        out   1       first beat kept
+``detection_abort``                       out   1       newest slot given back
+``detection_filled``                      out   1       covariance complete
+``event_framing``                         out   1       detection discarded
+``discarding``                            out   1       STATUS[16]
+``command_valid``, ``command_first``      out   1, 1    a product, plain write
+``command_real_bank``, ``_address``,      out   3, 9,   real part command
+``_data``                                       32
+``command_imaginary_valid``, ``_bank``,   out   1, 3,   imaginary part command
+``_address``, ``_data``                         9, 32
+========================================= ===== ======= ==========================
+
+``mos_bank_arbiter``:
+
+========================================= ===== ======= ==========================
+port                                      dir   width   function
+========================================= ===== ======= ==========================
+``ingest_*``                              in            the two ingest commands
+``write_valid``, ``write_ready``          in,   1, 1    result write-back
+                                          out
+``write_slot``, ``write_index``,          in    4, 7,   slot, result index, word
+``write_data``                                  24
+``smooth_valid``, ``smooth_ready``        in,   1, 1    smoothing step
+                                          out
+``smooth_mask``, ``smooth_address``,      in    6, 54,  banks read, addresses,
+``smooth_tag``                                  13      tag
+``smooth_answer_valid``, ``_tag``,        out   1, 13,  answer four cycles later
+``_words``                                      192
+``read_valid``, ``read_ready``            in,   1, 1    streamer word request
+                                          out
+``read_slot``, ``read_index``             in    4, 7
+``read_answer_valid``, ``_data``          out   1, 24   answer four cycles later
+``bank_valid``, ``bank_kind``             out   6, 12   bank commands
+``bank_address``, ``bank_data``           out   54, 192
+``bank_read_words``                       in    192     read words of the banks
+========================================= ===== ======= ==========================
+
+``mos_bank`` and ``mos_sram``:
+
+========================================= ===== ======= ==========================
+port                                      dir   width   function
+========================================= ===== ======= ==========================
+``command_valid``, ``command_kind``       in    1, 2    read 0, write 1,
+                                                        accumulate 2, first 3
+``command_address``, ``command_data``     in    9, 32
+``read_word``                             out   32      read word beside the macro
+``select``, ``write`` (``mos_sram``)      in    1, 1    port 0; port 1 tied off
+``address``, ``write_data``               in    9, 32
+``read_data``                             out   32      valid after the falling
+                                                        edge
+========================================= ===== ======= ==========================
+
+``mos_slots``:
+
+========================================= ===== ======= ==========================
+port                                      dir   width   function
+========================================= ===== ======= ==========================
+``detection_open``, ``open_tag``,         in    1, 16,  first beat, its tag and set
+``open_set``                                    1
+``detection_abort``, ``detection_filled`` in    1, 1    from the ingest
+``free_slot``, ``slots_full_next``        out   4, 1    to the ingest
+``smooth_start``, ``solve_slot``          out   1, 4    start of a pass, its slot
+``solve_set``                             out   1       set of the slot solved
+``smooth_done``, ``smooth_exponent``,     in    1, 6,   end of the pass
+``smooth_trace``                                24
+``results_done``                          in    1       last result word written
+``score_done``, ``score_count``,          in    1, 3,   score record
+``score_clamp``, ``score_criterion``            1, 1
+``stream_valid``, ``stream_slot``,        out           record of the head slot,
+``stream_tag``, ``stream_count``,                       as the streamer's
+``stream_exponent``, ``stream_trace``,                  ``slot_*`` inputs
+``stream_clamp``, ``stream_criterion``
+``stream_done``                           in    1       head slot freed
+``slots_in_use``, ``set_in_use``          out   4, 2    to the registers
+========================================= ===== ======= ==========================
+
+``mos_smooth``:
+
+========================================= ===== ======= ==========================
+port                                      dir   width   function
+========================================= ===== ======= ==========================
+``start``, ``slot``                       in    1, 4    start of a pass
+``busy``                                  out   1       start to last load word
+``read_*``, ``answer_*``                  mixed         to and from the arbiter
+``load_valid``, ``load_ready``,           mixed 1, 1,   the eigensolver's load
+``load_data``, ``load_last``                    24, 1   port
+``done``, ``exponent``, ``trace``         out   1, 6,   end of the pass
+                                                24
+========================================= ===== ======= ==========================
+
+Unit benches
+~~~~~~~~~~~~
+
+The benches in ``tb/unit/memory`` run in the simulator with the behavioural
+SRAM model ``tb/models``, whose read data is unknown from 1 ns after each
+rising edge until 3 ns after the falling edge. ``run_units.sh`` builds and
+runs them and fails unless each ends with a pass.
+
+* ``mos_bank_tb``: the arbiter and six banks under random ingest, write-back,
+  smoothing and streamer traffic, with accumulates one, two and four cycles
+  apart, against a model memory.
+* ``mos_slots_tb``: one detection through every state, an abort, twelve
+  slots in use with the full flag, and the records in order.
+* ``mos_memory_tb``: ingest, banks, slots and smoothing on 24 detections
+  (full scale, zero, random, single sources, with short and long faulty
+  detections between them), at random and full beat rate and with a slow
+  ``load_ready``; every load word, ``e`` and ``t`` against
+  ``memory_vectors.py``, which follows the plan's arithmetic and is compared
+  with the reference model on every detection.

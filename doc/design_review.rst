@@ -1,0 +1,153 @@
+Design review
+=============
+
+The plan was read against the requirements by reviewers who had no part in
+it, in two rounds. The first round (R1 to R12) worked through ordinary
+operation, limits and mode changes, and the budgets. The second round (S1 to
+S5) added cases from a later reading of the plan. Each row gives the failing
+case, its severity, what changed, and the test or run that covers it. A
+covering item marked "open" does not exist yet or does not pass yet, and is
+listed in ``tb/pending`` or ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1
+     - A -6 dBFS target on every channel adds 2.69e8 to a diagonal word per
+       snapshot, so eight snapshots pass 2^31 and the word wraps.
+     - high
+     - Each real product sum is rounded by 2^-4 before it is accumulated;
+       eight full-scale snapshots reach at most 2^30.
+     - bench records ``full_scale_min`` and ``one_source_m3dbfs`` against the
+       model
+   * - R2
+     - A noise-free source at 30 degrees, scaled from its largest entry, wraps
+       the first new diagonal.
+     - high
+     - The smoothed matrix is normalised from its trace; the CORDIC x and y
+       paths are two bits wider than an entry.
+     - bench records ``noise_free_30deg`` and ``noise_free_broadside``;
+       saturation assertions in the rotation lane and angle unit
+   * - R3
+     - With a_qq < a_pp the vectoring input lies outside the convergence
+       range and the rotation grows a_pq.
+     - medium
+     - Both vectoring inputs are negated when a_qq < a_pp and the diagonal
+       update takes its sign from that; the length is scaled by the inverse
+       gain off the loop.
+     - bench record ``unequal_power``; eigensolver unit bench case with
+       negative x
+   * - R4
+     - A single strong source leaves noise eigenvalues at or below zero, the
+       logs are undefined and MDL picks 7.
+     - high
+     - Every eigenvalue is floored at a programmable fraction of the trace
+       (default 2^-16) before the log, and the header flags it.
+     - bench records ``single_40db``, ``single_60db``, ``single_80db``,
+       ``single_noise_free`` (count 1 expected)
+   * - R5
+     - A register in front of the AXI4-Lite clock gate passes each edge one
+       core cycle late.
+     - high
+     - ``axi_clk_en`` drives the gate's enable directly; the gate's latch
+       samples it.
+     - bench AXI4-Lite master on the true clk/2 phase with inputs random
+       until 14.7 ns after each edge, in every run
+   * - R6
+     - One-cycle core events are missed or doubled by the AXI4-Lite clock,
+       and ``irq`` stops with it.
+     - high
+     - Interrupt status, counters and ``irq`` run on ``clk``; register writes
+       reach the core as one-core-cycle strobes.
+     - bench run ``interrupts`` (results on both core-cycle parities, and
+       ``axi_clk_en`` held low across a result)
+   * - R7
+     - The reduced outline leaves the logic region too dense to route, and
+       north or south pins can end up over a bank.
+     - high
+     - The base is sized from the reduced outline, channel logic is fenced
+       in both revisions, and north and south pins stay between die x 728
+       and 1,263 um.
+     - reduced-outline trial after the first global placement (runs/);
+       the floorplan check rejects a pin east of 1,263 um
+   * - R8
+     - An asynchronous ``axi_rst_n`` edge clears the offset flops at
+       different times across the block.
+     - medium
+     - Both resets are asserted and released through two-stage
+       synchronisers, so every reset edge inside is a timed path.
+     - constraints give both reset ports input delays (no false path);
+       bench run ``resets`` asserts ``axi_rst_n`` in each cycle of a transfer
+   * - R9
+     - A core reset in mid-detection misframes ingest for every later
+       detection.
+     - medium
+     - Framing counts from the first beat after reset; a detection whose
+       ``snap_last`` is not on its 24th beat is discarded and flagged.
+       (S1 removed the plan's discard-after-reset rule.)
+     - bench run ``resets`` with ``rst_n`` at each beat position 1 to 24
+   * - R10
+     - The SRAM supply rings are walled in on met1 to met4 and can only be
+       joined from met5.
+     - high
+     - met5 carries the top-level grid's horizontal straps over the block,
+       joining the met4 straps and every SRAM ring.
+     - power grid stage with check_power_grid on both nets; open until the
+       layout sign-off run
+   * - R11
+     - Two plain micro-rotations a cycle do not fit 13.333 ns at ss, and one
+       a cycle misses the 44-cycle rotation bound.
+     - high
+     - The angle unit takes one doubled vectoring step a cycle with one
+       carry-propagate add on its sign path, and its direction bits turn the
+       cosine and sine pair directly.
+     - ``mos_cordic`` synthesised and timed alone at ss (runs/cordic_ss.rst);
+       bench figure ``rotation_cycles``
+   * - R12
+     - The locked ``cells`` figure is twice the planned size.
+     - medium
+     - No change: it is a ceiling. The planned size is reported at every
+       synthesis against the estimate.
+     - cell count at each synthesis in runs/ and the README
+   * - S1
+     - The first whole detection after every core reset is thrown away by
+       the discard-after-reset rule.
+     - high
+     - The rule is deleted; the 24-beat check alone rejects a cut detection.
+     - bench run ``resets`` (reset between detections and at each beat)
+   * - S2
+     - A rank-one detection with its trace just under 2^23 wraps its
+       eigenvalue negative after the last rotation.
+     - high
+     - The trace is normalised below 2^22, leaving one guard bit.
+     - bench record ``rank_one_limit``; saturation assertions
+   * - S3
+     - An ``axi_rst_n`` synchronised on the core clock can clear
+       ``s_axi_awready`` in the middle of an AXI4-Lite cycle, too late for
+       the master.
+     - high
+     - The ``axi_rst_n`` synchroniser runs on the AXI4-Lite clock, so the
+       port's outputs change only at its edges; the reset's minimum length is
+       given in AXI4-Lite cycles.
+     - bench run ``resets``; timing of the clear paths in the layout sign-off
+   * - S4
+     - The plan's fallback for the angle unit turns the lanes by twice the
+       angle or misses the 44-cycle bound.
+     - medium
+     - The design uses the fallback form from the start: doubled vectoring
+       steps whose direction bits drive the cosine and sine pair, so the
+       same bits turn by the half angle.
+     - eigensolver unit bench; bench figure ``rotation_cycles``
+   * - S5
+     - A detection can be scored with a half-updated offset table.
+     - medium
+     - Settings go to a shadow set and are copied, together, into a second
+       active set at a frame event after a commit; each detection keeps the
+       set it took at its first beat.
+     - bench run ``collisions``

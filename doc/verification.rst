@@ -1,0 +1,202 @@
+Verification of the model-order selector
+========================================
+
+The block is checked at its ports by one self-checking testbench,
+``tb/mos_tb.sv`` (top ``mos_tb``, instance ``dut``). It is written from the
+interface document and the plan, not from the RTL. Every result beat is
+compared exactly with the reference model's vectors in ``tests/cases/``, so
+the arithmetic of the plan is checked bit for bit through the whole chain.
+
+Environment
+-----------
+
+The bench models the SoC around the block:
+
+* ``clk`` from ``+period_ns`` (13.333 ns by default). Outputs are sampled
+  50 ps before each core edge and inputs change 1 ns after it, so no bench
+  process races the design in zero-delay simulation.
+* An AXI4-Lite master on the true ``clk``/2 phase. ``axi_clk_en`` is high in
+  the core cycle that ends at each even core edge. The master samples only at
+  those edges, and its inputs hold random values from just after each edge
+  until 14.7 ns after it. A clock gate that opens one core cycle late (R5)
+  therefore takes garbage and answers out of turn.
+* A snapshot source with random gaps, and a result sink that is always ready,
+  randomly ready, held, holds only the last beat until a chosen edge, or
+  steers the header onto a chosen core-cycle parity.
+* Scoring settings for a record: CONFIG and OFFSET0 to 7 are written, COMMIT
+  is armed, ``frame_sync`` is raised for one cycle until COMMIT[0] reads 0,
+  and then the detection is sent.
+
+The expected result of a detection is the record's beats from
+``results.hex``. The bench puts in the header's tag (each send may use a tag
+of its own, so order is visible) and its sequence number, which counts
+results since the core reset. A detection is owed a result only if the bench
+framed it as 24 beats of one record in order with ``snap_last`` on the 24th,
+and only if the set it took holds the record's settings. Results must come
+in the order of first beats, with ``res_last`` on exactly the last beat.
+
+Checks that hold in every run
+-----------------------------
+
+* Each result beat exactly, its count (5 + 4k) and ``res_last``.
+* A result beat held with its data until taken; no result beat with no
+  detection owed.
+* ``snap_ready`` and ``res_valid`` low from the second core edge after
+  ``rst_n`` falls until the second core edge after it rises. The bench keeps
+  its own copy of both synchronisers to find those edges.
+* No address or data taken and no response given by the register port from
+  the second AXI4-Lite edge after ``axi_rst_n`` falls until the second edge
+  after it rises, and ``irq`` low over the same time.
+* Register port outputs change only across an AXI4-Lite edge, also while
+  ``axi_clk_en`` is held low.
+* Responses counted against requests: no B or R response that is not owed, a
+  response held until taken, R in the AXI4-Lite cycle after its address, one
+  write and one read at a time, and at the end of the run every request
+  answered or cut by a reset.
+* No control output unknown once the resets have acted.
+* A watchdog on core cycles.
+
+Runs
+----
+
+The runs are the ``plusargs`` entries of ``design.json``: ``+test=NAME`` for
+each name below, with ``+part=0``, ``+part=1`` and ``+part=2`` for
+``resets``. ``+seed=N`` changes the random choices and ``+cases=DIR`` the
+vector folder. Each run ends with ``BENCH PASS``, or ``BENCH FAIL`` and the
+reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 16 14
+
+   * - run
+     - what it covers
+     - finding or rule
+     - figures
+   * - ``workload``
+     - 8 default-settings records back to back, sink always ready
+     - throughput, power activity
+     - ``detection_cycles``, ``latency_cycles``, ``rotation_cycles``
+   * - ``latency``
+     - the review records (``r1_`` to ``r4_``, ``trace_``, ``zero_``) one at
+       a time on an idle block, random gaps and sink; ROT_MAX read
+     - R1 to R4, upper limit, zero input
+     - ``latency_cycles``, ``rotation_cycles``
+   * - ``scenes``
+     - the AIC, offset and floor-shift records back to back, settings
+       committed between them
+     - scoring, settings sets
+     -
+   * - ``slots_full``
+     - 14 detections with the sink held: the 13th first beat waits while 12
+       slots are in use and STATUS shows 12, and is taken only after the
+       first result has gone; all 14 checked in order
+     - slots, order
+     -
+   * - ``resets``
+     - ``rst_n`` at beat positions N+1, N+4, ... up to 24 (N = 0, 1, 2) with
+       an older detection in flight, the source reset with it or not; the
+       next whole detection checked. Part 0: core reset in mid-result,
+       STATUS[0] in reset, registers kept. Part 1: ``axi_rst_n`` at 10
+       core-cycle phases of a write and of a read, and during a detection
+       that took a set forcing seven sources. Part 2: both resets together
+     - R8, R9, resets
+     -
+   * - ``framing``
+     - short (10 beats, 1 beat) and long (29 beats, 48 beats) detections
+       dropped and counted, IRQ FRAMING, STATUS[16]; good detections around
+       them
+     - framing
+     -
+   * - ``collisions``
+     - every row of "Requests that meet" that the ports reach (below)
+     - requests that meet
+     -
+   * - ``interrupts``
+     - headers and last beats steered onto alternate core-cycle parities, one
+       RESULT interrupt per result; ``axi_clk_en`` held low across a last
+       beat with ``irq`` expected within 2 core cycles; CLAMP, FRAMING and
+       COMMIT each on its own enable
+     - R6
+     -
+   * - ``regs``
+     - ID, reset values, SLVERR on unmapped reads and writes, unnamed fields,
+       writes to read-only registers, ``wstrb`` on OFFSET and CONFIG,
+       back-to-back offset writes with AW first, W first and both together,
+       commit, ROT_MAX clear
+     - registers, R5
+     -
+
+``resets`` part 0, ``regs`` and ``collisions`` start from random inputs
+(``rst_n`` and ``axi_rst_n`` included) for six cycles before the first reset.
+Every reset in the runs is at its minimum length (8 core cycles, or 4
+AXI4-Lite cycles) except the one that reads STATUS[0] while the core is in
+reset. An access follows every reset in the first cycle after it ends: the
+source offers a beat and the master offers a write as soon as the bench
+releases the reset.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+The bench cannot see when inside the block a write acts, so each meeting is
+found by a sweep or a measurement at the ports:
+
+* Write and read of one register (CONFIG, OFFSET3, IRQ_ENABLE) offered
+  together and taken at one AXI4-Lite edge: the read returns the old value.
+* Offset write against the frame event that applies a commit: the frame
+  event is swept from 4 cycles before to 4 after the write. Every trial must
+  leave the new value in the shadow and one of the two values in the active
+  set, old before the meeting and new after it.
+* COMMIT write against a frame event, swept the same way: the commit is never
+  lost and takes effect exactly once, at that event or the next.
+* IRQ_STATUS.RESULT against its W1C clear: the clear's core cycle is found
+  from ``irq`` falling after a COMMIT clear (``irq`` is one register after
+  the status), then last beats are released one cycle after, at, and before
+  it. At the meeting ``irq`` must never drop and the bit must stay set.
+* ``frame_sync`` held high (one event), pulses two cycles apart, and a frame
+  event in the cycle of a first beat. The last commit moves every offset by
+  one constant, which leaves the result unchanged, because the interface
+  does not say which set such a detection takes.
+* A commit held while a detection that took the other set waits, and applied
+  once that detection is scored.
+
+The rows on ROT_MAX against a rotation end, counter increments against reads
+and bank requests are not reachable from the ports and are left to the unit
+benches.
+
+Figures
+-------
+
+``FIGURE detection_cycles`` is the mean spacing of result headers from the
+second header on in the workload run. ``FIGURE latency_cycles`` is the worst
+count of core cycles from the last snapshot beat taken to the first cycle the
+header is offered, over detections that found the block idle (no detection
+owed and no result under way). ``FIGURE rotation_cycles`` is ROT_MAX read at
+the end of the run.
+
+Status
+------
+
+Every run was seen to fail on a stand-in design with one fault switched in
+at a time: a register in front of the AXI4-Lite clock gate, a W1C clear that
+beats a set, sets that survive ``axi_rst_n``, no discard after a long
+detection, a sequence number kept over ``rst_n``, ``snap_ready`` high in
+reset, interrupt logic on the AXI4-Lite clock, and one flipped result bit.
+
+On the first full RTL all eleven runs pass in Verilator in 7.4 s together
+(658,000 core cycles), with ``detection_cycles`` 6,510, ``latency_cycles``
+6,717 and ``rotation_cycles`` 37. The RESULT bit meets its W1C clear exactly
+at the cycle the interface gives. The runs also pass in the four-state
+simulator on the stand-in design, not yet on the RTL.
+
+Limits
+------
+
+* The expected results are only as right as the reference model.
+* The sweeps find the meeting cycle from port behaviour. They show that
+  neither request is lost there, but a design that meets one cycle away from
+  where the interface puts it passes.
+* The bench does not know which set a detection takes when its first beat
+  meets a frame event that applies a commit. The interface does not say.
+* Results cut by a core reset are dropped by the bench as by a receiver reset
+  with ``rst_n``.
