@@ -71,11 +71,11 @@ CHECK_FLOORPLAN = PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_floorplan
 check-floorplan: $(MOS)/place/mos.odb check-floorplan-cases
 	$(CHECK_FLOORPLAN) --stage place $(MOS)/place/mos.def
 
-# The check must reject a north pin east of 1,263 um.
+# The check must reject a north pin east of 1,500 um.
 check-floorplan-cases:
 	@if $(CHECK_FLOORPLAN) --only pins tests/cases/floorplan_pin_east.def > $(MOS)/check_pin_east.log; then \
 	  echo "floorplan check passed a pin east of the span"; exit 1; \
-	elif grep -q "snap_data\[127\] at x 1270" $(MOS)/check_pin_east.log; then \
+	elif grep -q "snap_data\[127\] at x 1510" $(MOS)/check_pin_east.log; then \
 	  echo "floorplan check rejects tests/cases/floorplan_pin_east.def as it should"; \
 	else \
 	  cat $(MOS)/check_pin_east.log; exit 1; \

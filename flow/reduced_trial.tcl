@@ -1,7 +1,8 @@
 source flow/settings.tcl
 source flow/procs.tcl
 set out $::env(STAGE_DIR)
-set reduced_cut 141                  ;# east 5% of the length, given to the neighbour
+# east 5% of the length goes to the neighbour, in whole sites
+set reduced_cut [expr {round(0.05 * [lindex $die_box 2] / 0.46) * 0.46}]
 
 # DESIGN
 read_lef $tech_lef

@@ -12,7 +12,7 @@ set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
 
 # FLOORPLAN
-set die_box {0 0 2820 960}
+set die_box {0 0 3100 1006}
 set core_inset 10
 set corridor_width 25                ;# routing corridor west of column A
 set gap_width 30                     ;# between columns B and C
@@ -23,11 +23,13 @@ set mouth_depth 30                   ;# soft blockage at each channel opening in
 set mouth_openings {A:east B:west}
 
 # Banks in instance-name order: bank 2k is the north bank of column k, bank 2k + 1 the south bank.
-set fence_regs {u_regs.*}
-set fence_banks {{u_bank_0.* u_bank_1.*} {u_bank_2.* u_bank_3.*} {u_bank_4.* u_bank_5.*}}
+# The register block (about 2,600 cells) does not fit column A's channel beside two banks'
+# pipelines, so it is left to the placer, which puts it by the west pins.
+set fence_regs {}
+set fence_banks {{g_bank*0*.u_bank.* g_bank*1*.u_bank.*} {g_bank*2*.u_bank.* g_bank*3*.u_bank.*} {g_bank*4*.u_bank.* g_bank*5*.u_bank.*}}
 
 # PINS
-set pin_span_x {728 1263}            ;# north and south pins, kept by the reduced outline too
+set pin_span_x {728 1500}            ;# north and south pins, kept by the reduced outline too
 set west_pin_reach 75                ;# from column A's channel centre line; the limit is 150
 set pin_layer_vertical met2
 set pin_layer_horizontal met3

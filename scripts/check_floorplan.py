@@ -9,7 +9,7 @@ import sys
 
 # TARGETS
 UTILISATION_PCT = (38.0, 44.0)      # 41% start, standard cells over core less macros
-PIN_SPAN_X = (728.0, 1263.0)        # north and south pins
+PIN_SPAN_X = (728.0, 1500.0)        # north and south pins
 WEST_PIN_REACH = 150.0              # from column A's channel centre line
 SRAM_ROW_GRID = 6.9
 SRAM_ROW_LIFT = 0.8

@@ -3,16 +3,16 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN mos ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 2820000 960000 ) ;
+DIEAREA ( 0 0 ) ( 3100000 1006000 ) ;
 PINS 5 ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER met2 ( -70 -245 ) ( 70 245 )
-        + FIXED ( 766590 959755 ) N ;
+        + FIXED ( 766590 1005755 ) N ;
     - irq + NET irq + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER met3 ( -400 -150 ) ( 400 150 )
-        + FIXED ( 2819600 482460 ) N ;
+        + FIXED ( 3099600 502460 ) N ;
     - res_last + NET res_last + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER met2 ( -70 -245 ) ( 70 245 )
@@ -20,10 +20,10 @@ PINS 5 ;
     - s_axi_awvalid + NET s_axi_awvalid + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER met3 ( -400 -150 ) ( 400 150 )
-        + FIXED ( 400 372300 ) N ;
+        + FIXED ( 400 392300 ) N ;
     - snap_data[127] + NET snap_data[127] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER met2 ( -70 -245 ) ( 70 245 )
-        + FIXED ( 1270090 959755 ) N ;
+        + FIXED ( 1510090 1005755 ) N ;
 END PINS
 END DESIGN
