@@ -306,8 +306,8 @@ module mos
     .eig_data    (result_data),
     .trace       (smooth_trace),
     .criterion   (score_criterion),
-    .floor_shift (set_floor_shift[5*solve_set +: 5]),
-    .offsets     (set_offsets[256*solve_set +: 256]),
+    .floor_shift (solve_set ? set_floor_shift[9:5] : set_floor_shift[4:0]),
+    .offsets     (solve_set ? set_offsets[511:256] : set_offsets[255:0]),
     .done        (score_done),
     .count       (score_count),
     .clamp       (score_clamp)

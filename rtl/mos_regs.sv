@@ -217,9 +217,15 @@ module mos_regs (
       set_offsets <= '0;
     end else if (commit_apply) begin
       set_current <= set_other;
-      set_criterion[set_other] <= config_criterion;
-      set_floor_shift[5*set_other +: 5] <= config_floor_shift;
-      set_offsets[256*set_other +: 256] <= shadow_offset;
+      if (set_other) begin
+        set_criterion[1] <= config_criterion;
+        set_floor_shift[9:5] <= config_floor_shift;
+        set_offsets[511:256] <= shadow_offset;
+      end else begin
+        set_criterion[0] <= config_criterion;
+        set_floor_shift[4:0] <= config_floor_shift;
+        set_offsets[255:0] <= shadow_offset;
+      end
     end
   end
 
@@ -261,9 +267,12 @@ module mos_regs (
   assign read_take = s_axi_arvalid & s_axi_arready;
   assign rvalid_next = read_take | (s_axi_rvalid & ~s_axi_rready);
 
-  assign current_criterion = set_criterion[set_current];
-  assign current_floor_shift = set_floor_shift[5*set_current +: 5];
-  assign current_offset = set_offsets[256*set_current + 32*read_index[2:0] +: 32];
+  logic [7:0][31:0] current_offsets;
+
+  assign current_criterion = set_current ? set_criterion[1] : set_criterion[0];
+  assign current_floor_shift = set_current ? set_floor_shift[9:5] : set_floor_shift[4:0];
+  assign current_offsets = set_current ? set_offsets[511:256] : set_offsets[255:0];
+  assign current_offset = current_offsets[read_index[2:0]];
 
   always_comb begin
     read_value = 32'd0;

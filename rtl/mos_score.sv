@@ -417,7 +417,10 @@ module mos_score (
   end
 
   assign criterion_next = (criterion ? (24'(spread) <<< 4) : (24'(spread) <<< 3)) + $signed({6'd0, penalty});
-  assign offset_selected = offsets[32*tail_three_k +: 32];
+  logic [7:0][31:0] offset_words;
+
+  assign offset_words = offsets;
+  assign offset_selected = offset_words[tail_three_k];
 
   always_ff @(posedge score_clk) begin
     tail_one_k <= record_k;
