@@ -26,3 +26,63 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# PORTS OUTSIDE THE LOCKED LIST
+# Both resets enter two-stage synchronisers and are timed as data: rst_n on clk with the control pins'
+# budget, axi_rst_n on axi_clk with the register port's.
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 6.7]
+
+[[timing.port]]
+name = ["axi_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 14.7]
+
+# Scan ports carry nothing in use; they keep the east pins' budget so that no endpoint is unconstrained.
+[[timing.port]]
+name = ["scan_in*", "scan_en", "test_mode"]
+modes = ["func"]
+input_ns = [0.0, 6.7]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 6.7]
+
+# Shift at 25 MHz: the block keeps 16 ns of each scan port path and leaves 24 ns to the neighbour, the
+# wiring between them and the uncertainty. Functional ports keep their functional budgets.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 24.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 24.0]
+
+[[timing.port]]
+name = ["snap_*"]
+modes = ["shift"]
+input_ns = [0.0, 5.3]
+output_ns = [0.0, 5.3]
+
+[[timing.port]]
+name = ["res_*"]
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = ["s_axi_*", "axi_rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 14.7]
+output_ns = [0.0, 14.7]
+
+[[timing.port]]
+name = ["frame_sync", "irq", "axi_clk_en", "rst_n", "scan_en", "test_mode"]
+modes = ["shift"]
+input_ns = [0.0, 6.7]
+output_ns = [0.0, 6.7]
