@@ -1,0 +1,56 @@
+# EQUIVALENCE
+# The netlist is proved against the RTL in functional mode. Scan is held off and the scan outputs, which
+# the RTL ties low, are taken off both sides.
+BUILD ?= build
+PYTHON ?= python3
+EQ_NETLIST ?= $(BUILD)/mos/place/mos.v
+EQ_DIR ?= $(BUILD)/mos/eqcheck
+EQ_WALL_S ?= 3600
+EQ_THREADS ?= 4
+EQ_KIT := $(PDK_ROOT)/sky130A/libs.ref
+EQ_LIBS := $(EQ_KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	$(EQ_KIT)/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+EQ_STAGES ?= $(BUILD)/mos/synth/stages
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+ifndef DESIGN_TOP
+DESIGN_JSON ?= design.json
+design_field = $(shell $(PYTHON) -c 'import json; value = json.load(open("$(DESIGN_JSON)"))$(1); print(" ".join(value) if isinstance(value, list) else value)')
+DESIGN_TOP := $(call design_field,["top"])
+DESIGN_FILES := $(call design_field,["files"])
+endif
+
+.PHONY: eqcheck
+eqcheck:
+	test -f $(EQ_NETLIST) || { echo "eqcheck: no netlist $(EQ_NETLIST)"; exit 1; }
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	gatesyn ref --top $(DESIGN_TOP) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out --threads $(EQ_THREADS) \
+		--findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/reference.v $(DESIGN_FILES) > $(EQ_DIR)/ref.log 2>&1 \
+		|| { tail -n 20 $(EQ_DIR)/ref.log; exit 1; }
+	grep -E '^(x|z|undriven|full_case|parallel_case|latch) ' $(EQ_DIR)/in/findings.txt || true
+	$(PYTHON) tools/drop_outputs.py --top $(DESIGN_TOP) --port scan_out $(EQ_NETLIST) $(EQ_DIR)/in/netlist.v
+	if [ -d $(EQ_STAGES) ]; then cp -r $(EQ_STAGES) $(EQ_DIR)/in/stages; fi
+	{ echo "input_paths:"; \
+	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
+	  echo "verilog_design1_top: '$(DESIGN_TOP)'"; \
+	  echo "verilog_design2_top: '$(DESIGN_TOP)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(EQ_LIBS)))]"; \
+	  echo "mode: replace"; \
+	  if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/in/findings.txt; \
+	    then echo "golden_x: dont_care"; else echo "golden_x: free"; fi; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [clk]"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "control_rule: off"; \
+	  echo "budget_wall_s: $(EQ_WALL_S)"; \
+	  echo "threads: $(EQ_THREADS)"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; \
+	  if [ -d $(EQ_DIR)/in/stages ]; then echo "hints: ['in/stages']"; fi; \
+	} > $(EQ_DIR)/job.yaml
+	cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+		tail -n 5 run.log; echo "eqcheck: exit $$status"; exit $$status

@@ -1,0 +1,4 @@
+-include tools/synth.mk
+-include tools/eqcheck.mk
+-include tools/pnr.mk
+-include tools/sim.mk
