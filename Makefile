@@ -7,7 +7,7 @@ BUILD := build
 SIGNOFF := signoff
 CONFIG := signoff/mos.toml
 
-.PHONY: all ci cases check-cases model-test bench early signoff clean
+.PHONY: all ci cases check-cases model-test bench bench-ci early signoff clean
 
 all: place
 
@@ -28,14 +28,18 @@ model-test:
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
+bench-ci:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci -j $(THREADS)
+
 early: place
-	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/mos/place/mos.def --out $(BUILD)/signoff/early
+	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/mos/place/mos.def --out $(BUILD)/signoff/early -j $(THREADS)
 
 signoff:
 	$(SIGNOFF) run $(CONFIG)
 
 # CI
-ci: model-test check-cases bench place eqcheck early check-floorplan
+ci:
+	scripts/ci.sh
 
 clean:
 	rm -rf $(BUILD)/mos $(BUILD)/signoff
