@@ -7,7 +7,7 @@ BUILD := build
 SIGNOFF := signoff
 CONFIG := signoff/mos.toml
 
-.PHONY: all ci cases check-cases model-test bench bench-ci early signoff clean
+.PHONY: all ci cases check-cases model-test bench bench-ci early signoff doc-picture clean
 
 all: place
 
@@ -36,6 +36,13 @@ early: place
 
 signoff:
 	$(SIGNOFF) run $(CONFIG)
+
+# README PICTURE
+# Generated from the placed layout by flow/picture.tcl; committed.
+doc-picture: $(BUILD)/mos/place/mos.odb
+	mkdir -p doc/pictures
+	$(STAGE_ENV) PICTURE_DEF=$(BUILD)/mos/place/mos.def PICTURE_FILE=doc/pictures/place.png PICTURE_RESOLUTION=3.2 \
+		$(PICTURE) flow/picture.tcl > $(BUILD)/mos/doc_picture.log 2>&1
 
 # CI
 ci:
