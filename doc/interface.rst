@@ -202,6 +202,8 @@ shadow OFFSET or CONFIG write in the cycle    the copy takes the shadow value fr
 of the frame event that applies a commit      the write, and the write stays in the shadow
 COMMIT write in the cycle of a frame event    the commit is armed and waits for the next
                                               frame event
+first beat of a detection in the cycle of a   the detection takes the set that was current
+frame event that applies a commit             before the event
 ROT_MAX write in the cycle a rotation ends    the register is cleared, and that rotation is
                                               not counted
 counter increment and read in one cycle       the read returns the value from before

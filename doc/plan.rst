@@ -185,28 +185,38 @@ correct the penalty for its array.
 Units
 -----
 
-========================= ============================================================== ============
-unit                      function                                                       cells (est.)
-========================= ============================================================== ============
-``mos_cmac``              snapshot double buffer, one complex product per cycle, two     5,000
+========================= ============================================================ ========= ===========
+unit                      function                                                     planned   synthesised
+========================= ============================================================ ========= ===========
+``mos_cmac``              snapshot double buffer, one complex product per cycle, two   5,000     4,955
                           accumulate commands per cycle to the banks
-``mos_bank``,             six bank-side pipelines with their read-modify-write adders,   3,500
-``mos_bank_arbiter``,     fixed-priority arbitration, the SRAM wrapper
+``mos_bank``,             six bank-side pipelines with their read-modify-write         3,500     4,462
+``mos_bank_arbiter``,     adders, fixed-priority arbitration, the SRAM wrapper
 ``mos_sram``
-``mos_smooth``            subarray, forward-backward and unitary sums, normalisation,    3,000
-                          working-array load
-``mos_jacobi``,           pivot control, angle unit, rotation lane(s), 100-entry          17,000
+``mos_smooth``            subarray, forward-backward and unitary sums,                 3,000     3,486
+                          normalisation, working-array load
+``mos_jacobi``,           pivot control, angle unit, rotation lane(s), 100-entry       17,000    21,535
 ``mos_cordic``,           working array, sort and write-back
 ``mos_rotation_lane``,
 ``mos_work_array``
-``mos_score``             floor, log, division, MDL and AIC, offsets, argmin             4,500
-``mos_stream``            result packets                                                 800
-``mos_regs``              AXI4-Lite slave, settings, interrupts, counters                2,500
-``mos_slots``,            12 detection slots in arrival order, clock gates, reset        700
+``mos_score``             floor, log, division, MDL and AIC, offsets, argmin           4,500     2,992
+``mos_stream``            result packets                                               800       1,274
+``mos_regs``              AXI4-Lite slave, settings, interrupts, counters              2,500     2,631
+``mos_slots``,            12 detection slots in arrival order, clock gates, reset      700       1,095
 ``mos_clock_reset``,      synchronisers
 ``mos_clock_gate``,
 ``mos_reset_sync``
-========================= ============================================================== ============
+total                                                                                  37,000    42,430
+========================= ============================================================ ========= ===========
+
+The synthesised counts come from ``make synth`` at commit ``be43d8c``
+(``build/mos/synth/cells.txt``; ``mos_slots`` includes the top's own 253
+cells). With one lane the block lands at 42,430 cells, just over the
+34,000 to 42,000 that the specification expects, so ``LANES`` stays at 1: a
+second lane adds the lane and a wider array write path and moves further
+away from 38,000 placed cells. The eigensolver is 4,500 cells over its
+estimate, mostly the array's per-entry write muxes and the lane's partial
+product registers.
 
 Detection slots
 ~~~~~~~~~~~~~~~
@@ -222,11 +232,12 @@ Banks
 ~~~~~
 
 Each bank is a sky130_sram_2kbyte_1rw1r_32x512_8 behind ``mos_sram``, using
-port 0 only. Slot ``n`` owns words ``42 n`` to ``42 n + 41`` in every bank:
-the 144 covariance words at offsets 0 to 23 and the 72 result words at
-offsets 24 to 35. The bank-side register stage takes the read data half a
-cycle after the falling edge, and the data reaches the logic region in the
-next cycle. Accumulation is done beside the bank: the ingest sends an
+port 0 only. Slot ``n`` owns words ``42 n`` to ``42 n + 41`` in every bank.
+No forward sum uses lags 8 to 11, so only the 124 covariance words of lags 0
+to 7 are kept, at offsets 0 to 29, and the 72 result words take offsets 30
+to 41 (the memory side section gives the word map). The bank-side register
+stage takes the read data half a cycle after the falling edge, and the data
+reaches the logic region in the next cycle. Accumulation is done beside the bank: the ingest sends an
 accumulate command (or, for the first snapshot, a plain write) with each
 rounded product, and the bank pipeline reads, adds and writes the word back.
 
@@ -241,18 +252,97 @@ and rounding take a few cycles of latency. The next rotation reads what this
 one writes, so rotations do not overlap. ``LANES`` (1 or 2) sets the number
 of rotation lanes.
 
-Budget with one lane:
+Budget with one lane, planned and measured (bench runs ``test=workload`` and
+``test=latency`` at commit ``1d2ee2f``, unit benches for the steps):
 
-=============================================================== ========
-step                                                            cycles
-=============================================================== ========
-snapshots 7 and 8 into the banks                                200
-smoothing reads and array load                                  125
-168 rotations at 38                                             6,384
-eigenvalues and vectors back to the banks, sort                 80
-scoring and result header                                       155
-last snapshot beat to result header                             6,944
-=============================================================== ========
+=============================================================== ======== ==========
+step                                                            planned  measured
+=============================================================== ======== ==========
+last snapshot beat to the last load word (ingest, smoothing)    325      281
+168 rotations                                                   6,384    6,216
+sort and first result word                                      80       12
+scoring and result header                                       155      about 140
+last snapshot beat to result header                             6,944    6,717
+sustained cycles per detection                                  6,600    6,510
+=============================================================== ======== ==========
+
+The bounds are 7,800 cycles of latency, 7,600 cycles per detection and 44
+cycles per rotation (37 measured).
+
+Floorplan
+---------
+
+The outline is sized from the placed cell area, not from the estimate. The
+first placement of the full netlist (run record ``place_first_outline``) had
+0.542 mm2 of standard cells and 1.707 mm2 of SRAM. With the specification's
+utilisation, standard-cell area over core area less macro area, 41% needs a
+core of 1.707 + 0.542 / 0.41 = 3.03 mm2.
+
+======================================= ==========================================
+item                                    value
+======================================= ==========================================
+die                                     3,100 x 1,006 um (ratio 3.08)
+core                                    (10.12, 10.88) to (3,089.82, 995.52) um,
+                                        362 rows
+columns from the west                   25 um corridor, column A at x 35.12,
+                                        logic region 975.4 um, column B at
+                                        x 1,693.62, 30 um gap, column C at
+                                        x 2,406.72 flush with the core's east edge
+banks                                   north R0 with the top edge at 994.40 um,
+                                        south MX with the bottom edge at 12.06 um
+channel between the banks of a column   y 428.60 to 577.86 um (149.3 um)
+utilisation at placement                42.2% (``make check-floorplan``)
+======================================= ==========================================
+
+The die height is chosen so that the north banks' top edges sit 0.8 um above
+a multiple of 6.9 um and within one row of the core's north edge, which
+leaves no sliver of untapped rows beside them. The SRAM's port 0 data and
+mask pins are on its bottom edge on met4 and its address and control pins on
+the west edge on met3, between 40 and 185 um from the bottom, so a north bank
+in R0 and a south bank in MX both face their port 0 into the channel. The
+bank-side pipelines of each column are fenced into its channel, with soft
+blockages at the mouths of channels A and B. The register block does not
+fit beside them in channel A and is left to the placer, which puts it by
+the west pins.
+
+Pins: the snapshot stream, clock, core reset and scan inputs are on the north
+edge and the result stream and scan outputs on the south edge, all between
+die x 728 and 1,500 um, which is over the part of the logic region that the
+reduced outline keeps. The register port, ``axi_clk_en`` and ``axi_rst_n``
+are on the west edge within 75 um of column A's channel centre line.
+``frame_sync`` and ``irq`` are on the east edge.
+
+The reduced revision gives the east 5% of the length (155 um) to the
+neighbour: columns B and C move west, the logic region narrows from 975 to
+820 um, and utilisation rises to about 46%. The trial after the first
+placement measured 64.7% local density in the reduced logic region with no
+global-route overflow.
+
+Power grid
+----------
+
+The grid is met1 followpins (0.48 um), met4 straps of 1.6 um at a 27.14 um
+pitch, and met5 straps of 3.2 um at a 54.4 um pitch from an offset of
+27.2 um, running across the block from the west edge to the east edge. The
+SRAM supply rings are walled in on met1 to met4 by the macro's own
+obstructions, so they are joined only from met5 by via4. The met5 straps
+continue the top-level grid and are the block's supply pins, and the
+integration notes give their width, pitch and offset. Static IR drop is
+judged at 3% per rail with 8 mW per SRAM, fed at the west and east ends of
+the met5 straps.
+
+Timing plan
+-----------
+
+At ss_100C_1v60 a 13.333 ns cycle less 0.4 ns of uncertainty, the scan mux
+and the flop's setup (about 0.5 ns) leaves about 12.4 ns, and a 5% late
+derate takes that to about 11.8 ns of cell and wire delay. A full adder or a
+mux4 costs about 1.2 ns there, so every multiplier is pipelined, the angle
+unit's loop holds one carry-propagate add, and the working array's read path
+is split into a 4:1 level in each group and a 25:1 level at the lane. The
+bank paths are registered at both ends, with a full cycle from the macro-side
+register to the logic region. Hold is closed at ff_n40C_1v95 with 50 ps of
+uncertainty.
 
 Clocks, resets and scan
 -----------------------
