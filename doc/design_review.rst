@@ -24,16 +24,18 @@ listed in ``tb/pending`` or ``signoff/pending``.
      - high
      - Each real product sum is rounded by 2^-4 before it is accumulated;
        eight full-scale snapshots reach at most 2^30.
-     - bench records ``full_scale_min`` and ``one_source_m3dbfs`` against the
-       model
+     - bench run ``test=latency``, records ``r1_full_scale_min`` and
+       ``r1_source_m3dbfs`` against the model; the model counts every wrap
+       (none)
    * - R2
      - A noise-free source at 30 degrees, scaled from its largest entry, wraps
        the first new diagonal.
      - high
      - The smoothed matrix is normalised from its trace; the CORDIC x and y
        paths are two bits wider than an entry.
-     - bench records ``noise_free_30deg`` and ``noise_free_broadside``;
-       saturation assertions in the rotation lane and angle unit
+     - bench run ``test=latency``, records ``r2_noise_free_30deg`` and
+       ``r2_noise_free_broadside``; saturation assertions in the rotation
+       lane and angle unit
    * - R3
      - With a_qq < a_pp the vectoring input lies outside the convergence
        range and the rotation grows a_pq.
@@ -41,16 +43,16 @@ listed in ``tb/pending`` or ``signoff/pending``.
      - Both vectoring inputs are negated when a_qq < a_pp and the diagonal
        update takes its sign from that; the length is scaled by the inverse
        gain off the loop.
-     - bench record ``unequal_power``; eigensolver unit bench case with
-       negative x
+     - bench run ``test=latency``, record ``r3_unequal_power`` (a rotation
+       with ``neg = 1``); eigensolver unit bench case with negative x
    * - R4
      - A single strong source leaves noise eigenvalues at or below zero, the
        logs are undefined and MDL picks 7.
      - high
      - Every eigenvalue is floored at a programmable fraction of the trace
        (default 2^-16) before the log, and the header flags it.
-     - bench records ``single_40db``, ``single_60db``, ``single_80db``,
-       ``single_noise_free`` (count 1 expected)
+     - bench run ``test=latency``, records ``r4_snr40``, ``r4_snr60``,
+       ``r4_snr80`` and ``r4_noise_free`` (count 1 expected, clamp set)
    * - R5
      - A register in front of the AXI4-Lite clock gate passes each edge one
        core cycle late.
@@ -65,25 +67,30 @@ listed in ``tb/pending`` or ``signoff/pending``.
      - high
      - Interrupt status, counters and ``irq`` run on ``clk``; register writes
        reach the core as one-core-cycle strobes.
-     - bench run ``interrupts`` (results on both core-cycle parities, and
-       ``axi_clk_en`` held low across a result)
+     - bench run ``test=interrupts`` (results on both core-cycle parities,
+       and ``axi_clk_en`` held low across a result)
    * - R7
      - The reduced outline leaves the logic region too dense to route, and
        north or south pins can end up over a bank.
      - high
-     - The base is sized from the reduced outline, channel logic is fenced
-       in both revisions, and north and south pins stay between die x 728
-       and 1,263 um.
-     - reduced-outline trial after the first global placement (runs/);
-       the floorplan check rejects a pin east of 1,263 um
+     - The base is sized from the reduced outline, the bank pipelines are
+       fenced in the channels in both revisions, and north and south pins
+       stay between die x 728 and 1,500 um (the span for the outline of
+       3,100 x 1,006 um).
+     - reduced-outline trial after the first global placement (run record
+       ``place_first_outline``: 64.7% density, no overflow); the floorplan
+       check rejects a north pin east of 1,500 um
+       (``tests/cases/floorplan_pin_east.def``)
    * - R8
      - An asynchronous ``axi_rst_n`` edge clears the offset flops at
        different times across the block.
      - medium
      - Both resets are asserted and released through two-stage
        synchronisers, so every reset edge inside is a timed path.
-     - constraints give both reset ports input delays (no false path);
-       bench run ``resets`` asserts ``axi_rst_n`` in each cycle of a transfer
+     - constraints give both reset ports input delays (no false path), and
+       the early sign-off run passes ``constrained``; bench run
+       ``test=resets +part=1`` asserts ``axi_rst_n`` at each phase of a
+       transfer
    * - R9
      - A core reset in mid-detection misframes ingest for every later
        detection.
@@ -91,7 +98,8 @@ listed in ``tb/pending`` or ``signoff/pending``.
      - Framing counts from the first beat after reset; a detection whose
        ``snap_last`` is not on its 24th beat is discarded and flagged.
        (S1 removed the plan's discard-after-reset rule.)
-     - bench run ``resets`` with ``rst_n`` at each beat position 1 to 24
+     - bench runs ``test=resets`` (parts 0 to 2) with ``rst_n`` at each beat
+       position 1 to 24
    * - R10
      - The SRAM supply rings are walled in on met1 to met4 and can only be
        joined from met5.
@@ -114,19 +122,22 @@ listed in ``tb/pending`` or ``signoff/pending``.
      - medium
      - No change: it is a ceiling. The planned size is reported at every
        synthesis against the estimate.
-     - cell count at each synthesis in runs/ and the README
+     - ``make synth`` writes the count by unit (42,430 cells against 37,000
+       planned); the plan's unit table and the README give it
    * - S1
      - The first whole detection after every core reset is thrown away by
        the discard-after-reset rule.
      - high
      - The rule is deleted; the 24-beat check alone rejects a cut detection.
-     - bench run ``resets`` (reset between detections and at each beat)
+     - bench runs ``test=resets`` (reset between detections and at each
+       beat)
    * - S2
      - A rank-one detection with its trace just under 2^23 wraps its
        eigenvalue negative after the last rotation.
      - high
      - The trace is normalised below 2^22, leaving one guard bit.
-     - bench record ``rank_one_limit``; saturation assertions
+     - bench run ``test=latency``, records ``trace_upper_limit`` (t = 2^22 - 1)
+       and ``trace_rounded_to_limit`` (t = 2^22); saturation assertions
    * - S3
      - An ``axi_rst_n`` synchronised on the core clock can clear
        ``s_axi_awready`` in the middle of an AXI4-Lite cycle, too late for
@@ -135,7 +146,9 @@ listed in ``tb/pending`` or ``signoff/pending``.
      - The ``axi_rst_n`` synchroniser runs on the AXI4-Lite clock, so the
        port's outputs change only at its edges; the reset's minimum length is
        given in AXI4-Lite cycles.
-     - bench run ``resets``; timing of the clear paths in the layout sign-off
+     - bench run ``test=resets +part=1`` checks that the port's outputs
+       change only at AXI4-Lite edges; the clear paths' timing waits for the
+       layout sign-off (open)
    * - S4
      - The plan's fallback for the angle unit turns the lanes by twice the
        angle or misses the 44-cycle bound.
@@ -150,4 +163,4 @@ listed in ``tb/pending`` or ``signoff/pending``.
      - Settings go to a shadow set and are copied, together, into a second
        active set at a frame event after a commit; each detection keeps the
        set it took at its first beat.
-     - bench run ``collisions``
+     - bench runs ``test=collisions`` and ``test=scenes``
