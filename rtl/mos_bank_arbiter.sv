@@ -184,7 +184,8 @@ module mos_bank_arbiter
   assign smooth_answer_valid = smooth_delay[3];
   assign smooth_answer_tag = smooth_tag_delay[3];
   assign read_answer_valid = stream_delay[3];
-  assign read_answer_data = answer_word[stream_bank_delay[3]][23:0];
+  assign read_answer_data = answer_word[(stream_bank_delay[3] > 3'(BANKS - 1)) ? 3'(BANKS - 1)
+                                                                              : stream_bank_delay[3]][23:0];
 
   // CHECKS
   // The ingest order never meets a write-back cycle of its own accumulates.

@@ -122,7 +122,7 @@ module mos_cmac
   always_ff @(posedge clk) begin
     if (keep_beat) begin
       for (int lane = 0; lane < 4; lane++) begin
-        buffer_channel[fill_select][4 * beat + lane] <= snap_data[32*lane +: 32];
+        buffer_channel[fill_select][{beat, 2'(lane)}] <= snap_data[32*lane +: 32];
       end
     end
     if (snapshot_complete) begin
@@ -219,8 +219,8 @@ module mos_cmac
   end
 
   always_ff @(posedge pipeline_clk) begin
-    operand_row <= buffer_channel[process_select][row];
-    operand_column <= buffer_channel[process_select][column];
+    operand_row <= buffer_channel[process_select][(row > 4'd11) ? 4'd11 : row];
+    operand_column <= buffer_channel[process_select][(column > 4'd11) ? 4'd11 : column];
     operand_first <= buffer_snapshot[process_select] == 3'd0;
     operand_diagonal <= lag == 3'd0;
     operand_end <= last_product & (buffer_snapshot[process_select] == 3'd7);

@@ -44,6 +44,12 @@ module mos_slots
     return (slot == 4'd0) ? 4'(SLOTS - 1) : slot - 4'd1;
   endfunction
 
+  // Pointers stay below SLOTS. Reads clamp the spare codes to the last slot
+  // so that they never index past the records.
+  function automatic logic [3:0] slot_index(input logic [3:0] slot);
+    return (slot > 4'(SLOTS - 1)) ? 4'(SLOTS - 1) : slot;
+  endfunction
+
   // ORDER
   // Slots from head to tail are in use. Those before the solve pointer are
   // scored and wait for the streamer; the solve pointer is the slot being
@@ -151,12 +157,12 @@ module mos_slots
     end
   end
 
-  assign solve_set = set_index[solve_pointer];
-  assign stream_tag = record_tag[head];
-  assign stream_count = {1'b0, record_count[head]};
-  assign stream_exponent = {{2{record_exponent[head][5]}}, record_exponent[head]};
-  assign stream_trace = record_trace[head];
-  assign stream_clamp = record_clamp[head];
-  assign stream_criterion = record_criterion[head];
+  assign solve_set = set_index[slot_index(solve_pointer)];
+  assign stream_tag = record_tag[slot_index(head)];
+  assign stream_count = {1'b0, record_count[slot_index(head)]};
+  assign stream_exponent = {{2{record_exponent[slot_index(head)][5]}}, record_exponent[slot_index(head)]};
+  assign stream_trace = record_trace[slot_index(head)];
+  assign stream_clamp = record_clamp[slot_index(head)];
+  assign stream_criterion = record_criterion[slot_index(head)];
 
 endmodule

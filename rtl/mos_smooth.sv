@@ -91,7 +91,7 @@ module mos_smooth
 
   always_ff @(posedge smooth_clk) begin
     if (start || fill) begin
-      entry <= SMOOTH_SCHEDULE[upcoming];
+      entry <= SMOOTH_SCHEDULE[(upcoming > 8'(SMOOTH_STEPS - 1)) ? 8'(SMOOTH_STEPS - 1) : upcoming];
     end
     if (start) begin
       base <= slot_base(slot);
