@@ -1,11 +1,11 @@
 # EQUIVALENCE
-# The netlist is proved against the RTL in functional mode. Scan is held off and the scan outputs, which
-# the RTL ties low, are taken off both sides.
+# The netlist is proved against the RTL in functional mode, flat and in one job. Scan and the test-mode
+# paths are held off, and the scan outputs, which the RTL ties low, are taken off both sides.
 BUILD ?= build
 PYTHON ?= python3
 EQ_NETLIST ?= $(BUILD)/mos/place/mos.v
 EQ_DIR ?= $(BUILD)/mos/eqcheck
-EQ_WALL_S ?= 3600
+EQ_WALL_S ?= 600
 EQ_THREADS ?= 4
 EQ_KIT := $(PDK_ROOT)/sky130A/libs.ref
 EQ_LIBS := $(EQ_KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
@@ -14,6 +14,10 @@ EQ_STAGES ?= $(BUILD)/mos/synth/stages
 comma := ,
 empty :=
 space := $(empty) $(empty)
+
+# The budget inside the job ends the search with exit 2. The outer limit only catches a checker that
+# hangs past it, and gives exit 124.
+EQ_HARD_LIMIT_S = $(shell echo $$(( $(EQ_WALL_S) + 120 )))
 
 ifndef DESIGN_TOP
 DESIGN_JSON ?= design.json
@@ -30,7 +34,8 @@ eqcheck:
 	gatesyn ref --top $(DESIGN_TOP) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out --threads $(EQ_THREADS) \
 		--findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/reference.v $(DESIGN_FILES) > $(EQ_DIR)/ref.log 2>&1 \
 		|| { tail -n 20 $(EQ_DIR)/ref.log; exit 1; }
-	grep -E '^(x|z|undriven|full_case|parallel_case|latch) ' $(EQ_DIR)/in/findings.txt || true
+	grep -E '^(z|undriven|full_case|parallel_case|latch) |^warning .*(pass the end|past the end)' \
+		$(EQ_DIR)/in/findings.txt || true
 	$(PYTHON) tools/drop_outputs.py --top $(DESIGN_TOP) --port scan_out $(EQ_NETLIST) $(EQ_DIR)/in/netlist.v
 	if [ -d $(EQ_STAGES) ]; then cp -r $(EQ_STAGES) $(EQ_DIR)/in/stages; fi
 	{ echo "input_paths:"; \
@@ -40,17 +45,20 @@ eqcheck:
 	  echo "verilog_design2_top: '$(DESIGN_TOP)'"; \
 	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(EQ_LIBS)))]"; \
 	  echo "mode: replace"; \
-	  if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/in/findings.txt; \
-	    then echo "golden_x: dont_care"; else echo "golden_x: free"; fi; \
+	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: [clk]"; \
-	  echo "constants: {scan_en: 0}"; \
-	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0, test_mode: 0}"; \
+	  echo "control_rule: on"; \
 	  echo "budget_wall_s: $(EQ_WALL_S)"; \
 	  echo "threads: $(EQ_THREADS)"; \
 	  echo "report_json: report.json"; \
 	  echo "log_file: eqcheck.log"; \
 	  if [ -d $(EQ_DIR)/in/stages ]; then echo "hints: ['in/stages']"; fi; \
 	} > $(EQ_DIR)/job.yaml
-	cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
-		tail -n 5 run.log; echo "eqcheck: exit $$status"; exit $$status
+	cd $$(realpath $(EQ_DIR)) || exit 5; start=$$(date +%s); \
+		timeout --kill-after=30 $(EQ_HARD_LIMIT_S) eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+		echo "eqcheck: $$(( $$(date +%s) - start )) s wall, budget $(EQ_WALL_S) s" >> run.log; \
+		if [ $$status -eq 0 ] && ! grep -q 'Verdict: EQUIVALENT (exit 0)' run.log; then status=5; fi; \
+		grep -E 'Verdict|diagnosis' run.log | cut -c1-400; tail -n 1 run.log; \
+		echo "eqcheck: exit $$status"; exit $$status
