@@ -186,7 +186,9 @@ core cycle after the event that sets its bit.
 
 ROT_MAX holds the largest number of core cycles of any rotation since the
 core reset ended or the register was last written, from the pivot read to the
-last element written back.
+last element written back. A rotation is at least 33 cycles (the pivot read,
+18 angle steps and 14 pair updates) and at most 44; with one rotation lane it
+is 37.
 
 Requests that meet
 ------------------

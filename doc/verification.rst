@@ -79,7 +79,8 @@ reason.
      - ``detection_cycles``, ``latency_cycles``, ``rotation_cycles``
    * - ``latency``
      - the review records (``r1_`` to ``r4_``, ``trace_``, ``zero_``) one at
-       a time on an idle block, random gaps and sink; ROT_MAX read
+       a time on an idle block, random gaps and sink; ROT_MAX read and held
+       to 33 to 44 cycles
      - R1 to R4, upper limit, zero input
      - ``latency_cycles``, ``rotation_cycles``
    * - ``scenes``
@@ -90,7 +91,8 @@ reason.
    * - ``slots_full``
      - 14 detections with the sink held: the 13th first beat waits while 12
        slots are in use and STATUS shows 12, and is taken only after the
-       first result has gone; all 14 checked in order
+       first result has gone; results 3 to 9 then held and released to a
+       ready sink across the write-back of the tenth; all 14 checked in order
      - slots, order
      -
    * - ``resets``
@@ -99,7 +101,9 @@ reason.
        next whole detection checked. Part 0: core reset in mid-result,
        STATUS[0] in reset, registers kept. Part 1: ``axi_rst_n`` at 10
        core-cycle phases of a write and of a read, and during a detection
-       that took a set forcing seven sources. Part 2: both resets together
+       that took a set forcing seven sources. Part 0 also clears ROT_MAX by
+       the core reset and resets the core in the middle of a write-back.
+       Part 2: both resets together
      - R8, R9, resets
      -
    * - ``framing``
@@ -123,7 +127,7 @@ reason.
      - ID, reset values, SLVERR on unmapped reads and writes, unnamed fields,
        writes to read-only registers, ``wstrb`` on OFFSET and CONFIG,
        back-to-back offset writes with AW first, W first and both together,
-       commit, ROT_MAX clear
+       commit, ROT_MAX range and clear
      - registers, R5
      -
 
@@ -160,9 +164,19 @@ found by a sweep or a measurement at the ports:
 * A commit held while a detection that took the other set waits, and applied
   once that detection is scored.
 
-The rows on ROT_MAX against a rotation end, counter increments against reads
-and bank requests are not reachable from the ports and are left to the unit
-benches.
+* Result write-back against the streamer. In ``slots_full`` the solver runs
+  back to back, so write-backs come one header period apart, starting about
+  141 cycles before the header they lead to (the eighth eigenvalue, then 130
+  cycles of scoring). Seven results are held and released to a ready sink 60
+  cycles before the expected write-back, and the run fails unless they are
+  still streaming 72 cycles after its start. The streamer then reads a word
+  a cycle through the whole write-back.
+
+The rows on ROT_MAX against a rotation end and counter increments against
+reads are not reachable from the ports and are left to the unit benches. The
+fixed priority on one bank is reached only as far as the write-back and the
+streamer meet above. Which bank each request takes cannot be seen at the
+ports.
 
 Figures
 -------
@@ -172,7 +186,8 @@ second header on in the workload run. ``FIGURE latency_cycles`` is the worst
 count of core cycles from the last snapshot beat taken to the first cycle the
 header is offered, over detections that found the block idle (no detection
 owed and no result under way). ``FIGURE rotation_cycles`` is ROT_MAX read at
-the end of the run.
+the end of the run. It must lie between 33 cycles (a pivot read, 18 angle
+steps and 14 pair updates with one lane) and the 44 cycles of the targets.
 
 Status
 ------
@@ -189,6 +204,58 @@ On the first full RTL all eleven runs pass in Verilator in 7.4 s together
 at the cycle the interface gives. The runs also pass in the four-state
 simulator on the stand-in design, not yet on the RTL.
 
+Mutants
+-------
+
+The sign-off mutant check drew five survivors on the first bench. We answered
+each with a test where the ports can show the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - mutant
+     - change
+     - outcome
+   * - 0
+     - ROT_MAX counts 1 for every rotation
+     - caught by ``workload``, ``latency`` and ``regs``: ROT_MAX reads 1,
+       below the 33-cycle floor
+   * - 19
+     - a result write-back also rewrites the command of bank 2, so a
+       streamer read of bank 2 in the same cycle becomes a write
+     - caught by ``slots_full``: a held result streamed across the next
+       write-back returns a wrong word (``workload_04`` beat 2)
+   * - 28
+     - the eigensolver's result queue count has no reset
+     - survives. The queue holds at most four words, and in reset the
+       write-back is always granted while the banks and scoring are held, so
+       the queue empties in the first four of the eight reset cycles.
+       ``resets`` part 0 now resets the core in the middle of a write-back,
+       which passes with and without the mutant
+   * - 29
+     - bit 15 of ``V[7][3]`` cleared when its group is written and the entry
+       is not
+     - survives, no port can differ. That group holds ``V[4..7][3]``, which
+       only the pairs of rows 4 to 7 in a rotation on column 3 write. Row 7
+       is read one cycle before row 4 is written and rewritten three cycles
+       after, so the cleared bit is never read
+   * - 93
+     - bank 2's read register loads at every clocked edge, not only after a
+       read
+     - survives, no port can differ. The register is used only in the cycle
+       after a read loads it (the answer register and the accumulate adder),
+       and the extra loads fall in other cycles
+
+With the new checks the runs take 680,000 core cycles and pass in 6.1 s of
+simulation. The mutant check now leaves only 28, 29 and 93 (28 of 30 and 19
+of 20 caught). We checked each survivor by running every run against the
+check's mutated design with that mutant switched on. Each new check was seen
+to fail: the ROT_MAX range on mutant 0, the streamed results on mutant 19,
+ROT_MAX after the core reset on a design whose ROT_MAX has no reset, and the
+two timing premises with their leads moved (the release 400 cycles early,
+the reset 121 cycles late).
+
 Limits
 ------
 
@@ -200,3 +267,7 @@ Limits
   meets a frame event that applies a commit. The interface does not say.
 * Results cut by a core reset are dropped by the bench as by a receiver reset
   with ``rst_n``.
+* The write-back meetings (``slots_full`` and the write-back reset) are timed
+  from the scoring latency of the plan. If that changes, ``slots_full``
+  fails on its coverage check, but the reset in ``resets`` part 0 only
+  fails if the header comes before the reset.

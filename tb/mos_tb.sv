@@ -14,6 +14,17 @@ module mos_tb;
   localparam int RECORD_LIMIT = 256;
   localparam int BEATS = 24;
 
+  // ROTATION AND WRITE-BACK TIMING
+  // One lane: a pivot read, 18 angle steps and 14 pair updates before the lane
+  // latency, and at most the 44 cycles of the targets.
+  localparam int ROTATION_LEAST = 33;
+  localparam int ROTATION_MOST = 44;
+  // The 72 result words are written back from about 141 to 70 cycles before
+  // the header of a detection that finds the streamer idle: the eighth
+  // eigenvalue, then 130 cycles of scoring.
+  localparam int WRITE_BACK_LEAD = 141;
+  localparam int WRITE_BACK_WORDS = 72;
+
   // REGISTER MAP
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CONFIG = 12'h004;
@@ -1183,10 +1194,17 @@ module mos_tb;
     check_counts();
   endtask
 
+  task automatic check_rotation(input logic [31:0] rotation);
+    if (rotation[31:8] != 0 || rotation[7:0] < ROTATION_LEAST || rotation[7:0] > ROTATION_MOST) begin
+      fail($sformatf("ROT_MAX reads %h after detections, expected %0d to %0d cycles", rotation,
+                     ROTATION_LEAST, ROTATION_MOST));
+    end
+  endtask
+
   task automatic print_figures(input logic [31:0] rotation);
     if (latency_samples == 0) fail("no detection found the block idle");
     $display("FIGURE latency_cycles %0d", worst_idle_latency);
-    if (rotation[7:0] == 0 || rotation[31:8] != 0) fail($sformatf("ROT_MAX reads %h after detections", rotation));
+    check_rotation(rotation);
     $display("FIGURE rotation_cycles %0d", rotation[7:0]);
   endtask
 
@@ -1241,9 +1259,40 @@ module mos_tb;
     first_result_edge = last_result_edge;
     while (first_beats_accepted < 13) wait_cycles(1);
     if (last_first_beat_edge <= first_result_edge) fail("13th detection taken before a slot was freed");
+    stream_against_write_back();
+    sink_mode = SINK_RANDOM;
+    sink_percent = 50;
     wait_quiet(200000);
     if (results_done != 14) fail("results missing");
     check_counts();
+  endtask
+
+  // Results held while later detections are solved are released to a ready
+  // sink, so that the streamer reads a word every cycle while another
+  // detection is written back. With every slot in use the solver runs back to
+  // back, so write-backs come one header period apart.
+  localparam int STREAM_BACKLOG = 8;
+  localparam int STREAM_LEAD = 60;
+
+  task automatic stream_against_write_back();
+    longint period;
+    longint write_back_edge;
+    longint release_edge;
+    wait_results(2);
+    sink_mode = SINK_HOLD;
+    period = header_edges[1] - header_edges[0];
+    write_back_edge = header_edges[1] + STREAM_BACKLOG * period - WRITE_BACK_LEAD;
+    release_edge = write_back_edge - STREAM_LEAD;
+    if (cycle >= release_edge) fail("second result came too late to plan the release");
+    while (cycle < release_edge) wait_cycles(1);
+    if (results_done != 2 || !header_seen) fail("no result held at the release");
+
+    // results 3 to STREAM_BACKLOG + 1 stream across the write-back of the next
+    sink_mode = SINK_ALWAYS;
+    wait_results(STREAM_BACKLOG + 1);
+    $display("streamer released %0d cycles before a write-back, held results out %0d cycles after its start",
+             STREAM_LEAD, last_result_edge - write_back_edge);
+    if (last_result_edge < write_back_edge + WRITE_BACK_WORDS) fail("held results did not cover the write-back");
   endtask
 
   // RUN: RESETS
@@ -1304,9 +1353,11 @@ module mos_tb;
         rst_n = 1'b1;
         while (core_in_reset) wait_cycles(1);
         expect_register(ADDR_STATUS, 32'h0, 32'h1);
+        expect_register(ADDR_ROT_MAX, 32'h0);
         send_record(default_record(5));
         wait_quiet();
         if (results_since_reset != 1) fail("sequence number not restarted by the core reset");
+        reset_in_write_back(default_record(5));
       end
       1: begin
         port_reset_sweep(1'b0);
@@ -1342,6 +1393,36 @@ module mos_tb;
       end
     endcase
     check_counts();
+  endtask
+
+  // Core reset in the middle of a detection's write-back, timed from the same
+  // detection sent just before on the idle block.
+  task automatic reset_in_write_back(input int record);
+    longint latency;
+    longint reset_edge;
+    int headers;
+    int start_results = results_done;
+    send_record(record);
+    wait_quiet();
+    latency = header_edges[header_edges.size() - 1] - last_snap_edge;
+    send_record(record);
+    while (expect_queue.size() == 0) wait_cycles(1);
+    headers = header_edges.size();
+    reset_edge = last_snap_edge + latency - WRITE_BACK_LEAD + WRITE_BACK_WORDS / 2;
+    if (cycle >= reset_edge - 2) fail("write-back reset planned too late");
+
+    // rst_n acts at the second edge after it falls
+    while (cycle < reset_edge - 2) wait_cycles(1);
+    rst_n = 1'b0;
+    wait_cycles(8);
+    rst_n = 1'b1;
+    if (header_edges.size() != headers) fail("header offered before the reset planned for its write-back");
+    while (core_in_reset) wait_cycles(1);
+    send_record(record);
+    wait_quiet();
+    if (results_since_reset != 1 || results_done != start_results + 2) begin
+      fail("detection after a core reset in a write-back not returned");
+    end
   endtask
 
   // Register port reset at every core cycle of a write (or a read): the
@@ -1529,7 +1610,7 @@ module mos_tb;
     send_record(scene_group.size() > 0 ? scene_group[0] : default_record(0), 1'b1);
     wait_quiet();
     axi_read(ADDR_ROT_MAX, data);
-    if (data[7:0] == 0 || data[31:8] != 0) fail($sformatf("ROT_MAX reads %h", data));
+    check_rotation(data);
     axi_write(ADDR_ROT_MAX, 32'h0);
     expect_register(ADDR_ROT_MAX, 32'h0);
     check_counts();
