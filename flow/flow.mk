@@ -89,3 +89,53 @@ layout-picture: $(MOS)/floorplan/mos.odb $(MOS)/place/mos.odb
 	@if [ -f $(MOS)/reduced/mos.def ]; then \
 	  $(STAGE_ENV) PICTURE_DEF=$(MOS)/reduced/mos.def PICTURE_FILE=$(MOS)/pictures/reduced.png $(PICTURE) flow/picture.tcl > $(MOS)/pictures/reduced.log 2>&1; \
 	fi
+
+# CLOCK TREE, ROUTING AND GDS
+.PHONY: cts route final
+
+cts: $(MOS)/cts/mos.odb
+route: $(MOS)/route/mos.odb
+final: $(MOS)/final/mos.gds
+
+KLAYOUT ?= klayout
+SRAM_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef
+SRAM_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
+ANTENNA_LEF := $(MACRO_VIEWS)/$(SRAM).lef
+
+$(eval $(call stamp,cts,$(COMMON) flow/cts.tcl $(SDC) $(MOS)/place/mos.odb))
+$(eval $(call stamp,route,$(COMMON) flow/route.tcl $(SDC) $(ANTENNA_LEF) $(MOS)/cts/mos.odb))
+$(eval $(call stamp,final,$(COMMON) flow/final.tcl flow/stream.py $(ANTENNA_LEF) $(SRAM_GDS) $(MOS)/route/mos.odb))
+
+# The SRAM's LEF gives its pins no antenna values, so the router would not protect the nets into them.
+# Each input gets a gate area in a run-time copy.
+$(ANTENNA_LEF): $(MOS)/macros/inputs.sha256 $(SRAM_LEF)
+	awk '{ print } /DIRECTION INPUT/ { print "      ANTENNAGATEAREA 0.06 ;" }' $(SRAM_LEF) > $@
+	@grep -c ANTENNAGATEAREA $@ | grep -qv '^0$$' || { echo "no input pin in $(SRAM_LEF)"; exit 1; }
+
+$(MOS)/cts/mos.odb: $(MOS)/cts/inputs.sha256
+	$(call run_stage,cts,cts.tcl,$(MOS)/place/mos.odb)
+	@head -3 $(@D)/timing.rpt
+
+$(MOS)/route/mos.odb: $(MOS)/route/inputs.sha256
+	$(call run_stage,route,route.tcl,$(MOS)/cts/mos.odb)
+	@cat $(@D)/summary.rpt
+
+$(MOS)/final/mos.odb: $(MOS)/final/inputs.sha256
+	$(call run_stage,final,final.tcl,$(MOS)/route/mos.odb)
+
+# LEF paths are made absolute, since the reader takes relative ones from the DEF's folder.
+$(MOS)/final/mos.gds: $(MOS)/final/mos.odb
+	$(KLAYOUT) -zz -r flow/stream.py -rd design_def=$(MOS)/final/mos.def -rd out=$@ \
+	  -rd lefs="$(abspath $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(ANTENNA_LEF))" \
+	  -rd gds="$(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(SRAM_GDS)" -rd lyt=$(PLATFORM_DIR)/sky130hd.lyt \
+	  > $(MOS)/final/stream.log 2>&1 || { tail -20 $(MOS)/final/stream.log; exit 1; }
+	@tail -3 $(MOS)/final/stream.log
+
+# The routed picture joins the others once the final DEF exists.
+.PHONY: routed-picture
+layout-picture: routed-picture
+routed-picture:
+	@mkdir -p $(MOS)/pictures
+	@if [ -f $(MOS)/final/mos.def ]; then \
+	  $(STAGE_ENV) PICTURE_DEF=$(MOS)/final/mos.def PICTURE_FILE=$(MOS)/pictures/routed.png $(PICTURE) flow/picture.tcl > $(MOS)/pictures/routed.log 2>&1; \
+	fi

@@ -5,3 +5,8 @@ layout_reduced_trial_dev,2026-12-22,146d64a,reduced trial global route,,,,0,,389
 place_first_outline,2026-12-22,1d2ee2f,floorplan,,,,,,480450,first real netlist (42165 cells); 2820 x 960 die at 52% utilisation; register fence did not fit channel A (103%)
 place_3100x1006,2026-12-22,be43d8c,place,0.540,0.000,0.189,,,559378,42430 cells; utilisation 42.2%; ideal clocks at ss_100C_1v60
 reduced_trial_3100x1006,2026-12-22,be43d8c,reduced trial global route,,,,0,,559378,logic region 975 to 820 um; density 54.8% to 64.7%
+cts_clkbuf,2026-12-23,5a044f1,cts,1.140,0.000,0.100,,,,clkbuf tree max_skew 0.4; placement estimates two corners
+route_first,2026-12-23,5a044f1,final,1.054,0.000,0.106,3712,0,588370,sign-off slack pass; electrical 184 slew pins and 120 unbuffered ports; reserve 0.45/0.35/0.1
+route_case_ports,2026-12-23,5a044f1,route (stopped),0.950,0.000,0.105,4184,0,590245,flow electrical check 130 violations; nets to column C 2 mm for 0.8 mm
+route_reserve_020,2026-12-23,5a044f1,final,0.751,0.000,0.121,778,0,585150,reserve 0.2/0.05; only SRAM 0.04 ns pin limit fails; 674 clock pins over 150 ps at tt
+route_tree_fenced,2026-12-23,5a044f1,final,0.895,0.000,0.110,185,0,586410,gated branches in fences; SRAM pin limit only; 4 SRAM clock pins over 150 ps at tt

@@ -1,0 +1,208 @@
+source flow/settings.tcl
+set out $::env(STAGE_DIR)
+set fast_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+# run-time copy of the SRAM LEF with a gate area on every input pin
+set sram_lef $::env(MACRO_VIEWS)/$sram_master.lef
+
+# DESIGN
+define_corners ss ff
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+read_liberty -corner ss $slow_lib
+read_liberty -corner ss $sram_lib
+read_liberty -corner ff $fast_lib
+read_liberty -corner ff $sram_lib
+read_db $::env(STAGE_INPUT)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+set block [ord::get_db_block]
+
+# ANTENNA GATE AREAS
+# The database keeps the SRAM master that it was floorplanned with, whose pins have no gate area,
+# so the router would see no antenna rule at them. The areas of the run-time LEF copy go onto it.
+set file [open $sram_lef]
+set gate_areas {}
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+    continue
+  }
+  if {[regexp {^\s*ANTENNAGATEAREA\s+([0-9.]+)} $line -> area]} {
+    dict set gate_areas $pin $area
+  }
+}
+close $file
+set sram [[ord::get_db] findMaster $sram_master]
+dict for {pin area} $gate_areas {
+  set mterm [$sram findMTerm $pin]
+  if {![$mterm hasDefaultAntennaModel]} {
+    [$mterm createDefaultAntennaModel] addGateAreaEntry $area
+  }
+}
+set bare_pins {}
+foreach mterm [$sram getMTerms] {
+  if {[$mterm getIoType] eq "INPUT" && ![$mterm hasDefaultAntennaModel]} {
+    lappend bare_pins [$mterm getName]
+  }
+}
+if {[llength $bare_pins] > 0} {
+  error "SRAM input pins without antenna gate area: $bare_pins"
+}
+
+# GLOBAL ROUTING
+# Signals stay on met1 to met4, since met5 carries only the top-level grid. A reserve of 0.45 on met1
+# and 0.35 on met2 left too few horizontal tracks through channel B, and the nets to column C went round
+# the banks along the die edges, up to 2 mm for 0.8 mm, and broke the slew limit once extracted.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment met1-met2 0.2
+set_global_routing_layer_adjustment met3-met4 0.05
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+proc overflow {report} {
+  set tracks 0
+  set edges 0
+  if {[file exists $report]} {
+    set file [open $report]
+    foreach line [split [read $file] "\n"] {
+      if {[regexp {capacity:(\d+) usage:(\d+) congestion:(\d+)} $line -> capacity usage missing]} {
+        incr edges
+        incr tracks $missing
+      }
+    }
+    close $file
+  }
+  return [list $tracks $edges]
+}
+
+# Overflow here is counted against the derated capacity, so it eats into the reserve for pin access
+# rather than into real tracks. It is reported, and the detailed router's markers decide.
+global_route -allow_congestion -congestion_report_file $out/congestion.rpt -verbose
+lassign [overflow $out/congestion.rpt] first_overflow first_edges
+
+# REPAIR ON GLOBAL ROUTES
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+# Long nets in the far channels came out 0.1 to 0.15 ns over the 1.5 ns slew limit once extracted with
+# the maximum RC rules, and sign-off's extraction reads a few percent above the flow's, so the repair
+# keeps 30% of each slew limit and 20% of each capacitance limit in hand.
+global_route -start_incremental
+repair_design -case_ports -slew_margin 30 -cap_margin 20
+repair_timing -setup -hold -hold_margin 0.1
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_repair.rpt
+lassign [overflow $out/congestion_repair.rpt] overflow_tracks overflow_edges
+
+# ANTENNAS
+repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+check_placement -verbose -report_file_name $out/placement.rpt
+
+# DETAILED ROUTING
+detailed_route -output_drc $out/drc.rpt -verbose 1
+set markers 0
+if {[file exists $out/drc.rpt]} {
+  set file [open $out/drc.rpt]
+  set markers [regexp -all -line {^\s*violation type} [read $file]]
+  close $file
+}
+
+# FILL
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+add_global_connection -net $power_net -pin_pattern {^(VPWR|VPB|vccd1)$} -power
+add_global_connection -net $ground_net -pin_pattern {^(VGND|VNB|vssd1)$} -ground
+global_connect
+check_placement -verbose -report_file_name $out/placement_fill.rpt
+set antenna_nets [check_antennas -report_file $out/antenna.rpt]
+
+# CHECKPOINT
+# Written before extraction, which drops the router's patches, and named mos.odb only once the
+# checks below pass.
+write_db $out/routed.odb
+write_def $out/routed.def
+
+# WIRE
+set wire 0
+set vias 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire_object [$net getWire]
+  if {$wire_object ne "NULL"} {
+    set wire [expr {$wire + [$wire_object getLength]}]
+  }
+}
+set wire_um [expr {$wire / double([$block getDbUnitsPerMicron])}]
+
+# CELL AREA
+# Logic cells only: no macro, tap or fill.
+set cell_area 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {__(fill|tapvpwrvgnd)_} [$master getName]]} {
+    continue
+  }
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+}
+set cell_area_um2 [expr {$cell_area / pow([$block getDbUnitsPerMicron], 2)}]
+
+# TIMING
+# Extracted with the kit's maximum RC rules for the slow corner and its minimum for the fast one.
+set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+foreach {corner rules} {ss max ff min} {
+  extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
+  write_spef $out/mos_$corner.spef
+}
+foreach corner {ss ff} {
+  read_spef -corner $corner $out/mos_$corner.spef
+}
+
+set summary [open $out/summary.rpt w]
+puts $summary "overflow $first_overflow tracks on $first_edges gcell edges, $overflow_tracks on $overflow_edges after repair"
+puts $summary "router markers $markers"
+puts $summary "antenna nets $antenna_nets"
+puts $summary [format "wire length %.0f um" $wire_um]
+puts $summary [format "cell area %.0f um2" $cell_area_um2]
+set setup_wns [sta::worst_slack_cmd max]
+set hold_wns [sta::worst_slack_cmd min]
+puts $summary "setup WNS [sta::format_time $setup_wns 3] ns"
+puts $summary "setup TNS [sta::format_time [sta::total_negative_slack_cmd max] 3] ns"
+puts $summary "hold WNS [sta::format_time $hold_wns 3] ns"
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+report_clock_latency -digits 3
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $out/timing.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3 >> $out/timing.rpt
+report_design_area
+
+# The timer reports no slew on nets held by case analysis, which sign-off checks all the same,
+# so the electrical report comes last, after the timing reports.
+unset_case_analysis [get_ports {scan_en test_mode}]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
+set file [open $out/electrical.rpt]
+set electrical [regexp -all {\(VIOLATED\)} [read $file]]
+close $file
+
+puts $summary "slew, capacitance and fanout violations $electrical"
+close $summary
+
+# FAILURES
+# Every figure is written before the stage stops, so a failed run can be read.
+if {$markers > 0} {
+  error "$markers router markers left after the last iteration, see $out/drc.rpt"
+}
+if {$antenna_nets > 0} {
+  error "$antenna_nets nets break the antenna rules, see $out/antenna.rpt"
+}
+if {$electrical > 0} {
+  error "$electrical slew, capacitance or fanout violations after routing, see $out/electrical.rpt"
+}
+if {$setup_wns < 0 || $hold_wns < 0} {
+  error "timing fails after routing, see $out/timing.rpt"
+}
+file rename -force $out/routed.odb $out/mos.odb
+file rename -force $out/routed.def $out/mos.def
