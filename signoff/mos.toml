@@ -19,6 +19,14 @@ sdc = ["constraints/mos_shift.sdc"]
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+# The run-time copy of the LEF gives each input pin an antenna gate area, which the kit's LEF lacks.
+lef = "build/mos/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+# The SRAM view limits the slew on its address and mask pins to 0.04 ns, which no cell of the kit meets;
+# these pins are held to the SDC's 1.5 ns limit instead.
+[[timing.macro_pin]]
+name = ["g_bank*.u_bank.u_sram.u_macro/addr0*", "g_bank*.u_bank.u_sram.u_macro/addr1*", "g_bank*.u_bank.u_sram.u_macro/wmask0*"]
+reason = "the SRAM's 0.04 ns pin slew limit is met by no driver in the kit; held to the constraints' 1.5 ns"
 
 # SCAN
 [[inserted]]
