@@ -1,0 +1,87 @@
+# OWN SIMULATIONS
+# Both checks run in poppy in four states. Each is followed by its fault case, which must fail, so a
+# check that has lost its teeth fails too. A run past SIM_LIMIT_S is killed and fails.
+BUILD ?= build
+PYTHON ?= python3
+OWN_SIMS ?= $(BUILD)/own_sims
+DESIGN_JSON ?= design.json
+SIM_THREADS ?= 4
+SIM_LIMIT_S ?= 300
+SIM_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+SIM_SRAM := tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
+SIM = timeout --kill-after=10 $(SIM_LIMIT_S) poppy sim --threads $(SIM_THREADS) \
+	-DFUNCTIONAL -DUNIT_DELAY= $(SIM_CELLS)/primitives.v -v $(SIM_CELLS)/sky130_fd_sc_hd.v $(SIM_SRAM)
+
+ifndef DESIGN_FILES
+DESIGN_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+endif
+
+.PHONY: scan-sim scan-sim-run scan-sim-fault four-state four-state-run four-state-fault
+
+# SCAN SHIFT
+SCAN_NETLIST ?= $(BUILD)/mos/place/mos.v
+SCAN_DIR ?= $(OWN_SIMS)/scan
+SCAN_FAULT_DIR := $(OWN_SIMS)/scan_fault
+
+scan-sim: scan-sim-run scan-sim-fault
+
+# The trace and the simulation both run, so a broken chain shows in each.
+scan-sim-run:
+	@test -f $(SCAN_NETLIST) || { echo "scan-sim: no netlist $(SCAN_NETLIST)"; exit 1; }
+	@mkdir -p $(SCAN_DIR)
+	@start=$$(date +%s); \
+	$(PYTHON) tests/scan/trace_chains.py $(SCAN_NETLIST) --out $(SCAN_DIR)/chains.txt --order $(SCAN_DIR)/order.txt \
+		> $(SCAN_DIR)/trace.log 2>&1; trace=$$?; \
+	$(SIM) --top scan_shift_tb $(SCAN_NETLIST) tests/scan/scan_shift_tb.sv +chains=$(SCAN_DIR)/chains.txt \
+		> $(SCAN_DIR)/sim.log 2>&1; sim=$$?; \
+	grep -E '^(chains|flops|trace|FAULT)' $(SCAN_DIR)/trace.log | head -n 12; \
+	grep -E '^(scan_out|unknown|SCAN)|^ERROR: .*SCAN' $(SCAN_DIR)/sim.log | head -n 12; \
+	echo "scan-sim: $(SCAN_NETLIST), trace exit $$trace, simulation exit $$sim, $$(( $$(date +%s) - start )) s"; \
+	[ $$trace -eq 0 ] && [ $$sim -eq 0 ] && grep -q '^SCAN PASS' $(SCAN_DIR)/sim.log
+
+# Chains 2 and 5 swap their second halves: both checks must name them.
+scan-sim-fault:
+	@test -f $(SCAN_NETLIST) || { echo "scan-sim: no netlist $(SCAN_NETLIST)"; exit 1; }
+	@mkdir -p $(SCAN_FAULT_DIR)
+	@$(PYTHON) tests/scan/trace_chains.py $(SCAN_NETLIST) --out $(SCAN_FAULT_DIR)/good_chains.txt \
+		--order $(SCAN_FAULT_DIR)/good_order.txt > $(SCAN_FAULT_DIR)/good_trace.log 2>&1 \
+		|| { cat $(SCAN_FAULT_DIR)/good_trace.log; exit 1; }
+	@$(PYTHON) tests/scan/break_chain.py $(SCAN_NETLIST) $(SCAN_FAULT_DIR)/good_order.txt $(SCAN_FAULT_DIR)/mos.v --swap 2 5
+	@if $(MAKE) --no-print-directory scan-sim-run SCAN_NETLIST=$(SCAN_FAULT_DIR)/mos.v SCAN_DIR=$(SCAN_FAULT_DIR) \
+		> $(SCAN_FAULT_DIR)/run.log 2>&1; then \
+	  echo "scan-sim: passed a netlist with swapped chains"; exit 1; \
+	elif grep -q 'FAULT chain 2: reaches port scan_in\[5\]' $(SCAN_FAULT_DIR)/trace.log \
+		&& grep -q '^scan_out\[2\] at shift' $(SCAN_FAULT_DIR)/sim.log && grep -q 'SCAN FAIL' $(SCAN_FAULT_DIR)/sim.log; then \
+	  echo "scan-sim: fails on $(SCAN_FAULT_DIR)/mos.v as it should"; \
+	else \
+	  cat $(SCAN_FAULT_DIR)/run.log; exit 1; \
+	fi
+
+# FOUR-STATE RESET
+FOUR_STATE_SOURCES ?= $(DESIGN_FILES)
+FOUR_STATE_DIR ?= $(OWN_SIMS)/four_state
+FOUR_STATE_FAULT_DIR := $(OWN_SIMS)/four_state_fault
+
+four-state: four-state-run four-state-fault
+
+four-state-run:
+	@mkdir -p $(FOUR_STATE_DIR)
+	@start=$$(date +%s); \
+	$(SIM) --top four_state_tb $(FOUR_STATE_SOURCES) tests/four_state/four_state_tb.sv +cases=tests/cases \
+		> $(FOUR_STATE_DIR)/sim.log 2>&1; sim=$$?; \
+	grep -E '^(unknown|checked|FOUR-STATE)|^ERROR' $(FOUR_STATE_DIR)/sim.log | head -n 14; \
+	echo "four-state: simulation exit $$sim, $$(( $$(date +%s) - start )) s"; \
+	[ $$sim -eq 0 ] && grep -q '^FOUR-STATE PASS' $(FOUR_STATE_DIR)/sim.log
+
+# The result stream's valid loses its reset value in a copy of the RTL.
+four-state-fault:
+	@$(PYTHON) tests/four_state/drop_reset.py --design $(DESIGN_JSON) --file rtl/mos_stream.sv --register res_valid \
+		--out $(FOUR_STATE_FAULT_DIR)/rtl
+	@if $(MAKE) --no-print-directory four-state-run FOUR_STATE_DIR=$(FOUR_STATE_FAULT_DIR) \
+		FOUR_STATE_SOURCES="$$(tr '\n' ' ' < $(FOUR_STATE_FAULT_DIR)/rtl/files.f)" > $(FOUR_STATE_FAULT_DIR)/run.log 2>&1; then \
+	  echo "four-state: passed an RTL copy without the reset of res_valid"; exit 1; \
+	elif grep -q '^unknown res_valid' $(FOUR_STATE_FAULT_DIR)/sim.log && grep -q 'FOUR-STATE FAIL' $(FOUR_STATE_FAULT_DIR)/sim.log; then \
+	  echo "four-state: fails on the RTL copy in $(FOUR_STATE_FAULT_DIR)/rtl as it should"; \
+	else \
+	  cat $(FOUR_STATE_FAULT_DIR)/run.log; exit 1; \
+	fi
