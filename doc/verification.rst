@@ -271,3 +271,85 @@ Limits
   from the scoring latency of the plan. If that changes, ``slots_full``
   fails on its coverage check, but the reset in ``resets`` part 0 only
   fails if the header comes before the reset.
+
+Own checks
+----------
+
+The sign-off command traces no scan chain and does not look for unknown
+values after reset, so two short simulations of our own cover both. They
+run in the simulator in four states (``tools/sim.mk``), and each rule runs a
+fault case after the check proper, which must fail with the expected
+message. A check that finds no netlist, no chain table or no result fails.
+
+``make scan-sim`` takes the scan-stitched netlist named by ``SCAN_NETLIST``
+(``build/mos/place/mos.v`` by default, the routed
+``build/mos/final/mos.v`` once it exists) with the kit's cell models and the
+SRAM model:
+
+* ``tests/scan/trace_chains.py`` follows every ``SCD`` pin back through
+  buffers and inverters to the flop or the ``scan_in`` port that drives it,
+  and every ``SCE`` pin back to ``scan_en``. It fails unless each chain runs
+  from ``scan_in[i]`` to ``scan_out[i]`` and every flop of the netlist is on
+  exactly one chain. It writes each chain's length and inversion parity.
+* ``tests/scan/scan_shift_tb.sv`` holds ``test_mode`` and ``scan_en`` at 1
+  and the resets off, clocks at 40 ns, and shifts a pseudo-random pattern of
+  its own into each ``scan_in`` for twice the longest chain. Each
+  ``scan_out`` must still be unknown one shift before its chain's length is
+  reached, and from then on must return its own pattern delayed by exactly
+  that length, with no unknown bit.
+
+``make four-state`` simulates the RTL of ``design.json`` with the SRAM model
+from an unknown state (``tests/four_state/four_state_tb.sv``). Every input
+is known from time 0. Both resets are held low for their minimum lengths (8
+core cycles, 4 AXI4-Lite cycles) and released together. A detection's 24
+beats and an AXI4-Lite write and read start in the first cycle after the
+resets, and the run goes on until the result's last beat has been taken.
+From the second edge of each domain on, none of ``snap_ready``,
+``res_valid``, ``res_last``, ``irq``, ``s_axi_awready``, ``s_axi_wready``,
+``s_axi_bvalid``, ``s_axi_arready`` and ``s_axi_rvalid`` may be unknown in
+any core cycle. The result must have the beat count of the model's vectors.
+
+Results on the placed netlist (41,900 cells, 9,724 scan flops) and on the
+RTL, at 4 threads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 40 12
+
+   * - run
+     - outcome
+     - wall
+   * - scan check, placed netlist
+     - 8 chains of 1,215 and 1,216 flops, none inverted, 2,440 shifts pass
+     - 4 s
+   * - scan check, routed netlist
+     - the same chains, pass
+     - 5 s
+   * - scan fault case: middle ``SCD`` nets of chains 2 and 5 swapped
+     - trace and simulation both fail on chains 2 and 5
+     - 7 s
+   * - scan, one ``SCD`` tied low in chain 3 (by hand)
+     - trace finds 608 flops on no chain, simulation 926 wrong bits
+     - 4 s
+   * - four-state check, RTL
+     - 7,116 core cycles checked, 9 result beats, pass
+     - 1 s
+   * - four-state fault case: ``res_valid`` without its reset value
+     - 7,072 unknown control outputs, fail
+     - 1 s
+
+The faulty netlist and the RTL copy are written by
+``tests/scan/break_chain.py`` and ``tests/four_state/drop_reset.py`` under
+``build/own_sims/`` on every run and are never committed.
+
+Limits of these checks:
+
+* Simulation is zero-delay, so shift timing and hold on the chains are left
+  to static timing in the shift mode.
+* The chain lengths come from the netlist itself. A chain that is complete
+  but reordered passes. Only a break, a crossing or a missing flop fails.
+* A scan path through any cell other than a buffer or an inverter is reported
+  as a fault, even if it would shift correctly.
+* The four-state run applies the resets once, from time 0. Resets in
+  mid-traffic and at every transfer phase are left to the ``resets`` runs of
+  the testbench.
