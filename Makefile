@@ -7,7 +7,7 @@ BUILD := build
 SIGNOFF := signoff
 CONFIG := signoff/mos.toml
 
-.PHONY: all ci cases check-cases model-test bench bench-ci early signoff doc-picture clean
+.PHONY: all ci cases check-cases model-test bench bench-ci early signoff scan-sim-final doc-picture clean
 
 all: place
 
@@ -34,14 +34,18 @@ bench-ci:
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/mos/place/mos.def --out $(BUILD)/signoff/early -j $(THREADS)
 
-signoff:
-	$(SIGNOFF) run $(CONFIG)
+# The whole sign-off: every stage to GDS, the command, and the project's own checks.
+signoff: final scan-sim-final four-state
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS)
+
+scan-sim-final: final
+	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD)/mos/final/mos.v
 
 # README PICTURE
-# Generated from the placed layout by flow/picture.tcl; committed.
-doc-picture: $(BUILD)/mos/place/mos.odb
+# Generated from the routed layout by flow/picture.tcl; committed.
+doc-picture: $(BUILD)/mos/final/mos.gds
 	mkdir -p doc/pictures
-	$(STAGE_ENV) PICTURE_DEF=$(BUILD)/mos/place/mos.def PICTURE_FILE=doc/pictures/place.png PICTURE_RESOLUTION=3.2 \
+	$(STAGE_ENV) PICTURE_DEF=$(BUILD)/mos/final/mos.def PICTURE_FILE=doc/pictures/routed.png PICTURE_RESOLUTION=3.2 \
 		$(PICTURE) flow/picture.tcl > $(BUILD)/mos/doc_picture.log 2>&1
 
 # CI
