@@ -94,3 +94,16 @@ name = ["frame_sync", "irq", "axi_clk_en", "rst_n", "scan_en", "test_mode"]
 modes = ["shift"]
 input_ns = [0.0, 6.7]
 output_ns = [0.0, 6.7]
+
+# POWER
+# The met5 straps are fed at their west and east ends, where the top-level grid continues them; the drop
+# in that grid beyond the block's edges is the top level's share.
+[power]
+sources.VDD = [["met5", 1.0, 65.28], ["met5", 3099.0, 65.28], ["met5", 1.0, 119.68], ["met5", 3099.0, 119.68], ["met5", 1.0, 174.08], ["met5", 3099.0, 174.08], ["met5", 1.0, 228.48], ["met5", 3099.0, 228.48], ["met5", 1.0, 282.88], ["met5", 3099.0, 282.88], ["met5", 1.0, 337.28], ["met5", 3099.0, 337.28], ["met5", 1.0, 391.68], ["met5", 3099.0, 391.68], ["met5", 1.0, 446.08], ["met5", 3099.0, 446.08], ["met5", 1.0, 500.48], ["met5", 3099.0, 500.48], ["met5", 1.0, 554.88], ["met5", 3099.0, 554.88], ["met5", 1.0, 609.28], ["met5", 3099.0, 609.28], ["met5", 1.0, 663.68], ["met5", 3099.0, 663.68], ["met5", 1.0, 718.08], ["met5", 3099.0, 718.08], ["met5", 1.0, 772.48], ["met5", 3099.0, 772.48], ["met5", 1.0, 826.88], ["met5", 3099.0, 826.88], ["met5", 1.0, 881.28], ["met5", 3099.0, 881.28], ["met5", 1.0, 935.68], ["met5", 3099.0, 935.68], ["met5", 1.0, 990.08], ["met5", 3099.0, 990.08]]
+sources.VSS = [["met5", 1.0, 38.08], ["met5", 3099.0, 38.08], ["met5", 1.0, 92.48], ["met5", 3099.0, 92.48], ["met5", 1.0, 146.88], ["met5", 3099.0, 146.88], ["met5", 1.0, 201.28], ["met5", 3099.0, 201.28], ["met5", 1.0, 255.68], ["met5", 3099.0, 255.68], ["met5", 1.0, 310.08], ["met5", 3099.0, 310.08], ["met5", 1.0, 364.48], ["met5", 3099.0, 364.48], ["met5", 1.0, 418.88], ["met5", 3099.0, 418.88], ["met5", 1.0, 473.28], ["met5", 3099.0, 473.28], ["met5", 1.0, 527.68], ["met5", 3099.0, 527.68], ["met5", 1.0, 582.08], ["met5", 3099.0, 582.08], ["met5", 1.0, 636.48], ["met5", 3099.0, 636.48], ["met5", 1.0, 690.88], ["met5", 3099.0, 690.88], ["met5", 1.0, 745.28], ["met5", 3099.0, 745.28], ["met5", 1.0, 799.68], ["met5", 3099.0, 799.68], ["met5", 1.0, 854.08], ["met5", 3099.0, 854.08], ["met5", 1.0, 908.48], ["met5", 3099.0, 908.48], ["met5", 1.0, 962.88], ["met5", 3099.0, 962.88]]
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "register addresses are word aligned: the interface ignores address bits 1:0"
