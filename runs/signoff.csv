@@ -1,0 +1,16 @@
+name,figure,value
+mos,bench_detection_cycles,6510
+mos,bench_latency_cycles,6717
+mos,bench_rotation_cycles,37
+mos,cell_area_um2,586410
+mos,core_area_um2,3.00748e+06
+mos,die_area_um2,3.1186e+06
+mos,excepted_endpoints,0
+mos,exceptions,4
+mos,hold_slack_ns,0.10975
+mos,period_ns,13.333
+mos,power_mw,98.6207
+mos,setup_slack_ns,0.895184
+mos,synth_cells,41908
+mos,timed_endpoints,50906
+mos,wire_length_um,2.95858e+06
