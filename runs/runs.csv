@@ -10,3 +10,5 @@ route_first,2026-12-23,5a044f1,final,1.054,0.000,0.106,3712,0,588370,sign-off sl
 route_case_ports,2026-12-23,5a044f1,route (stopped),0.950,0.000,0.105,4184,0,590245,flow electrical check 130 violations; nets to column C 2 mm for 0.8 mm
 route_reserve_020,2026-12-23,5a044f1,final,0.751,0.000,0.121,778,0,585150,reserve 0.2/0.05; only SRAM 0.04 ns pin limit fails; 674 clock pins over 150 ps at tt
 route_tree_fenced,2026-12-23,5a044f1,final,0.895,0.000,0.110,185,0,586410,gated branches in fences; SRAM pin limit only; 4 SRAM clock pins over 150 ps at tt
+signoff_first,2026-12-23,93e3e5d,sign-off,0.895,0.000,0.110,185,0,586410,whole run: structure (unread address bits 1:0) and record failed
+signoff_pass,2026-12-23,93e3e5d,sign-off,0.895,0.000,0.110,185,0,586410,SIGNOFF PASS with --record; IR fed at the strap ends 0.40%
