@@ -7,7 +7,7 @@ BUILD := build
 SIGNOFF := signoff
 CONFIG := signoff/mos.toml
 
-.PHONY: all ci cases check-cases model-test bench bench-ci early signoff scan-sim-final doc-picture clean
+.PHONY: all ci cases check-cases model-test bench bench-ci early signoff scan-sim-final check-clocks doc-picture clean
 
 all: place
 
@@ -34,8 +34,24 @@ bench-ci:
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/mos/place/mos.def --out $(BUILD)/signoff/early -j $(THREADS)
 
+# CLOCK TARGETS BY DOMAIN
+# Skew within a domain at most 0.5 ns and insertion delay at most 4.0 ns at ss, on the routed layout.
+CLOCK_ENV = $(STAGE_ENV) STAGE_INPUT=$(BUILD)/mos/final/mos.odb SPEF=$(BUILD)/mos/route/mos_ss.spef
+
+check-clocks: $(BUILD)/mos/final/mos.gds
+	$(CLOCK_ENV) STAGE_DIR=$(BUILD)/mos/final CLOCK_SKEW_LIMIT=0.5 CLOCK_LATENCY_LIMIT=4.0 \
+		$(PNR) flow/clock_report.tcl > $(BUILD)/mos/final/clocks.log 2>&1 || { tail -12 $(BUILD)/mos/final/clocks.log; exit 1; }
+	cat $(BUILD)/mos/final/clocks.rpt
+	mkdir -p $(BUILD)/mos/clock_case
+	if $(CLOCK_ENV) STAGE_DIR=$(BUILD)/mos/clock_case CLOCK_SKEW_LIMIT=0.05 CLOCK_LATENCY_LIMIT=4.0 \
+		$(PNR) flow/clock_report.tcl > $(BUILD)/mos/clock_case/clocks.log 2>&1; then \
+		echo "clock report passed a 0.05 ns skew limit"; exit 1; \
+	else \
+		echo "clock report fails a 0.05 ns skew limit as it should"; \
+	fi
+
 # The whole sign-off: every stage to GDS, the command, and the project's own checks.
-signoff: final scan-sim-final four-state
+signoff: final scan-sim-final four-state check-clocks
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS)
 
 scan-sim-final: final

@@ -344,6 +344,24 @@ bank paths are registered at both ends, with a full cycle from the macro-side
 register to the logic region. Hold is closed at ff_n40C_1v95 with 50 ps of
 uncertainty.
 
+The clock tree is held to two targets of its own at ss, by domain: at most
+0.5 ns of skew between the flops of one domain, which keeps the port
+registers inside the 0.5 ns that sign-off allows around their mean, and at
+most 4.0 ns of insertion delay, which bounds the port budgets' offset from
+the ideal clock. ``make check-clocks`` measures both on the routed layout;
+the routed base has 0.42 ns and 3.36 to 3.78 ns on ``clk`` (9,367 flops) and
+0.07 ns and 3.51 to 3.58 ns on ``axi_clk`` (357 flops).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``93e3e5d``. Its placed standard-cell area is
+0.540 mm2 without taps (``make check-floorplan``), and the outline that 41%
+utilisation gives is 3,100 x 1,006 um (3.12 mm2, ratio 3.08), which the
+sign-off configuration holds as a goal on the die area. After the freeze an
+RTL change needs a reason from a report, a review or a failing test, written
+in its commit.
+
 Clocks, resets and scan
 -----------------------
 
