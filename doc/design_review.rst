@@ -1,13 +1,14 @@
 Design review
 =============
 
-The plan was read against the requirements by reviewers who had no part in
-it, in two rounds. The first round (R1 to R12) worked through ordinary
-operation, limits and mode changes, and the budgets. The second round (S1 to
-S5) added cases from a later reading of the plan. Each row gives the failing
-case, its severity, what changed, and the test or run that covers it. A
-covering item marked "open" does not exist yet or does not pass yet, and is
-listed in ``tb/pending`` or ``signoff/pending``.
+The plan was reviewed against the requirements by reading only, in two
+rounds. The first round (R1 to R12) worked through ordinary operation,
+limits and mode changes, and the budgets. The second round (S1 to S5) added
+cases from a later reading of the plan. Each row gives the failing case, its
+severity, what changed, and the test or run that covers it. Every covering
+test and run named here exists and passes at commit ``93e3e5d``, and the
+rows for R10 and S3 rest on the first whole sign-off run
+(``runs/signoff_first.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -106,8 +107,9 @@ listed in ``tb/pending`` or ``signoff/pending``.
      - high
      - met5 carries the top-level grid's horizontal straps over the block,
        joining the met4 straps and every SRAM ring.
-     - power grid stage with check_power_grid on both nets; open until the
-       layout sign-off run
+     - power grid stage with check_power_grid on both nets; sign-off
+       ``grid``, ``macros`` and ``ir`` (0.40% with the straps fed at their
+       ends) in the whole run
    * - R11
      - Two plain micro-rotations a cycle do not fit 13.333 ns at ss, and one
        a cycle misses the 44-cycle rotation bound.
@@ -147,8 +149,8 @@ listed in ``tb/pending`` or ``signoff/pending``.
        port's outputs change only at its edges; the reset's minimum length is
        given in AXI4-Lite cycles.
      - bench run ``test=resets +part=1`` checks that the port's outputs
-       change only at AXI4-Lite edges; the clear paths' timing waits for the
-       layout sign-off (open)
+       change only at AXI4-Lite edges; sign-off ``slack`` times the clear
+       paths (removal +1.16 ns, recovery +4.02 ns at ss)
    * - S4
      - The plan's fallback for the angle unit turns the lanes by twice the
        angle or misses the 44-cycle bound.
