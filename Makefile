@@ -13,6 +13,7 @@ all: place
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/handoff.mk
 
 # TEST VECTORS
 cases:

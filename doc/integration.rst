@@ -56,6 +56,105 @@ be reset with ``rst_n``. In use, ``scan_en`` and ``test_mode`` are tied low.
 Hand-off
 --------
 
-Each revision is to be delivered with its GDS, netlist, parasitics, LEF,
-timing models for the slow, typical and fast corners, and the pin order.
-None of these views has been built yet; the status is in the README.
+Each revision is delivered with its GDS, netlist, parasitics, LEF, timing
+models for the slow, typical and fast corners, the constraints and the pin
+order. ``make handoff`` builds those of the base revision (below); the
+reduced revision's are not built yet.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views of the base revision in ``build/mos/handoff/``
+from the final layout and then checks them. Nothing of this is committed. On 8
+threads it takes about 80 s once the final layout exists.
+
+========================== ==================================================================
+file                       contents and origin
+========================== ==================================================================
+``mos.gds``                the final GDS, copied
+``mos.lef``                the final stage's abstract: VDD and VSS as the met5 straps, signal
+                           pins on met2 (north, south) and met3 (west, east), every layer
+                           blocked over the die outside the pins
+``mos.v``                  the final netlist with supply connections: ports ``VDD`` and
+                           ``VSS`` (inout), and every cell's ``VPWR``, ``VGND``, ``VPB``,
+                           ``VNB`` or ``vccd1``, ``vssd1`` joined to them. Fill and tap cells
+                           hold no devices and are left out, as in the final netlist.
+``mos_<corner>.spef``      parasitics of the final DEF, one file a corner
+``mos_<corner>.lib``       timing model of the functional mode, one file a corner
+``mos_func.sdc``           the functional constraints, with the common file written in
+``mos_shift.sdc``          the scan shift constraints, likewise
+``mos_pins.csv``           every signal pin: name, direction, edge, layer, centre in um,
+                           order along its edge (west to east, or south to north)
+========================== ==================================================================
+
+We give the supply pins in the netlist because the top level needs them for
+LVS and for a simulation with supplies. A timer reads the netlist as it is,
+since the cells' Liberty names these pins as supply pins. OpenSTA linked it with
+the tt_025C_1v80 SPEF and ``mos_func.sdc`` without a warning (setup +4.027 ns,
+hold +0.219 ns, in 20 s).
+
+=============== ============== ===================================================
+corner          RC rules       cells
+=============== ============== ===================================================
+ss_100C_1v60    max            ``sky130_fd_sc_hd__ss_100C_1v60``
+tt_025C_1v80    nom            ``sky130_fd_sc_hd__tt_025C_1v80``
+ff_n40C_1v95    min            ``sky130_fd_sc_hd__ff_n40C_1v95``
+=============== ============== ===================================================
+
+The SRAM has a typical view only, so every model uses it, with the derates
+of the constraints.
+
+How the views are made:
+
+* Netlist and parasitics come from ``flow/handoff.tcl`` in one OpenROAD
+  session on the final DEF, with the kit's ``rules.openrcx.sky130A.*.calibre``
+  rules and the kit's resistance per cut (mcon 9.3, via 4.5, via2 and via3
+  3.41, via4 0.38 ohm), which the technology LEF lacks. This is the
+  extraction that sign-off runs, and the three files equal its own, byte for
+  byte apart from the date. The router's own extraction read 7% more total
+  capacitance on the same layout, so we do not use it here.
+* ``flow/timing_view.tcl`` writes each model in a router session of its own,
+  with one corner loaded. With several corners in one session the fast model
+  would take the slow clock-to-output. It reads the layout, that corner's
+  SPEF and the functional constraints without ``set_driving_cell``, because
+  the model would otherwise count the clock port's driver into every arc.
+  Clocks are propagated. ``scan_en`` and ``test_mode`` stay at 0, so the
+  models hold no shift-mode arcs.
+* ``flow/pin_table.py`` reads the pins from the final DEF. The first line of
+  the table gives the die (``# die_um`` with lower left and upper right), which
+  the pin comparison needs.
+
+Checks
+~~~~~~
+
+``make check-handoff`` (part of ``make handoff``) runs ``flow/handoff_check.tcl``
+in OpenROAD. It reads ``mos.lef`` back and requires the supply pins on met5
+alone and each signal pin on met2 or met3, requires the same signal pins in
+the pin table, and reads each model back and requires every LEF signal pin
+in it. It then compares the pin table with a copy whose east edge and east
+pins are moved 155 um west, which must pass.
+
+=============== ============ =========== ======================================
+corner          setup WNS    hold WNS    model read back
+=============== ============ =========== ======================================
+ss_100C_1v60    +0.893 ns    +0.257 ns   356 pins, 678 arc sets
+tt_025C_1v80    +4.071 ns    +0.061 ns   356 pins, 678 arc sets
+ff_n40C_1v95    +4.985 ns    +0.002 ns   356 pins, 678 arc sets
+=============== ============ =========== ======================================
+
+The slacks are those of the model sessions (functional mode, propagated
+clocks, no driving cells), not sign-off's figures. The model's clock to
+``irq`` is 5.93 ns at ss_100C_1v60 and 2.15 ns at ff_n40C_1v95 for the
+smallest load, so each model carries its own corner.
+
+``scripts/compare_pins.py BASE REVISION`` compares two pin tables as the late
+change asks: north, south and west pins keep their coordinates exactly, the
+east pins keep their order and their y and all move by the change of the die
+width, and every pin stands in both. It exits 1 and names each difference
+otherwise. ``make check-compare-pins`` runs it on ``tests/cases/pins_*.csv``:
+the base against the reduced outline passes, and a moved north pin and two
+swapped east pins fail. The reduced outline of ``make reduced-trial``
+(2,944.98 um wide) passes against the base table.
+
+Not yet done: the reduced revision's views, and a timing of the LEF and
+model abstract inside a top level against the flat netlist.
