@@ -58,12 +58,17 @@ signoff: final scan-sim-final four-state check-clocks
 scan-sim-final: final
 	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD)/mos/final/mos.v
 
-# README PICTURE
-# Generated from the routed layout by flow/picture.tcl; committed.
+# PICTURES
+# Generated from the placed and routed layouts by flow/picture.tcl, and from the global-route overflow
+# report by scripts/congestion_map.py; committed.
 doc-picture: $(BUILD)/mos/final/mos.gds
 	mkdir -p doc/pictures
 	$(STAGE_ENV) PICTURE_DEF=$(BUILD)/mos/final/mos.def PICTURE_FILE=doc/pictures/routed.png PICTURE_RESOLUTION=3.2 \
 		$(PICTURE) flow/picture.tcl > $(BUILD)/mos/doc_picture.log 2>&1
+	$(STAGE_ENV) PICTURE_DEF=$(BUILD)/mos/place/mos.def PICTURE_FILE=doc/pictures/place.png PICTURE_RESOLUTION=3.2 \
+		$(PICTURE) flow/picture.tcl >> $(BUILD)/mos/doc_picture.log 2>&1
+	$(PYTHON) scripts/congestion_map.py --def $(BUILD)/mos/final/mos.def --lef $(SRAM_LEF) \
+		--report $(BUILD)/mos/route/congestion.rpt --out doc/pictures/congestion.png
 
 # CI
 ci:

@@ -111,3 +111,20 @@ Open
   with the kit's nominal rules (sign-off's clocks check was not run).
 - The crowding at the mouth of channel B comes from the placement.
 - DRC, LVS, the clocks check and the power checks were not run.
+
+Congestion map
+--------------
+
+``doc/pictures/congestion.png`` (``make doc-picture``) draws the global
+router's overflow report of the last route over the die, the SRAMs in blue
+and each overflowing gcell edge in yellow to red by its overflow. Of the 158
+edges (185 tracks against the reduced capacity), most sit at the west mouth
+of channel B, where the bank pipelines of column B meet the logic region;
+the rest are single edges in the logic region. The report's lines look
+like::
+
+    violation type: Horizontal congestion
+        comment: capacity:17 usage:19 congestion:2
+        bbox = (1725.0000, 434.7000) - (1731.9000, 441.6000) on Layer -
+
+Detailed routing closed with no marker in spite of them, so they were left.
