@@ -14,6 +14,7 @@ all: place
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/handoff.mk
+-include flow/east.mk
 
 # TEST VECTORS
 cases:

@@ -1,0 +1,115 @@
+# REDUCED OUTLINE
+# The east neighbour takes the east 5% of the length. The revision is an ECO on the signed-off base
+# layout: eco_east.tcl moves, legalises and repairs, and the base's route and final stages run on it.
+EAST := $(BUILD)/mos_east
+EAST_COMMON := $(COMMON) flow/east.mk
+
+.PHONY: east east-place east-route east-handoff check-east-pins
+
+east: $(EAST)/final/mos.gds
+east-place: $(EAST)/place/mos.odb
+east-route: $(EAST)/route/mos.odb
+
+define east_stamp
+$(EAST)/$(1)/inputs.sha256: $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call east_stamp,place,$(EAST_COMMON) flow/eco_east.tcl flow/outline.tcl flow/grid.tcl $(SDC) $(MOS)/final/mos.odb))
+$(eval $(call east_stamp,route,$(EAST_COMMON) flow/route.tcl $(SDC) $(ANTENNA_LEF) $(EAST)/place/mos.odb))
+$(eval $(call east_stamp,final,$(EAST_COMMON) flow/final.tcl flow/stream.py $(ANTENNA_LEF) $(SRAM_GDS) $(EAST)/route/mos.odb))
+
+$(EAST)/place/mos.odb: $(EAST)/place/inputs.sha256
+	$(call run_stage,place,eco_east.tcl,$(MOS)/final/mos.odb)
+	@head -3 $(@D)/timing.rpt
+
+$(EAST)/route/mos.odb: $(EAST)/route/inputs.sha256
+	$(call run_stage,route,route.tcl,$(EAST)/place/mos.odb)
+	@cat $(@D)/summary.rpt
+
+$(EAST)/final/mos.odb: $(EAST)/final/inputs.sha256
+	$(call run_stage,final,final.tcl,$(EAST)/route/mos.odb)
+
+$(EAST)/final/mos.gds: $(EAST)/final/mos.odb
+	$(KLAYOUT) -zz -r flow/stream.py -rd design_def=$(EAST)/final/mos.def -rd out=$@ \
+	  -rd lefs="$(abspath $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(ANTENNA_LEF))" \
+	  -rd gds="$(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(SRAM_GDS)" -rd lyt=$(PLATFORM_DIR)/sky130hd.lyt \
+	  > $(EAST)/final/stream.log 2>&1 || { tail -20 $(EAST)/final/stream.log; exit 1; }
+	@tail -3 $(EAST)/final/stream.log
+
+# HAND-OFF VIEWS
+# The hand-off scripts take their paths from the environment, so they serve both revisions. The rules of
+# handoff.mk name the base's folders, hence the copies here.
+EAST_HANDOFF := $(EAST)/handoff
+EAST_HANDOFF_SPEF := $(HANDOFF_CORNERS:%=$(EAST_HANDOFF)/mos_%.spef)
+EAST_HANDOFF_LIB := $(HANDOFF_CORNERS:%=$(EAST_HANDOFF)/mos_%.lib)
+EAST_HANDOFF_FILES := $(EAST_HANDOFF)/mos.gds $(EAST_HANDOFF)/mos.v $(EAST_HANDOFF)/mos.lef $(EAST_HANDOFF_SPEF) \
+  $(EAST_HANDOFF_LIB) $(EAST_HANDOFF)/mos_func.sdc $(EAST_HANDOFF)/mos_shift.sdc $(EAST_HANDOFF)/mos_pins.csv
+EAST_HANDOFF_ENV = PLATFORM_DIR=$(PLATFORM_DIR) MACRO_VIEWS=$(MACRO_VIEWS) HANDOFF_DIR=$(EAST_HANDOFF)
+
+east-handoff: $(EAST_HANDOFF_FILES) check-east-handoff check-east-pins
+
+$(EAST_HANDOFF)/mos.gds: $(EAST)/final/mos.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(EAST_HANDOFF)/mos.lef: $(EAST)/final/mos.odb
+	@mkdir -p $(@D)
+	cp $(EAST)/final/mos.lef $@
+
+$(EAST_HANDOFF)/mos.v $(EAST_HANDOFF_SPEF) &: $(EAST)/final/mos.odb flow/handoff.tcl flow/settings.tcl
+	@mkdir -p $(EAST_HANDOFF)/work
+	@echo "east handoff: netlist and parasitics"
+	@$(EAST_HANDOFF_ENV) FINAL_DEF=$(EAST)/final/mos.def $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) \
+	  flow/handoff.tcl > $(EAST_HANDOFF)/work/handoff.log 2>&1 || { tail -20 $(EAST_HANDOFF)/work/handoff.log; exit 1; }
+
+$(EAST_HANDOFF)/mos_%.sdc: constraints/mos_%.sdc constraints/mos_common.sdc
+	@mkdir -p $(@D)
+	$(call inline_common,$<) > $@
+
+$(EAST_HANDOFF)/work/view.sdc: constraints/mos_func.sdc constraints/mos_common.sdc
+	@mkdir -p $(@D)
+	$(call inline_common,$<) | grep -v '^set_driving_cell' > $@
+
+$(EAST_HANDOFF_LIB) &: $(EAST_HANDOFF_SPEF) $(EAST_HANDOFF)/work/view.sdc $(EAST)/final/mos.odb flow/timing_view.tcl flow/settings.tcl
+	@for corner in $(HANDOFF_CORNERS); do \
+	  echo "east handoff: timing model $$corner"; \
+	  $(EAST_HANDOFF_ENV) HANDOFF_CORNER=$$corner FINAL_ODB=$(EAST)/final/mos.odb VIEW_SDC=$(EAST_HANDOFF)/work/view.sdc \
+	    $(PNR) flow/timing_view.tcl > $(EAST_HANDOFF)/work/view_$$corner.log 2>&1 \
+	    || { tail -20 $(EAST_HANDOFF)/work/view_$$corner.log; exit 1; }; \
+	  grep -A3 '^worst\|^tns' $(EAST_HANDOFF)/work/view_$$corner.log | grep -v '^--' | tr '\n' ' '; echo; \
+	done
+
+$(EAST_HANDOFF)/mos_pins.csv: $(EAST)/final/mos.odb flow/pin_table.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/pin_table.py $(EAST)/final/mos.def -o $@
+
+# CHECKS
+# The views read back, and the pins match the base's: north, south and west in place, east moved with the edge.
+.PHONY: check-east-handoff
+check-east-handoff: $(EAST_HANDOFF_FILES)
+	@PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_DIR=$(EAST_HANDOFF) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
+	  $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) flow/handoff_check.tcl > $(EAST_HANDOFF)/work/check_views.log 2>&1 \
+	  || { tail -20 $(EAST_HANDOFF)/work/check_views.log; exit 1; }
+	@grep '^handoff' $(EAST_HANDOFF)/work/check_views.log
+
+check-east-pins: $(HANDOFF)/mos_pins.csv $(EAST_HANDOFF)/mos_pins.csv
+	$(COMPARE_PINS) $(HANDOFF)/mos_pins.csv $(EAST_HANDOFF)/mos_pins.csv
+
+# CLOCK TARGETS AND SIGN-OFF
+# The base's tree is kept, so its skew and insertion limits are checked again on the reduced layout.
+.PHONY: check-east-clocks scan-sim-east signoff-east
+
+check-east-clocks: $(EAST)/final/mos.gds
+	$(STAGE_ENV) STAGE_INPUT=$(EAST)/final/mos.odb SPEF=$(EAST)/route/mos_ss.spef STAGE_DIR=$(EAST)/final \
+	  CLOCK_SKEW_LIMIT=0.5 CLOCK_LATENCY_LIMIT=4.0 \
+	  $(PNR) flow/clock_report.tcl > $(EAST)/final/clocks.log 2>&1 || { tail -12 $(EAST)/final/clocks.log; exit 1; }
+	cat $(EAST)/final/clocks.rpt
+
+scan-sim-east: $(EAST)/final/mos.gds
+	$(MAKE) scan-sim-run SCAN_NETLIST=$(EAST)/final/mos.v SCAN_DIR=$(EAST)/scan
+
+signoff-east: east scan-sim-east check-east-clocks east-handoff
+	$(SIGNOFF) run signoff/mos_east.toml -j $(THREADS)

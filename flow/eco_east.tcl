@@ -1,0 +1,231 @@
+source flow/settings.tcl
+source flow/procs.tcl
+set out $::env(STAGE_DIR)
+set fast_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+
+# DESIGN
+define_corners ss ff
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+read_liberty -corner ss $slow_lib
+read_liberty -corner ss $sram_lib
+read_liberty -corner ff $fast_lib
+read_liberty -corner ff $sram_lib
+read_db $::env(STAGE_INPUT)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Repair may buffer and size, never rebuild logic or drop the port buffers: the scan-inserted netlist
+# is frozen. The settings are stored in the database, so the routing stage keeps them.
+set_opt_config -keep_logic 1 -keep_port_buffers 1 -copy_registers off
+
+# The east neighbour takes 5% of the length, in whole sites.
+set site_width 0.46
+set east_cut [expr {round(0.05 * [lindex $die_box 2] / $site_width) * $site_width}]
+
+# STRIP THE ROUTED LAYOUT
+# Everything is routed again, so fill and every signal wire go. The signed-off cells stay.
+remove_fillers
+set wired 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr wired
+  }
+}
+puts "wires removed from $wired nets"
+
+# The outline script grows its fences again from the netlist, which would now take in the base's
+# repair buffers too and drag them into the channels. Each fence gets back the base's members.
+set base_group [dict create]
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    dict set base_group [$inst getName] [$group getName]
+  }
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+set taps 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tap_master} {
+    odb::dbInst_destroy $inst
+    incr taps
+  }
+}
+puts "$taps taps removed"
+pdngen -ripup
+pdngen -reset
+
+# BASE COLUMNS
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend srams $inst
+    $inst setPlacementStatus PLACED
+  }
+}
+set sram_width [expr {[[[lindex $srams 0] getMaster] getWidth] / double($dbu)}]
+set columns [lsort -unique -real [lmap inst $srams {expr {[[$inst getBBox] xMin] / double($dbu)}}]]
+lassign $columns base_a base_b base_c
+set core_lx [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+
+# MOVE THE CELLS
+# Channels B and C and the gap between them go west with their banks. The logic region between
+# columns A and B loses the cut, so its cells close up towards column A in proportion to their
+# distance from it, which keeps the placement's order and the clock tree's shape. Cells that drive
+# or load a port stay at their x beside the pin, since the pins keep their places.
+set region_lx [expr {$base_a + $sram_width + $macro_halo}]
+set region_ux [expr {$base_b - $macro_halo}]
+set scale [expr {($region_ux - $east_cut - $region_lx) / ($region_ux - $region_lx)}]
+set shifted 0
+set closed 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set width [expr {[$master getWidth] / double($dbu)}]
+  set left [expr {$x / double($dbu)}]
+  if {$left >= $region_ux} {
+    $inst setLocation [expr {$x - [um $east_cut]}] $y
+    incr shifted
+    continue
+  }
+  if {$left + $width <= $region_lx} {
+    continue
+  }
+  set at_port 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [llength [$net getBTerms]] > 0} {
+      set at_port 1
+      break
+    }
+  }
+  set centre [expr {$region_lx + ($left + $width / 2 - $region_lx) * $scale}]
+  if {$at_port} {
+    set centre [expr {min($left + $width / 2, $region_ux - $east_cut - $width)}]
+  }
+  set sites [expr {round(($centre - $width / 2 - $core_lx) / $site_width)}]
+  $inst setLocation [um [expr {$core_lx + $sites * $site_width}]] $y
+  incr closed
+}
+puts [format "cut %.2f um: %d cells shifted west, %d closed up by %.3f" $east_cut $shifted $closed $scale]
+
+# REDUCED OUTLINE
+lassign $die_box die_lx die_ly die_ux die_uy
+set die_box [list $die_lx $die_ly [expr {$die_ux - $east_cut}] $die_uy]
+source flow/outline.tcl
+source flow/grid.tcl
+
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    set name [$inst getName]
+    if {![dict exists $base_group $name] || [dict get $base_group $name] ne [$group getName]} {
+      $group removeInst $inst
+    }
+  }
+}
+dict for {name group_name} $base_group {
+  set inst [$block findInst $name]
+  if {[$inst getGroup] eq "NULL"} {
+    [$block findGroup $group_name] addInst $inst
+  }
+}
+
+# LEGALISATION
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set moved_from [dict create]
+foreach inst [$block getInsts] {
+  dict set moved_from [$inst getName] [$inst getLocation]
+}
+detailed_placement
+check_placement -verbose -report_file_name $out/placement_moved.rpt
+
+# Largest moves of the legaliser, for the record
+set moves {}
+foreach inst [$block getInsts] {
+  if {![dict exists $moved_from [$inst getName]]} {
+    continue
+  }
+  lassign [dict get $moved_from [$inst getName]] x1 y1
+  lassign [$inst getLocation] x2 y2
+  set distance [expr {(abs($x2 - $x1) + abs($y2 - $y1)) / double($dbu)}]
+  if {$distance > 0} {
+    lappend moves [list $distance [$inst getName] [[$inst getMaster] getName] \
+      [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] [expr {$x2 / double($dbu)}] [expr {$y2 / double($dbu)}]]
+  }
+}
+set moves [lsort -real -decreasing -index 0 $moves]
+set report [open $out/moves.rpt w]
+puts $report "[llength $moves] cells moved by legalisation"
+foreach move [lrange $moves 0 19] {
+  puts $report [format "%8.1f um  %s (%s) from %.1f %.1f to %.1f %.1f" {*}$move]
+}
+close $report
+
+# The base's tree and buffers were sized for where their loads stand. A cell dragged further than
+# this has been caught by a fence or a keep-out it did not belong to.
+set move_limit 40
+if {[llength $moves] > 0 && [lindex $moves 0 0] > $move_limit} {
+  error "legalisation moved [lindex $moves 0 1] by [lindex $moves 0 0] um, over $move_limit um, see $out/moves.rpt"
+}
+
+# REPAIR
+# Buffering and sizing only: the scan-inserted netlist is frozen.
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+repair_design -case_ports
+repair_timing -setup -hold -hold_margin 0.1
+global_connect
+detailed_placement
+check_placement -verbose -report_file_name $out/placement.rpt
+
+set open_supplies 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+      incr open_supplies
+    }
+  }
+}
+if {$open_supplies > 0} {
+  error "$open_supplies supply pins left unconnected"
+}
+
+# TIMING
+estimate_parasitics -placement
+set timing [open $out/timing.rpt w]
+puts $timing "setup WNS [sta::format_time [sta::worst_slack_cmd max] 3] ns"
+puts $timing "setup TNS [sta::format_time [sta::total_negative_slack_cmd max] 3] ns"
+puts $timing "hold WNS [sta::format_time [sta::worst_slack_cmd min] 3] ns"
+close $timing
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+report_clock_skew -digits 3
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 >> $out/timing.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3 >> $out/timing.rpt
+report_design_area
+
+# CHECKPOINT
+write_db $out/mos.odb
+write_def $out/mos.def
