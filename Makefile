@@ -7,7 +7,7 @@ BUILD := build
 SIGNOFF := signoff
 CONFIG := signoff/mos.toml
 
-.PHONY: all ci cases check-cases model-test bench bench-ci early signoff scan-sim-final check-clocks doc-picture clean
+.PHONY: all ci cases check-cases model-test bench bench-ci early signoff signoff-base scan-sim-final check-clocks doc-picture clean
 
 all: place
 
@@ -52,8 +52,11 @@ check-clocks: $(BUILD)/mos/final/mos.gds
 		echo "clock report fails a 0.05 ns skew limit as it should"; \
 	fi
 
-# The whole sign-off: every stage to GDS, the command, and the project's own checks.
-signoff: final scan-sim-final four-state check-clocks
+# The whole sign-off of both revisions: every stage to GDS, the ECO of the reduced outline, the
+# command, and the project's own checks. One whole run at a time.
+signoff: signoff-base signoff-east
+
+signoff-base: final scan-sim-final four-state check-clocks handoff
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS)
 
 scan-sim-final: final
@@ -76,4 +79,4 @@ ci:
 	scripts/ci.sh
 
 clean:
-	rm -rf $(BUILD)/mos $(BUILD)/signoff
+	rm -rf $(BUILD)/mos $(BUILD)/mos_east $(BUILD)/signoff

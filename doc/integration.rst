@@ -23,9 +23,10 @@ east pins           ``frame_sync``, ``irq``, on met3
 signal layers       met1 to met4; nothing of the block's signals on met5
 =================== ===================================================================
 
-The reduced revision is 155 um shorter at the east edge. Its north, south and
-west pins keep their coordinates, and its east pins keep their order and
-spacing and move with the edge.
+The reduced revision ``mos_east`` is 2,944.98 x 1,006 um, 155.02 um shorter
+at the east edge. Its north, south and west pins keep their coordinates, and
+its east pins keep their order and spacing and move with the edge; its met5
+straps keep their tracks and end at the new east edge.
 
 Supplies
 --------
@@ -58,8 +59,9 @@ Hand-off
 
 Each revision is delivered with its GDS, netlist, parasitics, LEF, timing
 models for the slow, typical and fast corners, the constraints and the pin
-order. ``make handoff`` builds those of the base revision (below); the
-reduced revision's are not built yet.
+order. ``make handoff`` builds those of the base revision (below) in
+``build/mos/handoff/``, and ``make east-handoff`` the same views of the
+reduced revision in ``build/mos_east/handoff/``.
 
 Hand-off views
 --------------
@@ -156,5 +158,9 @@ the base against the reduced outline passes, and a moved north pin and two
 swapped east pins fail. The reduced outline of ``make reduced-trial``
 (2,944.98 um wide) passes against the base table.
 
-Not yet done: the reduced revision's views, and a timing of the LEF and
-model abstract inside a top level against the flat netlist.
+``make east-handoff`` compares the reduced revision's pin table with the
+base's: ``compare_pins: PASS, 344 pins, east edge and its 2 pins moved by
+-155.020 um``.
+
+Not yet done: a timing of the LEF and model abstract inside a top level
+against the flat netlist.

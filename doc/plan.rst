@@ -318,6 +318,23 @@ neighbour: columns B and C move west, the logic region narrows from 975 to
 placement measured 64.7% local density in the reduced logic region with no
 global-route overflow.
 
+Reduced revision
+----------------
+
+The reduced revision ``mos_east`` is an ECO on the signed-off base
+(``flow/eco_east.tcl``, ``make east``), with its own sign-off configuration
+``signoff/mos_east.toml`` under the same locked limits. The RTL and the base's
+scripts stay as they are. The ECO removes the fill and the signal wires,
+moves columns B and C and the gap between them 155.02 um west (337 sites),
+closes the logic region up towards column A, and rebuilds the outline, the
+fences, taps, pins and grid with the base's own scripts on the die of
+2,944.98 x 1,006 um. Each cell keeps the fence it had in the base, which
+keeps the legaliser's moves to 17 um. Repair is held to buffering and sizing,
+the clock tree is kept, and the base's routing and final stages run
+unchanged. Sign-off's ``frozen`` check holds the netlist's logic and the pin
+order to the base's, and ``scripts/compare_pins.py`` holds the pin
+coordinates (run record ``east_first``).
+
 Power grid
 ----------
 

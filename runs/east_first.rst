@@ -104,3 +104,14 @@ the detailed router closed with no marker. Timing models of the reduced
 revision give setup +0.689 ns at ss and hold +0.008 ns at ff (base +0.893
 and +0.002 ns). Every path through a bank rests on the SRAM's typical view
 and is an estimate.
+
+Recorded run
+------------
+
+A second whole run with ``--record`` (12.8 minutes) on the same layout::
+
+    PASS  frozen       2 of 2 items passed
+    SIGNOFF PASS mos_east: 30 passed; not applicable: rebuilt, levels, faults, record
+
+IR drop 0.38% on VDD and 0.40% on VSS with the straps fed at their ends.
+``runs/signoff.csv`` holds its figures beside the base's.
