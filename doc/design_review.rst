@@ -81,7 +81,8 @@ rows for R10 and S3 rest on the first whole sign-off run
      - reduced-outline trial after the first global placement (run record
        ``place_first_outline``: 64.7% density, no overflow); the floorplan
        check rejects a north pin east of 1,500 um
-       (``tests/cases/floorplan_pin_east.def``)
+       (``tests/cases/floorplan_pin_east.def``); the reduced revision's
+       whole sign-off and pin comparison (``runs/east_first.rst``)
    * - R8
      - An asynchronous ``axi_rst_n`` edge clears the offset flops at
        different times across the block.
