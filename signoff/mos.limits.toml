@@ -85,3 +85,7 @@ max = 7800
 [[goal]]
 figure = "bench_max_rotation_cycles"  # pivot read to last element written back
 max = 44
+
+[[goal]]
+figure = "die_area_um2"               # outline fixed at RTL freeze: 3,100 x 1,006 um, 41% utilisation
+max = 3118600

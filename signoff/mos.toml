@@ -107,9 +107,3 @@ sources.VSS = [["met5", 1.0, 38.08], ["met5", 3099.0, 38.08], ["met5", 1.0, 92.4
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "register addresses are word aligned: the interface ignores address bits 1:0"
-
-# GOALS
-# The outline fixed at RTL freeze: 3,100 x 1,006 um, 41% utilisation of the placed cells.
-[[goal]]
-figure = "die_area_um2"
-max = 3118600
