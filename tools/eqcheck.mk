@@ -4,7 +4,7 @@
 BUILD ?= build
 PYTHON ?= python3
 EQ_NETLIST ?= $(BUILD)/mos/place/mos.v
-EQ_DIR ?= $(BUILD)/mos/eqcheck
+EQ_DIR ?= $(BUILD)/mos/equivalence
 EQ_WALL_S ?= 600
 EQ_THREADS ?= 4
 EQ_KIT := $(PDK_ROOT)/sky130A/libs.ref
@@ -26,9 +26,9 @@ DESIGN_TOP := $(call design_field,["top"])
 DESIGN_FILES := $(call design_field,["files"])
 endif
 
-.PHONY: eqcheck
-eqcheck:
-	test -f $(EQ_NETLIST) || { echo "eqcheck: no netlist $(EQ_NETLIST)"; exit 1; }
+.PHONY: equivalence
+equivalence:
+	test -f $(EQ_NETLIST) || { echo "equivalence: no netlist $(EQ_NETLIST)"; exit 1; }
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top $(DESIGN_TOP) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out --threads $(EQ_THREADS) \
