@@ -53,11 +53,26 @@ check-clocks: $(BUILD)/mos/final/mos.gds
 	fi
 
 # The whole sign-off of both revisions: every stage to GDS, the ECO of the reduced outline, the
-# command, and the project's own checks. One whole run at a time.
-signoff: signoff-base signoff-east
+# proofs of both final netlists, the command with the release bars, and the project's own checks.
+# The revisions run one after the other, since one whole run of the command takes most of the machine.
+# RECORD=1 writes the figures to runs/signoff.csv.
+SIGNOFF_FLAGS = --release $(if $(RECORD),--record)
 
-signoff-base: final scan-sim-final four-state check-clocks handoff
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS)
+signoff:
+	$(MAKE) signoff-base
+	$(MAKE) signoff-east
+
+signoff-base: final equivalence-final scan-sim-final four-state check-clocks handoff
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS)
+
+# EQUIVALENCE OF THE FINAL NETLISTS
+# After the tree, repair and routing, and after the reduced revision's ECO. An undecided proof fails.
+.PHONY: equivalence-final equivalence-east
+equivalence-final: final
+	$(MAKE) equivalence EQ_NETLIST=$(BUILD)/mos/final/mos.v EQ_DIR=$(BUILD)/mos/equivalence_final
+
+equivalence-east: east
+	$(MAKE) equivalence EQ_NETLIST=$(BUILD)/mos_east/final/mos.v EQ_DIR=$(BUILD)/mos_east/equivalence_final
 
 scan-sim-final: final
 	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD)/mos/final/mos.v

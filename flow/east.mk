@@ -111,5 +111,5 @@ check-east-clocks: $(EAST)/final/mos.gds
 scan-sim-east: $(EAST)/final/mos.gds
 	$(MAKE) scan-sim-run SCAN_NETLIST=$(EAST)/final/mos.v SCAN_DIR=$(EAST)/scan
 
-signoff-east: east scan-sim-east check-east-clocks east-handoff
-	$(SIGNOFF) run signoff/mos_east.toml -j $(THREADS)
+signoff-east: east equivalence-east scan-sim-east check-east-clocks east-handoff
+	$(SIGNOFF) run signoff/mos_east.toml $(SIGNOFF_FLAGS) -j $(THREADS)
