@@ -85,3 +85,29 @@ four-state-fault:
 	else \
 	  cat $(FOUR_STATE_FAULT_DIR)/run.log; exit 1; \
 	fi
+
+# TESTBENCH IN FOUR STATES
+# Every run of design.json's bench on the RTL. A run passes on exit 0 with BENCH PASS, so an assertion
+# of the RTL that fires fails it even where the bench's own checks pass.
+BENCH_FOUR_STATE_DIR ?= $(OWN_SIMS)/bench_four_state
+BENCH_TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])')
+BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
+
+.PHONY: bench-four-state
+bench-four-state:
+	@mkdir -p $(BENCH_FOUR_STATE_DIR)
+	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))' \
+		> $(BENCH_FOUR_STATE_DIR)/runs.txt
+	@failed=0; \
+	while read -r args; do \
+	  name=$$(echo "$$args" | sed 's/+test=//; s/ +part=/_/'); \
+	  start=$$(date +%s); \
+	  $(SIM) --top $(BENCH_TOP) $(DESIGN_FILES) $(BENCH_FILES) $$args \
+		> $(BENCH_FOUR_STATE_DIR)/$$name.log 2>&1 < /dev/null; sim=$$?; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_FOUR_STATE_DIR)/$$name.log | tail -n 1); \
+	  fired=$$(grep -c 'immediate assertion failed' $(BENCH_FOUR_STATE_DIR)/$$name.log); \
+	  first=$$(grep -m 1 -A 1 'immediate assertion failed' $(BENCH_FOUR_STATE_DIR)/$$name.log | tr -s ' \n' ' '); \
+	  echo "$$name: exit $$sim, $${verdict:-no verdict}, $$fired assertions fired, $$(( $$(date +%s) - start )) s $$first"; \
+	  if [ $$sim -ne 0 ] || [ "$$verdict" != "BENCH PASS" ]; then failed=$$((failed + 1)); fi; \
+	done < $(BENCH_FOUR_STATE_DIR)/runs.txt; \
+	echo "bench-four-state: $$failed runs failed"; [ $$failed -eq 0 ]
