@@ -201,8 +201,30 @@ reset, interrupt logic on the AXI4-Lite clock, and one flipped result bit.
 On the first full RTL all eleven runs pass in Verilator in 7.4 s together
 (658,000 core cycles), with ``detection_cycles`` 6,510, ``latency_cycles``
 6,717 and ``rotation_cycles`` 37. The RESULT bit meets its W1C clear exactly
-at the cycle the interface gives. The runs also pass in the four-state
-simulator on the stand-in design, not yet on the RTL.
+at the cycle the interface gives.
+
+Since then the RTL and the netlists have been run as follows (the project's
+own checks are described under the next headings):
+
+* ``make bench-four-state`` runs all eleven bench runs on the frozen RTL
+  (93e3e5d) in the four-state simulator, in 13 s together. Every run prints
+  ``BENCH PASS``. The seven runs that start from reset exit 0. The four runs
+  that start with six cycles of random resets (``resets`` parts 0 and 2,
+  ``regs`` and ``collisions``) exit 1, because 21 immediate assertions of
+  ``u_score``, ``u_stream`` and ``u_arbiter`` fire at 40 and 53 ns. Those
+  assertions are enabled by ``rst_n`` alone and read registers that hold x
+  before the first reset. We list this as a miss of the assertions, not of the
+  design: the bench's checks pass in the same runs, and Verilator's two-state
+  runs of the sign-off bench pass.
+* ``make four-state`` runs the reset check below on the RTL.
+* ``make scan-sim`` shifts all eight chains of the placed netlist (in CI) and
+  of both final netlists (``make signoff``).
+* The equivalence checker proves the placed netlist (in CI) and both final
+  netlists, the base after the tree, repair and routing and the reduced
+  revision after its ECO (``make equivalence-final`` and
+  ``make equivalence-east`` in ``make signoff``), equal to the RTL, with scan
+  held off. The sign-off command's own rtl check is separate and rests part of
+  its compare points on random cycles, as its report notes.
 
 Mutants
 -------
@@ -271,6 +293,11 @@ Limits
   from the scoring latency of the plan. If that changes, ``slots_full``
   fails on its coverage check, but the reset in ``resets`` part 0 only
   fails if the header comes before the reset.
+* Listed miss: in the four-state simulator, the RTL assertions of
+  ``u_score``, ``u_stream`` and ``u_arbiter`` fire on unknown state in the
+  four runs that start with random resets (``make bench-four-state`` exits 1).
+  The assertions take ``rst_n`` as their only enable. The RTL is frozen, so
+  they stay as they are.
 
 Own checks
 ----------
