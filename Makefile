@@ -15,6 +15,8 @@ include tools/tools.mk
 -include flow/flow.mk
 -include flow/handoff.mk
 -include flow/east.mk
+-include flow/models.mk
+-include flow/sram_paths.mk
 
 # TEST VECTORS
 cases:

@@ -369,6 +369,109 @@ the ideal clock. ``make check-clocks`` measures both on the routed layout;
 the routed base has 0.42 ns and 3.36 to 3.78 ns on ``clk`` (9,367 flops) and
 0.07 ns and 3.51 to 3.58 ns on ``axi_clk`` (357 flops).
 
+SRAM paths
+~~~~~~~~~~
+
+The SRAM has a typical view only, so every path into or out of a bank is an
+estimate. The constraints derate the macro's delays by 10% (late 1.10, early
+0.90) and leave its setup and hold checks as the view gives them (0.103 ns
+and -0.056 ns). The paths through a bank fall into these classes:
+
+* inputs of port 0 (``addr0``, ``din0``, ``csb0``, ``web0``), launched by the
+  arbiter's command registers and by the bank's own write-back stage,
+* read data (``dout0``), launched at the falling edge and taken by
+  ``read_word`` half a cycle later,
+* tied pins, which carry no path: ``wmask0`` is held at 1, and port 1 is
+  held off with ``csb1`` at 1 and ``addr1`` at 0.
+
+``make sram-paths`` and ``make east-sram-paths`` time these classes on the
+final layout with the hand-off parasitics and the functional constraints,
+one corner a session, and write ``build/mos/sram_paths/sram_paths.rpt`` and
+``build/mos_east/sram_paths/sram_paths.rpt``. Each gives the worst slack of
+every class in each column at both corners, the tied pins' values and the
+clock arrivals. The run fails if a class finds no pin or no path at any one
+bank, or if a tied pin is not constant, and the target checks that a class
+pointed at port 1's tied address does fail. The worst slack of each class
+agrees within 4 ps with the per-endpoint slacks of the sign-off runs of both
+revisions (``build/signoff/mos/timing/func/*/sta.tsv`` and the same files
+under ``build/signoff/mos_east``).
+
+Worst setup slack at ss_100C_1v60 and hold slack at ff_n40C_1v95 in ns, base
+revision (``make sram-paths``, ``build/mos/sram_paths/sram_paths.rpt``):
+
+=========== ====== =============== =============== ===============
+class       check  A (banks 0, 1)  B (banks 2, 3)  C (banks 4, 5)
+=========== ====== =============== =============== ===============
+address     setup  7.339           7.396           6.831
+address     hold   0.777           0.446           0.638
+data        setup  8.241           7.903           7.456
+data        hold   0.621           0.467           0.641
+select      setup  7.561           8.184           7.663
+select      hold   1.095           0.868           0.882
+write       setup  8.651           8.924           7.875
+write       hold   0.858           0.727           0.879
+read        setup  5.264           4.865           5.417
+read        hold   6.704           6.781           6.683
+=========== ====== =============== =============== ===============
+
+The same for the reduced revision (``make east-sram-paths``,
+``build/mos_east/sram_paths/sram_paths.rpt``):
+
+=========== ====== =============== =============== ===============
+class       check  A (banks 0, 1)  B (banks 2, 3)  C (banks 4, 5)
+=========== ====== =============== =============== ===============
+address     setup  7.329           7.267           7.626
+address     hold   0.772           0.457           0.632
+data        setup  8.084           7.943           7.191
+data        hold   0.619           0.474           0.633
+select      setup  7.571           8.162           7.728
+select      hold   1.118           0.880           0.876
+write       setup  8.760           8.875           7.857
+write       hold   0.865           0.719           0.874
+read        setup  5.221           4.863           5.405
+read        hold   6.709           6.773           6.698
+=========== ====== =============== =============== ===============
+
+The tightest figure is hold into the inputs at ff, and it has about 0.45 ns
+to spare. Read data has half a cycle, but the macro is clocked early and
+``read_word`` late, so setup keeps about 4.9 ns.
+
+We give each margin in the macro's own arc, so that it can be set against a
+real view. The setup and hold checks carry no derate, so their margin is the
+slack itself. The clock-to-output carries the derate, so it may grow by the
+setup slack over 1.10 and shrink by the hold slack over 0.90. The report
+measures these derates in each session (1.10 and 0.90 on the clock-to-output,
+1.00 on the checks) rather than assuming them. Worst column, base and then
+reduced revision, in ns:
+
+=========== ================== ======================== ========================
+class       macro arc          may grow (setup at ss)   may change (hold at ff)
+=========== ================== ======================== ========================
+address     setup, hold time   6.831, 7.267             hold time +0.446, +0.457
+data        setup, hold time   7.456, 7.191             hold time +0.467, +0.474
+select      setup, hold time   7.561, 7.571             hold time +0.868, +0.876
+write       setup, hold time   7.875, 7.857             hold time +0.727, +0.719
+read        clock-to-output    4.423, 4.421             -7.425, -7.443
+=========== ================== ======================== ========================
+
+The SRAM clock pins hang on a buffer beside each bank's clock gate, so they
+see the tree up to the gate and one buffer, while the registers that launch
+into the macro sit behind the gate or on a leaf of the free-running branch.
+``clk0`` therefore arrives before those registers, which costs setup into the
+macro and gives hold. The skew is ``clk0`` less the launching registers'
+arrival, late rising edge, range over the two banks of a column, in ns:
+
+======== ================ ================ ================ ================
+column   base, ss         base, ff         reduced, ss      reduced, ff
+======== ================ ================ ================ ================
+A        -0.973 to -0.796 -0.318 to -0.282 -0.969 to -0.775 -0.317 to -0.274
+B        -1.045 to -0.485 -0.365 to -0.203 -1.060 to -0.400 -0.380 to -0.184
+C        -1.083 to -0.938 -0.371 to -0.333 -1.069 to -0.863 -0.368 to -0.309
+======== ================ ================ ================ ================
+
+``clk1`` arrives up to 0.45 ns apart from ``clk0`` on the same macro, which
+does not matter because port 1 carries no path.
+
 RTL freeze
 ----------
 
