@@ -65,6 +65,7 @@ signoff:
 	$(MAKE) signoff-east
 
 signoff-base: final equivalence-final scan-sim-final four-state check-clocks handoff
+	$(MAKE) check-models sram-paths
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS)
 
 # EQUIVALENCE OF THE FINAL NETLISTS

@@ -162,5 +162,183 @@ swapped east pins fail. The reduced outline of ``make reduced-trial``
 base's: ``compare_pins: PASS, 344 pins, east edge and its 2 pins moved by
 -155.020 um``.
 
-Not yet done: a timing of the LEF and model abstract inside a top level
-against the flat netlist.
+Models against the layout
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-models`` (base) and ``make check-east-models`` (reduced) time
+each revision twice at ss_100C_1v60 and at ff_n40C_1v95, one corner a
+session, from the views in its hand-off folder as they stand:
+
+* flat, in OpenROAD (``flow/model_check_block.tcl``): ``mos.v``, that corner's
+  SPEF and ``mos_func.sdc`` with its driving cells and loads, the tree built
+  and clocks propagated, as sign-off reads them.
+* abstract, in OpenSTA (``flow/model_check_model.tcl``): a wrapper
+  ``mos_wrapper`` with the same ports and one instance of ``mos_<corner>.lib``,
+  under the constraints that the flat session recorded (driving cells, loads,
+  case analysis, uncertainties and the 5% derates).
+
+The wrapper has no registers, so the reference pins of the port budgets have
+nothing to point at. The flat session writes each port delay into the
+wrapper's SDC with the latency it resolved at the reference register added:
+the late latency for ``-max`` and the early one for ``-min``, on inputs and
+outputs alike, which is how the timer resolves a ``-reference_pin``. At ff
+the base gives 1.174 and 1.298 ns for both clocks, at ss 3.249 and 3.591 ns
+on ``clk`` and 3.272 and 3.616 ns on ``axi_clk`` (``references.tsv`` in
+``build/mos/model_check/<corner>/``).
+
+``scripts/compare_models.py`` then compares each port's worst setup and hold
+slack, and the clocks that launch and capture it, and fails on a port that
+one side times and the other does not. The model's clock-to-output arcs hold
+underated delays, and the wrapper's global derates bring them to the flat
+figures. We compared the base's flat port slacks once, by hand, with the
+endpoint list of its last whole sign-off run (``sta.tsv`` under
+``build/signoff/mos/timing/func/``): every output agrees within 0.1 ps at
+both corners, and sign-off lists no input below the flat figure. That
+comparison is not part of the targets.
+
+The AXI4-Lite clock
+^^^^^^^^^^^^^^^^^^^
+
+The model has one clock pin, ``clk``. The arcs of ``s_axi_*`` and
+``axi_rst_n`` are relative to it and hold the clock gate and the ``axi_clk``
+tree, but they are valid only at the AXI4-Lite edges, every second rising
+edge of ``clk``. The top level must time these pins against its AXI4-Lite
+clock phase, not against ``clk``: the wrapper does this with a second clock
+on its ``clk`` port (26.666 ns, the edges 1, 2 and 5 of ``clk``, in phase
+with the SoC's AXI4-Lite edge), and with false paths between that clock and
+``clk``. The flat timing has no port path that crosses between the two, and
+the comparison would fail on one. Without the second clock a top level times
+these pins in one core cycle, half their budget. A multicycle of 2 for setup
+and 1 for hold on the same pins should be equivalent, but was not tried.
+``axi_clk_en`` stays on ``clk``.
+
+Tolerance
+^^^^^^^^^
+
+A port's slack in the wrapper may differ from the flat one by the larger of
+50 ps and 5% of the block's share of the path (from the input port to the
+capturing register, with that register's clock latency, or from the clock
+edge to the output port). On an input where the model is the more
+pessimistic, the flat timing's clock reconvergence credit for that path is
+allowed on top. The reasons:
+
+* The model's setup and hold arcs carry the derated data path and capture
+  latency, but its clock pin is the only clock point, so it cannot credit the
+  tree that an input's reference register shares with the capturing register.
+  The flat timing gives up to 0.222 ns of such credit at ss and 0.079 ns at ff
+  (base), and the wrapper is pessimistic by about as much. This only makes
+  the top level safer, so it is allowed in full.
+* The rest comes from the driving cell seeing the block's input as a lumped
+  capacitance in the wrapper and as its routed net in the layout, and from
+  interpolation in the model's tables. It grows with the wire behind a pin
+  (``frame_sync`` crosses 0.26 pF from the east edge). We allow one derate's
+  worth of the block's share of the path, so that the error stays inside what
+  the 5% derates already cover, and never less than the 50 ps hold
+  uncertainty of the constraints.
+
+Results
+^^^^^^^
+
+Differences are the wrapper's slack less the flat slack, from
+``build/<revision>/model_check/<corner>/compare.log`` and ``compare.tsv`` of
+``make check-models`` and ``make check-east-models`` (674 checks on 337
+ports each; ``clk``, ``scan_en``, ``test_mode`` and the unused address bits
+``s_axi_araddr[1:0]`` and ``s_axi_awaddr[1:0]`` are timed on neither side).
+
+========== ============ ========================= ========================= ========================= ======
+revision   corner       largest setup difference  largest hold difference   most optimistic           result
+========== ============ ========================= ========================= ========================= ======
+mos        ss_100C_1v60 -0.289 ns ``axi_rst_n``   -0.216 ns                 +0.161 ns ``frame_sync``  PASS
+                                                  ``s_axi_wdata[29]``       hold
+mos        ff_n40C_1v95 -0.107 ns ``axi_rst_n``   -0.080 ns                 +0.043 ns ``frame_sync``  PASS
+                                                  ``s_axi_awaddr[7]``       hold
+mos_east   ss_100C_1v60 -0.285 ns ``axi_rst_n``   -0.212 ns                 +0.158 ns ``frame_sync``  PASS
+                                                  ``s_axi_araddr[7]``       hold
+mos_east   ff_n40C_1v95 -0.106 ns ``axi_rst_n``   -0.078 ns                 +0.043 ns ``frame_sync``  PASS
+                                                  ``s_axi_awaddr[8]``       hold
+========== ============ ========================= ========================= ========================= ======
+
+The largest differences are the reconvergence credit, on ``axi_clk`` inputs,
+and every port stays within 70% of its tolerance. The outputs agree within
+10 ps. The model is optimistic by more than 5 ps only at the hold of
+``frame_sync`` (slack +2.79 ns at ss and +0.92 ns at ff on the base) and of
+``axi_clk_en`` (up to +0.072 ns, against +0.46 ns of slack at ff).
+
+As a bad input, the slow model in the fast corner's wrapper is compared with
+the fast flat timing in the same targets (``slow_model_fast_layout``). It
+must fail with differences beyond the tolerance, and does: 673 (base) and
+670 (reduced) faults in 674 checks, up to -4.25 ns of setup at ``irq`` on
+the base.
+
+The thin hold figure
+^^^^^^^^^^^^^^^^^^^^
+
+The fast model sessions print hold WNS +0.002 ns (base) and +0.008 ns
+(reduced), in ``work/view_ff_n40C_1v95.log`` of ``make handoff`` and
+``make east-handoff``. ``make check-models`` and ``make check-east-models`` repeat that
+session's timing in the router, without writing a model, and report the path
+(``view_hold.rpt`` and each port's hold in ``view_ports.tsv``, in
+``build/<revision>/model_check/ff_n40C_1v95/``). It is the same path in both
+revisions: ``s_axi_awaddr[10]`` through the input buffer ``input4854``
+(buf_1) into ``u_regs.write_index[8]$_DFFE_PP_/D`` (sedfxtp_4). The
+minimum input delay of 0 counts from the register nearest the mean
+``axi_clk`` arrival, ``u_regs.shadow_offset[160]`` on the base and
+``u_regs.shadow_offset[241]`` on the reduced revision.
+
+=============================================== ============ ============
+ff_n40C_1v95, ``s_axi_awaddr[10]`` hold          base         reduced
+=============================================== ============ ============
+capture after the reference, late against early 0.116 ns     0.113 ns
+library hold                                    -0.105 ns    -0.105 ns
+model session (no driving cell)                 +0.002 ns    +0.008 ns
+flat, sign-off constraints (buf_4 driver)       +0.257 ns    +0.248 ns
+model in the wrapper (buf_4 driver)             +0.179 ns    +0.172 ns
+=============================================== ============ ============
+
+The flat figures are those of ``block_ports.tsv`` and equal sign-off's
+(+0.257342 and +0.248306 ns in ``build/signoff/mos/timing/func/ff_n40C_1v95/sta.tsv``
+and ``build/signoff/mos_east/timing/func/ff_n40C_1v95/sta.tsv``). The wrapper's
+are from ``model_ports.tsv``. On the base, the difference between the model
+session and sign-off is made of:
+
+* the buf_4 driver on the pin's 0.125 pF net, which puts 0.179 ns and a
+  0.26 ns transition ahead of ``input4854``. The view's SDC has no driving
+  cell, so the input switches ideally at its minimum delay of 0 from the mean
+  arrival.
+* 0.079 ns of reconvergence credit on the tree that the reference register
+  and ``write_index[8]`` share, which OpenSTA gives and the router's timer in
+  the model session does not.
+
+So +0.002 ns is the block's own margin against its budget with a driver of
+no delay, and an artefact of the view's SDC, not a miss of the block: with
+the driver that the specification names it has +0.257 ns. The model's hold
+arc on the pin is 1.10 ns after a rising edge at its ``clk`` pin (for a
+rising input, at a 0.03 ns clock transition, about the same at 0.26 ns of
+data transition). That is the late latency of ``write_index[8]`` (1.27 ns
+from the pin) with its library hold, less the 0.06 ns of ``input4854``. It
+holds neither a driver nor a reconvergence credit, so the top level sees the
+whole requirement and adds its own driver and wire.
+
+At the top level the data comes from the SoC's AXI4-Lite register, whose
+clock-to-output, buffers and wire all come on top of the +0.002 ns, and
+against that stands only the top's skew of that register's clock against the
+block's mean ``axi_clk`` arrival. In the model session 37 of the 220 inputs
+have less than 0.1 ns of hold (19 less than 0.05 ns), all on ``axi_clk``:
+``s_axi_wdata``, ``s_axi_awaddr``, ``s_axi_wstrb``, ``s_axi_bready`` and
+``s_axi_rready``. The reduced revision has 36 and 20.
+
+We do not propose a change of the layout flow. The block meets its budget
+with the specified driver, and the model states the requirement exactly, so
+a top level that launches these pins earlier than the block's mean arrival
+sees the miss in its own timing. A hold margin on the input ports (0.1 ns at
+ff in the block's hold repair, about one delay cell on each of those 37
+inputs) would be the fix at the cause if the SoC's AXI4-Lite registers are
+clocked earlier than the block's mean arrival by more than their
+clock-to-output. This was not tried.
+
+Not checked: the typical corner, the scan shift mode (the models hold no
+shift arcs), the LEF abstract, and a real top level. The model's buses are
+partly grouped (``res_data``, ``s_axi_araddr``, ``s_axi_awaddr``,
+``s_axi_bresp`` and ``s_axi_rdata``) and partly single pins named like bus
+bits; OpenSTA links the wrapper's bus connections to both, other readers were
+not tried.
