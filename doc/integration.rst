@@ -54,6 +54,39 @@ least 4 AXI4-Lite cycles with ``axi_clk_en`` running. A core reset can cut a
 result in the middle, without ``res_last``, so the angle solver's input must
 be reset with ``rst_n``. In use, ``scan_en`` and ``test_mode`` are tied low.
 
+SRAM timing
+-----------
+
+The six SRAMs have a typical timing view only, so every path through a bank
+is an estimate. The constraints derate the macro's clock-to-output by 10% and
+leave its setup and hold times as the view gives them. The table gives, for
+the worst column, how far each arc of the macro can move before a path
+through a bank fails, on the final layouts with the hand-off parasitics. A
+real view's setup or hold time can be compared with these figures directly,
+while its clock-to-output may grow by the setup slack over 1.10 (at ss) and
+shrink by the hold slack over 0.90 (at ff). ``wmask0`` is tied to 1 and port 1
+is held off (``csb1`` at 1, ``addr1`` at 0), so neither carries a path. The
+figures come from ``make sram-paths`` and ``make east-sram-paths``
+(``build/mos/sram_paths/sram_paths.rpt`` and
+``build/mos_east/sram_paths/sram_paths.rpt``). The plan's timing section gives
+every column.
+
+=========== ================== ======================== ========================
+class       macro arc          may grow, setup at ss    may grow, hold at ff
+                               (base, reduced)          (base, reduced)
+=========== ================== ======================== ========================
+address     setup, hold time   6.831, 7.267 ns          0.446, 0.457 ns
+data        setup, hold time   7.456, 7.191 ns          0.467, 0.474 ns
+select      setup, hold time   7.561, 7.571 ns          0.868, 0.876 ns
+write       setup, hold time   7.875, 7.857 ns          0.727, 0.719 ns
+read        clock-to-output    4.423, 4.421 ns          may shrink 7.425,
+                                                        7.443 ns
+=========== ================== ======================== ========================
+
+The tightest is the hold time of the port 0 inputs at ff, with about 0.45 ns
+to spare in column B. A real fast view whose hold time exceeds the typical
+one by more than that needs delay on those inputs.
+
 Hand-off
 --------
 
