@@ -75,7 +75,7 @@ equivalence-final: final
 	$(MAKE) equivalence EQ_NETLIST=$(BUILD)/mos/final/mos.v EQ_DIR=$(BUILD)/mos/equivalence_final
 
 equivalence-east: east
-	$(MAKE) equivalence EQ_NETLIST=$(BUILD)/mos_east/final/mos.v EQ_DIR=$(BUILD)/mos_east/equivalence_final
+	$(MAKE) equivalence EQ_NETLIST=$(EAST)/final/mos.v EQ_DIR=$(EAST)/equivalence_final
 
 scan-sim-final: final
 	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD)/mos/final/mos.v

@@ -1,10 +1,11 @@
 # REDUCED OUTLINE
 # The east neighbour takes the east 5% of the length. The revision is an ECO on the signed-off base
-# layout: eco_east.tcl moves, legalises and repairs, and the base's route and final stages run on it.
+# layout: eco_east.tcl moves, places, builds the clock tree again and repairs, and the base's route and
+# final stages run on it.
 EAST := $(BUILD)/mos_east
 EAST_COMMON := $(COMMON) flow/east.mk
 
-.PHONY: east east-place east-route east-handoff check-east-pins
+.PHONY: east east-place east-route east-global-route east-handoff check-east-pins
 
 east: $(EAST)/final/mos.gds
 east-place: $(EAST)/place/mos.odb
@@ -17,13 +18,20 @@ $(EAST)/$(1)/inputs.sha256: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call east_stamp,place,$(EAST_COMMON) flow/eco_east.tcl flow/outline.tcl flow/grid.tcl $(SDC) $(MOS)/final/mos.odb))
+$(eval $(call east_stamp,place,$(EAST_COMMON) flow/eco_east.tcl flow/east_cts.tcl flow/outline.tcl flow/grid.tcl $(SDC) $(MOS)/final/mos.odb))
 $(eval $(call east_stamp,route,$(EAST_COMMON) flow/route.tcl $(SDC) $(ANTENNA_LEF) $(EAST)/place/mos.odb))
 $(eval $(call east_stamp,final,$(EAST_COMMON) flow/final.tcl flow/stream.py $(ANTENNA_LEF) $(SRAM_GDS) $(EAST)/route/mos.odb))
 
 $(EAST)/place/mos.odb: $(EAST)/place/inputs.sha256
 	$(call run_stage,place,eco_east.tcl,$(MOS)/final/mos.odb)
 	@head -3 $(@D)/timing.rpt
+
+# A placement is judged on its global routes and their timing before the detailed router is started.
+east-global-route: $(EAST)/place/mos.odb flow/east_global_route.tcl
+	@mkdir -p $(EAST)/global_route
+	@$(STAGE_ENV) STAGE_DIR=$(EAST)/global_route STAGE_INPUT=$(EAST)/place/mos.odb $(PNR) flow/east_global_route.tcl \
+	  > $(EAST)/global_route/global_route.log 2>&1 || { tail -20 $(EAST)/global_route/global_route.log; exit 1; }
+	@cat $(EAST)/global_route/summary.rpt
 
 $(EAST)/route/mos.odb: $(EAST)/route/inputs.sha256
 	$(call run_stage,route,route.tcl,$(EAST)/place/mos.odb)
@@ -99,7 +107,7 @@ check-east-pins: $(HANDOFF)/mos_pins.csv $(EAST_HANDOFF)/mos_pins.csv
 	$(COMPARE_PINS) $(HANDOFF)/mos_pins.csv $(EAST_HANDOFF)/mos_pins.csv
 
 # CLOCK TARGETS AND SIGN-OFF
-# The base's tree is kept, so its skew and insertion limits are checked again on the reduced layout.
+# The tree is built again on the reduced layout and held to the base's skew and insertion limits.
 .PHONY: check-east-clocks scan-sim-east signoff-east
 
 check-east-clocks: $(EAST)/final/mos.gds
@@ -112,4 +120,15 @@ scan-sim-east: $(EAST)/final/mos.gds
 	$(MAKE) scan-sim-run SCAN_NETLIST=$(EAST)/final/mos.v SCAN_DIR=$(EAST)/scan
 
 signoff-east: east equivalence-east scan-sim-east check-east-clocks east-handoff
+	$(MAKE) check-east-models east-sram-paths
 	$(SIGNOFF) run signoff/mos_east.toml $(SIGNOFF_FLAGS) -j $(THREADS)
+
+# PICTURES
+# The routed reduced revision and the overflow of its first global route; committed.
+.PHONY: east-picture
+east-picture: $(EAST)/final/mos.gds
+	mkdir -p doc/pictures
+	$(STAGE_ENV) PICTURE_DEF=$(EAST)/final/mos.def PICTURE_FILE=doc/pictures/east_routed.png PICTURE_RESOLUTION=3.2 \
+		$(PICTURE) flow/picture.tcl > $(EAST)/east_picture.log 2>&1
+	$(PYTHON) scripts/congestion_map.py --def $(EAST)/final/mos.def --lef $(SRAM_LEF) \
+		--report $(EAST)/route/congestion.rpt --out doc/pictures/east_congestion.png

@@ -13,9 +13,6 @@ read_liberty -corner ss $sram_lib
 read_liberty -corner ff $fast_lib
 read_liberty -corner ff $sram_lib
 read_db $::env(STAGE_INPUT)
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
@@ -31,7 +28,8 @@ set site_width 0.46
 set east_cut [expr {round(0.05 * [lindex $die_box 2] / $site_width) * $site_width}]
 
 # STRIP THE ROUTED LAYOUT
-# Everything is routed again, so fill and every signal wire go. The signed-off cells stay.
+# Everything is routed again, so fill and every signal wire go. The signed-off cells stay, but for
+# the clock tree's buffers below.
 remove_fillers
 set wired 0
 foreach net [$block getNets] {
@@ -44,6 +42,51 @@ foreach net [$block getNets] {
   }
 }
 puts "wires removed from $wired nets"
+
+# OLD CLOCK TREE
+# The base's tree was balanced for the base's placement, which the reduced outline does not keep. Its
+# buffers are removed and the tree is built again once the cells have their new places. The walk goes
+# from the clock port through buffers and clock gates, so no data-path buffer is taken.
+proc clock_network {net} {
+  set cells {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sky130_fd_sc_hd__clkbuf_* $master] || [string match sky130_fd_sc_hd__buf_* $master]} {
+      lappend cells $inst
+    } elseif {!([string match sky130_fd_sc_hd__sdlclkp_* $master] && [[$iterm getMTerm] getName] eq "CLK")} {
+      continue
+    }
+    foreach pin [$inst getITerms] {
+      if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+        lappend cells {*}[clock_network [$pin getNet]]
+      }
+    }
+  }
+  return $cells
+}
+
+# remove_buffers with no instance strips every buffer of the design, so an empty or unexpected list stops here.
+set tree_buffers [lmap inst [clock_network [$block findNet clk]] {$inst getName}]
+if {[llength $tree_buffers] == 0} {
+  error "no clock tree buffer found behind clk"
+}
+foreach name $tree_buffers {
+  if {![regexp {^(clkbuf_|sram_clock_)} $name]} {
+    error "$name lies on the clock network but was not put there by the tree stage"
+  }
+}
+set cells_before [llength [$block getInsts]]
+remove_buffers [get_cells $tree_buffers]
+set removed [expr {$cells_before - [llength [$block getInsts]]}]
+set left [llength [clock_network [$block findNet clk]]]
+if {$removed != [llength $tree_buffers] || $left > 0} {
+  error "clock tree removal took $removed cells for [llength $tree_buffers] tree buffers and left $left"
+}
+puts "$removed clock tree buffers removed"
 
 # The outline script grows its fences again from the netlist, which would now take in the base's
 # repair buffers too and drag them into the channels. Each fence gets back the base's members.
@@ -87,8 +130,8 @@ set core_lx [expr {[[$block getCoreArea] xMin] / double($dbu)}]
 # MOVE THE CELLS
 # Channels B and C and the gap between them go west with their banks. The logic region between
 # columns A and B loses the cut, so its cells close up towards column A in proportion to their
-# distance from it, which keeps the placement's order and the clock tree's shape. Cells that drive
-# or load a port stay at their x beside the pin, since the pins keep their places.
+# distance from it, which keeps the placement's order as the start of global placement. Cells that
+# drive or load a port stay at their x beside the pin, since the pins keep their places.
 set region_lx [expr {$base_a + $sram_width + $macro_halo}]
 set region_ux [expr {$base_b - $macro_halo}]
 set scale [expr {($region_ux - $east_cut - $region_lx) / ($region_ux - $region_lx)}]
@@ -149,43 +192,140 @@ dict for {name group_name} $base_group {
   }
 }
 
-# LEGALISATION
+# GLOBAL PLACEMENT
+# Closed up in proportion, the base's densest spots (the working array, and the cells at the mouth of
+# channel B) became denser still and overflowed at global routing. Placement goes on from the closed-up
+# places, with the routing stage's layer reserve so that it sees the same room for wires, and every cell
+# stays in its fence. The netlist is left alone here: repair follows the tree.
+set_global_routing_layer_adjustment met1-met2 0.2
+set_global_routing_layer_adjustment met3-met4 0.05
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-set moved_from [dict create]
+set ::clock_tree_built 0
+read_sdc $::env(SDC)
+set closed_at [dict create]
 foreach inst [$block getInsts] {
-  dict set moved_from [$inst getName] [$inst getLocation]
+  dict set closed_at [$inst getName] [$inst getLocation]
+}
+global_placement -incremental -timing_driven -routability_driven -density $place_density \
+  -keep_resize_below_overflow 0
+
+proc moves_since {start} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moves {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $start [$inst getName]]} {
+      continue
+    }
+    lassign [dict get $start [$inst getName]] x1 y1
+    lassign [$inst getLocation] x2 y2
+    set distance [expr {(abs($x2 - $x1) + abs($y2 - $y1)) / double($dbu)}]
+    if {$distance > 0} {
+      lappend moves [list $distance [$inst getName] [[$inst getMaster] getName] \
+        [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] [expr {$x2 / double($dbu)}] [expr {$y2 / double($dbu)}]]
+    }
+  }
+  return [lsort -real -decreasing -index 0 $moves]
+}
+set placed_moves [moves_since $closed_at]
+set placed_total [tcl::mathop::+ 0 {*}[lmap move $placed_moves {lindex $move 0}]]
+
+# Placement leaves some free cells outside the logic region and its channel mouths: over a bank (the
+# SRAMs' tie cells and part of the register block, pulled towards pins beyond the bank), in the gap and
+# in channel C (repair buffers on the nets to banks 4 and 5). The legaliser keeps every cell that is not
+# a member out of a fence, and took such cells up to 1 mm, into the mouth of channel B. A cell placed
+# over a bank goes back to its closed-up place. Any other joins the nearest fence, at the nearest point
+# inside it, since a column has rows only in its channel.
+set bank_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set halo [um $macro_halo]
+    lappend bank_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+set logic_lx [um [expr {$column_x(A) + $sram_width - $mouth_depth}]]
+set logic_ux [um [expr {$column_x(B) + $mouth_depth}]]
+set restored 0
+set joined 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$inst getGroup] ne "NULL" || [$master isBlock] || [$master getName] eq $tap_master} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if {$x >= $logic_lx && $x < $logic_ux} {
+    continue
+  }
+  set over_bank 0
+  foreach box $bank_boxes {
+    lassign $box box_lx box_ly box_ux box_uy
+    if {$x + [$master getWidth] > $box_lx && $x < $box_ux && $y + [$master getHeight] > $box_ly && $y < $box_uy} {
+      set over_bank 1
+      break
+    }
+  }
+  if {$over_bank} {
+    $inst setLocation {*}[dict get $closed_at [$inst getName]]
+    incr restored
+    continue
+  }
+  set nearest {}
+  foreach group [$block getGroups] {
+    set box [lindex [[$group getRegion] getBoundaries] 0]
+    set distance [expr {max(0, [$box xMin] - $x, $x - [$box xMax]) + max(0, [$box yMin] - $y, $y - [$box yMax])}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $group
+      set nearest_box $box
+      set nearest_distance $distance
+    }
+  }
+  $nearest addInst $inst
+  set x [expr {min(max($x, [$nearest_box xMin]), [$nearest_box xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$nearest_box yMin]), [$nearest_box yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  incr joined
+}
+puts "cells placed outside the logic region: $restored over a bank back at their closed-up places, $joined join the nearest fence"
+
+# LEGALISATION
+set placed_at [dict create]
+foreach inst [$block getInsts] {
+  dict set placed_at [$inst getName] [$inst getLocation]
 }
 detailed_placement
 check_placement -verbose -report_file_name $out/placement_moved.rpt
 
 # Largest moves of the legaliser, for the record
-set moves {}
-foreach inst [$block getInsts] {
-  if {![dict exists $moved_from [$inst getName]]} {
-    continue
-  }
-  lassign [dict get $moved_from [$inst getName]] x1 y1
-  lassign [$inst getLocation] x2 y2
-  set distance [expr {(abs($x2 - $x1) + abs($y2 - $y1)) / double($dbu)}]
-  if {$distance > 0} {
-    lappend moves [list $distance [$inst getName] [[$inst getMaster] getName] \
-      [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] [expr {$x2 / double($dbu)}] [expr {$y2 / double($dbu)}]]
-  }
-}
-set moves [lsort -real -decreasing -index 0 $moves]
+set moves [moves_since $placed_at]
 set report [open $out/moves.rpt w]
+puts $report [format "%d cells moved by global placement, %.1f um on average, %.1f um at most" \
+  [llength $placed_moves] [expr {$placed_total / max(1, [llength $placed_moves])}] [lindex $placed_moves 0 0]]
+foreach move [lrange $placed_moves 0 9] {
+  puts $report [format "%8.1f um  %s (%s) from %.1f %.1f to %.1f %.1f" {*}$move]
+}
 puts $report "[llength $moves] cells moved by legalisation"
 foreach move [lrange $moves 0 19] {
   puts $report [format "%8.1f um  %s (%s) from %.1f %.1f to %.1f %.1f" {*}$move]
 }
 close $report
 
-# The base's tree and buffers were sized for where their loads stand. A cell dragged further than
-# this has been caught by a fence or a keep-out it did not belong to.
+# A cell dragged further than this by the legaliser has been caught by a fence or a keep-out it did
+# not belong to.
 set move_limit 40
 if {[llength $moves] > 0 && [lindex $moves 0 0] > $move_limit} {
   error "legalisation moved [lindex $moves 0 1] by [lindex $moves 0 0] um, over $move_limit um, see $out/moves.rpt"
 }
+
+# CLOCK TREE
+source flow/east_cts.tcl
+
+# PORT BUDGETS
+# Port delays count from the mean arrival of the new tree from here on.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 
 # REPAIR
 # Buffering and sizing only: the scan-inserted netlist is frozen.
@@ -222,6 +362,7 @@ report_worst_slack -max -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3
 report_clock_skew -digits 3
+report_clock_latency -digits 3
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 >> $out/timing.rpt
 report_checks -path_delay min -group_path_count 5 -digits 3 >> $out/timing.rpt
 report_design_area

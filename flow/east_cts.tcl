@@ -1,0 +1,106 @@
+# SRAM CLOCK PINS
+# As in the base's tree stage: the macros leave the clock net while the tree is built, so that they get
+# no tree of their own, and join the register tree afterwards.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} {
+    continue
+  }
+  foreach name {clk0 clk1} {
+    set iterm [$inst findITerm $name]
+    lappend sram_clock_pins $iterm
+    $iterm disconnect
+  }
+}
+
+# CLOCK TREE
+# The base's buffer family and skew limit.
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_max_skew 0.4
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_max_skew -apply_ndr none
+report_cts -out_file $out/cts.rpt
+
+# Each SRAM clock pin joins the net at the nearest clock gate's clock input, through a clkbuf_16 beside
+# that gate, so the macro's wire does not load the gate's net.
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set index 0
+foreach iterm $sram_clock_pins {
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best {}
+  set best_distance 0
+  foreach gate $gates {
+    lassign [[$gate findITerm CLK] getAvgXY] found x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $gate
+      set best_distance $distance
+    }
+  }
+  set net [[$best findITerm CLK] getNet]
+  $iterm connect $net
+  lassign [$best getLocation] gate_x gate_y
+  set macro_pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $macro_pin \
+    -location [list [expr {$gate_x / 1000.0}] [expr {$gate_y / 1000.0}]] \
+    -buffer_name sram_clock_$index -net_name sram_clock_$index
+  if {[$best getGroup] ne "NULL"} {
+    foreach pin [[$iterm getNet] getITerms] {
+      if {[$pin isOutputSignal]} {
+        [$best getGroup] addInst [$pin getInst]
+      }
+    }
+  }
+  puts [format "%s: %s, beside %s, %.0f um" [get_full_name $macro_pin] [$net getName] [$best getName] \
+    [expr {$best_distance / 1000.0}]]
+  incr index
+}
+
+# GATED BRANCHES IN THE CHANNELS
+# Clock buffers join no fence, so each buffer behind a fenced gate is put into the gate's fence at the
+# centre of its loads, or the legaliser leaves the branch roots in the logic region.
+proc clock_buffers_behind {net} {
+  set cells {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]} {
+      lappend cells $inst
+      foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal]} {
+          lappend cells {*}[clock_buffers_behind [$pin getNet]]
+        }
+      }
+    }
+  }
+  return $cells
+}
+foreach gate $gates {
+  set group [$gate getGroup]
+  if {$group eq "NULL"} {
+    continue
+  }
+  set buffers [clock_buffers_behind [[$gate findITerm GCLK] getNet]]
+  foreach buffer $buffers {
+    set xs {}
+    set ys {}
+    foreach pin [$buffer getITerms] {
+      if {[$pin isOutputSignal]} {
+        foreach load [[$pin getNet] getITerms] {
+          if {[$load isInputSignal]} {
+            lassign [$load getAvgXY] found x y
+            lappend xs $x
+            lappend ys $y
+          }
+        }
+      }
+    }
+    $group addInst $buffer
+    $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  }
+  puts "[$gate getName]: [llength $buffers] clock buffers join [$group getName]"
+}
