@@ -15,3 +15,4 @@ signoff_pass,2026-12-23,93e3e5d,sign-off,0.895,0.000,0.110,185,0,586410,SIGNOFF 
 east_fences_regrown,2026-12-23,08e8be0,east place (legalisation),,,,,,,fences regrown on the routed netlist dragged base repair buffers up to 1305 um
 east_first,2026-12-23,08e8be0,sign-off,0.689,0.000,0.120,1644,0,588787,reduced outline 2944.98 x 1006; 30 checks pass; record row missing; pin comparison PASS; clk skew 0.491
 signoff_east_pass,2026-12-23,bda6cfd,sign-off,0.689,0.000,0.120,1644,0,588787,mos_east SIGNOFF PASS with --record; IR 0.40%
+east_tree,2026-12-23,eb7cf9d,sign-off frozen+timing (partial),1.100,0.000,0.117,74,0,591701,incremental global placement and rebuilt clock tree in the ECO; clk skew 0.456 (sign-off 0.405); overflow 273 after repair; pin comparison PASS; kept
