@@ -57,8 +57,10 @@ check-clocks: $(BUILD)/mos/final/mos.gds
 # The whole sign-off of both revisions: every stage to GDS, the ECO of the reduced outline, the
 # proofs of both final netlists, the command with the release bars, and the project's own checks.
 # The revisions run one after the other, since one whole run of the command takes most of the machine.
-# RECORD=1 writes the figures to runs/signoff.csv.
-SIGNOFF_FLAGS = --release $(if $(RECORD),--record)
+# A release run compares its figures with runs/signoff.csv and may not write it, so RECORD=1 first
+# records them in a whole run of its own.
+SIGNOFF_FLAGS = --release
+record_run = $(if $(RECORD),$(SIGNOFF) run $(1) --record -j $(THREADS) --out $(BUILD)/signoff/record_$(2))
 
 signoff:
 	$(MAKE) signoff-base
@@ -66,6 +68,7 @@ signoff:
 
 signoff-base: final equivalence-final scan-sim-final four-state check-clocks handoff
 	$(MAKE) check-models sram-paths
+	$(call record_run,$(CONFIG),mos)
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS)
 
 # EQUIVALENCE OF THE FINAL NETLISTS

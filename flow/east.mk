@@ -121,6 +121,7 @@ scan-sim-east: $(EAST)/final/mos.gds
 
 signoff-east: east equivalence-east scan-sim-east check-east-clocks east-handoff
 	$(MAKE) check-east-models east-sram-paths
+	$(call record_run,signoff/mos_east.toml,mos_east)
 	$(SIGNOFF) run signoff/mos_east.toml $(SIGNOFF_FLAGS) -j $(THREADS)
 
 # PICTURES
