@@ -17,15 +17,15 @@ mos,wire_length_um,2.95858e+06
 mos_east,bench_detection_cycles,6510
 mos_east,bench_latency_cycles,6717
 mos_east,bench_rotation_cycles,37
-mos_east,cell_area_um2,588787
+mos_east,cell_area_um2,591701
 mos_east,core_area_um2,2.85485e+06
 mos_east,die_area_um2,2.96265e+06
 mos_east,excepted_endpoints,0
 mos_east,exceptions,4
-mos_east,hold_slack_ns,0.120238
+mos_east,hold_slack_ns,0.116591
 mos_east,period_ns,13.333
-mos_east,power_mw,98.6373
-mos_east,setup_slack_ns,0.689475
+mos_east,power_mw,98.3133
+mos_east,setup_slack_ns,1.10017
 mos_east,synth_cells,41908
 mos_east,timed_endpoints,50906
-mos_east,wire_length_um,2.90659e+06
+mos_east,wire_length_um,2.80598e+06
