@@ -82,7 +82,10 @@ rows for R10 and S3 rest on the first whole sign-off run
        ``place_first_outline``: 64.7% density, no overflow); the floorplan
        check rejects a north pin east of 1,500 um
        (``tests/cases/floorplan_pin_east.def``); the reduced revision's
-       whole sign-off and pin comparison (``runs/east_first.rst``)
+       whole sign-off and pin comparison (``runs/east_first.rst``), and
+       the release run after the logic region was placed again
+       (``runs/east_tree.rst``, ``runs/release_1_0.rst``: 74 tracks of
+       global-route overflow)
    * - R8
      - An asynchronous ``axi_rst_n`` edge clears the offset flops at
        different times across the block.

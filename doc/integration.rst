@@ -68,23 +68,24 @@ shrink by the hold slack over 0.90 (at ff). ``wmask0`` is tied to 1 and port 1
 is held off (``csb1`` at 1, ``addr1`` at 0), so neither carries a path. The
 figures come from ``make sram-paths`` and ``make east-sram-paths``
 (``build/mos/sram_paths/sram_paths.rpt`` and
-``build/mos_east/sram_paths/sram_paths.rpt``). The plan's timing section gives
+``build/mos_east/sram_paths/sram_paths.rpt``) in the release run of 1.0
+(commit ``5e5154e``, run record ``release_1_0``). The plan's timing section gives
 every column.
 
 =========== ================== ======================== ========================
 class       macro arc          may grow, setup at ss    may grow, hold at ff
                                (base, reduced)          (base, reduced)
 =========== ================== ======================== ========================
-address     setup, hold time   6.831, 7.267 ns          0.446, 0.457 ns
-data        setup, hold time   7.456, 7.191 ns          0.467, 0.474 ns
-select      setup, hold time   7.561, 7.571 ns          0.868, 0.876 ns
-write       setup, hold time   7.875, 7.857 ns          0.727, 0.719 ns
-read        clock-to-output    4.423, 4.421 ns          may shrink 7.425,
-                                                        7.443 ns
+address     setup, hold time   6.831, 7.196 ns          0.446, 0.445 ns
+data        setup, hold time   7.456, 7.166 ns          0.467, 0.441 ns
+select      setup, hold time   7.561, 7.884 ns          0.868, 0.776 ns
+write       setup, hold time   7.875, 8.154 ns          0.727, 0.745 ns
+read        clock-to-output    4.423, 3.984 ns          may shrink 7.425,
+                                                        7.441 ns
 =========== ================== ======================== ========================
 
-The tightest is the hold time of the port 0 inputs at ff, with about 0.45 ns
-to spare in column B. A real fast view whose hold time exceeds the typical
+The tightest is the hold time of the port 0 inputs at ff, with about 0.44 ns
+to spare in column B of either revision. A real fast view whose hold time exceeds the typical
 one by more than that needs delay on those inputs.
 
 Hand-off
@@ -274,7 +275,8 @@ Results
 
 Differences are the wrapper's slack less the flat slack, from
 ``build/<revision>/model_check/<corner>/compare.log`` and ``compare.tsv`` of
-``make check-models`` and ``make check-east-models`` (674 checks on 337
+``make check-models`` and ``make check-east-models`` in the release run of
+1.0 (commit ``5e5154e``, run record ``release_1_0``; 674 checks on 337
 ports each; ``clk``, ``scan_en``, ``test_mode`` and the unused address bits
 ``s_axi_araddr[1:0]`` and ``s_axi_awaddr[1:0]`` are timed on neither side).
 
@@ -285,52 +287,57 @@ mos        ss_100C_1v60 -0.289 ns ``axi_rst_n``   -0.216 ns                 +0.1
                                                   ``s_axi_wdata[29]``       hold
 mos        ff_n40C_1v95 -0.107 ns ``axi_rst_n``   -0.080 ns                 +0.043 ns ``frame_sync``  PASS
                                                   ``s_axi_awaddr[7]``       hold
-mos_east   ss_100C_1v60 -0.285 ns ``axi_rst_n``   -0.212 ns                 +0.158 ns ``frame_sync``  PASS
-                                                  ``s_axi_araddr[7]``       hold
-mos_east   ff_n40C_1v95 -0.106 ns ``axi_rst_n``   -0.078 ns                 +0.043 ns ``frame_sync``  PASS
-                                                  ``s_axi_awaddr[8]``       hold
+mos_east   ss_100C_1v60 -0.309 ns             -0.236 ns                 +0.136 ns ``frame_sync``  PASS
+                        ``s_axi_wdata[8]``        ``s_axi_bready``          hold
+mos_east   ff_n40C_1v95 -0.118 ns             -0.086 ns                 +0.048 ns ``frame_sync``  PASS
+                        ``s_axi_wdata[8]``        ``s_axi_wdata[14]``       hold
 ========== ============ ========================= ========================= ========================= ======
 
 The largest differences are the reconvergence credit, on ``axi_clk`` inputs,
-and every port stays within 70% of its tolerance. The outputs agree within
+and every port stays within 70% of its tolerance on the base and within 74%
+on the reduced revision. The outputs agree within
 10 ps. The model is optimistic by more than 5 ps only at the hold of
 ``frame_sync`` (slack +2.79 ns at ss and +0.92 ns at ff on the base) and of
 ``axi_clk_en`` (up to +0.072 ns, against +0.46 ns of slack at ff).
 
 As a bad input, the slow model in the fast corner's wrapper is compared with
 the fast flat timing in the same targets (``slow_model_fast_layout``). It
-must fail with differences beyond the tolerance, and does: 673 (base) and
-670 (reduced) faults in 674 checks, up to -4.25 ns of setup at ``irq`` on
+must fail with differences beyond the tolerance, and does: 673 faults in
+674 checks on each revision, up to -4.25 ns of setup at ``irq`` on
 the base.
 
 The thin hold figure
 ^^^^^^^^^^^^^^^^^^^^
 
-The fast model sessions print hold WNS +0.002 ns (base) and +0.008 ns
+The fast model sessions print hold WNS +0.002 ns (base) and +0.004 ns
 (reduced), in ``work/view_ff_n40C_1v95.log`` of ``make handoff`` and
-``make east-handoff``. ``make check-models`` and ``make check-east-models`` repeat that
-session's timing in the router, without writing a model, and report the path
-(``view_hold.rpt`` and each port's hold in ``view_ports.tsv``, in
-``build/<revision>/model_check/ff_n40C_1v95/``). It is the same path in both
-revisions: ``s_axi_awaddr[10]`` through the input buffer ``input4854``
-(buf_1) into ``u_regs.write_index[8]$_DFFE_PP_/D`` (sedfxtp_4). The
-minimum input delay of 0 counts from the register nearest the mean
-``axi_clk`` arrival, ``u_regs.shadow_offset[160]`` on the base and
-``u_regs.shadow_offset[241]`` on the reduced revision.
+``make east-handoff``. ``make check-models`` and ``make check-east-models``
+repeat that session's timing in the router, without writing a model, and
+report the path (``view_hold.rpt`` and each port's hold in
+``view_ports.tsv``, in ``build/<revision>/model_check/ff_n40C_1v95/``). On
+the base it is ``s_axi_awaddr[10]`` through the input buffer ``input4854``
+(buf_1) into ``u_regs.write_index[8]$_DFFE_PP_/D`` (sedfxtp_4). On the
+reduced revision, whose tree is built again, it is ``s_axi_wstrb[0]``
+through ``input4899`` (buf_1) into ``u_regs.write_strobe[0]$_DFFE_PP_/D``
+(sedfxtp_1), and ``s_axi_awaddr[10]`` follows with +0.021 ns. The minimum
+input delay of 0 counts from the register nearest the mean ``axi_clk``
+arrival, ``u_regs.shadow_offset[160]`` on the base and
+``u_regs.s_axi_rdata[7]`` on the reduced revision.
 
-=============================================== ============ ============
-ff_n40C_1v95, ``s_axi_awaddr[10]`` hold          base         reduced
-=============================================== ============ ============
-capture after the reference, late against early 0.116 ns     0.113 ns
-library hold                                    -0.105 ns    -0.105 ns
-model session (no driving cell)                 +0.002 ns    +0.008 ns
-flat, sign-off constraints (buf_4 driver)       +0.257 ns    +0.248 ns
-model in the wrapper (buf_4 driver)             +0.179 ns    +0.172 ns
-=============================================== ============ ============
+=============================================== ===================== =====================
+ff_n40C_1v95, hold                               base,                 reduced,
+                                                 ``s_axi_awaddr[10]``  ``s_axi_wstrb[0]``
+=============================================== ===================== =====================
+capture after the reference, late against early 0.116 ns              0.101 ns
+library hold                                    -0.105 ns             -0.103 ns
+model session (no driving cell)                 +0.002 ns             +0.004 ns
+flat, sign-off constraints (buf_4 driver)       +0.257 ns             +0.258 ns
+model in the wrapper (buf_4 driver)             +0.179 ns             +0.172 ns
+=============================================== ===================== =====================
 
 The flat figures are those of ``block_ports.tsv`` and equal sign-off's
-(+0.257342 and +0.248306 ns in ``build/signoff/mos/timing/func/ff_n40C_1v95/sta.tsv``
-and ``build/signoff/mos_east/timing/func/ff_n40C_1v95/sta.tsv``). The wrapper's
+(``build/signoff/mos/timing/func/ff_n40C_1v95/sta.tsv`` and the same file
+under ``build/signoff/mos_east``). The wrapper's
 are from ``model_ports.tsv``. On the base, the difference between the model
 session and sign-off is made of:
 
@@ -358,14 +365,17 @@ against that stands only the top's skew of that register's clock against the
 block's mean ``axi_clk`` arrival. In the model session 37 of the 220 inputs
 have less than 0.1 ns of hold (19 less than 0.05 ns), all on ``axi_clk``:
 ``s_axi_wdata``, ``s_axi_awaddr``, ``s_axi_wstrb``, ``s_axi_bready`` and
-``s_axi_rready``. The reduced revision has 36 and 20.
+``s_axi_rready``. The reduced revision has 47 and 44, all ``s_axi_awaddr``,
+``s_axi_wdata`` and ``s_axi_wstrb``. Its rebuilt ``axi_clk`` tree spreads by
+0.18 ns where the base's spreads by 0.07 ns, so more of the registers behind
+these pins are clocked late against the mean arrival.
 
 We do not propose a change of the layout flow. The block meets its budget
 with the specified driver, and the model states the requirement exactly, so
 a top level that launches these pins earlier than the block's mean arrival
 sees the miss in its own timing. A hold margin on the input ports (0.1 ns at
 ff in the block's hold repair, about one delay cell on each of those 37
-inputs) would be the fix at the cause if the SoC's AXI4-Lite registers are
+inputs, 47 on the reduced revision) would be the fix at the cause if the SoC's AXI4-Lite registers are
 clocked earlier than the block's mean arrival by more than their
 clock-to-output. This was not tried.
 

@@ -328,12 +328,18 @@ scripts stay as they are. The ECO removes the fill and the signal wires,
 moves columns B and C and the gap between them 155.02 um west (337 sites),
 closes the logic region up towards column A, and rebuilds the outline, the
 fences, taps, pins and grid with the base's own scripts on the die of
-2,944.98 x 1,006 um. Each cell keeps the fence it had in the base, which
-keeps the legaliser's moves to 17 um. Repair is held to buffering and sizing,
-the clock tree is kept, and the base's routing and final stages run
-unchanged. Sign-off's ``frozen`` check holds the netlist's logic and the pin
-order to the base's, and ``scripts/compare_pins.py`` holds the pin
-coordinates (run record ``east_first``).
+2,944.98 x 1,006 um. Each cell keeps the fence it had in the base.
+
+The close-up alone kept the base's clock tree and signed off, but with
+1,644 tracks of global-route overflow and 0.49 ns of skew on ``clk`` (run
+record ``east_first``). The ECO therefore also removes the base's clock tree,
+places the logic region again by incremental global placement from the
+closed-up places, and builds the tree again as the base's tree stage does
+(``flow/east_cts.tcl``), which brought the overflow to 74 tracks and the skew
+back to the base's (run record ``east_tree``). Repair is held to buffering
+and sizing, and the base's routing and final stages run unchanged.
+Sign-off's ``frozen`` check holds the netlist's logic and the pin order to
+the base's, and ``scripts/compare_pins.py`` holds the pin coordinates.
 
 Power grid
 ----------
@@ -414,27 +420,29 @@ read        setup  5.264           4.865           5.417
 read        hold   6.704           6.781           6.683
 =========== ====== =============== =============== ===============
 
-The same for the reduced revision (``make east-sram-paths``,
-``build/mos_east/sram_paths/sram_paths.rpt``):
+The same for the reduced revision with its rebuilt tree (``make
+east-sram-paths``, ``build/mos_east/sram_paths/sram_paths.rpt``, in the
+release run):
 
 =========== ====== =============== =============== ===============
 class       check  A (banks 0, 1)  B (banks 2, 3)  C (banks 4, 5)
 =========== ====== =============== =============== ===============
-address     setup  7.329           7.267           7.626
-address     hold   0.772           0.457           0.632
-data        setup  8.084           7.943           7.191
-data        hold   0.619           0.474           0.633
-select      setup  7.571           8.162           7.728
-select      hold   1.118           0.880           0.876
-write       setup  8.760           8.875           7.857
-write       hold   0.865           0.719           0.874
-read        setup  5.221           4.863           5.405
-read        hold   6.709           6.773           6.698
+address     setup  7.363           7.332           7.196
+address     hold   0.703           0.445           0.595
+data        setup  7.743           7.706           7.166
+data        hold   0.634           0.441           0.598
+select      setup  7.911           8.414           7.884
+select      hold   1.041           0.887           0.776
+write       setup  8.517           8.979           8.154
+write       hold   0.909           0.745           0.780
+read        setup  4.985           4.383           4.947
+read        hold   6.697           6.811           6.754
 =========== ====== =============== =============== ===============
 
-The tightest figure is hold into the inputs at ff, and it has about 0.45 ns
-to spare. Read data has half a cycle, but the macro is clocked early and
-``read_word`` late, so setup keeps about 4.9 ns.
+The tightest figure is hold into the inputs at ff, and it has about 0.44 ns
+to spare in both revisions. Read data has half a cycle, but the macro is
+clocked early and ``read_word`` late, so setup keeps 4.9 ns on the base and
+4.4 ns on the reduced revision.
 
 We give each margin in the macro's own arc, so that it can be set against a
 real view. The setup and hold checks carry no derate, so their margin is the
@@ -447,11 +455,11 @@ reduced revision, in ns:
 =========== ================== ======================== ========================
 class       macro arc          may grow (setup at ss)   may change (hold at ff)
 =========== ================== ======================== ========================
-address     setup, hold time   6.831, 7.267             hold time +0.446, +0.457
-data        setup, hold time   7.456, 7.191             hold time +0.467, +0.474
-select      setup, hold time   7.561, 7.571             hold time +0.868, +0.876
-write       setup, hold time   7.875, 7.857             hold time +0.727, +0.719
-read        clock-to-output    4.423, 4.421             -7.425, -7.443
+address     setup, hold time   6.831, 7.196             hold time +0.446, +0.445
+data        setup, hold time   7.456, 7.166             hold time +0.467, +0.441
+select      setup, hold time   7.561, 7.884             hold time +0.868, +0.776
+write       setup, hold time   7.875, 8.154             hold time +0.727, +0.745
+read        clock-to-output    4.423, 3.984             -7.425, -7.441
 =========== ================== ======================== ========================
 
 The SRAM clock pins hang on a buffer beside each bank's clock gate, so they
@@ -464,9 +472,9 @@ arrival, late rising edge, range over the two banks of a column, in ns:
 ======== ================ ================ ================ ================
 column   base, ss         base, ff         reduced, ss      reduced, ff
 ======== ================ ================ ================ ================
-A        -0.973 to -0.796 -0.318 to -0.282 -0.969 to -0.775 -0.317 to -0.274
-B        -1.045 to -0.485 -0.365 to -0.203 -1.060 to -0.400 -0.380 to -0.184
-C        -1.083 to -0.938 -0.371 to -0.333 -1.069 to -0.863 -0.368 to -0.309
+A        -0.973 to -0.796 -0.318 to -0.282 -0.949 to -0.715 -0.321 to -0.272
+B        -1.045 to -0.485 -0.365 to -0.203 -1.112 to -0.493 -0.423 to -0.178
+C        -1.083 to -0.938 -0.371 to -0.333 -1.170 to -0.835 -0.418 to -0.296
 ======== ================ ================ ================ ================
 
 ``clk1`` arrives up to 0.45 ns apart from ``clk0`` on the same macro, which

@@ -16,3 +16,8 @@ east_fences_regrown,2026-12-23,08e8be0,east place (legalisation),,,,,,,fences re
 east_first,2026-12-23,08e8be0,sign-off,0.689,0.000,0.120,1644,0,588787,reduced outline 2944.98 x 1006; 30 checks pass; record row missing; pin comparison PASS; clk skew 0.491
 signoff_east_pass,2026-12-23,bda6cfd,sign-off,0.689,0.000,0.120,1644,0,588787,mos_east SIGNOFF PASS with --record; IR 0.40%
 east_tree,2026-12-23,eb7cf9d,sign-off frozen+timing (partial),1.100,0.000,0.117,74,0,591701,incremental global placement and rebuilt clock tree in the ECO; clk skew 0.456 (sign-off 0.405); overflow 273 after repair; pin comparison PASS; kept
+release_attempt,2026-12-23,158b1e2,sign-off (refused),,,,,,,make signoff RECORD=1 from an empty build; command refuses --release with --record; stages to the command in 406 s
+release_record_mos,2026-12-23,c12c9a2,sign-off,0.895,0.000,0.110,185,0,586410,make signoff RECORD=1: recording run SIGNOFF PASS 29 then --release SIGNOFF PASS 30; record unchanged
+release_record_mos_east,2026-12-23,c12c9a2,sign-off,1.100,0.000,0.117,74,0,591701,recording run SIGNOFF PASS 30 then --release SIGNOFF PASS 31; record rows renewed (5e5154e)
+release_1_0_mos,2026-12-23,5e5154e,sign-off,0.895,0.000,0.110,185,0,586410,release 1.0: clean checkout and empty build; make signoff THREADS=8 2885 s for both; --release SIGNOFF PASS 30; final netlist proven
+release_1_0_mos_east,2026-12-23,5e5154e,sign-off,1.100,0.000,0.117,74,0,591701,release 1.0: --release SIGNOFF PASS 31; final netlist proven; models and pin comparison PASS; clk skew 0.405 (sign-off)
