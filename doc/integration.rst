@@ -287,9 +287,9 @@ mos        ss_100C_1v60 -0.289 ns ``axi_rst_n``   -0.216 ns                 +0.1
                                                   ``s_axi_wdata[29]``       hold
 mos        ff_n40C_1v95 -0.107 ns ``axi_rst_n``   -0.080 ns                 +0.043 ns ``frame_sync``  PASS
                                                   ``s_axi_awaddr[7]``       hold
-mos_east   ss_100C_1v60 -0.309 ns             -0.236 ns                 +0.136 ns ``frame_sync``  PASS
+mos_east   ss_100C_1v60 -0.309 ns                 -0.236 ns                 +0.136 ns ``frame_sync``  PASS
                         ``s_axi_wdata[8]``        ``s_axi_bready``          hold
-mos_east   ff_n40C_1v95 -0.118 ns             -0.086 ns                 +0.048 ns ``frame_sync``  PASS
+mos_east   ff_n40C_1v95 -0.118 ns                 -0.086 ns                 +0.048 ns ``frame_sync``  PASS
                         ``s_axi_wdata[8]``        ``s_axi_wdata[14]``       hold
 ========== ============ ========================= ========================= ========================= ======
 

@@ -20,13 +20,14 @@ configuration       ``signoff/mos.toml``                      ``signoff/mos_east
                                                               to the base's logic and pin order
 made by             the layout flow (``make final``)          a scripted ECO on the base's final layout
                                                               (``make east``)
-verdict             SIGNOFF PASS mos: 30 passed                            SIGNOFF PASS mos_east: 31 passed
-views               GDS, netlist with supply ports, SPEF and Liberty at ss, tt and ff, LEF,
-                    constraints of both modes, pin table (``make handoff``, ``make east-handoff``)
+verdict             SIGNOFF PASS mos: 30 passed               SIGNOFF PASS mos_east: 31 passed
+views               ``make handoff``                          ``make east-handoff``
 =================== ========================================= =========================================
 
-The views are built again by ``make`` from the committed files and are not
-committed. The integration notes describe each view and what the top level
+Each revision's views are its GDS, the netlist with supply ports, SPEF and
+Liberty at ss, tt and ff, the LEF, the constraints of both modes and the pin
+table. The views are built again by ``make`` from the committed files and
+are not committed. The integration notes describe each view and what the top level
 must provide.
 
 Figures
@@ -58,11 +59,11 @@ Estimates
 * Every path through an SRAM rests on the macro's typical view, derated by
   10%. The plan's timing section and the integration notes give each class's
   slack by column and how far the macro's arcs may move before it fails. The
-  tightest is the hold of the port 0 inputs at ff, with about 0.45 ns.
+  tightest is the hold of the port 0 inputs at ff, with about 0.44 ns.
 * The IR drop takes the met5 straps as fed at their west and east ends. The
   top-level grid's own drop up to the block's edges is not included.
-* Power (98.6 mW; 98.3 mW) is the sign-off command's figure for its workload at its
-  corner, not a measurement.
+* Power (98.6 mW; 98.3 mW) is the sign-off command's figure for its
+  workload at its corner, not a measurement.
 
 Open
 ----
@@ -75,9 +76,10 @@ Nothing is open in the sign-off: there is no ``signoff/pending``, and
   with random resets (``make bench-four-state``). Every run's own checks pass.
 * Three mutants survive the sign-off's mutant check. The verification notes
   give each, with the reason it cannot be seen at the ports.
-* The fast models' hold on the register-port inputs is thin (+0.002 ns; +0.004 ns) when the
-  input is driven ideally at its minimum delay of 0. With the driver that the
-  constraints name it is +0.257 ns; +0.258 ns. The integration notes trace the path.
+* The fast models' hold on the register-port inputs is thin (+0.002 ns;
+  +0.004 ns) when the input is driven ideally at its minimum delay of 0. With
+  the driver that the constraints name it is +0.257 ns; +0.258 ns. The
+  integration notes trace the path and explain why no change was made.
 * The model comparison covers ss and ff in functional mode. The typical
   corner, the shift mode and a real top level were not run.
 * The sign-off's DRC did not check density, and its DRC and LVS take the
