@@ -249,62 +249,149 @@ and 1 for hold on the same pins should be equivalent, but was not tried.
 Tolerance
 ^^^^^^^^^
 
-A port's slack in the wrapper may differ from the flat one by the larger of
-50 ps and 5% of the block's share of the path (from the input port to the
-capturing register, with that register's clock latency, or from the clock
-edge to the output port). On an input where the model is the more
-pessimistic, the flat timing's clock reconvergence credit for that path is
-allowed on top. The reasons:
+A port fails in either direction, with a different limit on each side. On
+inputs the flat timing's clock reconvergence credit is first added back to
+the wrapper's slack, and the result is the model's error:
 
-* The model's setup and hold arcs carry the derated data path and capture
-  latency, but its clock pin is the only clock point, so it cannot credit the
-  tree that an input's reference register shares with the capturing register.
-  The flat timing gives up to 0.222 ns of such credit at ss and 0.079 ns at ff
-  (base), and the wrapper is pessimistic by about as much. This only makes
-  the top level safer, so it is allowed in full.
-* The rest comes from the driving cell seeing the block's input as a lumped
-  capacitance in the wrapper and as its routed net in the layout, and from
-  interpolation in the model's tables. It grows with the wire behind a pin
-  (``frame_sync`` crosses 0.26 pF from the east edge). We allow one derate's
-  worth of the block's share of the path, so that the error stays inside what
-  the 5% derates already cover, and never less than the 50 ps hold
-  uncertainty of the constraints.
+* Optimistic (the model's slack above the flat one, after the credit): at
+  most 20 ps, at every port and corner.
+* Pessimistic: at most the larger of 50 ps and 5% of the block's share of
+  the path (from the input port to the capturing register, with that
+  register's clock latency, or from the clock edge to the output port).
+
+The pessimism allowance is what it was in release 1.0. A pessimistic model
+only makes the top level safer, so we allow one derate's worth of the
+block's share of the path, never less than the 50 ps hold uncertainty, and
+on inputs the credit on top, which the model cannot give.
+
+The optimism bound is the sum of what the model can legitimately get wrong:
+
+* Table interpolation. The check tables have seven slew points. From their
+  curvature, linear interpolation between points is off by up to 12 ps at
+  ss_100C_1v60 and 6 ps at ff_n40C_1v95 over the whole table, and by less
+  than 4 ps below 0.3 ns of slew, where ports are driven.
+* The view's ideal driver and the clock pin. Where the first cell sits at
+  the pin, the lumped and the routed load are the same to the driver. Every
+  port with less than 0.05 pF behind its pin agrees within 4.3 ps in the
+  release views, and with buffers at all pins (below) every check of the
+  base agrees within 3.0 ps optimistic and 8.2 ps pessimistic.
+
+That is about 16 ps at ss, so we allow 20 ps. It is 40% of the 50 ps hold
+uncertainty, so a top level that closes hold on the model keeps at least
+30 ps of that uncertainty for the clock.
+
+The reconvergence credit never widens the optimism bound. The model has one
+clock pin, so nothing inside it can be credited, and on every ``axi_clk``
+input the flat timing credits the path from ``clk`` through the AXI4-Lite
+gate (0.222 ns at ss and 0.079 ns at ff on the base, 0.238 and 0.086 ns on
+the reduced revision). An exact model therefore reads exactly that credit
+below the block, and does so within 3 ps once the pins are buffered. The
+credit is not there at a top level either, because the SoC's register that
+launches the data is not clocked through the block's gate. Compared with the
+plain flat slack, the credit would hide up to 64 ps of optimistic hold arc on
+these pins, so the error is taken with the credit added back.
+
+Optimism at long port nets
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+In release 1.0 the model is optimistic only on the hold of inputs whose net
+runs far from the pin before its first cell: ``frame_sync`` (1.38 mm,
+2.47 kohm and 0.256 pF to ``wire6248``), ``axi_clk_en`` (0.7 mm, 0.117 pF)
+and the ``s_axi_*`` inputs and ``axi_rst_n`` (0.07 to 0.18 pF). Inputs with
+less than 0.05 pF behind the pin agree within 4.3 ps. The worst case is
+``frame_sync`` at ss on the base, a falling input into
+``u_regs.frame_sample``:
+
+=============================================== ================ =================
+ss_100C_1v60, hold, ``frame_sync`` falling      flat layout      model in wrapper
+=============================================== ================ =================
+driver                                          buf_4 on the     buf_4 on 0.256 pF
+                                                routed net       at the pin
+input delay (early reference latency)           3.249 ns         3.249 ns
+delay of driver and port net                    0.427 ns         0.591 ns
+port to ``frame_sample/D`` with an ideal driver 2.166 ns         2.166 ns
+capture clock, uncertainty and library hold     3.051 ns         3.053 ns
+slack                                           +2.792 ns        +2.953 ns
+=============================================== ================ =================
+
+The model session times the port with an ideal driver, and OpenROAD gives the
+same 2.166 ns, of which 0.243 ns is the RC of the port net. In the wrapper,
+as at any top level, the driver sees the model's pin capacitance, which is
+the whole net, lumped. It takes 0.414 ns to drive it, and its 0.545 ns slew
+then adds 0.177 ns through the model's hold table. In the layout the
+resistance of the wire shields most of that capacitance from the driver,
+which adds only 0.427 ns in all. The data is 0.164 ns later in the wrapper,
+the clock side differs by 3 ps, and the hold slack reads 0.161 ns better.
+The same effect makes setup 0.204 ns pessimistic. The clock latencies, the
+reference latency, the derates and the reconvergence credit agree on both
+sides, and nothing in the view's constraints or the wrapper's set-up changes
+it. The delay calculator of the flat timing matters on such a net: with
+Arnoldi the flat slack reads +2.894 ns.
+
+The cause is in the layout, so the fix is too. We tried it outside the flow,
+on the base's final database: a buf_4 at each of the 64 inputs with more than
+0.05 pF behind the pin, placed 20 um (east) or 45 um (west) from the pin in the
+channel fence of column C or A, the port nets and the new nets routed again, and the
+hand-off extraction, models and model check run again. Both corners then pass
+with 0 faults, ``frame_sync`` hold agrees within 3 ps (+2.994 ns flat), and every
+``axi_clk`` input reads its credit below the block within 3 ps. The flat
+hold WNS stays +0.498 ns at ss and +0.110 ns at ff, the flat setup WNS stays
++0.895 ns at ss and drops from +4.832 to +4.755 ns at ff (the ``frame_sync``
+path), and the model session's hold WNS at ff rises from +0.002 to
++0.104 ns. The trial was not run through sign-off, and not on the
+reduced revision, whose east pin buffer must move with the edge.
 
 Results
 ^^^^^^^
 
-Differences are the wrapper's slack less the flat slack, from
-``build/<revision>/model_check/<corner>/compare.log`` and ``compare.tsv`` of
-``make check-models`` and ``make check-east-models`` in the release run of
-1.0 (commit ``5e5154e``, run record ``release_1_0``; 674 checks on 337
-ports each; ``clk``, ``scan_en``, ``test_mode`` and the unused address bits
-``s_axi_araddr[1:0]`` and ``s_axi_awaddr[1:0]`` are timed on neither side).
+``make check-models`` and ``make check-east-models`` with the bound in place,
+on the views of the release run of 1.0 (commit ``5e5154e``), from
+``build/<revision>/model_check/<corner>/compare.log`` and ``compare.tsv``
+(674 checks on 337 ports each; ``clk``, ``scan_en``, ``test_mode`` and the
+unused address bits ``s_axi_araddr[1:0]`` and ``s_axi_awaddr[1:0]`` are timed
+on neither side). Optimism is the error after the credit, pessimism the plain
+difference with its allowance.
 
-========== ============ ========================= ========================= ========================= ======
-revision   corner       largest setup difference  largest hold difference   most optimistic           result
-========== ============ ========================= ========================= ========================= ======
-mos        ss_100C_1v60 -0.289 ns ``axi_rst_n``   -0.216 ns                 +0.161 ns ``frame_sync``  PASS
-                                                  ``s_axi_wdata[29]``       hold
-mos        ff_n40C_1v95 -0.107 ns ``axi_rst_n``   -0.080 ns                 +0.043 ns ``frame_sync``  PASS
-                                                  ``s_axi_awaddr[7]``       hold
-mos_east   ss_100C_1v60 -0.309 ns                 -0.236 ns                 +0.136 ns ``frame_sync``  PASS
-                        ``s_axi_wdata[8]``        ``s_axi_bready``          hold
-mos_east   ff_n40C_1v95 -0.118 ns                 -0.086 ns                 +0.048 ns ``frame_sync``  PASS
-                        ``s_axi_wdata[8]``        ``s_axi_wdata[14]``       hold
-========== ============ ========================= ========================= ========================= ======
+=========== ============ ============================ ============================== ====== ======
+revision    corner       most optimistic              most pessimistic (allowed)     faults result
+=========== ============ ============================ ============================== ====== ======
+mos         ss_100C_1v60 +0.161 ns ``frame_sync``     -0.289 ns ``axi_rst_n``        21     FAIL
+                         hold                         setup (0.704 ns)
+mos         ff_n40C_1v95 +0.043 ns ``frame_sync``     -0.107 ns ``axi_rst_n``        3      FAIL
+                         hold                         setup (0.248 ns)
+mos_east    ss_100C_1v60 +0.136 ns ``frame_sync``     -0.309 ns ``s_axi_wdata[8]``   23     FAIL
+                         hold                         setup (0.435 ns)
+mos_east    ff_n40C_1v95 +0.048 ns ``frame_sync``     -0.118 ns ``s_axi_wdata[8]``   1      FAIL
+                         hold                         setup (0.158 ns)
+mos, trial  ss_100C_1v60 +0.003 ns ``snap_data[96]``  -0.224 ns ``s_axi_araddr[6]``  0      PASS
+                         setup                        setup (0.636 ns)
+mos, trial  ff_n40C_1v95 +0.001 ns ``irq`` hold       -0.080 ns ``s_axi_araddr[10]`` 0      PASS
+                                                      setup (0.216 ns)
+=========== ============ ============================ ============================== ====== ======
 
-The largest differences are the reconvergence credit, on ``axi_clk`` inputs,
-and every port stays within 70% of its tolerance on the base and within 74%
-on the reduced revision. The outputs agree within
-10 ps. The model is optimistic by more than 5 ps only at the hold of
-``frame_sync`` (slack +2.79 ns at ss and +0.92 ns at ff on the base) and of
-``axi_clk_en`` (up to +0.072 ns, against +0.46 ns of slack at ff).
+Every fault is an optimistic hold arc at a long port net: ``frame_sync``
+everywhere, ``axi_clk_en`` (+0.072 ns at ss and +0.021 ns at ff on the base,
++0.020 ns at ss on the reduced revision), and ``axi_rst_n`` and ``s_axi_*``
+inputs at ss (up to +0.057 ns at ``s_axi_wdata[18]`` on the base and
++0.064 ns at ``s_axi_wdata[8]`` on the reduced revision), with
+``s_axi_wdata[9]`` at +0.021 ns at ff on the base. No setup check and no
+output is optimistic by more than 4 ps, and every port stays within 74% of
+its pessimism allowance. The release 1.0 views therefore fail the check
+until the port buffers are in the layout. The trial rows are the base with
+the port buffers above, from ``build/model_dev/eco_all/check/<corner>/compare.log``.
 
-As a bad input, the slow model in the fast corner's wrapper is compared with
-the fast flat timing in the same targets (``slow_model_fast_layout``). It
-must fail with differences beyond the tolerance, and does: 673 faults in
-674 checks on each revision, up to -4.25 ns of setup at ``irq`` on
-the base.
+Each target also runs two bad inputs, and each must fail on its own side:
+
+* The slow model in the fast corner's wrapper against the fast flat timing
+  (``slow_model_fast_layout``) must fail as pessimistic. It fails all 674
+  checks on each revision, 353 of them as pessimistic, up to -4.25 ns of
+  setup at ``irq`` on the base.
+* The slow model with the hold arcs of ``snap_valid`` lowered by 40 ps
+  (``flow/model_check_shift.tcl``), in the slow corner's wrapper against the
+  slow flat timing (``hold_shifted``), must fail as optimistic at that pin.
+  It does, by +0.037 ns on the base and +0.040 ns on the reduced revision.
+  The tolerance of release 1.0 passed the same tables on both revisions with
+  0 faults, since 40 ps lies under its 50 ps floor.
 
 The thin hold figure
 ^^^^^^^^^^^^^^^^^^^^
@@ -370,10 +457,12 @@ have less than 0.1 ns of hold (19 less than 0.05 ns), all on ``axi_clk``:
 0.18 ns where the base's spreads by 0.07 ns, so more of the registers behind
 these pins are clocked late against the mean arrival.
 
-We do not propose a change of the layout flow. The block meets its budget
-with the specified driver, and the model states the requirement exactly, so
-a top level that launches these pins earlier than the block's mean arrival
-sees the miss in its own timing. A hold margin on the input ports (0.1 ns at
+For this figure alone we would not change the layout flow. The block meets
+its budget with the specified driver, and the model states the requirement
+exactly, so a top level that launches these pins earlier than the block's
+mean arrival sees the miss in its own timing. The port buffers that the
+optimism bound asks for raise it as well: in the trial above the model
+session's hold WNS at ff is +0.104 ns. A hold margin on the input ports (0.1 ns at
 ff in the block's hold repair, about one delay cell on each of those 37
 inputs, 47 on the reduced revision) would be the fix at the cause if the SoC's AXI4-Lite registers are
 clocked earlier than the block's mean arrival by more than their

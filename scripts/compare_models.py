@@ -39,7 +39,7 @@ def read_table(path):
     return table
 
 
-def compare(block, model, floor_ns, fraction):
+def compare(block, model, floor_ns, fraction, optimism_ns):
     faults = []
     results = []
     for key in sorted(set(block) | set(model)):
@@ -59,34 +59,47 @@ def compare(block, model, floor_ns, fraction):
                           f"model {abstract['launch']} to {abstract['capture']}")
             continue
         difference = abstract["slack"] - flat["slack"]
-        allowed = max(floor_ns, fraction * flat["block_delay"])
+
         # The model cannot credit the clock path that an input's reference register shares with the
-        # register that captures it, so it may be pessimistic by the block's credit for that path.
-        if difference < 0 and flat["direction"] == "input":
-            allowed += flat["crpr"]
+        # register that captures it, so an exact model reads that credit below the block. The error
+        # of the model's own arcs is the difference with the credit added back, and optimism is
+        # judged on it, so that the credit never hides an optimistic arc.
+        credit = flat["crpr"] if flat["direction"] == "input" else 0.0
+        error = difference + credit
+        pessimism = max(floor_ns, fraction * flat["block_delay"])
         results.append({"port": port, "check": check, "block": flat["slack"], "model": abstract["slack"],
-                        "difference": difference, "allowed": allowed, "crpr": flat["crpr"],
-                        "block_delay": flat["block_delay"], "clock": flat["capture"]})
-        if abs(difference) > allowed:
+                        "difference": difference, "credit": credit, "error": error,
+                        "allowed": pessimism + credit, "block_delay": flat["block_delay"],
+                        "clock": flat["capture"]})
+        if error > optimism_ns:
             faults.append(f"{port} {check}: block {flat['slack']:+.4f} ns, model {abstract['slack']:+.4f} ns, "
-                          f"difference {difference:+.4f} ns beyond {allowed:.4f} ns")
+                          f"credit {credit:.4f} ns, model optimistic by {error:+.4f} ns beyond {optimism_ns:.4f} ns")
+        elif error < -pessimism:
+            faults.append(f"{port} {check}: block {flat['slack']:+.4f} ns, model {abstract['slack']:+.4f} ns, "
+                          f"credit {credit:.4f} ns, model pessimistic by {-error:.4f} ns beyond {pessimism:.4f} ns")
     return results, faults
 
 
-def summary(label, results, faults):
+def summary(label, results, faults, optimism_ns):
     lines = []
     for check in ("setup", "hold"):
         chosen = [result for result in results if result["check"] == check]
         if not chosen:
             faults.append(f"no {check} path compared")
             continue
-        largest = max(chosen, key=lambda result: abs(result["difference"]))
-        closest = max(chosen, key=lambda result: abs(result["difference"]) / result["allowed"])
+        optimistic = max(chosen, key=lambda result: result["error"])
+        pessimistic = min(chosen, key=lambda result: result["difference"])
+        closest = max(chosen, key=lambda result: -result["difference"] / result["allowed"])
         worst_block = min(chosen, key=lambda result: result["block"])
         worst_model = min(chosen, key=lambda result: result["model"])
-        lines.append(f"{check}: {len(chosen)} ports, largest difference {largest['difference']:+.4f} ns at "
-                     f"{largest['port']} (allowed {largest['allowed']:.4f}, crpr {largest['crpr']:.4f}), "
-                     f"nearest the limit {closest['port']} at {abs(closest['difference']) / closest['allowed']:.0%}, "
+        lines.append(f"{check}: {len(chosen)} ports, "
+                     f"most optimistic {optimistic['error']:+.4f} ns at {optimistic['port']} "
+                     f"(difference {optimistic['difference']:+.4f}, credit {optimistic['credit']:.4f}, "
+                     f"bound {optimism_ns:.4f}), "
+                     f"most pessimistic {pessimistic['difference']:+.4f} ns at {pessimistic['port']} "
+                     f"(allowed {pessimistic['allowed']:.4f}, credit {pessimistic['credit']:.4f}), "
+                     f"nearest the pessimism limit {closest['port']} at "
+                     f"{max(0.0, -closest['difference']) / closest['allowed']:.0%}, "
                      f"worst block {worst_block['block']:+.4f} ns at {worst_block['port']}, "
                      f"worst model {worst_model['model']:+.4f} ns at {worst_model['port']}")
     verdict = "PASS" if not faults else "FAIL"
@@ -105,6 +118,8 @@ def main():
     parser.add_argument("--label", default="", help="revision and corner, for the report")
     parser.add_argument("--floor-ns", type=float, default=0.050)
     parser.add_argument("--fraction", type=float, default=0.05, help="of the block's share of the path")
+    parser.add_argument("--optimism-ns", type=float, default=0.020,
+                        help="how far the model's slack may lie above the block's, credit added back")
     parser.add_argument("--table", help="write every compared check here")
     arguments = parser.parse_args()
 
@@ -115,16 +130,17 @@ def main():
         print(f"compare_models: FAIL {arguments.label}, {error}")
         return 2
 
-    results, faults = compare(block, model, arguments.floor_ns, arguments.fraction)
-    for line in summary(arguments.label, results, faults):
+    results, faults = compare(block, model, arguments.floor_ns, arguments.fraction, arguments.optimism_ns)
+    for line in summary(arguments.label, results, faults, arguments.optimism_ns):
         print(line)
 
     if arguments.table:
         with open(arguments.table, "w", newline="") as handle:
             writer = csv.writer(handle, delimiter="\t")
-            fields = ["port", "check", "clock", "block", "model", "difference", "allowed", "crpr", "block_delay"]
+            fields = ["port", "check", "clock", "block", "model", "difference", "credit", "error", "allowed",
+                      "block_delay"]
             writer.writerow(fields)
-            for result in sorted(results, key=lambda result: -abs(result["difference"])):
+            for result in sorted(results, key=lambda result: -result["error"]):
                 writer.writerow([f"{result[field]:.4f}" if isinstance(result[field], float) else result[field]
                                  for field in fields])
     return 1 if faults else 0
