@@ -19,7 +19,7 @@ $(EAST)/$(1)/inputs.sha256: $(2) FORCE
 endef
 
 $(eval $(call east_stamp,place,$(EAST_COMMON) flow/eco_east.tcl flow/east_cts.tcl flow/outline.tcl flow/grid.tcl $(SDC) $(MOS)/final/mos.odb))
-$(eval $(call east_stamp,route,$(EAST_COMMON) flow/route.tcl $(SDC) $(ANTENNA_LEF) $(EAST)/place/mos.odb))
+$(eval $(call east_stamp,route,$(EAST_COMMON) flow/route.tcl flow/decap_report.tcl $(SDC) $(ANTENNA_LEF) $(EAST)/place/mos.odb))
 $(eval $(call east_stamp,final,$(EAST_COMMON) flow/final.tcl flow/stream.py $(ANTENNA_LEF) $(SRAM_GDS) $(EAST)/route/mos.odb))
 
 $(EAST)/place/mos.odb: $(EAST)/place/inputs.sha256

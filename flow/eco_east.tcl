@@ -28,9 +28,17 @@ set site_width 0.46
 set east_cut [expr {round(0.05 * [lindex $die_box 2] / $site_width) * $site_width}]
 
 # STRIP THE ROUTED LAYOUT
-# Everything is routed again, so fill and every signal wire go. The signed-off cells stay, but for
+# Everything is routed again, so decap, fill and every signal wire go. The signed-off cells stay, but for
 # the clock tree's buffers below.
 remove_fillers
+set decaps 0
+foreach inst [$block getInsts] {
+  if {[string match sky130_fd_sc_hd__decap_* [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+    incr decaps
+  }
+}
+puts "$decaps decap cells removed"
 set wired 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {

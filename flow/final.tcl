@@ -44,7 +44,7 @@ if {[llength $unrouted] > 0} {
 set physical_cells {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
-    if {[regexp {__(fill|tapvpwrvgnd)_} [$master getName]]} {
+    if {[regexp {__(fill|tapvpwrvgnd|decap)_} [$master getName]]} {
       lappend physical_cells [$master getName]
     }
   }

@@ -103,7 +103,7 @@ SRAM_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
 ANTENNA_LEF := $(MACRO_VIEWS)/$(SRAM).lef
 
 $(eval $(call stamp,cts,$(COMMON) flow/cts.tcl $(SDC) $(MOS)/place/mos.odb))
-$(eval $(call stamp,route,$(COMMON) flow/route.tcl $(SDC) $(ANTENNA_LEF) $(MOS)/cts/mos.odb))
+$(eval $(call stamp,route,$(COMMON) flow/route.tcl flow/decap_report.tcl $(SDC) $(ANTENNA_LEF) $(MOS)/cts/mos.odb))
 $(eval $(call stamp,final,$(COMMON) flow/final.tcl flow/stream.py $(ANTENNA_LEF) $(SRAM_GDS) $(MOS)/route/mos.odb))
 
 # The SRAM's LEF gives its pins no antenna values, so the router would not protect the nets into them.

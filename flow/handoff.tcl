@@ -9,7 +9,8 @@ read_def $::env(FINAL_DEF)
 
 # NETLIST
 # The top level joins VDD and VSS to its grid and runs LVS on the block, so every cell's supply
-# pins are written. Fill and tap cells hold no devices and are left out, as in the final netlist.
+# pins are written. Fill and tap cells hold no devices and are left out. Decap cells hold devices, so they
+# stay, though the final netlist leaves them out with the fill.
 set physical_cells {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {

@@ -89,8 +89,12 @@ report_worst_slack -min -digits 3
 # Long nets in the far channels came out 0.1 to 0.15 ns over the 1.5 ns slew limit once extracted with
 # the maximum RC rules, and sign-off's extraction reads a few percent above the flow's, so the repair
 # keeps 30% of each slew limit and 20% of each capacitance limit in hand.
+# The timer gives no slew on nets held constant by case analysis, so the scan enable's buffer tree is
+# repaired with the case lifted, and a leaf of it reached 1.50 ns once extracted when it was not.
 global_route -start_incremental
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -case_ports -slew_margin 30 -cap_margin 20
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -hold -hold_margin 0.1
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_repair.rpt
@@ -109,12 +113,50 @@ if {[file exists $out/drc.rpt]} {
   close $file
 }
 
-# FILL
+# DECAP AND FILL
+# Every gap of three sites or more takes decap; the one- and two-site gaps that are left take bare fill.
+# Decap carries only rails on met1 and its own li1, as fill does, so it goes in after detailed routing.
+set decap_masters {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 \
+  sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}
+filler_placement [concat $decap_masters {sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}]
+
+# The filler command ignores the tie cells' padding, and decap is not exempt from it as fill is. Decap that
+# abuts a tie cell makes way for bare fill.
+set decap_edges [dict create]
+foreach inst [$block getInsts] {
+  if {[string match sky130_fd_sc_hd__decap_* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    dict set decap_edges [$box yMin],[$box xMin] $inst
+    dict set decap_edges [$box yMin],[$box xMax] $inst
+  }
+}
+set ties {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
+    lappend ties $inst
+  }
+}
+set beside_ties 0
+foreach inst $ties {
+  set box [$inst getBBox]
+  foreach edge [list [$box yMin],[$box xMin] [$box yMin],[$box xMax]] {
+    if {[dict exists $decap_edges $edge]} {
+      set decap [dict get $decap_edges $edge]
+      set decap_box [$decap getBBox]
+      dict unset decap_edges [$decap_box yMin],[$decap_box xMin]
+      dict unset decap_edges [$decap_box yMin],[$decap_box xMax]
+      odb::dbInst_destroy $decap
+      incr beside_ties
+    }
+  }
+}
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+puts "$beside_ties decap cells beside tie cells replaced by fill"
 add_global_connection -net $power_net -pin_pattern {^(VPWR|VPB|vccd1)$} -power
 add_global_connection -net $ground_net -pin_pattern {^(VGND|VNB|vssd1)$} -ground
 global_connect
 check_placement -verbose -report_file_name $out/placement_fill.rpt
+source flow/decap_report.tcl
 set antenna_nets [check_antennas -report_file $out/antenna.rpt]
 
 # CHECKPOINT
@@ -138,11 +180,11 @@ foreach net [$block getNets] {
 set wire_um [expr {$wire / double([$block getDbUnitsPerMicron])}]
 
 # CELL AREA
-# Logic cells only: no macro, tap or fill.
+# Logic cells only: no macro, tap, decap or fill.
 set cell_area 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [regexp {__(fill|tapvpwrvgnd)_} [$master getName]]} {
+  if {[$master isBlock] || [regexp {__(fill|tapvpwrvgnd|decap)_} [$master getName]]} {
     continue
   }
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
