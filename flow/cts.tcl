@@ -24,6 +24,47 @@ set block [ord::get_db_block]
 # logic's. Clock and case-analysis inputs are left out by the command.
 buffer_ports -inputs -outputs
 
+# The west and east pins face channels A and C, whose rows belong to the fences. A port buffer outside
+# the fence was legalised up to 1.4 mm from its pin, and the wire in between became one lumped load in
+# the timing model (frame_sync hold 0.16 ns optimistic at ss). A buffer within port_fence_reach of a
+# fence joins it at the nearest point inside.
+set port_fence_reach 50.0
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    lappend port_buffers [$iterm getInst]
+  }
+}
+set joined 0
+foreach inst [lsort -unique $port_buffers] {
+  if {[$inst getGroup] ne "NULL" || ![string match sky130_fd_sc_hd__buf_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  foreach group [$block getGroups] {
+    if {[$group getRegion] eq "NULL"} {
+      continue
+    }
+    set box [lindex [[$group getRegion] getBoundaries] 0]
+    set distance [expr {max(0, [$box xMin] - $x, $x - [$box xMax]) + max(0, [$box yMin] - $y, $y - [$box yMax])}]
+    if {$distance > $port_fence_reach * [$block getDbUnitsPerMicron]} {
+      continue
+    }
+    $group addInst $inst
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    $inst setLocation [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}] \
+      [expr {min(max($y, [$box yMin]), [$box yMax] - $height)}]
+    incr joined
+    break
+  }
+}
+puts "$joined port buffers join the fence beside their pin"
+
 # SRAM CLOCK PINS
 # The tree builder would give the macros a tree of their own, clocked apart from the registers that
 # launch into them. They leave the clock net here and join the register tree afterwards.
