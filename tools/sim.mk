@@ -88,26 +88,52 @@ four-state-fault:
 
 # TESTBENCH IN FOUR STATES
 # Every run of design.json's bench on the RTL. A run passes on exit 0 with BENCH PASS, so an assertion
-# of the RTL that fires fails it even where the bench's own checks pass.
+# of the RTL that fires fails it even where the bench's own checks pass. BENCH_FOUR_STATE_RUNS limits
+# the runs by name (regs, resets_0 and so on).
+BENCH_FOUR_STATE_SOURCES ?= $(DESIGN_FILES)
 BENCH_FOUR_STATE_DIR ?= $(OWN_SIMS)/bench_four_state
+BENCH_FOUR_STATE_FAULT_DIR := $(OWN_SIMS)/bench_four_state_fault
+BENCH_FOUR_STATE_RUNS ?=
 BENCH_TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])')
 BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
 
-.PHONY: bench-four-state
-bench-four-state:
+.PHONY: bench-four-state bench-four-state-run bench-four-state-fault
+bench-four-state: bench-four-state-run bench-four-state-fault
+
+bench-four-state-run:
 	@mkdir -p $(BENCH_FOUR_STATE_DIR)
 	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))' \
 		> $(BENCH_FOUR_STATE_DIR)/runs.txt
-	@failed=0; \
+	@failed=0; runs=0; begin=$$(date +%s); \
 	while read -r args; do \
 	  name=$$(echo "$$args" | sed 's/+test=//; s/ +part=/_/'); \
+	  if [ -n "$(BENCH_FOUR_STATE_RUNS)" ] && ! echo " $(BENCH_FOUR_STATE_RUNS) " | grep -q " $$name "; then continue; fi; \
+	  runs=$$((runs + 1)); \
 	  start=$$(date +%s); \
-	  $(SIM) --top $(BENCH_TOP) $(DESIGN_FILES) $(BENCH_FILES) $$args \
+	  $(SIM) --top $(BENCH_TOP) $(BENCH_FOUR_STATE_SOURCES) $(BENCH_FILES) $$args \
 		> $(BENCH_FOUR_STATE_DIR)/$$name.log 2>&1 < /dev/null; sim=$$?; \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_FOUR_STATE_DIR)/$$name.log | tail -n 1); \
 	  fired=$$(grep -c 'immediate assertion failed' $(BENCH_FOUR_STATE_DIR)/$$name.log); \
 	  first=$$(grep -m 1 -A 1 'immediate assertion failed' $(BENCH_FOUR_STATE_DIR)/$$name.log | tr -s ' \n' ' '); \
 	  echo "$$name: exit $$sim, $${verdict:-no verdict}, $$fired assertions fired, $$(( $$(date +%s) - start )) s $$first"; \
-	  if [ $$sim -ne 0 ] || [ "$$verdict" != "BENCH PASS" ]; then failed=$$((failed + 1)); fi; \
+	  if [ $$sim -ne 0 ] || [ "$$verdict" != "BENCH PASS" ] || [ $$fired -ne 0 ]; then failed=$$((failed + 1)); fi; \
 	done < $(BENCH_FOUR_STATE_DIR)/runs.txt; \
-	echo "bench-four-state: $$failed runs failed"; [ $$failed -eq 0 ]
+	echo "bench-four-state: $$runs runs, $$failed failed, $$(( $$(date +%s) - begin )) s"; \
+	[ $$runs -gt 0 ] && [ $$failed -eq 0 ]
+
+# The streamer's checks lose their known-operand term in a copy of the RTL. They then fire on the
+# registers that no reset has reached yet, in a run that starts from random resets, while the bench
+# itself passes.
+bench-four-state-fault:
+	@$(PYTHON) tests/four_state/reset_only_checks.py --design $(DESIGN_JSON) --file rtl/mos_stream.sv \
+		--out $(BENCH_FOUR_STATE_FAULT_DIR)/rtl
+	@if $(MAKE) --no-print-directory bench-four-state-run BENCH_FOUR_STATE_DIR=$(BENCH_FOUR_STATE_FAULT_DIR) \
+		BENCH_FOUR_STATE_RUNS=regs BENCH_FOUR_STATE_SOURCES="$$(tr '\n' ' ' < $(BENCH_FOUR_STATE_FAULT_DIR)/rtl/files.f)" \
+		> $(BENCH_FOUR_STATE_FAULT_DIR)/run.log 2>&1; then \
+	  echo "bench-four-state: passed an RTL copy whose streamer checks read unknown operands"; exit 1; \
+	elif grep -q 'mos_stream.sv:[0-9]*: .*immediate assertion failed' $(BENCH_FOUR_STATE_FAULT_DIR)/regs.log \
+		&& grep -q '^BENCH PASS' $(BENCH_FOUR_STATE_FAULT_DIR)/regs.log; then \
+	  echo "bench-four-state: fails on the RTL copy in $(BENCH_FOUR_STATE_FAULT_DIR)/rtl as it should"; \
+	else \
+	  cat $(BENCH_FOUR_STATE_FAULT_DIR)/run.log; exit 1; \
+	fi
