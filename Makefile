@@ -66,7 +66,7 @@ signoff:
 	$(MAKE) signoff-base
 	$(MAKE) signoff-east
 
-signoff-base: final equivalence-final scan-sim-final four-state check-clocks handoff
+signoff-base: final equivalence-final scan-sim-final four-state bench-four-state check-clocks handoff
 	$(MAKE) check-models sram-paths
 	$(call record_run,$(CONFIG),mos)
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS)

@@ -206,16 +206,13 @@ at the cycle the interface gives.
 Since then the RTL and the netlists have been run as follows (the project's
 own checks are described under the next headings):
 
-* ``make bench-four-state`` runs all eleven bench runs on the frozen RTL
-  (93e3e5d) in the four-state simulator, in 13 s together. Every run prints
-  ``BENCH PASS``. The seven runs that start from reset exit 0. The four runs
-  that start with six cycles of random resets (``resets`` parts 0 and 2,
-  ``regs`` and ``collisions``) exit 1, because 21 immediate assertions of
-  ``u_score``, ``u_stream`` and ``u_arbiter`` fire at 40 and 53 ns. Those
-  assertions are enabled by ``rst_n`` alone and read registers that hold x
-  before the first reset. We list this as a miss of the assertions, not of the
-  design: the bench's checks pass in the same runs, and Verilator's two-state
-  runs of the sign-off bench pass.
+* ``make bench-four-state`` runs all eleven bench runs on the RTL in the
+  four-state simulator (described below). It runs in CI and in
+  ``make signoff``. On the release 1.0 RTL (93e3e5d) the four runs that start
+  with random resets exited 1 while printing ``BENCH PASS``, because seven
+  checks of ``u_score``, ``u_stream`` and ``u_arbiter`` fired at the core
+  edges at 40, 53 and 67 ns, before the first reset had reached the core.
+  With the checks changed as below, all eleven runs exit 0.
 * ``make four-state`` runs the reset check below on the RTL.
 * ``make scan-sim`` shifts all eight chains of the placed netlist (in CI) and
   of both final netlists (``make signoff``).
@@ -293,11 +290,6 @@ Limits
   from the scoring latency of the plan. If that changes, ``slots_full``
   fails on its coverage check, but the reset in ``resets`` part 0 only
   fails if the header comes before the reset.
-* Listed miss: in the four-state simulator, the RTL assertions of
-  ``u_score``, ``u_stream`` and ``u_arbiter`` fire on unknown state in the
-  four runs that start with random resets (``make bench-four-state`` exits 1).
-  The assertions take ``rst_n`` as their only enable. The RTL is frozen, so
-  they stay as they are.
 
 Own checks
 ----------
@@ -336,6 +328,35 @@ From the second edge of each domain on, none of ``snap_ready``,
 ``s_axi_bvalid``, ``s_axi_arready`` and ``s_axi_rvalid`` may be unknown in
 any core cycle. The result must have the beat count of the model's vectors.
 
+``make bench-four-state`` runs every bench run of ``design.json`` on the RTL
+in the same simulator, from an unknown state. A run passes when the simulator
+exits 0, the run ends with ``BENCH PASS`` and no RTL assertion has fired. The
+bench's checks alone do not catch an assertion that fires while the ports
+behave.
+
+The checks of ``u_score``, ``u_stream`` and ``u_arbiter`` are enabled by the
+synchronised core reset, and each one also passes while its own operands are
+unknown (a ``$isunknown`` term inside the assertion). The term is needed
+because the ``resets`` parts 0 and 2, ``regs`` and ``collisions`` runs start
+with random resets. With the default seed ``rst_n`` is high at the first three
+core edges, so the synchronised reset is high at the edges at 40, 53 and
+67 ns over registers that no reset has reached, and the core reset acts only
+at 80 ns. Every operand of these checks is a register with a reset value, or
+logic that passes a data register only while a reset valid bit is set (the
+bank numbers in ``u_arbiter``), so after the first reset the term should never
+hide a cycle. A one-off probe on the release 1.0 RTL,
+not kept in the project, confirmed this: in all eleven runs no operand was
+unknown in any core cycle after the first reset (between 8,999 and 99,307
+cycles a run), and the only cycles it found unknown were the three before the
+first reset in the four runs above. Synthesis ignores assertions, and the
+netlist synthesized from the changed RTL is byte-identical to that of
+release 1.0.
+
+The fault case (``tests/four_state/reset_only_checks.py``) takes the term out
+of the streamer's three checks in a copy of the RTL and runs ``regs`` on it.
+The target fails unless that run exits 1 with an assertion fired in the
+streamer while the bench still prints ``BENCH PASS``.
+
 Results on the placed netlist (41,900 cells, 9,724 scan flops) and on the
 RTL, at 4 threads:
 
@@ -364,10 +385,18 @@ RTL, at 4 threads:
    * - four-state fault case: ``res_valid`` without its reset value
      - 7,072 unknown control outputs, fail
      - 1 s
+   * - bench in four states, RTL, all eleven runs
+     - every run exits 0 with ``BENCH PASS``, no assertion fired
+     - 9 s
+   * - bench fault case: streamer checks without the known-operand term
+     - ``regs`` exits 1 with ``BENCH PASS``, 9 assertions fired at 40, 53
+       and 67 ns, fail
+     - 1 s
 
-The faulty netlist and the RTL copy are written by
-``tests/scan/break_chain.py`` and ``tests/four_state/drop_reset.py`` under
-``build/own_sims/`` on every run and are never committed.
+The faulty netlist and the RTL copies are written by
+``tests/scan/break_chain.py``, ``tests/four_state/drop_reset.py`` and
+``tests/four_state/reset_only_checks.py`` under ``build/own_sims/`` on every
+run and are never committed.
 
 Limits of these checks:
 
@@ -380,3 +409,7 @@ Limits of these checks:
 * The four-state run applies the resets once, from time 0. Resets in
   mid-traffic and at every transfer phase are left to the ``resets`` runs of
   the testbench.
+* The known-operand term of the RTL checks would also hide an operand that
+  became unknown after the first reset. An unknown control output still fails
+  the bench and ``make four-state``, but one that stays inside the block is
+  not caught by these checks.
