@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/procs.tcl
 set out $::env(STAGE_DIR)
 set fast_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 
@@ -196,6 +197,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 add_global_connection -net $power_net -pin_pattern {^(VPWR|VPB|vccd1)$} -power
 add_global_connection -net $ground_net -pin_pattern {^(VGND|VNB|vssd1)$} -ground
 global_connect
+join_fences_in_place
 detailed_placement
 check_placement -verbose -report_file_name $out/placement.rpt
 

@@ -77,6 +77,21 @@ proc clock_network {net} {
   return $cells
 }
 
+# ANTENNA LOADS ON THE CLOCK NETWORK
+# The routing stage's antenna repair can hang a buffer with an open output on a clock net as a load.
+# Every wire is routed again, and its antenna repair with it, so these loads go before the tree.
+set antenna_loads {}
+foreach inst [clock_network [$block findNet clk]] {
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    lappend antenna_loads $inst
+  }
+}
+foreach inst $antenna_loads {
+  puts "antenna load [$inst getName] removed from the clock network"
+  odb::dbInst_destroy $inst
+}
+
 # remove_buffers with no instance strips every buffer of the design, so an empty or unexpected list stops here.
 set tree_buffers [lmap inst [clock_network [$block findNet clk]] {$inst getName}]
 if {[llength $tree_buffers] == 0} {
@@ -147,7 +162,7 @@ set shifted 0
 set closed 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock]} {
+  if {[$master isBlock] || [$inst isFixed]} {
     continue
   }
   lassign [$inst getLocation] x y
@@ -179,6 +194,46 @@ foreach inst [$block getInsts] {
 }
 puts [format "cut %.2f um: %d cells shifted west, %d closed up by %.3f" $east_cut $shifted $closed $scale]
 
+# SPARE ISLANDS
+# The spare islands are the only FIXED cells here, and each moves whole, so that its cells keep their
+# rows and do not overlap. An island in the logic region goes west by the close-up of its centre,
+# rounded to whole tap pitches, which keeps it clear of the taps that the outline script puts back.
+# The islands are PLACED while the outline is rebuilt, because a row that holds a FIXED cell is not cut
+# at the macros, and its rail then runs over the bank. They are FIXED again before global placement.
+set tap_pitch [expr {2 * floor($tap_distance / $site_width) * $site_width}]
+set islands [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst isFixed]} {
+    if {![string match spare_* [$inst getName]]} {
+      error "[$inst getName] is FIXED but is not a spare cell"
+    }
+    dict lappend islands [lindex [split [$inst getName] _] 1] $inst
+  }
+}
+set spare_cells {}
+foreach island [lsort [dict keys $islands]] {
+  set edges {}
+  foreach inst [dict get $islands $island] {
+    set box [$inst getBBox]
+    lappend edges [$box xMin] [$box xMax]
+  }
+  set centre [expr {([tcl::mathfunc::min {*}$edges] + [tcl::mathfunc::max {*}$edges]) / 2.0 / $dbu}]
+  if {$centre >= $region_ux} {
+    set move [expr {-$east_cut}]
+  } elseif {$centre <= $region_lx} {
+    set move 0
+  } else {
+    set move [expr {round(($centre - $region_lx) * ($scale - 1) / $tap_pitch) * $tap_pitch}]
+  }
+  foreach inst [dict get $islands $island] {
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x + [um $move]}] $y
+    lappend spare_cells $inst
+  }
+  puts [format "spare island %s: centre x %.1f, moved %.1f um" $island $centre $move]
+}
+
 # REDUCED OUTLINE
 lassign $die_box die_lx die_ly die_ux die_uy
 set die_box [list $die_lx $die_ly [expr {$die_ux - $east_cut}] $die_uy]
@@ -198,6 +253,11 @@ dict for {name group_name} $base_group {
   if {[$inst getGroup] eq "NULL"} {
     [$block findGroup $group_name] addInst $inst
   }
+}
+
+# SPARE ISLANDS FIXED AGAIN
+foreach inst $spare_cells {
+  $inst setPlacementStatus FIRM
 }
 
 # GLOBAL PLACEMENT
@@ -342,6 +402,7 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 repair_design -case_ports
 repair_timing -setup -hold -hold_margin 0.1
+join_fences_in_place
 global_connect
 detailed_placement
 check_placement -verbose -report_file_name $out/placement.rpt

@@ -36,7 +36,7 @@ endef
 $(eval $(call stamp,macros,$(SRAM_LIB)))
 $(eval $(call stamp,floorplan,$(COMMON) flow/floorplan.tcl flow/outline.tcl flow/scan_swap.tcl $(NETLIST) $(MACRO_VIEWS)/$(SRAM)_TT_1p8V_25C.lib))
 $(eval $(call stamp,pdn,$(COMMON) flow/pdn.tcl flow/grid.tcl $(MOS)/floorplan/mos.odb))
-$(eval $(call stamp,place,$(COMMON) flow/place.tcl flow/scan_stitch.tcl $(SDC) $(MOS)/pdn/mos.odb))
+$(eval $(call stamp,place,$(COMMON) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl $(SDC) $(MOS)/pdn/mos.odb))
 $(eval $(call stamp,reduced,$(COMMON) flow/reduced_trial.tcl flow/outline.tcl flow/grid.tcl $(SDC) $(MOS)/place/mos.odb))
 
 # RUN-TIME VIEWS

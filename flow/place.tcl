@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/procs.tcl
 set out $::env(STAGE_DIR)
 
 # DESIGN
@@ -13,6 +14,9 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# SPARE CELLS
+source flow/spares.tcl
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
@@ -37,6 +41,7 @@ repair_design
 add_global_connection -net $power_net -pin_pattern {^(VPWR|VPB|vccd1)$} -power
 add_global_connection -net $ground_net -pin_pattern {^(VGND|VNB|vssd1)$} -ground
 global_connect
+join_fences_in_place
 detailed_placement
 check_placement -verbose -report_file_name $out/placement.rpt
 

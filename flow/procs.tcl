@@ -138,3 +138,36 @@ proc grow_fence {group macros} {
   }
   puts "fence [$group getName]: $added gates follow their registers"
 }
+
+# Repair buffers join no fence, and the legaliser moves every cell that is not a member out of a fence.
+# A repeater that repair put on a long net across channel B was pushed to the logic region's edge, and
+# the net from channel C stayed unbuffered over 1.8 mm (1.65 ns of slew). A buffer or inverter that
+# repair left inside a fence's box joins that fence.
+proc join_fences_in_place {} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach group [$block getGroups] {
+    if {[$group getRegion] ne "NULL"} {
+      lappend boxes $group [lindex [[$group getRegion] getBoundaries] 0]
+    }
+  }
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed]
+        || ![regexp {__(buf|inv|clkbuf|dlygate4sd[0-9])_} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach {group fence} $boxes {
+      if {$x >= [$fence xMin] && $x < [$fence xMax] && $y >= [$fence yMin] && $y < [$fence yMax]} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  puts "$joined repair buffers placed inside a fence join it"
+  return $joined
+}

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/procs.tcl
 set out $::env(STAGE_DIR)
 set fast_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 # run-time copy of the SRAM LEF with a gate area on every input pin
@@ -87,15 +88,21 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 # Long nets in the far channels came out 0.1 to 0.15 ns over the 1.5 ns slew limit once extracted with
-# the maximum RC rules, and sign-off's extraction reads a few percent above the flow's, so the repair
-# keeps 30% of each slew limit and 20% of each capacitance limit in hand.
+# the maximum RC rules, and sign-off's extraction reads a few percent above the flow's. A net of 880 um
+# from the arbiter into channel B read 25% more load extracted than estimated, so the repair keeps 40%
+# of each slew limit and 30% of each capacitance limit in hand.
 # The timer gives no slew on nets held constant by case analysis, so the scan enable's buffer tree is
 # repaired with the case lifted, and a leaf of it reached 1.50 ns once extracted when it was not.
+# Timing repair adds and sizes cells after that, so the electrical repair runs once more behind it.
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -case_ports -slew_margin 30 -cap_margin 20
+repair_design -case_ports -slew_margin 40 -cap_margin 30
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -hold -hold_margin 0.1
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -case_ports -slew_margin 40 -cap_margin 30
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+join_fences_in_place
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_repair.rpt
 lassign [overflow $out/congestion_repair.rpt] overflow_tracks overflow_edges
