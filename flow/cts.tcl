@@ -186,49 +186,8 @@ set_propagated_clock [all_clocks]
 
 # EARLY LEAVES
 # Eleven free-running leaves nearest the root and three gated groups of the working array came 0.1 ns
-# ahead of the rest once routed, and took clk's skew to 0.51 ns against the 0.5 ns target. Here the
-# placement estimate reads the gated banks up to 0.8 ns late, so the leaves are judged against the
-# median leaf. A leaf buffer whose earliest register lies more than clock_trim_window ahead of it gets a
-# clock buffer in front.
-set clock_trim_window 0.20
-estimate_parasitics -placement
-set leaf_arrivals [dict create]
-foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
-  if {[string match sky130_sram_* [get_property [get_cells -of_objects $pin] ref_name]]} {
-    continue
-  }
-  set arrival [get_property $pin arrival_max_rise]
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  set driver {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver eq "" || ![string match sky130_fd_sc_hd__clkbuf_* [[$driver getMaster] getName]]} {
-    continue
-  }
-  if {![dict exists $leaf_arrivals [$driver getName]] || $arrival < [dict get $leaf_arrivals [$driver getName]]} {
-    dict set leaf_arrivals [$driver getName] $arrival
-  }
-}
-set leaf_times [lsort -real [dict values $leaf_arrivals]]
-set median [lindex $leaf_times [expr {[llength $leaf_times] / 2}]]
-set trimmed 0
-dict for {name arrival} $leaf_arrivals {
-  if {$arrival < $median - $clock_trim_window} {
-    set leaf [$block findInst $name]
-    lassign [$leaf getLocation] x y
-    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins [get_pins $name/A] \
-      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name clock_trim_$trimmed -net_name clock_trim_$trimmed
-    set trim [[[[$leaf findITerm A] getNet] getFirstOutput] getInst]
-    if {[$leaf getGroup] ne "NULL"} {
-      [$leaf getGroup] addInst $trim
-    }
-    incr trimmed
-  }
-}
-puts [format "%d of %d leaves trimmed, median leaf %.3f ns" $trimmed [dict size $leaf_arrivals] $median]
+# ahead of the rest once routed, and took clk's skew to 0.51 ns against the 0.5 ns target.
+trim_early_leaves 0.20
 
 # REPAIR
 # scan_en and test_mode are constant in both modes, so plain repair leaves their nets alone and the

@@ -98,7 +98,7 @@ if {[llength $tree_buffers] == 0} {
   error "no clock tree buffer found behind clk"
 }
 foreach name $tree_buffers {
-  if {![regexp {^(clkbuf_|sram_clock_)} $name]} {
+  if {![regexp {^(clkbuf_|sram_clock_|clock_trim_)} $name]} {
     error "$name lies on the clock network but was not put there by the tree stage"
   }
 }
@@ -394,6 +394,10 @@ source flow/east_cts.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+
+# EARLY LEAVES
+# As in the base's tree stage. The rebuilt tree had 0.70 ns of skew on clk once routed without it.
+trim_early_leaves 0.20
 
 # REPAIR
 # Buffering and sizing only: the scan-inserted netlist is frozen.

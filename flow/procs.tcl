@@ -171,3 +171,44 @@ proc join_fences_in_place {} {
   puts "$joined repair buffers placed inside a fence join it"
   return $joined
 }
+
+# A leaf buffer of clk whose earliest register lies more than window ahead of the median leaf gets a
+# clkbuf_2 in front. The placement estimate reads the gated banks up to 0.8 ns late, since their clock
+# nets carry the SRAM clock buffers, so the median and not the latest leaf is the reference.
+proc trim_early_leaves {window} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set leaf_arrivals [dict create]
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    if {[string match sky130_sram_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match sky130_fd_sc_hd__clkbuf_* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set name [[$driver getInst] getName]
+    if {![dict exists $leaf_arrivals $name] || $arrival < [dict get $leaf_arrivals $name]} {
+      dict set leaf_arrivals $name $arrival
+    }
+  }
+  set leaf_times [lsort -real [dict values $leaf_arrivals]]
+  set median [lindex $leaf_times [expr {[llength $leaf_times] / 2}]]
+  set trimmed 0
+  dict for {name arrival} $leaf_arrivals {
+    if {$arrival >= $median - $window} {
+      continue
+    }
+    set leaf [$block findInst $name]
+    lassign [$leaf getLocation] x y
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins [get_pins $name/A] \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name clock_trim_$trimmed -net_name clock_trim_$trimmed
+    set trim [[[[$leaf findITerm A] getNet] getFirstOutput] getInst]
+    if {[$leaf getGroup] ne "NULL"} {
+      [$leaf getGroup] addInst $trim
+    }
+    incr trimmed
+  }
+  puts [format "%d of %d leaves trimmed, median leaf %.3f ns" $trimmed [dict size $leaf_arrivals] $median]
+}
