@@ -30,6 +30,7 @@ foreach inst [$block getInsts] {
   }
 }
 set index 0
+set sram_nets [dict create]
 foreach iterm $sram_clock_pins {
   lassign [$iterm getAvgXY] found pin_x pin_y
   set best {}
@@ -58,7 +59,20 @@ foreach iterm $sram_clock_pins {
   }
   puts [format "%s: %s, beside %s, %.0f um" [get_full_name $macro_pin] [$net getName] [$best getName] \
     [expr {$best_distance / 1000.0}]]
+  dict set sram_nets [$net getName] $net
   incr index
+}
+
+# The macros' buffers load the gate's net after the tree was balanced on it. Driven by a clkbuf_4, the
+# net of bank 5's gate had 0.6 ns of slew, and banks 4 and 5 came 0.15 ns after every other register,
+# so each such net gets the family's largest driver.
+set strong [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+dict for {name net} $sram_nets {
+  set driver [[$net getFirstOutput] getInst]
+  if {[string match sky130_fd_sc_hd__clkbuf_* [[$driver getMaster] getName]] && [$driver getMaster] ne $strong} {
+    puts "[$driver getName]: [[$driver getMaster] getName] to clkbuf_16, driving $name"
+    $driver swapMaster $strong
+  }
 }
 
 # GATED BRANCHES IN THE CHANNELS
