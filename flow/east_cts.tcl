@@ -63,10 +63,35 @@ foreach iterm $sram_clock_pins {
   incr index
 }
 
+# WEAK CLOCK DRIVERS
+set strong [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+
+# A leaf of the rebuilt tree gathered two arbiter registers 425 um apart behind a clkbuf_8, and their
+# clock pins saw 158.9 ps of slew at tt against the 150 ps limit. A leaf that spans more than
+# clock_leaf_span gets the largest driver too.
+set clock_leaf_span 300.0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]] || [$inst getMaster] eq $strong} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
+    - [tcl::mathfunc::min {*}$ys]) / double([$block getDbUnitsPerMicron])}]
+  if {$span > $clock_leaf_span} {
+    puts [format "%s: %s to clkbuf_16, leaf spans %.0f um" [$inst getName] [[$inst getMaster] getName] $span]
+    $inst swapMaster $strong
+  }
+}
+
 # The macros' buffers load the gate's net after the tree was balanced on it. Driven by a clkbuf_4, the
 # net of bank 5's gate had 0.6 ns of slew, and banks 4 and 5 came 0.15 ns after every other register,
 # so each such net gets the family's largest driver.
-set strong [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 dict for {name net} $sram_nets {
   set driver [[$net getFirstOutput] getInst]
   if {[string match sky130_fd_sc_hd__clkbuf_* [[$driver getMaster] getName]] && [$driver getMaster] ne $strong} {
