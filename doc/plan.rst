@@ -312,6 +312,14 @@ reduced outline keeps. The register port, ``axi_clk_en`` and ``axi_rst_n``
 are on the west edge within 75 um of column A's channel centre line.
 ``frame_sync`` and ``irq`` are on the east edge.
 
+Cells that are not members of a fence are legalised out of it, and the rows
+at the west and east pins and between the banks belong to the channels'
+fences. So the port buffer of a west or east pin joins the fence within
+50 um of its pin, and a buffer that repair places inside a fence's box joins
+that fence; without this, ``frame_sync``'s buffer sat 1.38 mm from its pin,
+and repeaters on the nets from channel C to the logic region were pushed to
+the logic region's edge (run record ``release_1_1``).
+
 The reduced revision gives the east 5% of the length (155 um) to the
 neighbour: columns B and C move west, the logic region narrows from 975 to
 820 um, and utilisation rises to about 46%. The trial after the first
@@ -341,6 +349,94 @@ and sizing, and the base's routing and final stages run unchanged.
 Sign-off's ``frozen`` check holds the netlist's logic and the pin order to
 the base's, and ``scripts/compare_pins.py`` holds the pin coordinates.
 
+Spare cells
+-----------
+
+The RTL is frozen, so a change that reaches the block late is made in metal
+on spare cells. The placement stage adds them (``flow/spares.tcl``) ahead of
+global placement, in islands that are FIXED, so that placement and the clock
+tree work round them. We size them for two kinds of change: a one-gate fix
+anywhere in the logic region, and a new register field of four bits with
+about 30 gates of logic beside the unit that needs it.
+
+The script finds the logic region from the SRAM columns, between column A's
+east edge and column B's west edge less the 6 um halo (x 724.22 to
+1,687.62 um, the full core height). The rows between the north and south
+banks, widened by 10 um (y 418.60 to 587.86 um), carry the bank buses into
+the logic region and the trunk of the clock tree, and no island enters them.
+The islands stand on a grid of five columns and six rows, three on each side
+of that band. The rows next to the band sit on its edges and the outer rows
+half a pitch from the core edges, which gives a pitch of 192.7 um in x and
+163.1 um in y. No point of the logic region is further than 177 um (x plus
+y) from an island outside the band, or 185 um inside it.
+
+Four grid places nearest the units that most often take a late change hold
+register islands instead of gate islands: the register block, the scoring
+unit, the streamer, and the control of the eigensolver and the bank arbiter.
+We located the units by the median place of their cells in the release 1.0
+placement. Each register island holds four flops of the kind that its unit
+uses most, which the script counts by instance name (``u_regs``: sdfrtp;
+``u_score`` and ``u_stream``: sedfxtp; ``u_jacobi`` and ``u_arbiter``:
+sdfxtp), and one of each other kind.
+
+=============== ============ ===============
+cell            gate island  register island
+=============== ============ ===============
+inv_2           2            6
+nand2_2         2            6
+nor2_2          2            4
+a21oi_1         1            3
+o21ai_1         1            3
+a22oi_1         1            2
+o22ai_1                      2
+xor2_1          1            2
+xnor2_1                      2
+mux2_1          1            4
+sdfxtp_1        1            4 or 1
+sdfrtp_1                     4 or 1
+sedfxtp_1                    4 or 1
+conb_1          1            1
+total           13           41
+=============== ============ ===============
+
+The block has 26 gate islands and 4 register islands, 502 cells in all (50
+of them flops, 4,274 um2), which is 1.0% of the 48,074 cells of the final
+layout and moves the placed utilisation from 42.3% to 42.6%. Gate islands
+are 30 um wide (two rows) and register islands 46 um (four or five rows).
+With 20 um gate islands the clock tree came out with 0.676 ns of skew on
+``clk``, over the 0.5 ns target, because the tree builder grouped the gates
+of banks 4 and 5 under a weak buffer; 30 um gave 0.306 ns. The tree is this
+sensitive to any change of the placement, and with the later changes of this
+release the skew reached 0.51 ns again, which the early-leaf trim in the
+timing plan below corrects. The skew must be checked again after every
+change of the islands.
+
+Every spare is named ``spare_ISLAND_KIND_N``, with the gate islands named
+``gCR`` by column and row from the south-west (``g00`` to ``g45``) and the
+register islands ``regs``, ``score``, ``stream`` and ``control``. In each
+island one conb_1 ties every input low and the flops' ``RESET_B`` high, and
+outputs are left open. The tie cell keeps one free site on each side inside
+its island. Gates, tie cells and tie nets are dont_touch, so that repair
+neither sizes nor buffers them. The flops are not, because the tree builder
+stops on a dont_touch sink.
+
+The spare flops are leaves of the free-running ``clk`` tree, so that a flop
+taken by an ECO has a balanced clock without a new branch. They sit on the
+scan chains, stitched by location like every other flop, so that they are
+tested and a flop taken by an ECO is already scannable. The chains grow from
+1,215 or 1,216 flops to 1,221 or 1,222 (9,774 in all). The sign-off
+command's structure, equiv and rtl checks take the spares without an entry.
+
+The reduced revision moves each island whole. An island goes west by the
+close-up of its centre, rounded to whole tap pitches (27.6 um), so that it
+stays clear of the taps that the outline script places again, and it stays
+FIXED. The ECO holds the islands PLACED while it rebuilds the outline,
+because a row that holds a FIXED cell is not cut at the macros and its met1
+rails then cross the south banks (56 router shorts in the first reduced
+route). The cut removes no island. The five columns move 27.6, 55.2, 82.8,
+110.4 and 138.0 um west, and no logic cell of the reduced revision is then
+further than 171 um from an island.
+
 Power grid
 ----------
 
@@ -353,6 +449,39 @@ continue the top-level grid and are the block's supply pins, and the
 integration notes give their width, pitch and offset. Static IR drop is
 judged at 3% per rail with 8 mW per SRAM, fed at the west and east ends of
 the met5 straps.
+
+Decap and fill
+~~~~~~~~~~~~~~
+
+The rows' free space is filled after detailed routing with the kit's decap
+cells (decap_12 down to decap_3) wherever three sites or more are free, and
+with bare fill (fill_2, fill_1) in the narrower gaps. Decap carries only the
+met1 rails and its own li1, as fill does, so it needs no routing and can go
+in after the router. The tie cells keep one free site on each side, and the
+filler command does not respect that padding for decap as it does for fill,
+so a decap cell that abuts a tie cell is replaced by fill (55 in the base).
+Decap is left out of the final Verilog netlist with the fill and taps, but
+it holds devices, so the hand-off netlist for the top level's LVS keeps it.
+The routing stage writes the area by region to ``route/decap.rpt``. Near the
+tree's upper levels means within 20 um of a buffer of its first three levels,
+and such decap counts there alone.
+
+=============================== ============== ==============
+region                          base, um2      reduced, um2
+=============================== ============== ==============
+logic region                    369,613        223,975
+channels (bank pipelines)       210,279        208,176
+near the tree's upper levels    2,253          2,764
+elsewhere (corridor, gap)       6,404          5,643
+total decap                     588,549        440,558
+bare fill                       32,223         31,015
+=============================== ============== ==============
+
+The reduced revision's ECO removes the base's decap with the fill, and its
+routing stage fills again. DRC, LVS, antennas, IR drop and power pass with
+the decap in (run record ``release_1_1``). Decap adds leakage only, about
+0.2 uW at the typical corner for the whole block, so the power on the
+workload hardly moves; the release 1.1 figures are in the README.
 
 Timing plan
 -----------
@@ -371,9 +500,20 @@ The clock tree is held to two targets of its own at ss, by domain: at most
 0.5 ns of skew between the flops of one domain, which keeps the port
 registers inside the 0.5 ns that sign-off allows around their mean, and at
 most 4.0 ns of insertion delay, which bounds the port budgets' offset from
-the ideal clock. ``make check-clocks`` measures both on the routed layout;
-the routed base has 0.42 ns and 3.36 to 3.78 ns on ``clk`` (9,367 flops) and
-0.07 ns and 3.51 to 3.58 ns on ``axi_clk`` (357 flops).
+the ideal clock. ``make check-clocks`` measures both on the routed layout.
+
+The tree builder balances the gated branches against the free-running one
+only coarsely, and the SRAM clock buffers and the gated branches' moves into
+the fences come after it. With the spare islands in, the routed base had
+0.51 ns of skew on ``clk``: eleven free-running leaves next to the root and
+three gated groups of the working array (about 480 flops) arrived 0.1 ns
+ahead of all the rest. The tree stage therefore puts a clkbuf_2 in front of
+each leaf buffer whose earliest register lies more than 0.2 ns ahead of the
+median leaf, by the placement estimate. The estimate reads the gated banks
+up to 0.8 ns late, since their clock nets carry the SRAM clock buffers,
+which is why the median and not the latest leaf is the reference. It
+trimmed 21 of 442 leaves, and the routed skew fell to 0.30 ns
+(release 1.1 figures in the README).
 
 SRAM paths
 ~~~~~~~~~~
@@ -506,7 +646,8 @@ Core events reach the register side as levels, and register writes reach
 the core as a strobe of one core cycle (the write pulse together with
 ``axi_clk_en``). The reset synchronisers are two flops on ``clk`` for
 ``rst_n`` and two flops on ``axi_clk`` for ``axi_rst_n``, bypassed by
-``test_mode``. Every flop is a scan flop, in eight chains stitched by
+``test_mode``. Their outputs are buffered by the layout's repair steps, not
+as planned trees (an open item of release 1.1). Every flop is a scan flop, in eight chains stitched by
 location after the first global placement.
 
 Eigensolver
