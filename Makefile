@@ -17,6 +17,7 @@ include tools/tools.mk
 -include flow/east.mk
 -include flow/models.mk
 -include flow/sram_paths.mk
+-include flow/reset.mk
 
 # TEST VECTORS
 cases:
