@@ -389,6 +389,25 @@ if {[llength $moves] > 0 && [lindex $moves 0 0] > $move_limit} {
 # CLOCK TREE
 source flow/east_cts.tcl
 
+# PORT BUFFERS
+# Placement pulled the port buffers of the west and east pins up to 690 um into their channels, and the
+# wire in front of them made the timing model's hold up to 45 ps optimistic. A port buffer, the one cell
+# on its port's net, goes back to its closed-up place beside the pin. This follows the tree, which was
+# balanced on the placement as it stands: moved before it, the tree came out with 0.58 ns of skew.
+set at_pins 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {[regexp {__(buf|clkbuf)_} [[$inst getMaster] getName]] && [dict exists $closed_at [$inst getName]]} {
+    $inst setLocation {*}[dict get $closed_at [$inst getName]]
+    incr at_pins
+  }
+}
+puts "$at_pins port buffers back beside their pins"
+
 # PORT BUDGETS
 # Port delays count from the mean arrival of the new tree from here on.
 set ::clock_tree_built 1
@@ -404,7 +423,11 @@ trim_early_leaves 0.20
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+# As at the routing stage, the scan enable's tree is repaired with its case lifted, so that its slew is
+# seen: with the port buffers back at the pins, its nets into channel C reached 1.60 ns once routed.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -case_ports
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -hold -hold_margin 0.1
 join_fences_in_place
 global_connect
