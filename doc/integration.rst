@@ -341,6 +341,12 @@ path), and the model session's hold WNS at ff rises from +0.002 to
 +0.104 ns. The trial was not run through sign-off, and not on the
 reduced revision, whose east pin buffer must move with the edge.
 
+Release 1.1 puts the fix in the flow. The tree stage makes each port buffer
+within 50 um of a channel fence a member of it, so the legaliser keeps it
+beside its pin (``frame_sync``'s port net is 13 um long), and the reduced
+revision's ECO puts every port buffer back beside its pin after its
+incremental placement, which had pulled them up to 690 um into the channels.
+
 Results
 ^^^^^^^
 
@@ -369,7 +375,23 @@ mos, trial  ff_n40C_1v95 +0.001 ns ``irq`` hold       -0.080 ns ``s_axi_araddr[1
                                                       setup (0.216 ns)
 =========== ============ ============================ ============================== ====== ======
 
-Every fault is an optimistic hold arc at a long port net: ``frame_sync``
+With the port buffers at their pins, the release 1.1 layouts (the views of
+the working build that equals the release run, commit ``aaec7f7``) pass:
+
+=========== ============ ============================ ============================== ====== ======
+revision    corner       most optimistic              most pessimistic (allowed)     faults result
+=========== ============ ============================ ============================== ====== ======
+mos         ss_100C_1v60 +0.003 ns ``res_last`` hold  -0.229 ns ``s_axi_awaddr[11]`` 0      PASS
+                                                      hold (0.426 ns)
+mos         ff_n40C_1v95 +0.001 ns ``frame_sync``     -0.082 ns ``s_axi_araddr[11]`` 0      PASS
+                         setup                        setup (0.216 ns)
+mos_east    ss_100C_1v60 +0.003 ns ``frame_sync``     -0.226 ns ``s_axi_araddr[4]``  0      PASS
+                         setup                        setup (0.708 ns)
+mos_east    ff_n40C_1v95 +0.001 ns ``snap_data[91]``  -0.086 ns ``s_axi_araddr[6]``  0      PASS
+                         hold                         setup (0.216 ns)
+=========== ============ ============================ ============================== ====== ======
+
+In the release 1.0 views, every fault is an optimistic hold arc at a long port net: ``frame_sync``
 everywhere, ``axi_clk_en`` (+0.072 ns at ss and +0.021 ns at ff on the base,
 +0.020 ns at ss on the reduced revision), and ``axi_rst_n`` and ``s_axi_*``
 inputs at ss (up to +0.057 ns at ``s_axi_wdata[18]`` on the base and
@@ -395,6 +417,12 @@ Each target also runs two bad inputs, and each must fail on its own side:
 
 The thin hold figure
 ^^^^^^^^^^^^^^^^^^^^
+
+With the port buffers at their pins, release 1.1's fast model sessions print
+hold WNS +0.084 ns (base) and +0.104 ns (reduced), and their worst hold path
+is no longer a port input but the register-port reset's removal, from
+``u_clock_reset.u_axi_reset.stage2`` into ``u_regs``. The rest of this
+section describes release 1.0's figure.
 
 The fast model sessions print hold WNS +0.002 ns (base) and +0.004 ns
 (reduced), in ``work/view_ff_n40C_1v95.log`` of ``make handoff`` and
