@@ -21,3 +21,9 @@ release_record_mos,2026-12-23,c12c9a2,sign-off,0.895,0.000,0.110,185,0,586410,ma
 release_record_mos_east,2026-12-23,c12c9a2,sign-off,1.100,0.000,0.117,74,0,591701,recording run SIGNOFF PASS 30 then --release SIGNOFF PASS 31; record rows renewed (5e5154e)
 release_1_0_mos,2026-12-23,5e5154e,sign-off,0.895,0.000,0.110,185,0,586410,release 1.0: clean checkout and empty build; make signoff THREADS=8 2885 s for both; --release SIGNOFF PASS 30; final netlist proven
 release_1_0_mos_east,2026-12-23,5e5154e,sign-off,1.100,0.000,0.117,74,0,591701,release 1.0: --release SIGNOFF PASS 31; final netlist proven; models and pin comparison PASS; clk skew 0.405 (sign-off)
+decap_fill_mos,2026-12-23,3249977,route,0.742,0.000,0.118,185,0,586410,release 1.0 placement with decap fill at 4 threads; DRC LVS antenna IR power pass (--only); 55635 decap cells
+port_buffers_mos,2026-12-23,4a7ea92,route,0.609,0.000,0.101,,0,584735,port buffers in the channel fences and scan enable repaired with the case lifted; model check 0 faults
+spares_first_mos,2026-12-23,5ab199e,route,0.908,0.000,0.102,411,0,594431,spare islands and repair buffers joining fences; margins 40/30; clk skew 0.508 over the plan's 0.5
+clock_trim_mos,2026-12-23,7565444,route,0.407,0.000,0.090,439,0,586904,21 early leaves trimmed; clk skew 0.299; sign-off --only slack setup 0.677 hold 0.094
+east_drivers_mos_east,2026-12-23,2fda3ca,route,0.233,0.000,0.049,32,0,,trim 12 leaves and clkbuf_16 on SRAM clock nets and long leaves; clk skew 0.437; models 10 optimistic faults (port buffers pulled into channel A)
+east_port_buffers_mos_east,2026-12-23,aaec7f7,route,0.737,0.000,0.045,27,0,595854,port buffers back at their pins after the tree; clk skew 0.450; models 0 faults; sign-off --only clocks slack electrical frozen pass
