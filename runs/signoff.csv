@@ -2,30 +2,30 @@ name,figure,value
 mos,bench_detection_cycles,6510
 mos,bench_latency_cycles,6717
 mos,bench_rotation_cycles,37
-mos,cell_area_um2,586410
+mos,cell_area_um2,586904
 mos,core_area_um2,3.00748e+06
 mos,die_area_um2,3.1186e+06
 mos,excepted_endpoints,0
 mos,exceptions,4
-mos,hold_slack_ns,0.10975
+mos,hold_slack_ns,0.093607
 mos,period_ns,13.333
-mos,power_mw,98.6207
-mos,setup_slack_ns,0.895184
+mos,power_mw,99.0643
+mos,setup_slack_ns,0.677295
 mos,synth_cells,41908
-mos,timed_endpoints,50906
-mos,wire_length_um,2.95858e+06
+mos,timed_endpoints,51006
+mos,wire_length_um,2.9567e+06
 mos_east,bench_detection_cycles,6510
 mos_east,bench_latency_cycles,6717
 mos_east,bench_rotation_cycles,37
-mos_east,cell_area_um2,591701
+mos_east,cell_area_um2,595854
 mos_east,core_area_um2,2.85485e+06
 mos_east,die_area_um2,2.96265e+06
 mos_east,excepted_endpoints,0
 mos_east,exceptions,4
-mos_east,hold_slack_ns,0.116591
+mos_east,hold_slack_ns,0.103761
 mos_east,period_ns,13.333
-mos_east,power_mw,98.3133
-mos_east,setup_slack_ns,1.10017
+mos_east,power_mw,99.1773
+mos_east,setup_slack_ns,0.817292
 mos_east,synth_cells,41908
-mos_east,timed_endpoints,50906
-mos_east,wire_length_um,2.80598e+06
+mos_east,timed_endpoints,51006
+mos_east,wire_length_um,2.77454e+06
