@@ -400,7 +400,7 @@ total           13           41
 =============== ============ ===============
 
 The block has 26 gate islands and 4 register islands, 502 cells in all (50
-of them flops, 4,274 um2), which is 1.0% of the 48,074 cells of the final
+of them flops, 4,274 um2), which is 1.0% of the 48,188 cells of the final
 layout and moves the placed utilisation from 42.3% to 42.6%. Gate islands
 are 30 um wide (two rows) and register islands 46 um (four or five rows).
 With 20 um gate islands the clock tree came out with 0.676 ns of skew on

@@ -95,8 +95,103 @@ SRAM clock buffers on it, 0.6 ns of slew. Those nets now get a clkbuf_16:
 arbiter registers (158.9 ps against 150 ps), behind a leaf that spanned
 425 um with a clkbuf_8; leaves spanning more than 300 um get a clkbuf_16.
 
+The first clean release run then stopped in the reduced revision's model
+check: 10 optimistic faults at ss, up to +0.045 ns on ``s_axi_wdata[5]``
+hold. The ECO's incremental placement had pulled the west port buffers up to
+690 um into channel A (``s_axi_wdata[5]``'s port net was 806 um long). The
+ECO now puts each port buffer back beside its pin. Done before the tree, it
+changed the tree's placement enough for 0.58 ns of skew and 4.03 ns of
+insertion (bank 1's gated branch late), so it follows the tree; the ECO's
+repair also lifts the case on the scan enable, whose nets into channel C
+reached 1.60 ns with the buffers moved. Then the model check passed with
+0 faults, clk skew 0.450 ns, and the command's clocks, slack, electrical
+and frozen checks passed on the reduced layout.
+
 Reset distribution
 ------------------
 
-Not done in this release. The reset nets are still buffered by the repair
-steps; see the release note.
+``make reset-report`` (new) gives each reset domain's arrival at its reset
+pins behind the synchroniser, recovery and removal slack and the worst slew,
+one corner a session, on the routed layout. Release 1.0 (its release build)
+and release 1.1 (the working build equal to the release run), both still
+buffered by repair:
+
+=============== ============ ========== ================ ======== ======== =========
+domain, corner  release      buffers    after stage2, ns spread   recovery removal
+=============== ============ ========== ================ ======== ======== =========
+core, ss        1.0          47         1.84 to 8.40     6.56     +3.87    +1.32
+core, ss        1.1          36         2.04 to 8.11     6.08     +4.22    +1.42
+core, ff        1.0                     0.65 to 2.89     2.24     +9.80    +0.47
+core, ff        1.1                     0.73 to 2.74     2.02     +10.00   +0.46
+axi, ss         1.0          39         1.65 to 3.74     2.10     +8.62    +1.21
+axi, ss         1.1          66         1.00 to 6.27     5.26     +7.57    +0.67
+axi, ff         1.0                     0.58 to 1.28     0.70     +11.42   +0.38
+axi, ff         1.1                     0.36 to 2.08     1.72     +11.17   +0.21
+=============== ============ ========== ================ ======== ======== =========
+
+A planned tree for each reset (clusters of at most 16 pins within 150 um,
+four levels of buf_8, buf_12 and a buf_16 root, dont_touch, grouped by
+fence) was built as a trial on the release 1.0 flow at 4 threads. It brought
+the core reset to 1.72 to 2.44 ns after stage2 at ss (spread 0.72 ns,
+recovery +9.71 ns, removal +1.40 ns) and the register-port reset to 1.91 to
+2.54 ns (removal +1.47 ns at ss, +0.48 ns at ff). The trial's route stage
+stopped on 19 slew violations of the scan enable into channel C, and its
+clk skew was 0.575 ns; the fixes above for both came later and the trial
+was not run again with them, so the trees are not in release 1.1.
+
+Release run
+-----------
+
+``make signoff RECORD=1 THREADS=8`` on a new clone of commit ``aaec7f7``
+with ``build/`` linked to an empty folder. It took 4,128 s (69 minutes):
+every stage of both revisions, the proofs, the project's checks, and for
+each revision a recording run and then a release run of the command. An
+earlier start on commit ``2fda3ca`` was stopped by hand after its base
+stages, once the reduced revision's model check was seen to fail in the
+working build (above). The run printed, among the rest::
+
+    FOUR-STATE PASS
+    bench-four-state: 11 runs, 0 failed, 9 s
+    SCAN PASS: 8 chains, 2452 shifts at 40.0 ns
+    clk       9417 pins  insertion min 3.297  mean 3.400  max 3.596 ns  skew 0.299 ns
+    axi_clk    357 pins  insertion min 3.364  mean 3.450  max 3.526 ns  skew 0.162 ns
+    compare_models: PASS mos ss_100C_1v60, 674 checks compared, 0 faults
+    compare_models: PASS mos ff_n40C_1v95, 674 checks compared, 0 faults
+    SIGNOFF PASS mos: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS mos: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    clk       9417 pins  insertion min 3.205  mean 3.509  max 3.655 ns  skew 0.450 ns
+    axi_clk    357 pins  insertion min 3.515  mean 3.542  max 3.577 ns  skew 0.062 ns
+    compare_models: PASS mos_east ss_100C_1v60, 674 checks compared, 0 faults
+    compare_models: PASS mos_east ff_n40C_1v95, 674 checks compared, 0 faults
+    compare_pins: PASS, 344 pins, east edge and its 2 pins moved by -155.020 um
+    SIGNOFF PASS mos_east: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS mos_east: 31 passed; not applicable: rebuilt, levels, faults
+
+Each release run's figures equalled its recording run's but for the RTL
+simulation time. The recorded figures (``runs/signoff.csv``) were copied
+from the run and committed after it, so the release bars were met against
+the figures of the same run; no later whole release run was made.
+
+=============================== ========================= =========================
+figure                          release 1.0               release 1.1
+=============================== ========================= =========================
+setup, ss / tt / ff             +0.895 / - / - ns         +0.677 / +3.879 / +4.870 ns
+hold, ss / tt / ff              - / - / +0.110 ns         +0.463 / +0.200 / +0.094 ns
+reduced setup, ss / tt / ff     +1.100 ns                 +0.817 / +3.829 / +4.883 ns
+reduced hold, ss / tt / ff      +0.117 ns                 +0.477 / +0.207 / +0.104 ns
+clk skew, insertion (own)       0.421, 3.782 ns           0.299, 3.596 ns
+axi_clk skew, insertion (own)   0.073, 3.578 ns           0.162, 3.526 ns
+reduced clk, axi_clk skew       0.456, 0.180 ns           0.450, 0.062 ns
+core reset after stage2, ss     1.84 to 8.40 ns           2.04 to 8.11 ns
+placed cells, spares, decap     48,087, 0, 0              48,188, 502, 55,855
+utilisation at placement        42.3%                     42.6%
+overflow, base and reduced      185, 74 tracks            439, 27 tracks
+wire length                     2.959, 2.806 m            2.957, 2.775 m
+power                           98.6, 98.3 mW             99.1, 99.2 mW
+IR drop                         0.40%, 0.40%              0.40%, 0.40%
+=============================== ========================= =========================
+
+The release 1.0 column is from its own run record; it gave setup and hold
+at their binding corners only. Not run: CI on the release commit itself (it
+ran on ``ab7a387``, 12 steps passed in 259 s, before the reduced revision's
+last ECO change and the reset report, which CI does not run).
