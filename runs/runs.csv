@@ -27,3 +27,5 @@ spares_first_mos,2026-12-23,5ab199e,route,0.908,0.000,0.102,411,0,594431,spare i
 clock_trim_mos,2026-12-23,7565444,route,0.407,0.000,0.090,439,0,586904,21 early leaves trimmed; clk skew 0.299; sign-off --only slack setup 0.677 hold 0.094
 east_drivers_mos_east,2026-12-23,2fda3ca,route,0.233,0.000,0.049,32,0,,trim 12 leaves and clkbuf_16 on SRAM clock nets and long leaves; clk skew 0.437; models 10 optimistic faults (port buffers pulled into channel A)
 east_port_buffers_mos_east,2026-12-23,aaec7f7,route,0.737,0.000,0.045,27,0,595854,port buffers back at their pins after the tree; clk skew 0.450; models 0 faults; sign-off --only clocks slack electrical frozen pass
+release_1_1_mos,2026-12-23,aaec7f7,sign-off,0.677,0.000,0.094,439,0,586904,release 1.1: clean checkout; make signoff RECORD=1 THREADS=8 4128 s for both; record then --release SIGNOFF PASS 30; final netlist proven; 502 spares; decap 588549 um2
+release_1_1_mos_east,2026-12-23,aaec7f7,sign-off,0.817,0.000,0.104,27,0,595854,release 1.1: record then --release SIGNOFF PASS 31; final netlist proven; models 0 faults; clk skew 0.450 (check-east-clocks)
