@@ -192,6 +192,7 @@ IR drop                         0.40%, 0.40%              0.40%, 0.40%
 =============================== ========================= =========================
 
 The release 1.0 column is from its own run record; it gave setup and hold
-at their binding corners only. Not run: CI on the release commit itself (it
-ran on ``ab7a387``, 12 steps passed in 259 s, before the reduced revision's
-last ECO change and the reset report, which CI does not run).
+at their binding corners only. CI (``.ci/run``, empty HOME) passed its 12
+steps on a clean clone of ``8ee0125``, which adds only documents, the run
+table and nothing that CI builds to the release commit; it was not run on
+``aaec7f7`` itself.
