@@ -18,6 +18,7 @@ include tools/tools.mk
 -include flow/models.mk
 -include flow/sram_paths.mk
 -include flow/reset.mk
+-include flow/metal.mk
 
 # TEST VECTORS
 cases:

@@ -1,0 +1,88 @@
+{
+  "top": "mos",
+  "files": [
+    "build/metal/src/rtl/mos_pkg.sv",
+    "build/metal/src/rtl/mos_clock_gate.sv",
+    "build/metal/src/rtl/mos_reset_sync.sv",
+    "build/metal/src/rtl/mos_clock_reset.sv",
+    "build/metal/src/rtl/mos_regs.sv",
+    "build/metal/src/rtl/mos_sram.sv",
+    "build/metal/src/rtl/mos_bank.sv",
+    "build/metal/src/rtl/mos_bank_arbiter.sv",
+    "build/metal/src/rtl/mos_cmac.sv",
+    "build/metal/src/rtl/mos_slots.sv",
+    "build/metal/src/rtl/mos_smooth.sv",
+    "build/metal/src/rtl/mos_work_array.sv",
+    "build/metal/src/rtl/mos_cordic.sv",
+    "build/metal/src/rtl/mos_rotation_lane.sv",
+    "build/metal/src/rtl/mos_jacobi.sv",
+    "build/metal/src/rtl/mos_score.sv",
+    "build/metal/src/rtl/mos_stream.sv",
+    "build/metal/src/rtl/mos.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 13.333,
+      "target_ns": 13.333
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "mos_tb",
+    "files": [
+      "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v",
+      "build/metal/src/tb/mos_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=scenes",
+      "+test=slots_full",
+      "+test=resets +part=0",
+      "+test=resets +part=1",
+      "+test=resets +part=2",
+      "+test=framing",
+      "+test=regs",
+      "+test=interrupts",
+      "+test=collisions"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/mos_model.py",
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
+  "platform": "sky130hd",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/mos_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_detection_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
