@@ -22,5 +22,64 @@ $(METAL_SRC)/stamp: $(wildcard rtl/*.sv) tb/mos_tb.sv $(METAL_PATCHES)
 # START
 # Each revision's final layout, rebuilt from the committed release 1.2 sources, must hash the same as
 # release 1.2's own final DEF and netlist before the patch is applied.
-metal-start: $(MOS)/final/mos.gds $(BUILD)/mos_east/final/mos.gds
-	sha256sum --check $(METAL_ECO)/release_1_2.sha256
+metal-start: $(MOS)/metal/start.ok $(EAST)/metal/start.ok
+
+# PATCH
+# The change description is mapped onto each revision's spares by function, so one description
+# serves both. Each revision's patch is then applied by the layout tool, and only the nets whose pins
+# change are routed again. The final stage writes the views of the patched layout.
+METAL_MAP := $(PYTHON) scripts/metal_patch.py --liberty $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+  --change $(METAL_ECO)/change.py
+METAL_COMMON := $(COMMON) flow/metal.mk flow/metal.tcl scripts/metal_patch.py $(METAL_ECO)/change.py $(METAL_ECO)/release_1_2.sha256
+
+.PHONY: metal east-metal metal-patch
+
+metal: $(MOS)/metal_final/mos.gds
+east-metal: $(EAST)/metal_final/mos.gds
+
+define metal_rules
+$(1)/metal/start.ok: $(1)/final/mos.gds $(METAL_ECO)/release_1_2.sha256
+	@mkdir -p $$(@D)
+	grep ' $(1)/final/' $(METAL_ECO)/release_1_2.sha256 | sha256sum --check
+	@touch $$@
+
+$(1)/metal/patch.tcl: $(1)/metal/start.ok $(METAL_COMMON)
+	$(METAL_MAP) --netlist $(1)/final/mos.v --def $(1)/final/mos.def --tcl $$@ --report $(1)/metal/patch.rpt
+
+$(1)/metal/inputs.sha256: $(METAL_COMMON) $(SDC) $(ANTENNA_LEF) $(1)/metal/patch.tcl $(1)/final/mos.odb FORCE
+	@sha256sum $(METAL_COMMON) $(SDC) $(ANTENNA_LEF) $(1)/metal/patch.tcl $(1)/final/mos.odb > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(1)/metal/mos.odb: $(1)/metal/inputs.sha256
+	@echo "metal: metal.tcl"
+	@$(STAGE_ENV) STAGE_DIR=$(1)/metal STAGE_INPUT=$(1)/final/mos.odb METAL_PATCH=$(1)/metal/patch.tcl \
+	  $(PNR) flow/metal.tcl > $(1)/metal/metal.log 2>&1 || { tail -20 $(1)/metal/metal.log; exit 1; }
+	@cat $(1)/metal/summary.rpt
+
+$(1)/metal_final/inputs.sha256: $(COMMON) flow/final.tcl $(ANTENNA_LEF) $(1)/metal/mos.odb FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(COMMON) flow/final.tcl $(ANTENNA_LEF) $(1)/metal/mos.odb > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(1)/metal_final/mos.odb: $(1)/metal_final/inputs.sha256
+	@echo "metal final: final.tcl"
+	@$(STAGE_ENV) STAGE_DIR=$(1)/metal_final STAGE_INPUT=$(1)/metal/mos.odb $(PNR) flow/final.tcl \
+	  > $(1)/metal_final/final.log 2>&1 || { tail -20 $(1)/metal_final/final.log; exit 1; }
+
+$(1)/metal_final/mos.gds: $(1)/metal_final/mos.odb
+	$(KLAYOUT) -zz -r flow/stream.py -rd design_def=$(1)/metal_final/mos.def -rd out=$$@ \
+	  -rd lefs="$(abspath $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(ANTENNA_LEF))" \
+	  -rd gds="$(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(SRAM_GDS)" -rd lyt=$(PLATFORM_DIR)/sky130hd.lyt \
+	  > $(1)/metal_final/stream.log 2>&1 || { tail -20 $(1)/metal_final/stream.log; exit 1; }
+	@tail -3 $(1)/metal_final/stream.log
+endef
+
+$(eval $(call metal_rules,$(MOS)))
+$(eval $(call metal_rules,$(EAST)))
+
+# RESYNTHESIS
+# The patched RTL is synthesised on its own, as the reference of the patched netlists.
+# The sub-make's own rule redoes it when the patched sources change.
+.PHONY: metal-synth
+metal-synth: $(METAL_SRC)/stamp
+	$(MAKE) synth DESIGN_JSON=$(METAL_DESIGN) SYNTH_DIR=$(METAL)/synth

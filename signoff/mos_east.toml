@@ -1,10 +1,10 @@
 include = "signoff/mos.limits.toml"
-design = "design.json"
+design = "eco/max_sources/design.json"
 
 [files]
-synth = "build/mos/synth/mos.v"
-def = "build/mos_east/final/mos.def"
-gds = "build/mos_east/final/mos.gds"
+synth = "build/metal/synth/mos.v"
+def = "build/mos_east/metal_final/mos.def"
+gds = "build/mos_east/metal_final/mos.gds"
 
 # MODES
 [[mode]]
@@ -116,10 +116,10 @@ figure = "die_area_um2"
 max = 2962650
 
 # FROZEN
-# The scan-inserted netlist of the signed-off base is frozen apart from buffering and sizing. The east
-# pins move west with the edge, so their shapes ("pins") and the die and core ("outline") are not kept;
-# their edge and order are.
+# Release 1.3 is a metal-only change on the spare cells of release 1.2, whose base layers are cut. The
+# start is this revision's release 1.2 final layout, rebuilt from the release 1.2 sources and checked by
+# hash against that release's own before the patch.
 [frozen]
-start = "build/mos/final/mos.def"
-keep = ["logic", "pin_order"]
-reason = "reduced outline of the signed-off base: cells, macros and wires may move; logic changes only by buffering and sizing"
+start = "build/mos_east/final/mos.def"
+keep = ["base_layers", "pins", "outline"]
+reason = "metal revision: spare cells are connected in metal and vias only; every cell, its place and the fill stay as in release 1.2"

@@ -17,14 +17,14 @@ diff -ru a/rtl/mos.sv b/rtl/mos.sv
      .irq                (irq)
    );
  
-@@ -333,6 +335,7 @@
-     .slot_trace      (stream_trace),
-     .slot_clamp      (stream_clamp),
-     .slot_criterion  (stream_criterion),
-+    .max_sources     (max_sources),
-     .slot_done       (stream_done),
-     .read_valid      (read_valid),
-     .read_ready      (read_ready),
+@@ -210,6 +212,7 @@
+     .results_done     (results_done),
+     .score_done       (score_done),
+     .score_count      (score_count[2:0]),
++    .max_sources      (max_sources),
+     .score_clamp      (score_clamp),
+     .score_criterion  (score_criterion),
+     .stream_valid     (stream_valid),
 diff -ru a/rtl/mos_regs.sv b/rtl/mos_regs.sv
 --- a/rtl/mos_regs.sv
 +++ b/rtl/mos_regs.sv
@@ -59,9 +59,9 @@ diff -ru a/rtl/mos_regs.sv b/rtl/mos_regs.sv
      end
    end
  
-+  // RESULT LIMIT
-+  // The field lives in spare reset flops, which clear to zero, so they hold
-+  // its complement and the reset value 7 reads back.
++  // SOURCE LIMIT
++  // The field is held in spare reset flops, which clear to zero, so they hold
++  // its complement and read back 7 after reset.
 +  logic [2:0] max_sources_n;
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
@@ -87,64 +87,36 @@ diff -ru a/rtl/mos_regs.sv b/rtl/mos_regs.sv
        default: begin
          if (read_index[9:3] == BLOCK_OFFSET) begin
            read_value = shadow_offset[read_index[2:0]];
-diff -ru a/rtl/mos_stream.sv b/rtl/mos_stream.sv
---- a/rtl/mos_stream.sv
-+++ b/rtl/mos_stream.sv
-@@ -11,6 +11,7 @@
-   input  logic [23:0] slot_trace,
-   input  logic        slot_clamp,
-   input  logic        slot_criterion,
+diff -ru a/rtl/mos_slots.sv b/rtl/mos_slots.sv
+--- a/rtl/mos_slots.sv
++++ b/rtl/mos_slots.sv
+@@ -21,6 +21,7 @@
+   input  logic        results_done,
+   input  logic        score_done,
+   input  logic [2:0]  score_count,
 +  input  logic [2:0]  max_sources,
-   output logic        slot_done,
-   output logic        read_valid,
-   input  logic        read_ready,
-@@ -40,6 +41,22 @@
-     .gated_clk (stream_clk)
-   );
+   input  logic        score_clamp,
+   input  logic        score_criterion,
+   output logic        stream_valid,
+@@ -127,6 +128,12 @@
+   end
  
-+  // SOURCE LIMIT
-+  // The limit is taken in every idle cycle and held while a result is sent,
-+  // so the header and the beat count of one result use the same value.
-+  logic [2:0] source_limit;
-+  logic [2:0] limit;
-+  logic [2:0] count;
+   // RECORDS
++  // The source count is limited as it is recorded, so that a result's header
++  // and its beats agree whatever is written to the limit later.
++  logic [2:0]  recorded_count;
 +
-+  always_ff @(posedge clk) begin
-+    if (!busy) begin
-+      source_limit <= max_sources;
-+    end
-+  end
++  assign recorded_count = (max_sources < score_count) ? max_sources : score_count;
 +
-+  assign limit = busy ? source_limit : max_sources;
-+  assign count = (limit < slot_count[2:0]) ? limit : slot_count[2:0];
-+
-   // RESULT CONTROL
-   // A new result waits for the cycle after slot_done, when the slot record
-   // has moved on to the next slot.
-@@ -53,7 +70,7 @@
-   assign start = slot_valid & ~busy & ~slot_done;
-   assign beat_taken = res_valid & res_ready;
-   assign last_taken = beat_taken & res_last;
--  assign last_beat = 6'd4 + {1'b0, slot_count[2:0], 2'b00};
-+  assign last_beat = 6'd4 + {1'b0, count, 2'b00};
- 
-   always_ff @(posedge clk or negedge rst_n) begin
-     if (!rst_n) begin
-@@ -85,7 +102,7 @@
-   logic       issue;
-   logic       pop;
- 
--  assign request_last = {1'b0, slot_count[2:0], 3'b111};
-+  assign request_last = {1'b0, count, 3'b111};
-   assign request_free = ~read_valid | read_ready;
-   assign issue = busy & request_pending & request_free & (reserved != 4'(DEPTH));
- 
-@@ -153,7 +170,7 @@
-   logic        beat_free;
- 
-   assign header = {sequence_number, slot_trace, 2'b00, slot_criterion, slot_clamp, slot_exponent,
--                   slot_count, slot_tag};
-+                   1'b0, count, slot_tag};
-   assign low_word = buffer[{pair_pointer, 1'b0}];
-   assign high_word = buffer[{pair_pointer, 1'b1}];
-   assign beat_free = ~res_valid | res_ready;
+   logic        record_clk;
+   logic [15:0] record_tag [SLOTS];
+   logic [5:0]  record_exponent [SLOTS];
+@@ -151,7 +158,7 @@
+       record_trace[solve_pointer] <= smooth_trace;
+     end
+     if (score_done) begin
+-      record_count[solve_pointer] <= score_count;
++      record_count[solve_pointer] <= recorded_count;
+       record_clamp[solve_pointer] <= score_clamp;
+       record_criterion[solve_pointer] <= score_criterion;
+     end
