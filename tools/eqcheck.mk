@@ -11,6 +11,8 @@ EQ_KIT := $(PDK_ROOT)/sky130A/libs.ref
 EQ_LIBS := $(EQ_KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
 	$(EQ_KIT)/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 EQ_STAGES ?= $(BUILD)/mos/synth/stages
+# The reference is the RTL, or another netlist when two layouts of one design are compared.
+EQ_SOURCES ?= $(DESIGN_FILES)
 comma := ,
 empty :=
 space := $(empty) $(empty)
@@ -32,7 +34,7 @@ equivalence:
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top $(DESIGN_TOP) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out --threads $(EQ_THREADS) \
-		--findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/reference.v $(DESIGN_FILES) > $(EQ_DIR)/ref.log 2>&1 \
+		--findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/reference.v $(EQ_SOURCES) > $(EQ_DIR)/ref.log 2>&1 \
 		|| { tail -n 20 $(EQ_DIR)/ref.log; exit 1; }
 	grep -E '^(z|undriven|full_case|parallel_case|latch) |^warning .*(pass the end|past the end)' \
 		$(EQ_DIR)/in/findings.txt || true
