@@ -59,6 +59,8 @@ scan-sim-fault:
 
 # FOUR-STATE RESET
 FOUR_STATE_SOURCES ?= $(DESIGN_FILES)
+# folder of the RTL that the fault cases copy and break
+FAULT_RTL ?= rtl
 FOUR_STATE_DIR ?= $(OWN_SIMS)/four_state
 FOUR_STATE_FAULT_DIR := $(OWN_SIMS)/four_state_fault
 
@@ -75,7 +77,7 @@ four-state-run:
 
 # The result stream's valid loses its reset value in a copy of the RTL.
 four-state-fault:
-	@$(PYTHON) tests/four_state/drop_reset.py --design $(DESIGN_JSON) --file rtl/mos_stream.sv --register res_valid \
+	@$(PYTHON) tests/four_state/drop_reset.py --design $(DESIGN_JSON) --file $(FAULT_RTL)/mos_stream.sv --register res_valid \
 		--out $(FOUR_STATE_FAULT_DIR)/rtl
 	@if $(MAKE) --no-print-directory four-state-run FOUR_STATE_DIR=$(FOUR_STATE_FAULT_DIR) \
 		FOUR_STATE_SOURCES="$$(tr '\n' ' ' < $(FOUR_STATE_FAULT_DIR)/rtl/files.f)" > $(FOUR_STATE_FAULT_DIR)/run.log 2>&1; then \
@@ -125,7 +127,7 @@ bench-four-state-run:
 # registers that no reset has reached yet, in a run that starts from random resets, while the bench
 # itself passes.
 bench-four-state-fault:
-	@$(PYTHON) tests/four_state/reset_only_checks.py --design $(DESIGN_JSON) --file rtl/mos_stream.sv \
+	@$(PYTHON) tests/four_state/reset_only_checks.py --design $(DESIGN_JSON) --file $(FAULT_RTL)/mos_stream.sv \
 		--out $(BENCH_FOUR_STATE_FAULT_DIR)/rtl
 	@if $(MAKE) --no-print-directory bench-four-state-run BENCH_FOUR_STATE_DIR=$(BENCH_FOUR_STATE_FAULT_DIR) \
 		BENCH_FOUR_STATE_RUNS=regs BENCH_FOUR_STATE_SOURCES="$$(tr '\n' ' ' < $(BENCH_FOUR_STATE_FAULT_DIR)/rtl/files.f)" \
