@@ -8,7 +8,8 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("--top", required=True)
-    parser.add_argument("--port", action="append", required=True)
+    parser.add_argument("--port", action="append", default=[])
+    parser.add_argument("--drop-cell", action="append", default=[], help="master whose instances are left out")
     arguments = parser.parse_args()
 
     text = open(arguments.netlist).read()
@@ -28,6 +29,11 @@ def main():
         body, count = declaration.subn(r"\1wire \2" + name + ";", body, count=1)
         if count != 1:
             sys.exit(f"no output declaration of {name} in {arguments.netlist}")
+
+    # Antenna diodes have no output, and the revisions place them differently.
+    for master in arguments.drop_cell:
+        body, count = re.subn(r"^\s*" + re.escape(master) + r"\s+\S+\s*\([^;]*\);\n", "", body, flags=re.M)
+        print(f"{count} instances of {master} left out")
 
     with open(arguments.output, "w") as stream:
         stream.write(text[:header.start(1)] + ", ".join(kept) + text[header.end(1):header.end()] + body)

@@ -13,6 +13,7 @@ EQ_LIBS := $(EQ_KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
 EQ_STAGES ?= $(BUILD)/mos/synth/stages
 # The reference is the RTL, or another netlist when two layouts of one design are compared.
 EQ_SOURCES ?= $(DESIGN_FILES)
+EQ_DROP_CELLS ?=
 comma := ,
 empty :=
 space := $(empty) $(empty)
@@ -38,7 +39,8 @@ equivalence:
 		|| { tail -n 20 $(EQ_DIR)/ref.log; exit 1; }
 	grep -E '^(z|undriven|full_case|parallel_case|latch) |^warning .*(pass the end|past the end)' \
 		$(EQ_DIR)/in/findings.txt || true
-	$(PYTHON) tools/drop_outputs.py --top $(DESIGN_TOP) --port scan_out $(EQ_NETLIST) $(EQ_DIR)/in/netlist.v
+	$(PYTHON) tools/drop_outputs.py --top $(DESIGN_TOP) --port scan_out $(addprefix --drop-cell ,$(EQ_DROP_CELLS)) \
+		$(EQ_NETLIST) $(EQ_DIR)/in/netlist.v
 	if [ -d $(EQ_STAGES) ]; then cp -r $(EQ_STAGES) $(EQ_DIR)/in/stages; fi
 	{ echo "input_paths:"; \
 	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
