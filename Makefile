@@ -6,6 +6,9 @@ THREADS ?= 8
 BUILD := build
 SIGNOFF := signoff
 CONFIG := signoff/mos.toml
+# The layout that is signed off and handed off: release 1.3's metal patch on the release 1.2 final layout.
+SIGNED := metal_final
+SIGNED_SPEF := metal
 
 .PHONY: all ci cases check-cases model-test bench bench-ci early signoff signoff-base scan-sim-final check-clocks doc-picture clean
 
@@ -42,12 +45,12 @@ early: place
 
 # CLOCK TARGETS BY DOMAIN
 # Skew within a domain at most 0.5 ns and insertion delay at most 4.0 ns at ss, on the routed layout.
-CLOCK_ENV = $(STAGE_ENV) STAGE_INPUT=$(BUILD)/mos/final/mos.odb SPEF=$(BUILD)/mos/eco/mos_ss.spef
+CLOCK_ENV = $(STAGE_ENV) STAGE_INPUT=$(BUILD)/mos/$(SIGNED)/mos.odb SPEF=$(BUILD)/mos/$(SIGNED_SPEF)/mos_ss.spef
 
-check-clocks: $(BUILD)/mos/final/mos.gds
-	$(CLOCK_ENV) STAGE_DIR=$(BUILD)/mos/final CLOCK_SKEW_LIMIT=0.5 CLOCK_LATENCY_LIMIT=4.0 \
-		$(PNR) flow/clock_report.tcl > $(BUILD)/mos/final/clocks.log 2>&1 || { tail -12 $(BUILD)/mos/final/clocks.log; exit 1; }
-	cat $(BUILD)/mos/final/clocks.rpt
+check-clocks: $(BUILD)/mos/$(SIGNED)/mos.gds
+	$(CLOCK_ENV) STAGE_DIR=$(BUILD)/mos/$(SIGNED) CLOCK_SKEW_LIMIT=0.5 CLOCK_LATENCY_LIMIT=4.0 \
+		$(PNR) flow/clock_report.tcl > $(BUILD)/mos/$(SIGNED)/clocks.log 2>&1 || { tail -12 $(BUILD)/mos/$(SIGNED)/clocks.log; exit 1; }
+	cat $(BUILD)/mos/$(SIGNED)/clocks.rpt
 	mkdir -p $(BUILD)/mos/clock_case
 	if $(CLOCK_ENV) STAGE_DIR=$(BUILD)/mos/clock_case CLOCK_SKEW_LIMIT=0.05 CLOCK_LATENCY_LIMIT=4.0 \
 		$(PNR) flow/clock_report.tcl > $(BUILD)/mos/clock_case/clocks.log 2>&1; then \
@@ -68,8 +71,8 @@ signoff:
 	$(MAKE) signoff-base
 	$(MAKE) signoff-east
 
-signoff-base: final equivalence-final scan-sim-final four-state bench-four-state check-clocks handoff
-	$(MAKE) check-models sram-paths
+signoff-base: metal equivalence-metal scan-sim-final four-state-metal check-clocks handoff
+	$(MAKE) check-models sram-paths noise
 	$(call record_run,$(CONFIG),mos)
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS)
 
@@ -82,19 +85,19 @@ equivalence-final: final
 equivalence-east: east
 	$(MAKE) equivalence EQ_NETLIST=$(EAST)/final/mos.v EQ_DIR=$(EAST)/equivalence_final
 
-scan-sim-final: final
-	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD)/mos/final/mos.v
+scan-sim-final: $(BUILD)/mos/$(SIGNED)/mos.gds
+	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD)/mos/$(SIGNED)/mos.v
 
 # PICTURES
 # Generated from the placed and routed layouts by flow/picture.tcl, and from the global-route overflow
 # report by scripts/congestion_map.py; committed.
-doc-picture: $(BUILD)/mos/final/mos.gds
+doc-picture: $(BUILD)/mos/$(SIGNED)/mos.gds
 	mkdir -p doc/pictures
-	$(STAGE_ENV) PICTURE_DEF=$(BUILD)/mos/final/mos.def PICTURE_FILE=doc/pictures/routed.png PICTURE_RESOLUTION=3.2 \
+	$(STAGE_ENV) PICTURE_DEF=$(BUILD)/mos/$(SIGNED)/mos.def PICTURE_FILE=doc/pictures/routed.png PICTURE_RESOLUTION=3.2 \
 		$(PICTURE) flow/picture.tcl > $(BUILD)/mos/doc_picture.log 2>&1
 	$(STAGE_ENV) PICTURE_DEF=$(BUILD)/mos/place/mos.def PICTURE_FILE=doc/pictures/place.png PICTURE_RESOLUTION=3.2 \
 		$(PICTURE) flow/picture.tcl >> $(BUILD)/mos/doc_picture.log 2>&1
-	$(PYTHON) scripts/congestion_map.py --def $(BUILD)/mos/final/mos.def --lef $(SRAM_LEF) \
+	$(PYTHON) scripts/congestion_map.py --def $(BUILD)/mos/$(SIGNED)/mos.def --lef $(SRAM_LEF) \
 		--report $(BUILD)/mos/route/congestion.rpt --out doc/pictures/congestion.png
 
 # CI

@@ -11,19 +11,19 @@ HANDOFF_ENV = PLATFORM_DIR=$(PLATFORM_DIR) MACRO_VIEWS=$(MACRO_VIEWS) HANDOFF_DI
 
 handoff: $(HANDOFF_FILES) check-handoff
 
-$(HANDOFF)/mos.gds: $(MOS)/final/mos.gds
+$(HANDOFF)/mos.gds: $(MOS)/$(SIGNED)/mos.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/mos.lef: $(MOS)/final/mos.odb
+$(HANDOFF)/mos.lef: $(MOS)/$(SIGNED)/mos.odb
 	@mkdir -p $(@D)
-	cp $(MOS)/final/mos.lef $@
+	cp $(MOS)/$(SIGNED)/mos.lef $@
 
 # Netlist and parasitics come from the final DEF in one session of the sign-off's extractor.
-$(HANDOFF)/mos.v $(HANDOFF_SPEF) &: $(MOS)/final/mos.odb flow/handoff.tcl flow/settings.tcl
+$(HANDOFF)/mos.v $(HANDOFF_SPEF) &: $(MOS)/$(SIGNED)/mos.odb flow/handoff.tcl flow/settings.tcl
 	@mkdir -p $(HANDOFF)/work
 	@echo "handoff: netlist and parasitics"
-	@$(HANDOFF_ENV) FINAL_DEF=$(MOS)/final/mos.def $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) \
+	@$(HANDOFF_ENV) FINAL_DEF=$(MOS)/$(SIGNED)/mos.def $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) \
 	  flow/handoff.tcl > $(HANDOFF)/work/handoff.log 2>&1 || { tail -20 $(HANDOFF)/work/handoff.log; exit 1; }
 
 # The hand-off constraints stand alone, with the common file written in.
@@ -41,18 +41,18 @@ $(HANDOFF)/work/view.sdc: constraints/mos_func.sdc constraints/mos_common.sdc
 
 # Timing models, one corner a session: with several corners loaded, the fast model
 # would take the slow corner's clock-to-output.
-$(HANDOFF_LIB) &: $(HANDOFF_SPEF) $(HANDOFF)/work/view.sdc $(MOS)/final/mos.odb flow/timing_view.tcl flow/settings.tcl
+$(HANDOFF_LIB) &: $(HANDOFF_SPEF) $(HANDOFF)/work/view.sdc $(MOS)/$(SIGNED)/mos.odb flow/timing_view.tcl flow/settings.tcl
 	@for corner in $(HANDOFF_CORNERS); do \
 	  echo "handoff: timing model $$corner"; \
-	  $(HANDOFF_ENV) HANDOFF_CORNER=$$corner FINAL_ODB=$(MOS)/final/mos.odb VIEW_SDC=$(HANDOFF)/work/view.sdc \
+	  $(HANDOFF_ENV) HANDOFF_CORNER=$$corner FINAL_ODB=$(MOS)/$(SIGNED)/mos.odb VIEW_SDC=$(HANDOFF)/work/view.sdc \
 	    $(PNR) flow/timing_view.tcl > $(HANDOFF)/work/view_$$corner.log 2>&1 \
 	    || { tail -20 $(HANDOFF)/work/view_$$corner.log; exit 1; }; \
 	  grep -A3 '^worst\|^tns' $(HANDOFF)/work/view_$$corner.log | grep -v '^--' | tr '\n' ' '; echo; \
 	done
 
-$(HANDOFF)/mos_pins.csv: $(MOS)/final/mos.odb flow/pin_table.py
+$(HANDOFF)/mos_pins.csv: $(MOS)/$(SIGNED)/mos.odb flow/pin_table.py
 	@mkdir -p $(@D)
-	$(PYTHON) flow/pin_table.py $(MOS)/final/mos.def -o $@
+	$(PYTHON) flow/pin_table.py $(MOS)/$(SIGNED)/mos.def -o $@
 
 # CHECKS
 # Each model and the LEF are read back, and the pin table must match itself with the east edge moved.

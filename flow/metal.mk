@@ -83,3 +83,29 @@ $(eval $(call metal_rules,$(EAST)))
 .PHONY: metal-synth
 metal-synth: $(METAL_SRC)/stamp
 	$(MAKE) synth DESIGN_JSON=$(METAL_DESIGN) SYNTH_DIR=$(METAL)/synth
+
+# EQUIVALENCE
+# Each patched netlist is proved against the patched RTL, and the reduced revision's against the
+# base's, which is where the two revisions' relation to each other rests after the patch.
+.PHONY: equivalence-metal equivalence-east-metal equivalence-revisions
+equivalence-metal: metal metal-synth
+	$(MAKE) equivalence DESIGN_JSON=$(METAL_DESIGN) EQ_NETLIST=$(MOS)/metal_final/mos.v \
+	  EQ_DIR=$(MOS)/equivalence_metal EQ_STAGES=$(METAL)/synth/stages
+
+equivalence-east-metal: east-metal metal-synth
+	$(MAKE) equivalence DESIGN_JSON=$(METAL_DESIGN) EQ_NETLIST=$(EAST)/metal_final/mos.v \
+	  EQ_DIR=$(EAST)/equivalence_metal EQ_STAGES=$(METAL)/synth/stages
+
+# Antenna diodes differ between the revisions and carry no logic, so both sides leave them out.
+equivalence-revisions: metal east-metal
+	@mkdir -p $(EAST)/equivalence_reference
+	$(PYTHON) tools/drop_outputs.py --top mos --drop-cell sky130_fd_sc_hd__diode_2 $(MOS)/metal_final/mos.v \
+	  $(EAST)/equivalence_reference/mos.v
+	$(MAKE) equivalence EQ_SOURCES=$(EAST)/equivalence_reference/mos.v EQ_NETLIST=$(EAST)/metal_final/mos.v \
+	  EQ_DIR=$(EAST)/equivalence_revisions EQ_STAGES=none EQ_DROP_CELLS=sky130_fd_sc_hd__diode_2
+
+# FOUR-STATE CHECKS
+# On the patched RTL and bench, with their fault cases broken in the patched copy.
+.PHONY: four-state-metal
+four-state-metal: metal-src
+	$(MAKE) four-state bench-four-state DESIGN_JSON=$(METAL_DESIGN) FAULT_RTL=$(METAL_SRC)/rtl

@@ -72,12 +72,27 @@ proc metal_connect {inst_name pin_name net_name} {
   $inst setDoNotTouch $inst_mark
 }
 
+set metal_spaced {}
+proc metal_space {net_name} {
+  global metal_spaced
+  lappend metal_spaced $net_name
+}
+
 proc metal_used {inst_name} {
   global block
   [$block findInst $inst_name] setDoNotTouch 1
 }
 
 source $::env(METAL_PATCH)
+
+# NOISE SPACING
+# Nets over their receivers' noise margin are routed again with twice each layer's spacing.
+if {[llength $metal_spaced] > 0} {
+  create_ndr -name noise_spacing -spacing *2
+  foreach name $metal_spaced {
+    assign_ndr -ndr noise_spacing -net $name
+  }
+}
 
 # CHECKS OF THE EDIT
 set moved_cells 0
@@ -102,7 +117,7 @@ foreach net [$block getNets] {
     continue
   }
   set name [$net getName]
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net] || $name in $metal_spaced} {
     lappend changed_nets $name
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]

@@ -13,18 +13,18 @@ SRAM_PATHS_CASE := address addr1* input
 sram-paths: $(MOS)/sram_paths/sram_paths.rpt
 east-sram-paths: $(EAST)/sram_paths/sram_paths.rpt
 
-$(SRAM_PATHS_REPORTS): %/sram_paths/sram_paths.rpt: %/final/mos.odb \
+$(SRAM_PATHS_REPORTS): %/sram_paths/sram_paths.rpt: %/$(SIGNED)/mos.odb \
   $(foreach corner,$(SRAM_PATHS_CORNERS),%/handoff/mos_$(corner).spef) \
   flow/sram_paths.tcl flow/sram_paths.mk flow/settings.tcl $(SDC) constraints/mos_common.sdc $(MACRO_VIEWS)/$(SRAM)_TT_1p8V_25C.lib
 	@mkdir -p $(@D)/case
 	@for corner in $(SRAM_PATHS_CORNERS); do \
 	  echo "sram paths: $*, $$corner"; \
-	  $(STAGE_ENV) SRAM_PATHS_CORNER=$$corner SRAM_PATHS_LAYOUT=$*/final/mos.odb SRAM_PATHS_SPEF=$*/handoff/mos_$$corner.spef \
+	  $(STAGE_ENV) SRAM_PATHS_CORNER=$$corner SRAM_PATHS_LAYOUT=$*/$(SIGNED)/mos.odb SRAM_PATHS_SPEF=$*/handoff/mos_$$corner.spef \
 	    SRAM_PATHS_DIR=$(@D) $(PNR) flow/sram_paths.tcl > $(@D)/$$corner.log 2>&1 \
 	    || { tail -20 $(@D)/$$corner.log; exit 1; }; \
 	done
 	@corner=$(firstword $(SRAM_PATHS_CORNERS)); \
-	if $(STAGE_ENV) SRAM_PATHS_CORNER=$$corner SRAM_PATHS_LAYOUT=$*/final/mos.odb SRAM_PATHS_SPEF=$*/handoff/mos_$$corner.spef \
+	if $(STAGE_ENV) SRAM_PATHS_CORNER=$$corner SRAM_PATHS_LAYOUT=$*/$(SIGNED)/mos.odb SRAM_PATHS_SPEF=$*/handoff/mos_$$corner.spef \
 	    SRAM_PATHS_DIR=$(@D)/case SRAM_PATHS_CLASSES="$(SRAM_PATHS_CASE)" $(PNR) flow/sram_paths.tcl > $(@D)/case/case.log 2>&1; then \
 	  echo "sram paths: passed with the classes '$(SRAM_PATHS_CASE)'"; exit 1; \
 	elif grep -q '^FAIL address: no setup path' $(@D)/case/$$corner.rpt; then \

@@ -540,6 +540,12 @@ def main():
             tcl.write(f"metal_connect {{{instance}}} {pin} {{{net}}}\n")
         for instance in sorted(used):
             tcl.write(f"metal_used {{{instance}}}\n")
+        for instance, pin in getattr(change, "SPACED", []):
+            if instance not in netlist.cells or pin not in netlist.cells[instance][1]:
+                sys.exit(f"metal_patch: no pin {instance}/{pin} for a spaced net")
+            net = netlist.cells[instance][1][pin]
+            tcl.write(f"metal_space {{{net}}}\n")
+            log.append(f"spaced: {net}, on {instance}/{pin}")
 
     # REPORT
     with open(arguments.report, "w") as report:

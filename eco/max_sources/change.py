@@ -123,3 +123,9 @@ CUTS = [
     {"sources": "u_regs.write_index", "anchors": ["write_low_mapped"], "replacements": ["write_low_mapped_new"],
      "island": "regs", "separate": False},
 ]
+
+# NOISE
+# Bank 0's SRAM clock runs 600 um on met3 beside the bank's address and data wires; the noise bound put
+# it over the SRAM clock input's margin in the base (0.343 of the supply against 0.306) and just under in
+# the reduced revision. It is routed again with twice the spacing, which keeps the next tracks free.
+SPACED = [("g_bank[0].u_bank.u_sram.u_macro", "clk0")]
