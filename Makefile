@@ -22,6 +22,7 @@ include tools/tools.mk
 -include flow/sram_paths.mk
 -include flow/reset.mk
 -include flow/metal.mk
+-include flow/noise.mk
 
 # TEST VECTORS
 cases:

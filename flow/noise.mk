@@ -1,0 +1,83 @@
+# CROSSTALK NOISE
+# Glitch bound on both reset trees and on the clock nets above the leaves, on a routed layout extracted
+# with its coupling kept. Another layout (a later ECO stage's, say) is given by NOISE_ODB or
+# EAST_NOISE_ODB, and its report lands in NOISE_DIR or EAST_NOISE_DIR.
+NOISE_ODB ?= $(MOS)/final/mos.odb
+NOISE_DIR ?= $(MOS)/noise
+EAST_NOISE_ODB ?= $(BUILD)/mos_east/final/mos.odb
+EAST_NOISE_DIR ?= $(BUILD)/mos_east/noise
+NOISE_MARGIN_DIR ?= $(BUILD)/noise_margins
+NOISE_JOBS ?= 4
+
+CELL_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SPICE_MODELS := $(PDK_ROOT)/sky130A/libs.tech/combined/sky130.lib.spice
+SRAM_SPICE := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/spice/$(SRAM).spice
+SRAM_MARGINS := $(NOISE_MARGIN_DIR)/sram_margins.txt
+
+# The input ports are driven as the constraints say.
+NOISE_PORT_CELL ?= $(shell sed -n 's/^set_driving_cell -lib_cell \([^ ]*\) .*all_inputs.*/\1/p' constraints/mos_common.sdc)
+
+# Edges and pin loads at ff, the holder at the weaker of ff and ss, margins at both CCS noise corners.
+NOISE_BOUND = $(PYTHON) scripts/noise_bound.py \
+  --edge-lib $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib \
+  --hold-lib $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib --hold-lib $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib \
+  --noise-lib $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_n40C_1v60_ccsnoise.lib \
+  --noise-lib $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95_ccsnoise.lib \
+  --macro-lib $(SRAM_LIB) --margins $(SRAM_MARGINS)
+
+.PHONY: noise east-noise noise-cases
+
+noise: noise-cases $(SRAM_MARGINS)
+	$(call noise_run,$(NOISE_ODB),$(NOISE_DIR),mos)
+
+east-noise: noise-cases $(SRAM_MARGINS)
+	$(call noise_run,$(EAST_NOISE_ODB),$(EAST_NOISE_DIR),mos_east)
+
+# The SRAM has no CCS noise view. Its clock pins' first stage is swept in the simulator at every process
+# corner, at both temperatures and at both supplies of the flow.
+$(SRAM_MARGINS): scripts/spice_margins.py
+	@mkdir -p $(@D)
+	@command -v ngspice > /dev/null || { echo "noise: ngspice not found"; exit 1; }
+	$(PYTHON) scripts/spice_margins.py --netlist $(SRAM_SPICE) --cell $(SRAM) --pins clk0 clk1 \
+	  --models $(SPICE_MODELS) --work $(NOISE_MARGIN_DIR)/spice --jobs $(NOISE_JOBS) --out $@.new
+	@mv $@.new $@
+
+define noise_run
+	@test -f $(1) || { echo "noise: no layout $(1)"; exit 1; }
+	@test -n "$(NOISE_PORT_CELL)" || { echo "noise: no driving cell of the input ports in the constraints"; exit 1; }
+	@mkdir -p $(2)
+	@start=$$(date +%s); \
+	$(STAGE_ENV) STAGE_DIR=$(2) STAGE_INPUT=$(1) $(PNR) flow/noise_extract.tcl > $(2)/extract.log 2>&1 \
+	  || { tail -20 $(2)/extract.log; exit 1; }; \
+	grep -E '^(transitions|victims):' $(2)/extract.log; \
+	$(NOISE_BOUND) --spef $(2)/mos_coupling.spef --victims $(2)/victims.txt --transitions $(2)/transitions.txt \
+	  --port-cell $(NOISE_PORT_CELL) --report $(2)/noise.rpt --title "$(3): $(1), coupling from $(2)/mos_coupling.spef"; \
+	status=$$?; \
+	echo "noise $(3): $(2)/noise.rpt, exit $$status, $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+endef
+
+# The bound must pass a trunk held by its own buf_12, call the same trunk over margin when its holder is
+# forced to 50 kOhm, and refuse it once its coupling is removed.
+NOISE_CASES := tests/cases
+NOISE_CASE_DIR := $(BUILD)/noise_cases
+noise_case = $(NOISE_BOUND) --spef $(NOISE_CASES)/$(1).spef --victims $(NOISE_CASES)/$(2).txt \
+  --transitions $(NOISE_CASES)/noise_transitions.txt --report $(NOISE_CASE_DIR)/$(3).rpt > $(NOISE_CASE_DIR)/$(3).log 2>&1
+
+noise-cases: $(SRAM_MARGINS)
+	@mkdir -p $(NOISE_CASE_DIR)
+	@$(call noise_case,noise_trunk,noise_victims,held); status=$$?; \
+	if [ $$status -ne 0 ] || ! grep -q '^NOISE PASS: 1 victims' $(NOISE_CASE_DIR)/held.log; then \
+	  cat $(NOISE_CASE_DIR)/held.log; echo "noise: the trunk held by its buf_12 did not pass (exit $$status)"; exit 1; \
+	fi; \
+	echo "noise: $(NOISE_CASES)/noise_trunk.spef held by buf_12 passes: $$(grep '^worst reset_core held high' $(NOISE_CASE_DIR)/held.log)"
+	@$(call noise_case,noise_trunk,noise_victims_weak,weak); status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q '^OVER-high.*: reset_trunk' $(NOISE_CASE_DIR)/weak.log; then \
+	  cat $(NOISE_CASE_DIR)/weak.log; echo "noise: passed a trunk with a 50 kOhm holder (exit $$status)"; exit 1; \
+	fi; \
+	echo "noise: a 50 kOhm holder is over margin as it should be: $$(grep '^worst reset_core held high' $(NOISE_CASE_DIR)/weak.log)"
+	@$(call noise_case,noise_trunk_no_coupling,noise_victims,uncoupled); status=$$?; \
+	if [ $$status -ne 2 ] || ! grep -q 'reset_trunk has no coupling capacitance' $(NOISE_CASE_DIR)/uncoupled.log; then \
+	  cat $(NOISE_CASE_DIR)/uncoupled.log; echo "noise: passed a trunk without coupling (exit $$status)"; exit 1; \
+	fi; \
+	echo "noise: a trunk without coupling is refused as it should be: $$(cat $(NOISE_CASE_DIR)/uncoupled.log)"
