@@ -81,3 +81,21 @@ noise-cases: $(SRAM_MARGINS)
 	  cat $(NOISE_CASE_DIR)/uncoupled.log; echo "noise: passed a trunk without coupling (exit $$status)"; exit 1; \
 	fi; \
 	echo "noise: a trunk without coupling is refused as it should be: $$(cat $(NOISE_CASE_DIR)/uncoupled.log)"
+
+# NEIGHBOURS
+# The wire beside each net of NOISE_NETS, or by default beside every victim over margin in the report.
+.PHONY: noise-neighbours east-noise-neighbours
+
+noise-neighbours:
+	$(call noise_neighbours,$(NOISE_ODB),$(NOISE_DIR))
+
+east-noise-neighbours:
+	$(call noise_neighbours,$(EAST_NOISE_ODB),$(EAST_NOISE_DIR))
+
+define noise_neighbours
+	@nets="$(or $(NOISE_NETS),$$(sed -n 's/^OVER-[a-z-]*: //p' $(2)/noise.rpt 2> /dev/null))"; \
+	test -n "$$nets" || { echo "noise: no net named and none over margin in $(2)/noise.rpt"; exit 1; }; \
+	$(STAGE_ENV) STAGE_DIR=$(2) STAGE_INPUT=$(1) NOISE_NETS="$$nets" $(PNR) flow/noise_neighbours.tcl \
+	  > $(2)/neighbours.log 2>&1 || { tail -20 $(2)/neighbours.log; exit 1; }; \
+	for net in $$nets; do grep "^# $$net " $(2)/neighbours.txt; grep "^$$net " $(2)/neighbours.txt | head -8; done
+endef
