@@ -6,52 +6,51 @@ NOISE_ODB ?= $(MOS)/final/mos.odb
 NOISE_DIR ?= $(MOS)/noise
 EAST_NOISE_ODB ?= $(BUILD)/mos_east/final/mos.odb
 EAST_NOISE_DIR ?= $(BUILD)/mos_east/noise
-NOISE_MARGIN_DIR ?= $(BUILD)/noise_margins
 NOISE_JOBS ?= 4
 
 CELL_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SPICE_MODELS := $(PDK_ROOT)/sky130A/libs.tech/combined/sky130.lib.spice
+CELL_SPICE := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/spice/sky130_fd_sc_hd.spice
 SRAM_SPICE := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/spice/$(SRAM).spice
-SRAM_MARGINS := $(NOISE_MARGIN_DIR)/sram_margins.txt
 
 # The input ports are driven as the constraints say.
 NOISE_PORT_CELL ?= $(shell sed -n 's/^set_driving_cell -lib_cell \([^ ]*\) .*all_inputs.*/\1/p' constraints/mos_common.sdc)
 
-# Edges and pin loads at ff, the holder at the weaker of ff and ss, margins at both CCS noise corners.
+# Edges and pin loads at ff, the holder at the weaker of ff and ss, and margins at both CCS noise corners.
 NOISE_BOUND = $(PYTHON) scripts/noise_bound.py \
   --edge-lib $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib \
   --hold-lib $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib --hold-lib $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib \
   --noise-lib $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_n40C_1v60_ccsnoise.lib \
   --noise-lib $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95_ccsnoise.lib \
-  --macro-lib $(SRAM_LIB) --margins $(SRAM_MARGINS)
+  --macro-lib $(SRAM_LIB)
+
+# The CCS noise views hold only ss_n40C_1v60 and ff_n40C_1v95, and the SRAM has none. Every receiving pin
+# whose first stage is an inverter (the buffers and the SRAM clock inputs) is also swept in the simulator
+# at every process corner, at both temperatures and at both supplies of the flow, since the skewed corners
+# move the threshold most.
+NOISE_MARGINS = $(PYTHON) scripts/spice_margins.py --netlist $(CELL_SPICE) --netlist $(SRAM_SPICE) \
+  --models $(SPICE_MODELS) --jobs $(NOISE_JOBS)
 
 .PHONY: noise east-noise noise-cases
 
-noise: noise-cases $(SRAM_MARGINS)
+noise: noise-cases
 	$(call noise_run,$(NOISE_ODB),$(NOISE_DIR),mos)
 
-east-noise: noise-cases $(SRAM_MARGINS)
+east-noise: noise-cases
 	$(call noise_run,$(EAST_NOISE_ODB),$(EAST_NOISE_DIR),mos_east)
-
-# The SRAM has no CCS noise view. Its clock pins' first stage is swept in the simulator at every process
-# corner, at both temperatures and at both supplies of the flow.
-$(SRAM_MARGINS): scripts/spice_margins.py
-	@mkdir -p $(@D)
-	@command -v ngspice > /dev/null || { echo "noise: ngspice not found"; exit 1; }
-	$(PYTHON) scripts/spice_margins.py --netlist $(SRAM_SPICE) --cell $(SRAM) --pins clk0 clk1 \
-	  --models $(SPICE_MODELS) --work $(NOISE_MARGIN_DIR)/spice --jobs $(NOISE_JOBS) --out $@.new
-	@mv $@.new $@
 
 define noise_run
 	@test -f $(1) || { echo "noise: no layout $(1)"; exit 1; }
 	@test -n "$(NOISE_PORT_CELL)" || { echo "noise: no driving cell of the input ports in the constraints"; exit 1; }
+	@command -v ngspice > /dev/null || { echo "noise: ngspice not found"; exit 1; }
 	@mkdir -p $(2)
 	@start=$$(date +%s); \
 	$(STAGE_ENV) STAGE_DIR=$(2) STAGE_INPUT=$(1) $(PNR) flow/noise_extract.tcl > $(2)/extract.log 2>&1 \
 	  || { tail -20 $(2)/extract.log; exit 1; }; \
 	grep -E '^(transitions|victims):' $(2)/extract.log; \
-	$(NOISE_BOUND) --spef $(2)/mos_coupling.spef --victims $(2)/victims.txt --transitions $(2)/transitions.txt \
-	  --port-cell $(NOISE_PORT_CELL) --report $(2)/noise.rpt --title "$(3): $(1), coupling from $(2)/mos_coupling.spef"; \
+	$(NOISE_MARGINS) --victims $(2)/victims.txt --work $(2)/spice --out $(2)/spice_margins.txt || exit 1; \
+	$(NOISE_BOUND) --margins $(2)/spice_margins.txt --spef $(2)/mos_coupling.spef --victims $(2)/victims.txt \
+	  --transitions $(2)/transitions.txt --port-cell $(NOISE_PORT_CELL) --report $(2)/noise.rpt --title "$(3): $(1), coupling from $(2)/mos_coupling.spef"; \
 	status=$$?; \
 	echo "noise $(3): $(2)/noise.rpt, exit $$status, $$(( $$(date +%s) - start )) s"; \
 	exit $$status
@@ -64,7 +63,7 @@ NOISE_CASE_DIR := $(BUILD)/noise_cases
 noise_case = $(NOISE_BOUND) --spef $(NOISE_CASES)/$(1).spef --victims $(NOISE_CASES)/$(2).txt \
   --transitions $(NOISE_CASES)/noise_transitions.txt --report $(NOISE_CASE_DIR)/$(3).rpt > $(NOISE_CASE_DIR)/$(3).log 2>&1
 
-noise-cases: $(SRAM_MARGINS)
+noise-cases:
 	@mkdir -p $(NOISE_CASE_DIR)
 	@$(call noise_case,noise_trunk,noise_victims,held); status=$$?; \
 	if [ $$status -ne 0 ] || ! grep -q '^NOISE PASS: 1 victims' $(NOISE_CASE_DIR)/held.log; then \

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Crosstalk glitch bound on the reset and clock nets of a routed, extracted layout."""
 
 import argparse
 import heapq
@@ -584,7 +583,7 @@ def victim_bound(name, victim, parasitics, owner, node_name, transitions, hold, 
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description='Crosstalk glitch bound on victims of an extracted layout.')
     parser.add_argument('--spef', required=True, help='SPEF with coupling capacitance')
     parser.add_argument('--victims', required=True)
     parser.add_argument('--transitions', required=True)
@@ -668,6 +667,7 @@ def run(args):
     lines.append('victim class driver Ctotal_fF Cc_fF Rwire_ohm | held high: Rhold_ohm bound lumped margin | '
                  'held low: Rhold_ohm bound lumped margin | status | aggressors (coupling, edge at ff)')
     worst = {}
+    least = {}
     over = []
     rows = []
     for name in sorted(victims):
@@ -708,6 +708,8 @@ def run(args):
             key = (victim['class'], level)
             if key not in worst or bound['bound'] > worst[key][0]:
                 worst[key] = (bound['bound'], name, value)
+            if key not in least or slack[tightest] < least[key][0]:
+                least[key] = (slack[tightest], name)
         high, low = result['high'], result['low']
         status = 'PASS' if not failures else 'OVER-' + '-'.join(failures)
         top = ' '.join(f"{term['net']}({term['coupling']:.2f}fF,"
@@ -724,7 +726,9 @@ def run(args):
     lines.append('')
     summary = []
     for (kind, level), (value, name, limit) in sorted(worst.items()):
-        summary.append(f"worst {kind} held {level}: {value:.3f} of Vdd on {name} (its margin {limit:.3f})")
+        slack, tightest = least[(kind, level)]
+        summary.append(f"worst {kind} held {level}: {value:.3f} of Vdd on {name} (its margin {limit:.3f}), "
+                       f"least slack {slack:+.3f} on {tightest}")
     top_high = max(rows, key=lambda row: row[1])
     top_low = max(rows, key=lambda row: row[2])
     summary.append(f"NOISE {'FAIL' if over else 'PASS'}: {len(rows)} victims, worst bound {top_high[1]:.3f} of Vdd "
