@@ -136,8 +136,8 @@ Fault cases
 coupling to a 300 ps aggressor. The target fails if any case comes out
 otherwise::
 
-    noise: tests/cases/noise_trunk.spef held by buf_12 passes: worst reset_core held high: 0.174 of Vdd on reset_trunk (its margin 0.535)
-    noise: a 50 kOhm holder is over margin as it should be: worst reset_core held high: 0.568 of Vdd on reset_trunk (its margin 0.535)
+    noise: tests/cases/noise_trunk.spef held by buf_12 passes: worst reset_core held high: 0.174 of Vdd on reset_trunk (its margin 0.535), least slack +0.361 on reset_trunk
+    noise: a 50 kOhm holder is over margin as it should be: worst reset_core held high: 0.568 of Vdd on reset_trunk (its margin 0.535), least slack -0.033 on reset_trunk
     noise: a trunk without coupling is refused as it should be: NOISE ERROR spef: reset_trunk has no coupling capacitance
 
 The bound exits 1 over margin and 2 on an error: a missing file, section,

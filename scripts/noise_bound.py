@@ -493,6 +493,7 @@ def victim_bound(name, victim, parasitics, owner, node_name, transitions, hold, 
         full = node_name(pin)
         if (victim['driver'].startswith('port:') and direction == 'I' and full == victim['driver'][5:]) or \
                 full == f"{victim['driver']}:{victim['pin']}":
+            driver_key = pin
             driver_node = node(pin)
         elif pin in pin_caps:
             ground[node(pin)] += pin_caps[pin]
@@ -518,11 +519,10 @@ def victim_bound(name, victim, parasitics, owner, node_name, transitions, hold, 
         conductance[a, b] -= g
         conductance[b, a] -= g
     conductance[driver_node, driver_node] += 1000.0 / hold
-    reached = path_resistance(parasitics['res'], [key for key, value in index.items() if value == driver_node][0])
-    if len(reached) < size:
-        stray = [key for key in index if key not in reached]
-        if stray:
-            raise NoiseError(f"spef: node {node_name(stray[0])} of {name} has no resistive path to its driver")
+    reached = path_resistance(parasitics['res'], driver_key)
+    stray = [key for key in index if key not in reached]
+    if stray:
+        raise NoiseError(f"spef: node {node_name(stray[0])} of {name} has no resistive path to its driver")
     capacitance = numpy.array([max(ground[k], 1e-4) for k in range(size)])
     scale = 1.0 / numpy.sqrt(capacitance)
     rates, modes = numpy.linalg.eigh(conductance * scale[:, None] * scale[None, :])
