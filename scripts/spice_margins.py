@@ -95,7 +95,8 @@ def sweep(work, models, stages, circuits, corner):
             file.write(f"x{index} {' '.join(ports)} {name}\n")
             probes.append(f"v(n{index}_{output})" if output in circuits[name]['ports'] else f"v(x{index}.{output})")
         file.write(f".control\ndc vin 0 {supply} 0.001\nwrdata {data} {' '.join(probes)}\nquit\n.endc\n.end\n")
-    result = subprocess.run(['ngspice', '-b', deck], capture_output=True, text=True, timeout=600)
+    # The models write a log of their own into the working folder.
+    result = subprocess.run(['ngspice', '-b', deck], capture_output=True, text=True, timeout=600, cwd=work)
     if result.returncode != 0 or not os.path.exists(data):
         raise SystemExit(f"spice_margins: ngspice failed on {deck}: {result.stderr[-400:]}")
     columns = [[] for _ in stages]
@@ -127,6 +128,7 @@ def main():
     parser.add_argument('--out', required=True)
     args = parser.parse_args()
 
+    args.work = os.path.abspath(args.work)
     os.makedirs(args.work, exist_ok=True)
     circuits = read_subcircuits(args.netlist)
     pins = set()
