@@ -65,8 +65,10 @@ and 0.535 from the CCS noise view.
 Results
 -------
 
-Runs on 2026-12-23 with ``make noise east-noise THREADS=4``, 141 s and
-143 s. Bounds and margins are fractions of the supply.
+``make noise east-noise -k THREADS=4`` at commit ``d8cd2b6`` on
+2026-12-23 took 129 s and 132 s after the fault cases (4.5 minutes in all,
+most of it in the margin sweeps). Bounds and margins are fractions of the
+supply.
 
 ======================== ================== ================== ==================
 class, held high         base bound         reduced bound      margin
