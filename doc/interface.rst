@@ -99,7 +99,9 @@ Result stream
 
 A result is a header beat, four eigenvalue beats and four beats for each of
 the ``k`` signal eigenvectors, ``5 + 4 k`` beats in all, with ``res_last`` on
-the final one.
+the final one. ``k`` is the source count that scoring selects, limited by the
+MAX_SOURCES register: ``k = min(selected count, MAX_SOURCES)``. With
+MAX_SOURCES at 0 a result is the header and the four eigenvalue beats.
 
 Header beat:
 
@@ -107,7 +109,7 @@ Header beat:
 bits      width field
 ========= ===== ===============================================================
 15:0      16    tag of the detection
-19:16     4     source count ``k``, 0 to 7
+19:16     4     source count ``k`` after the limit, 0 to 7
 27:20     8     block exponent ``e``, two's complement
 28        1     an eigenvalue was raised to the floor before scoring
 29        1     criterion used, 0 for MDL and 1 for AIC
@@ -125,6 +127,12 @@ Eigenvector ``m`` (0 to ``k - 1``) belongs to eigenvalue ``m``. Its beat
 ``j`` (0 to 3) carries rows ``2j`` in bits 31:0 and ``2j + 1`` in bits
 63:32, each a 24-bit two's complement value sign-extended to 32 bits, with
 1.0 at 2^22.
+
+The limit drops eigenvectors from the weak end only. A limited result is
+therefore the first ``5 + 4 k`` beats of the result that the selected count
+would give, with the limited ``k`` in its header. The limit changes neither
+the scoring (scores, criterion and offsets) nor any other header field (tag,
+exponent, clamp flag, trace and sequence number).
 
 The eigenvalues of the forward-backward smoothed covariance, summed over the
 eight snapshots, in units of the input samples squared, are
@@ -145,7 +153,7 @@ is not in the table answers SLVERR, reads as zero and changes nothing.
 ============ ================ ==== ============ =================================================
 offset       name             type reset        fields
 ============ ================ ==== ============ =================================================
-0x000        ID               RO   0x4D4F5301   block identity and version
+0x000        ID               RO   0x4D4F5302   [31:8] 0x4D4F53 ("MOS"); [7:0] revision
 0x004        CONFIG           RW   0x00001000   [0] criterion, 0 MDL, 1 AIC; [12:8] floor shift
 0x008        COMMIT           RW   0            write 1 to [0] to arm a commit; reads [0] pending
 0x00C        STATUS           RO   see below    [0] core in reset; [1] eigensolver busy;
@@ -158,11 +166,17 @@ offset       name             type reset        fields
 0x01C        COUNTS           RO   0            [15:0] results sent; [31:16] detections dropped
 0x020        ACTIVE_CONFIG    RO   0x00001000   [0] criterion and [12:8] floor shift of the
                                                 current set; [16] current set index
+0x024        MAX_SOURCES      RW   0x00000007   [2:0] largest source count that a result
+                                                reports
 0x040-0x05C  OFFSET0-7        RW   0            per-order score offset, two's complement
 0x060-0x07C  ACTIVE_OFFSET0-7 RO   0            offsets of the current set
 ============ ================ ==== ============ =================================================
 
-Fields not named read as zero and ignore writes.
+Fields not named read as zero and ignore writes. Offsets 0x028 to 0x03C are
+unmapped.
+
+ID[7:0] is the revision of the block. It reads 0x01 in releases 1.0 to 1.2
+and 0x02 from release 1.3, which is a metal revision of release 1.2.
 
 Scoring settings (CONFIG and OFFSET0 to 7) are written to a shadow set. The
 block keeps two active sets. The current set is the one that a detection
@@ -183,6 +197,18 @@ with an eigenvalue raised to the floor, and COMMIT when a commit takes effect.
 status bits, the counters and ``irq`` run on the free-running core clock,
 so they update while ``axi_clk_en`` is held low: ``irq`` rises in the second
 core cycle after the event that sets its bit.
+
+MAX_SOURCES limits the source count of every result (see "Result stream").
+It is not part of the shadow set and needs no commit. Only WSTRB[0] applies
+to it, so a write with WSTRB[0] low leaves it unchanged. A write takes effect
+at the AXI4-Lite edge that takes the last of its address and data beats, which
+is also the edge at which BVALID rises. A result carries the new limit if its
+header is presented at a later core edge. A header is presented at the core
+edge after which ``res_valid`` is first high with that header on
+``res_data``. A result whose header was presented at the write's edge or
+before is sent whole with the limit that it started with, also while
+``res_ready`` holds it, and a write never changes the beats of a result in
+flight.
 
 ROT_MAX holds the largest number of core cycles of any rotation since the
 core reset ended or the register was last written, from the pivot read to the
@@ -208,6 +234,8 @@ first beat of a detection in the cycle of a   the detection takes the set that w
 frame event that applies a commit             before the event
 ROT_MAX write in the cycle a rotation ends    the register is cleared, and that rotation is
                                               not counted
+MAX_SOURCES write taking effect at the core   that result keeps the old limit, and the next
+edge at which a result header is presented    result takes the new one
 counter increment and read in one cycle       the read returns the value from before
 bank requests from ingest, result write-back, served by fixed priority in that order,
 smoothing reads and the streamer on one bank  one a cycle; the others wait
@@ -227,21 +255,25 @@ second core edge after ``rst_n`` falls until the second core edge after it
 rises, ``snap_ready`` and ``res_valid`` are low, and every detection in flight
 is dropped without a count. A result cut off by the reset has no ``res_last``,
 so the receiver must be reset with ``rst_n``. The registers keep their values
-and the register port goes on working. STATUS[0] reads 1 while the core is in
-reset. The first beat accepted after the reset starts a new detection.
+(MAX_SOURCES among them) and the register port goes on working. STATUS[0]
+reads 1 while the core is in reset. The first beat accepted after the reset
+starts a new detection.
 The minimum length of ``rst_n`` is 8 core cycles: two for the synchroniser,
 one for the assertion to reach every flop, and five for the bank pipelines
 to finish the access in flight.
 
 ``axi_rst_n`` resets the register port and every register, including
-IRQ_STATUS, the counters and both active sets. Its synchroniser runs on the
-AXI4-Lite clock, so it acts only at AXI4-Lite edges, and the port's outputs
-change only at those edges. From the second AXI4-Lite edge after
-``axi_rst_n`` falls until the second AXI4-Lite edge after it rises, the port
-accepts no address or data and presents no response, and ``irq`` is low. A
-transfer cut by the reset is lost. The core goes on, and detections in flight
+IRQ_STATUS, the counters, both active sets and MAX_SOURCES. Its synchroniser
+runs on the AXI4-Lite clock, so it acts only at AXI4-Lite edges, and the
+port's outputs change only at those edges. From the second AXI4-Lite edge
+after ``axi_rst_n`` falls until the second AXI4-Lite edge after it rises, the
+port accepts no address or data and presents no response, and ``irq`` is low.
+A transfer cut by the reset is lost. The core goes on, and detections in flight
 are scored with the default settings. The minimum length of ``axi_rst_n``
 is 4 AXI4-Lite cycles (8 core cycles with ``axi_clk_en`` running).
+MAX_SOURCES returns to 7 at the edge at which the reset acts, and results
+follow that edge as they follow a write: a header presented after it carries
+the limit 7, and a result already presented keeps its limit.
 
 With ``test_mode`` high both synchronisers are bypassed and the AXI4-Lite
 clock gate is held open.
