@@ -23,14 +23,16 @@ function                    step
 ``rotate``, ``solve``       the diagonal and pair updates, six sweeps of 28 rotations
 ``sort_eigen``              stable sort, largest first
 ``log2_fixed``, ``score``   floor, LOG2, integer means, MDL or AIC, offsets, argmin
-``result_beats``            header, eigenvalue and eigenvector beats
-``run_detection``           24 beats, tag and settings to the list of result beats
+``result_beats``            header, eigenvalue and eigenvector beats, cut to MAX_SOURCES
+``run_detection``           24 beats, tag, settings and MAX_SOURCES to the result beats
 ``detection_details``       the same with every intermediate value and the width events
 ``float_reference``         eigh of ``T / 2^e`` and the criteria in floating point
 =========================== ===============================================================
 
 Settings are a dictionary with ``criterion``, ``floor_shift`` and ``offsets`` (eight values,
-signed or as 32-bit words). The header's sequence field is left at 0.
+signed or as 32-bit words). The header's sequence field is left at 0. ``max_sources`` is
+the MAX_SOURCES register and defaults to its reset value 7, which gives the results of
+releases 1.0 to 1.2.
 
 The floating-point reference takes the same ``T``, so it sees the same covariance rounding
 and differs from the model only in the eigensolver and the scoring. It sorts the eigenvalues
@@ -64,6 +66,11 @@ Test vectors
 * 26 to 39: random scenes scored with AIC, with offsets (including the extreme values
   ``-2^31`` and ``2^31 - 1``), and with floor shifts 0, 8, 12, 20, 24 and 31.
 
+Two more records, in ``limits_detections.hex`` and ``limits_results.hex``, take the
+detections of ``workload_08`` and ``workload_04`` with offset 7 at ``-2^31``, which selects
+seven sources. They give the bench results in which every MAX_SOURCES value below 7 cuts an
+eigenvector.
+
 The two trace records were found by bisection on the source power. Every review case gives a
 count of 1 where one source is present (2 for the unequal pair), and every case from 60 dB
 SNR upward sets the clamp bit.
@@ -95,6 +102,9 @@ installed.
   the trace records give ``2^22 - 1`` and ``2^22``, and the zero record gives ``e = 0``,
   ``t = 0`` and a count of 0.
 * The result beats decode to the model's values, and the vector files regenerate identically.
+* Every MAX_SOURCES value from 0 to 7 on ``r3_unequal_power``, ``aic_03`` and the two
+  seven-source records gives the header count ``min(count, limit)``, ``5 + 4 k`` beats, the
+  first beats of the unlimited result, and no other change to the header.
 
 Widths
 ------

@@ -102,6 +102,17 @@ def case_list():
     return cases
 
 
+# Detections of two default-group records scored with offset 7 at its most negative, which
+# selects seven sources, so that every MAX_SOURCES value below 7 cuts an eigenvector.
+SEVEN_SOURCES = ("workload_08", "workload_04")
+FORCE_SEVEN = settings(offsets=[0] * (model.SIZE - 1) + [-0x80000000])
+
+
+def limit_case_list():
+    cases = {name: beats for name, beats, _, _ in case_list()}
+    return [(f"seven_{name}", cases[name], FORCE_SEVEN) for name in SEVEN_SOURCES]
+
+
 def tag_of(number):
     return (0x1234 + number * 0x9E37) & 0xFFFF
 
@@ -114,6 +125,24 @@ def settings_text(chosen):
 
 
 # FILES
+GENERATED = ("detections.hex", "results.hex", "index.txt", "limits_detections.hex",
+             "limits_results.hex")
+
+
+def record_words(beats, tag, chosen, details):
+    offsets = [o & 0xFFFFFFFF for o in chosen["offsets"]]
+    words = [tag | (chosen["criterion"] << 16) | (chosen["floor_shift"] << 24)]
+    words += beats
+    words.append(sum(offsets[k] << (32 * k) for k in range(4)))
+    words.append(sum(offsets[4 + k] << (32 * k) for k in range(4)))
+    words += [0] * (DETECTION_WORDS - len(words))
+
+    expected = details["beats"]
+    assert len(expected) == 5 + 4 * details["count"]
+    expected = expected + [0] * (RESULT_WORDS - len(expected))
+    return [f"{word:032x}" for word in words], [f"{word:016x}" for word in expected]
+
+
 def write_cases(directory):
     os.makedirs(directory, exist_ok=True)
     detection_lines = [f"// {BANNER}"]
@@ -123,27 +152,30 @@ def write_cases(directory):
         tag = tag_of(number)
         details = model.detection_details(beats, tag, chosen)
         reference = model.float_reference(details["T"], details["e"], chosen)
-        offsets = [o & 0xFFFFFFFF for o in chosen["offsets"]]
-
-        words = [tag | (chosen["criterion"] << 16) | (chosen["floor_shift"] << 24)]
-        words += beats
-        words.append(sum(offsets[k] << (32 * k) for k in range(4)))
-        words.append(sum(offsets[4 + k] << (32 * k) for k in range(4)))
-        words += [0] * (DETECTION_WORDS - len(words))
-        detection_lines += [f"{word:032x}" for word in words]
-
-        expected = details["beats"]
-        assert len(expected) == 5 + 4 * details["count"]
-        expected = expected + [0] * (RESULT_WORDS - len(expected))
-        result_lines += [f"{word:016x}" for word in expected]
+        detection_text, result_text = record_words(beats, tag, chosen, details)
+        detection_lines += detection_text
+        result_lines += result_text
 
         status = f"e={details['e']} t={details['t']}" + (" clamp" if details["clamp"] else "")
         index_lines.append(f"{number:3d} {name:24s} {details['count']} {reference['count']} "
                            f"{settings_text(chosen)}; {status}; {text}")
 
+    limit_detection_lines = [f"// {BANNER}"]
+    limit_result_lines = [f"// {BANNER}"]
+    first = len(case_list())
+    for number, (name, beats, chosen) in enumerate(limit_case_list(), first):
+        tag = tag_of(number)
+        details = model.detection_details(beats, tag, chosen)
+        assert details["count"] == model.SIZE - 1, name
+        detection_text, result_text = record_words(beats, tag, chosen, details)
+        limit_detection_lines += detection_text
+        limit_result_lines += result_text
+
     for file_name, lines in (("detections.hex", detection_lines),
                              ("results.hex", result_lines),
-                             ("index.txt", index_lines)):
+                             ("index.txt", index_lines),
+                             ("limits_detections.hex", limit_detection_lines),
+                             ("limits_results.hex", limit_result_lines)):
         with open(os.path.join(directory, file_name), "w") as handle:
             handle.write("\n".join(lines) + "\n")
 
@@ -152,7 +184,7 @@ def check(directory):
     with tempfile.TemporaryDirectory() as scratch:
         write_cases(scratch)
         same = True
-        for file_name in ("detections.hex", "results.hex", "index.txt"):
+        for file_name in GENERATED:
             ours = os.path.join(directory, file_name)
             if not os.path.exists(ours) or not filecmp.cmp(ours, os.path.join(scratch, file_name),
                                                           shallow=False):

@@ -19,6 +19,7 @@ LOG_TABLE = [round(1024 * math.log2(1 + h / 64)) for h in range(65)]
 PENALTY_MDL = [1536 * k * (16 - k) for k in range(SIZE)]
 PENALTY_AIC = [round(2048 * k * (16 - k) / math.log(2)) for k in range(SIZE)]
 DEFAULT_SETTINGS = {"criterion": 0, "floor_shift": 16, "offsets": [0] * SIZE}
+MAX_SOURCES_RESET = SIZE - 1
 
 
 # PRIMITIVES
@@ -312,7 +313,11 @@ def score(values, normalised_trace, settings):
 
 
 # RESULT BEATS
-def result_beats(tag, count, exponent, clamp, criterion, normalised_trace, values, columns):
+# A limit below the selected count drops the weakest eigenvectors, and the header reports the
+# count sent.
+def result_beats(tag, count, exponent, clamp, criterion, normalised_trace, values, columns,
+                 max_sources=MAX_SOURCES_RESET):
+    count = min(count, max_sources)
     header = (tag & 0xFFFF) | (count << 16) | ((exponent & 0xFF) << 20) | (clamp << 28)
     header |= (criterion << 29) | ((normalised_trace & 0xFFFFFF) << 32)
     beats = [header]
@@ -334,7 +339,8 @@ def settings_of(settings):
     return merged
 
 
-def detection_details(beats, tag=0, settings=None, record_rotations=False):
+def detection_details(beats, tag=0, settings=None, record_rotations=False,
+                      max_sources=MAX_SOURCES_RESET):
     settings = settings_of(settings)
     events = Counter()
     in_phase, quadrature = decode_beats(beats)
@@ -349,7 +355,8 @@ def detection_details(beats, tag=0, settings=None, record_rotations=False):
     values, columns = sort_eigen(final, vectors)
     scoring = score(values, normalised_trace, settings)
     beats_out = result_beats(tag, scoring["count"], exponent, scoring["clamp"],
-                             settings["criterion"], normalised_trace, values, columns)
+                             settings["criterion"], normalised_trace, values, columns,
+                             max_sources)
     return {"settings": settings, "in_phase": in_phase, "quadrature": quadrature,
             "covariance": (real, imaginary), "forward": forward, "smoothed": smoothed,
             "T": transformed, "e": exponent, "A": matrix, "t": normalised_trace,
@@ -358,8 +365,8 @@ def detection_details(beats, tag=0, settings=None, record_rotations=False):
             "rotations": rotations, "events": events, "beats": beats_out}
 
 
-def run_detection(beats, tag, settings=None):
-    return detection_details(beats, tag, settings)["beats"]
+def run_detection(beats, tag, settings=None, max_sources=MAX_SOURCES_RESET):
+    return detection_details(beats, tag, settings, max_sources=max_sources)["beats"]
 
 
 # FLOATING-POINT REFERENCE

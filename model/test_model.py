@@ -182,6 +182,25 @@ def test_result_beats():
     assert model.signed(beats[5] & 0xFFFFFFFF, 32) == details["eigenvectors"][0][0]
 
 
+def test_result_limit():
+    detections = [(name, beats, chosen) for name, beats, chosen, _ in cases()
+                  if name in ("r3_unequal_power", "aic_03")] + gen_cases.limit_case_list()
+    selected = set()
+    for name, beats, chosen in detections:
+        whole = model.run_detection(beats, 0x5A5A, chosen)
+        count = (whole[0] >> 16) & 0xF
+        selected.add(count)
+        assert model.run_detection(beats, 0x5A5A, chosen, max_sources=7) == whole, name
+        for limit in range(8):
+            beats_out = model.run_detection(beats, 0x5A5A, chosen, max_sources=limit)
+            sent = min(count, limit)
+            assert (beats_out[0] >> 16) & 0xF == sent, (name, limit)
+            assert beats_out[0] & ~(0xF << 16) == whole[0] & ~(0xF << 16), (name, limit)
+            assert len(beats_out) == 5 + 4 * sent, (name, limit)
+            assert beats_out[1:] == whole[1:len(beats_out)], (name, limit)
+    assert 7 in selected and 2 in selected
+
+
 # FLOATING-POINT REFERENCE
 def test_agrees_with_float_on_easy_cases():
     for name, _, chosen, details in cases():
