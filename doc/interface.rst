@@ -200,15 +200,16 @@ core cycle after the event that sets its bit.
 
 MAX_SOURCES limits the source count of every result (see "Result stream").
 It is not part of the shadow set and needs no commit. Only WSTRB[0] applies
-to it, so a write with WSTRB[0] low leaves it unchanged. A write takes effect
-at the AXI4-Lite edge that takes the last of its address and data beats, which
-is also the edge at which BVALID rises. A result carries the new limit if its
-header is presented at a later core edge. A header is presented at the core
-edge after which ``res_valid`` is first high with that header on
-``res_data``. A result whose header was presented at the write's edge or
-before is sent whole with the limit that it started with, also while
-``res_ready`` holds it, and a write never changes the beats of a result in
-flight.
+to it, so a write with WSTRB[0] low leaves it unchanged.
+
+A write of MAX_SOURCES takes effect at the AXI4-Lite edge that closes it on
+the register port, which is the edge at which BVALID rises for it. A header
+is presented at the core edge after which ``res_valid`` is first high with
+that header on ``res_data``. A result whose header is presented at a later
+core edge than the write carries the new limit. A result whose header was
+presented at the write's edge or before is sent whole with the limit that it
+started with, also while ``res_ready`` holds it, so a write never changes a
+result in flight.
 
 ROT_MAX holds the largest number of core cycles of any rotation since the
 core reset ended or the register was last written, from the pivot read to the
