@@ -62,7 +62,8 @@
       "+test=framing",
       "+test=regs",
       "+test=interrupts",
-      "+test=collisions"
+      "+test=collisions",
+      "+test=limits"
     ]
   },
   "spec": "doc/plan.rst",
