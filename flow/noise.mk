@@ -2,10 +2,10 @@
 # Glitch bound on both reset trees and on the clock nets above the leaves, on a routed layout extracted
 # with its coupling kept. Another layout (a later ECO stage's, say) is given by NOISE_ODB or
 # EAST_NOISE_ODB, and its report lands in NOISE_DIR or EAST_NOISE_DIR.
-NOISE_ODB ?= $(MOS)/final/mos.odb
-NOISE_DIR ?= $(MOS)/noise
-EAST_NOISE_ODB ?= $(BUILD)/mos_east/final/mos.odb
-EAST_NOISE_DIR ?= $(BUILD)/mos_east/noise
+NOISE_ODB ?= $(MOS)/$(SIGNED)/mos.odb
+NOISE_DIR ?= $(MOS)/$(SIGNED)/noise
+EAST_NOISE_ODB ?= $(BUILD)/mos_east/$(SIGNED)/mos.odb
+EAST_NOISE_DIR ?= $(BUILD)/mos_east/$(SIGNED)/noise
 NOISE_JOBS ?= 4
 
 CELL_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib

@@ -378,8 +378,8 @@ def main():
         return gate_net(inverters[net], island)
 
     def resolve(reference, island):
-        negate = reference.startswith("!")
         name = reference.lstrip("!")
+        negate = (len(reference) - len(name)) % 2 == 1
         if name in gates:
             net = gate_net(name, island)
             return inverter(net, island, name) if negate else net
