@@ -30,15 +30,24 @@ The bench models the SoC around the block:
 The expected result of a detection is the record's beats from
 ``results.hex``. The bench puts in the header's tag (each send may use a tag
 of its own, so order is visible) and its sequence number, which counts
-results since the core reset. A detection is owed a result only if the bench
-framed it as 24 beats of one record in order with ``snap_last`` on the 24th,
-and only if the set it took holds the record's settings. Results must come
+results since the core reset. It then cuts the result to the MAX_SOURCES
+limit that the header takes: the first ``5 + 4k`` beats, with
+``k = min(count, limit)`` in the header. The bench follows MAX_SOURCES from
+the writes and register-port resets that it sees at the ports. A write counts
+from the AXI4-Lite edge at which its BVALID rises, a reset from the edge at
+which it acts, and a header takes the value in force at the edge before the
+one at which it is presented. In every run but ``limits`` the limit stays at
+its reset value 7, which gives the results of release 1.2. A detection is
+owed a result only if the bench framed it as 24 beats of one record in order
+with ``snap_last`` on the 24th, and only if the set it took holds the
+record's settings. Results must come
 in the order of first beats, with ``res_last`` on exactly the last beat.
 
 Checks that hold in every run
 -----------------------------
 
-* Each result beat exactly, its count (5 + 4k) and ``res_last``.
+* Each result beat exactly, its count (5 + 4k, with the limited k) and
+  ``res_last``.
 * A result beat held with its data until taken; no result beat with no
   detection owed.
 * ``snap_ready`` and ``res_valid`` low from the second core edge after
@@ -61,8 +70,10 @@ Runs
 
 The runs are the ``plusargs`` entries of ``design.json``: ``+test=NAME`` for
 each name below, with ``+part=0``, ``+part=1`` and ``+part=2`` for
-``resets``. ``+seed=N`` changes the random choices and ``+cases=DIR`` the
-vector folder. Each run ends with ``BENCH PASS``, or ``BENCH FAIL`` and the
+``resets``. Release 1.3 adds ``limits``, which is listed only in
+``eco/max_sources/design.json`` with the patched sources, since the
+release 1.2 RTL has no MAX_SOURCES. ``+seed=N`` changes the random choices
+and ``+cases=DIR`` the vector folder. Each run ends with ``BENCH PASS``, or ``BENCH FAIL`` and the
 reason.
 
 .. list-table::
@@ -130,6 +141,19 @@ reason.
        commit, ROT_MAX range and clear
      - registers, R5
      -
+   * - ``limits``
+     - MAX_SOURCES: the reset value and ID 0x4D4F5302; every value 0 to 7
+       read back through each address alias with bits above [2:0] set;
+       WSTRB[0] low; SLVERR at 0x028 to 0x03C and at upper-bit aliases of
+       0x024; a write and a read in one AXI4-Lite cycle; 7 again after
+       ``axi_rst_n``. Every limit 0 to 7 on the seven-source records, each
+       written while the result before it holds its last beat. Writes in
+       mid-result with random stalls and while ``res_ready`` is held low.
+       A write, and then the register-port reset, acting one cycle before,
+       at and one cycle after the edge at which a header is presented, and
+       the result after each. A core reset keeps the limit
+     - MAX_SOURCES, requests that meet
+     -
 
 ``resets`` part 0, ``regs`` and ``collisions`` start from random inputs
 (``rst_n`` and ``axi_rst_n`` included) for six cycles before the first reset.
@@ -163,6 +187,19 @@ found by a sweep or a measurement at the ports:
   does not say which set such a detection takes.
 * A commit held while a detection that took the other set waits, and applied
   once that detection is scored.
+* MAX_SOURCES against a header (``limits``). Here the meeting is planned
+  exactly, not swept. Six detections are scored while the sink holds the
+  first result's last beat, so the slots hold finished results and only the
+  streamer moves. Releasing a last beat then puts the next header at a fixed
+  delay, which the run measures (the header is seen 3 cycles after the last
+  beat is taken). The write, or the reset, is timed to act one cycle before,
+  at and one cycle after the header's edge, and the run fails unless the
+  write's BVALID, the reset and the header fall on the planned edges. The
+  header must take the new limit only when the write or the reset acts one
+  cycle before it. After a write the next header takes the new limit in every
+  case, and after the last reset so does the result that follows. A
+  MAX_SOURCES write and read in one AXI4-Lite cycle return the old value, as
+  for the other registers.
 
 * Result write-back against the streamer. In ``slots_full`` the solver runs
   back to back, so write-backs come one header period apart, starting about
@@ -177,6 +214,11 @@ reads are not reachable from the ports and are left to the unit benches. The
 fixed priority on one bank is reached only as far as the write-back and the
 streamer meet above. Which bank each request takes cannot be seen at the
 ports.
+
+The ``limits`` run also loads ``limits_detections.hex`` and
+``limits_results.hex`` after the records of ``index.txt``. Their two
+detections are scored with offset 7 at ``-2^31``, which selects seven sources,
+so that every limit below 7 drops an eigenvector. No other run sends them.
 
 Figures
 -------
@@ -222,6 +264,38 @@ own checks are described under the next headings):
   ``make equivalence-east`` in ``make signoff``), equal to the RTL, with scan
   held off. The sign-off command's own rtl check is separate and rests part of
   its compare points on random cycles, as its report notes.
+
+Release 1.3 was run in Verilator on the sources of ``make metal-src``
+(the release 1.2 RTL and bench with every patch in ``eco/max_sources/``), in
+the way the sign-off command builds and runs the bench, once for each entry of
+``eco/max_sources/design.json``. All twelve runs pass. The eleven runs of
+release 1.2 give the same detections, results, core cycles and figures as
+on the release 1.2 sources (``detection_cycles`` 6,510, ``latency_cycles``
+6,717, ``rotation_cycles`` 37), and ``regs`` reads one register more.
+``limits`` takes 161,000 core cycles, about a quarter of what the other
+eleven take together. The sign-off command was also run with
+``--only design,bench`` on a scratch configuration under ``build/`` that
+differs from ``signoff/mos.toml`` only in naming
+``eco/max_sources/design.json``. Both checks passed (15 of 15 bench items),
+and the twelve runs took 16.5 s of simulation, ``limits`` 3.1 s of it,
+against 13.0 s for the eleven runs on the release 1.2 sources in a run of
+``signoff/mos.toml`` on the same loaded machine. A MAX_SOURCES write's
+BVALID rises two core cycles after the edge that takes the last of its
+address and data. ``limits`` fails as it should on these designs:
+
+* The release 1.2 RTL with the bench patch: ``register 000 reads 4d4f5301,
+  expected 4d4f5302``, at the first read. With only the ID changed, the next
+  check fails: ``read of 024 answered 10, expected 00``.
+* The limit taken one core cycle late in the streamer: ``record 20
+  (workload_08) tag 0214 beat 0: got 022a307f00b10214, expected
+  022a307f00b40214`` at the reset one cycle before a header. With the reset
+  trials left out, the write one cycle before a header fails in the same way
+  (``seven_0``, a count of 6 where 1 is due).
+* The beat count not limited while the header is: ``record 13 beat 8 of 9:
+  res_last 0``.
+
+The four-state bench runs, coverage, mutants and the netlist runs have not
+been run on the release 1.3 sources.
 
 Mutants
 -------
@@ -286,6 +360,15 @@ Limits
   meets a frame event that applies a commit. The interface does not say.
 * Results cut by a core reset are dropped by the bench as by a receiver reset
   with ``rst_n``.
+* A MAX_SOURCES write is placed at the edge at which its BVALID rises. A
+  design that applied it at the edge that takes the address and data, one
+  AXI4-Lite cycle earlier, would fail the write meeting, but no such design
+  was run.
+* The MAX_SOURCES meetings rest on a header delay that the run measures once
+  on an idle streamer. If a design's delay varied, the run would fail on its
+  planned edges rather than pass.
+* Writes and resets of MAX_SOURCES are checked against headers only with the
+  AXI4-Lite clock running.
 * The write-back meetings (``slots_full`` and the write-back reset) are timed
   from the scoring latency of the plan. If that changes, ``slots_full``
   fails on its coverage check, but the reset in ``resets`` part 0 only
