@@ -35,10 +35,11 @@ model-test:
 	$(PYTHON) model/test_model.py
 
 # SIGN-OFF
-bench:
+# The bench runs the patched copy of the sources, which metal-src makes.
+bench: metal-src
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
-bench-ci:
+bench-ci: metal-src
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci -j $(THREADS)
 
 early: place

@@ -78,9 +78,11 @@ proc metal_space {net_name} {
   lappend metal_spaced $net_name
 }
 
+set metal_cells {}
 proc metal_used {inst_name} {
-  global block
+  global block metal_cells
   [$block findInst $inst_name] setDoNotTouch 1
+  lappend metal_cells $inst_name
 }
 
 source $::env(METAL_PATCH)
@@ -162,6 +164,21 @@ close $file
 lassign [layout_summary $out [list "nets routed again [llength $changed_nets]" \
   [format "patch wire %.0f um, longest %s %.0f um" $patch_um $longest $longest_um]] \
   $markers $antenna_nets] setup_wns hold_wns electrical
+
+# NEW PATHS
+# Setup at ss and hold at ff through the outputs of the spares in use.
+set patch_outputs {}
+foreach name $metal_cells {
+  lappend patch_outputs {*}[get_pins -of_objects [get_cells $name] -filter "direction == output"]
+}
+report_checks -through $patch_outputs -path_delay max -corner ss -group_path_count 5 -digits 3 \
+  -fields {slew cap fanout} > $out/patch_paths.rpt
+report_checks -through $patch_outputs -path_delay min -corner ff -group_path_count 5 -digits 3 >> $out/patch_paths.rpt
+set patch_setup [get_property [lindex [find_timing_paths -through $patch_outputs -path_delay max -corner ss] 0] slack]
+set patch_hold [get_property [lindex [find_timing_paths -through $patch_outputs -path_delay min -corner ff] 0] slack]
+set summary [open $out/summary.rpt a]
+puts $summary [format "patch paths: setup %.3f ns at ss, hold %.3f ns at ff" $patch_setup $patch_hold]
+close $summary
 
 # FAILURES
 if {$markers > 0} {
