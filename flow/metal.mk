@@ -109,3 +109,15 @@ equivalence-revisions: metal east-metal
 .PHONY: four-state-metal
 four-state-metal: metal-src
 	$(MAKE) four-state bench-four-state DESIGN_JSON=$(METAL_DESIGN) FAULT_RTL=$(METAL_SRC)/rtl
+
+# PICTURES
+# The patch's nets over the logic region, every other wire hidden; committed.
+PICTURE_MARKED = QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit -no_init -threads $(THREADS)
+.PHONY: metal-picture
+metal-picture: $(MOS)/metal_final/mos.gds $(EAST)/metal_final/mos.gds
+	$(STAGE_ENV) PICTURE_DEF=$(MOS)/metal_final/mos.def PICTURE_FILE=doc/pictures/metal_patch.png PICTURE_RESOLUTION=1.0 \
+	  PICTURE_NETS="metal_* $$(sed -n 's/^spaced: \([^,]*\),.*/\1/p' $(MOS)/metal/patch.rpt)" PICTURE_AREA="680 0 1300 1006" \
+	  $(PICTURE_MARKED) flow/picture.tcl > $(MOS)/metal_picture.log 2>&1
+	$(STAGE_ENV) PICTURE_DEF=$(EAST)/metal_final/mos.def PICTURE_FILE=doc/pictures/east_metal_patch.png PICTURE_RESOLUTION=1.0 \
+	  PICTURE_NETS="metal_* $$(sed -n 's/^spaced: \([^,]*\),.*/\1/p' $(EAST)/metal/patch.rpt)" PICTURE_AREA="680 0 1300 1006" \
+	  $(PICTURE_MARKED) flow/picture.tcl > $(EAST)/metal_picture.log 2>&1

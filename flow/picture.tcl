@@ -9,4 +9,16 @@ set resolution 1.5
 if {[info exists ::env(PICTURE_RESOLUTION)]} {
   set resolution $::env(PICTURE_RESOLUTION)
 }
-save_image -resolution $resolution $::env(PICTURE_FILE)
+# nets to mark, by name pattern, over the cells with every other wire hidden
+if {[info exists ::env(PICTURE_NETS)]} {
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Layers/met5" visible false
+  foreach pattern $::env(PICTURE_NETS) {
+    select -type Net -name $pattern -highlight 0
+  }
+}
+set area {}
+if {[info exists ::env(PICTURE_AREA)]} {
+  set area [list -area $::env(PICTURE_AREA)]
+}
+save_image -resolution $resolution {*}$area $::env(PICTURE_FILE)
