@@ -170,3 +170,77 @@ rows for R10 and S3 rest on the first whole sign-off run
        active set at a frame event after a commit; each detection keeps the
        set it took at its first beat.
      - bench runs ``test=collisions`` and ``test=scenes``
+
+Change plan of release 1.3
+--------------------------
+
+The change plan of the metal revision (MAX_SOURCES on the spare cells) was
+read against the specification by reading only, with a short simulation of
+the patched streamer of that plan, for failures at reset, in scan shift, at
+a commit and with a result in flight. The plan then placed the limit in the
+streamer at header time. The rows give what was found and what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - M1
+     - The bench has no patch: the release 1.2 bench expects ID 0x4D4F5301
+       and SLVERR at 0x024, and no run sets MAX_SOURCES below 7, so a
+       mutant that bypasses the limit survives.
+     - medium
+     - A bench patch in ``eco/max_sources/`` with the new identity, 0x024
+       mapped, results checked against the limit, and a run of its own.
+     - bench run ``test=limits`` on the patched RTL and netlists
+       (sign-off ``bench``, ``gatesim``, ``mutants``)
+   * - M2
+     - Limited at header time, results already scored with one set and
+       queued behind back-pressure go out with a limit written for a later
+       frame, and software has no point at which it can place the write.
+     - medium
+     - The limit is applied where a detection's count is recorded at the end
+       of its scoring, so a queued result keeps the count it was scored
+       with. A write before a detection's last beat always applies to it.
+       (The move was also needed for timing; see the plan's Metal revision
+       1.3.)
+     - bench run ``test=limits`` (writes while results are queued and sent,
+       and the exact meeting with the record write)
+   * - M3
+     - The nearest leaf of the register-port reset tree already drives 16
+       pins, the tree's limit, and three more would go on a dont_touch net
+       that repair never looks at.
+     - low
+     - The mapping takes the nearest leaves that stay within 16 pins (in
+       the base two leaves, 101 and 137 um from the island).
+     - ``make reset-report`` on both patched layouts (run record
+       ``release_1_3``)
+   * - M4
+     - A register-port reset reaches the header count and the streamer's
+       held limit only through the flops' clear arcs, which the timer does
+       not time, so a header and its beats could disagree.
+     - low
+     - With the limit applied at the record write, header and beats read one
+       record, so they agree whatever the clear's timing. The clear-arc path
+       into the record's data pins is not timed (listed in the release
+       notes).
+     - bench run ``test=limits`` (register-port reset at the record write)
+   * - M5
+     - The interface document keeps the release 1.2 text: no 0x024, the old
+       identity, the old meaning of the header count, nothing on MAX_SOURCES
+       under either reset or in the table of requests that meet.
+     - low
+     - The interface document gives MAX_SOURCES, the new identity, the rule
+       of the record write, both resets and the meeting rows.
+     - bench run ``test=limits``, written from that text
+
+Also read and found sound: the write strobe lasts the one core cycle that
+ends at the edge where BVALID rises; a write cut by the register-port reset
+is lost; the spare flops keep their scan data and enable pins and the chains
+keep their length and order; all used flops hang on leaves of the
+free-running clock tree; the read path keeps 4.95 ns of setup slack for the
+word-9 and identity terms.

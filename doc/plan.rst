@@ -437,6 +437,93 @@ route). The cut removes no island. The five columns move 27.6, 55.2, 82.8,
 110.4 and 138.0 um west, and no logic cell of the reduced revision is then
 further than 171 um from an island.
 
+Metal revision 1.3
+------------------
+
+Release 1.3 adds the MAX_SOURCES register, which lets software limit the
+source count of the results, and changes the identity's revision field. Its
+base layers are those of release 1.2, whose masks are taken as cut, so the
+change is made in metal and vias only, on the spare cells, in both
+revisions. The release 1.2 sources stay as they are and rebuild the
+release 1.2 layouts. The change to the RTL and to the testbench is a patch
+in ``eco/max_sources/`` that ``make metal-src`` applies to a copy in
+``build/metal/src/``, and the copy is what the sign-off configurations
+name. Its interface is in the interface document.
+
+The RTL states what the metal builds. The limit is held in three spare
+scan flops with asynchronous reset of the register island (sdfrtp), on the
+free-running ``clk``, reset by the register-port tree and written by the
+register port's one-core-cycle write strobe. The flops clear to zero, so
+they hold the field's complement and read back 7 after reset. The limit is
+applied where a detection's count is recorded in its slot, as the lesser
+of the limit and the scored count. A first plan applied it in the streamer
+at header time. The slot's count enters the streamer with 2.2 ns of setup
+slack on its way to the beat logic, and the compare, the select and the
+wire to the islands took 6 to 8 ns there (setup -4.2 to -5.6 ns at the
+patch stage), so the limit moved to the record write, whose path has
+10.6 ns of slack. That also keeps a result's count with the settings it was
+scored with, and header and beats read one record.
+
+Flow
+~~~~
+
+``make metal`` and ``make east-metal`` run three steps on each revision.
+
+* The start. The revision's release 1.2 final DEF and netlist, rebuilt from
+  the committed sources, must hash the same as release 1.2's own
+  (``eco/max_sources/release_1_2.sha256``, from a build of ``dda40e2`` at 8
+  threads), or the target stops.
+* The mapping (``scripts/metal_patch.py``). ``eco/max_sources/change.py``
+  describes the change in terms of the release 1.2 design: anchors, which
+  are functions of named registers and ports (the read address decoded to
+  word 9, the write index, the write fire, the old data cone of a response
+  register), the gates of the new logic by kind, the registers whose data
+  pins move to the new cones, and cuts, nets whose loads move to a new net.
+  The script finds the net of the routed netlist that computes each anchor,
+  or its complement, by simulating the cones exhaustively (or on 8,192
+  random patterns beyond 16 inputs), preferring strong drivers near the
+  island. It takes spares in the island that the change names, else the
+  free one nearest to the gate's inputs, and writes the edits as a Tcl
+  file for the layout tool with a report of the spares used and left. One
+  description serves both revisions, whose nets differ by name.
+* The patch (``flow/metal.tcl``) applies the edits to the final database,
+  checks that no cell was added, removed, moved or resized, and routes
+  again only the nets whose pins changed, with an incremental global route
+  and the detailed router. An antenna is mended by a layer jump, and the
+  diode is kept from the router. The final stage then writes the hand-off
+  views of the patched layout (``metal_final``).
+
+Of the patch's 45 spares in the base (46 in the reduced revision), the
+register island gives 28: the three flops, the decode of word 9 on the
+read and the write side, the read data and response terms of words 0 and 9
+and the next-state logic. The compare and select of the count (14 cells)
+sit in the scoring unit's register island, about 200 um from the slot
+records, and three or four nand2 and inverters come from the gate islands
+g02, g04 and g13. What is left for a
+later change is in the run record. The register-port reset of the three
+flops comes from the nearest leaves of that tree that stay within its 16
+pins.
+
+The noise bound of the reset and clock trees (see Reset distribution)
+found bank 0's SRAM clock in the base over its input's margin. The patch
+routes it again with twice each layer's spacing in both revisions.
+
+Sign-off of the patched layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/mos.toml`` and ``signoff/mos_east.toml`` judge the patched
+layouts, with ``[frozen]`` keeping ``base_layers``, ``pins`` and
+``outline`` against each revision's release 1.2 final DEF, ``equiv``
+against the resynthesised patched RTL (``make metal-synth``) and ``rtl``
+against the patched RTL. The reduced revision's relation to the base after
+the patch, the same logic and the same pin order, rests on the project's
+own checks: ``make equivalence-revisions`` proves the reduced revision's
+patched netlist equal to the base's (antenna diodes left out of both, since
+the revisions place them differently), and the pin comparison of the
+hand-off runs as before. ``make equivalence-metal`` and
+``make equivalence-east-metal`` prove each patched netlist against the
+patched RTL.
+
 Power grid
 ----------
 
@@ -541,6 +628,28 @@ repair the report went, but repair hung 22 buffers on the core tree (up to
 15 levels to a pin, 3.25 ns of spread), which is what the tree replaces, so
 the nets stay dont_touch. No noise analysis after routing was run, and the
 item is open (release note).
+
+Crosstalk noise
+~~~~~~~~~~~~~~~
+
+``make noise`` and ``make east-noise`` bound the crosstalk glitch on every
+net of both reset trees, on the synchronisers' outputs and the tree roots,
+and on every clock net above the leaves, on the final layout extracted with
+its coupling kept (run record ``noise_1_2``). Each victim is taken as its
+RC network held by its driver's Liberty output resistance, the weaker of ff
+and ss. Every aggressor is a full-supply ramp in its fastest transition at
+ff. The glitch at each receiver is judged against the noise margin of its
+first stage, the smallest of the kit's CCS noise views and of DC sweeps in
+the simulator at every process corner. The reset nets are high in
+operation, so the main case is a net held high while its neighbours fall.
+Both trees pass in both revisions. The core tree's worst net reaches 0.316
+of the supply in the base and 0.298 in the reduced revision, against a
+margin of 0.426. The trunk that the router named,
+``reset_tree_core_level3_net49``, reaches 0.268, so the trees stay as they
+are. The same run found bank 0's SRAM clock in the base at 0.343 against its
+input's 0.306, because of the met3 address and data wires beside it. The
+metal patch of release 1.3 routes it again with twice the spacing, which
+brings it to 0.258 (run record ``release_1_3``).
 
 Timing plan
 -----------
