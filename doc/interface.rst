@@ -100,8 +100,9 @@ Result stream
 A result is a header beat, four eigenvalue beats and four beats for each of
 the ``k`` signal eigenvectors, ``5 + 4 k`` beats in all, with ``res_last`` on
 the final one. ``k`` is the source count that scoring selects, limited by the
-MAX_SOURCES register: ``k = min(selected count, MAX_SOURCES)``. With
-MAX_SOURCES at 0 a result is the header and the four eigenvalue beats.
+MAX_SOURCES register as it stands when the detection's scoring ends:
+``k = min(selected count, MAX_SOURCES)``. With MAX_SOURCES at 0 a result is
+the header and the four eigenvalue beats.
 
 Header beat:
 
@@ -202,14 +203,31 @@ MAX_SOURCES limits the source count of every result (see "Result stream").
 It is not part of the shadow set and needs no commit. Only WSTRB[0] applies
 to it, so a write with WSTRB[0] low leaves it unchanged.
 
-A write of MAX_SOURCES takes effect at the AXI4-Lite edge that closes it on
-the register port, which is the edge at which BVALID rises for it. A header
-is presented at the core edge after which ``res_valid`` is first high with
-that header on ``res_data``. A result whose header is presented at a later
-core edge than the write carries the new limit. A result whose header was
-presented at the write's edge or before is sent whole with the limit that it
-started with, also while ``res_ready`` holds it, so a write never changes a
-result in flight.
+The limit is applied once per detection, when its scoring ends. Its count is
+recorded in its slot at a core edge R as ``min(selected count, MAX_SOURCES)``,
+with MAX_SOURCES as it stands in the core cycle that ends at R. A write of
+MAX_SOURCES takes effect at the AXI4-Lite edge at which its BVALID rises (E).
+It applies to the detection if E is at or before R - 1, and not if E is at
+R or later.
+
+R is not seen at the ports. A header is presented at the core edge after
+which ``res_valid`` is first high with that header on ``res_data``. With the
+block idle (the streamer idle, no result waiting and ``res_ready`` high) a
+detection's header is presented 2 core cycles after R. In that case a write
+whose BVALID rises 3 or more core edges before the header edge applies, and
+one that rises 2 edges before it or later does not.
+
+A result that waits behind others, or is held by ``res_ready``, keeps the
+count recorded when its scoring ended, whatever is written while it waits or
+is sent. A write therefore never changes a result that is waiting or in
+flight, and the header count always agrees with the beats that follow.
+
+Scoring ends long after the detection's last snapshot beat. In the idle block
+we measured R at 6,645 to 6,648 core cycles after the edge that takes the
+last beat. To set the limit for a detection, software writes MAX_SOURCES so
+that its BVALID rises before the edge that takes the detection's last beat,
+and does not write it again until that detection's header has been
+presented.
 
 ROT_MAX holds the largest number of core cycles of any rotation since the
 core reset ended or the register was last written, from the pivot read to the
@@ -235,8 +253,11 @@ first beat of a detection in the cycle of a   the detection takes the set that w
 frame event that applies a commit             before the event
 ROT_MAX write in the cycle a rotation ends    the register is cleared, and that rotation is
                                               not counted
-MAX_SOURCES write taking effect at the core   that result keeps the old limit, and the next
-edge at which a result header is presented    result takes the new one
+MAX_SOURCES write taking effect at the edge   the detection is recorded with the new limit
+R - 1, where R is the edge that records a
+detection's count
+MAX_SOURCES write taking effect at the edge   the detection is recorded with the old limit,
+R that records a detection's count            and detections scored later take the new one
 counter increment and read in one cycle       the read returns the value from before
 bank requests from ingest, result write-back, served by fixed priority in that order,
 smoothing reads and the streamer on one bank  one a cycle; the others wait
@@ -272,9 +293,10 @@ port accepts no address or data and presents no response, and ``irq`` is low.
 A transfer cut by the reset is lost. The core goes on, and detections in flight
 are scored with the default settings. The minimum length of ``axi_rst_n``
 is 4 AXI4-Lite cycles (8 core cycles with ``axi_clk_en`` running).
-MAX_SOURCES returns to 7 at the edge at which the reset acts, and results
-follow that edge as they follow a write: a header presented after it carries
-the limit 7, and a result already presented keeps its limit.
+MAX_SOURCES returns to 7 at the edge at which the reset acts, and that edge
+counts as a write's E does: the detection whose count is recorded at R takes
+7 if the reset acts at R - 1 or before, and its old limit if it acts at R or
+later.
 
 With ``test_mode`` high both synchronisers are bypassed and the AXI4-Lite
 clock gate is held open.
