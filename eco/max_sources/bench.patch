@@ -48,15 +48,20 @@ diff -u a/tb/mos_tb.sv b/tb/mos_tb.sv
    function automatic bit name_has(input int record, input string text);
      string name = record_name[record];
      for (int i = 0; i + text.len() <= name.len(); i++) begin
-@@ -500,6 +504,7 @@
+@@ -500,8 +504,12 @@
      longint      last_beat_edge;
      bit          found_idle;
      bit          settings_known;
 +    int          limit;
++    longint      scored_by;
    } expect_t;
  
++  localparam longint NEVER = 64'h7FFF_FFFF_FFFF;
++  longint   last_detection_edge = -1;
    expect_t  expect_queue [$];
-@@ -513,6 +518,7 @@
+   expect_t  current_result;
+   int       result_beat = 0;
+@@ -513,6 +521,7 @@
    int       results_lost = 0;
    longint   last_result_edge = -100;
    longint   header_edges [$];
@@ -64,7 +69,7 @@ diff -u a/tb/mos_tb.sv b/tb/mos_tb.sv
    int       result_parity [2] = '{0, 0};
    int       header_parity [2] = '{0, 0};
    longint   last_frame_edge = 0;
-@@ -560,6 +566,25 @@
+@@ -560,6 +569,30 @@
    int      reads_cut = 0;
    longint  write_taken_edge = 0;
    longint  read_taken_edge = 0;
@@ -72,14 +77,19 @@ diff -u a/tb/mos_tb.sv b/tb/mos_tb.sv
 +  logic [31:0] write_data;
 +  logic [3:0]  write_strobe;
 +
-+  // MAX_SOURCES as the register holds it after each core edge. A write acts
-+  // at the AXI4-Lite edge at which its BVALID rises, which the monitor learns
-+  // at the next AXI4-Lite edge. A header presented at edge P takes the value
-+  // after edge P - 1, and the monitor sees that header first in the samples
-+  // of edge P + 1.
++  // MAX_SOURCES history
++  // A write acts at the AXI4-Lite edge at which its BVALID rises, which the
++  // monitor learns at the next AXI4-Lite edge. A detection takes the value
++  // after edge R - 1, where R is the edge that records its count, and its
++  // header is presented at R + SCORE_TO_HEADER at the earliest. The bench
++  // cannot see R, so a change between a detection's last beat and the
++  // latest R it can have fails, unless a test has planned the header in an
++  // idle block, where R is exactly that many edges before it.
++  localparam int SCORE_TO_HEADER = 2;
 +  int      max_sources = MAX_SOURCES_RESET;
-+  int      max_sources_lagged = MAX_SOURCES_RESET;
-+  int      header_limit = MAX_SOURCES_RESET;
++  longint  limit_change_edges [$];
++  int      limit_change_values [$];
++  bit      header_planned = 1'b0;
 +  bit      limit_write_open = 1'b0;
 +  bit      limit_write_applies = 1'b0;
 +  int      limit_write_value = 0;
@@ -90,10 +100,39 @@ diff -u a/tb/mos_tb.sv b/tb/mos_tb.sv
  
    // irq watch
    bit      irq_watch = 1'b0;
-@@ -572,10 +597,16 @@
+@@ -572,10 +605,45 @@
    bit          previous_res_waiting = 1'b0;
    logic [64:0] previous_res = '0;
  
++  task automatic note_limit(input longint change_edge, input int value);
++    if (value == max_sources) return;
++    max_sources = value;
++    limit_change_edges.push_back(change_edge);
++    limit_change_values.push_back(value);
++  endtask
++
++  function automatic int limit_after(input longint after_edge);
++    int value = MAX_SOURCES_RESET;
++    foreach (limit_change_edges[i]) if (limit_change_edges[i] <= after_edge) value = limit_change_values[i];
++    return value;
++  endfunction
++
++  // limit of a detection whose header is presented at edge presented
++  task automatic detection_limit(input expect_t entry, input longint presented, output int limit);
++    longint latest = presented - SCORE_TO_HEADER;
++    if (entry.scored_by < latest) latest = entry.scored_by;
++    if (!header_planned) begin
++      foreach (limit_change_edges[i]) begin
++        if (limit_change_edges[i] > entry.last_beat_edge && limit_change_edges[i] < latest) begin
++          fail($sformatf("MAX_SOURCES changed at edge %0d while tag %h was scored", limit_change_edges[i],
++                         entry.tag));
++        end
++      end
++    end
++    header_planned = 1'b0;
++    limit = limit_after(latest - 1);
++  endtask
++
 +  function automatic int sent_count(input expect_t entry);
 +    int count = int'(result_word[entry.record * 64][19:16]);
 +    return count < entry.limit ? count : entry.limit;
@@ -107,15 +146,17 @@ diff -u a/tb/mos_tb.sv b/tb/mos_tb.sv
        word[63:56] = 8'(results_since_reset);
      end
      return word;
-@@ -638,6 +669,7 @@
+@@ -638,6 +706,9 @@
        entry.last_beat_edge = edge_number;
        entry.found_idle = frame_idle;
        entry.settings_known = frame_settings_known;
 +      entry.limit = MAX_SOURCES_RESET;
++      entry.scored_by = NEVER;
++      last_detection_edge = edge_number;
        expect_queue.push_back(entry);
        detections_good++;
        frame_beats = 0;
-@@ -660,7 +692,7 @@
+@@ -660,7 +731,7 @@
        if (!current_result.settings_known) begin
          fail($sformatf("bench sent record %0d with settings it cannot predict", current_result.record));
        end
@@ -124,25 +165,20 @@ diff -u a/tb/mos_tb.sv b/tb/mos_tb.sv
      end
      want = expected_beat(current_result, result_beat);
      if (s_res_data !== want) begin
-@@ -701,6 +733,17 @@
+@@ -701,6 +772,12 @@
      bit core_reset_acts;
      bit port_reset_acts = 1'b0;
  
 +    if (checks_on && limit_write_open && s_axi_edge && s_bvalid && !port_in_reset) begin
 +      limit_write_open = 1'b0;
 +      limit_write_edge = last_axi_edge;
-+      if (limit_write_applies) begin
-+        max_sources = limit_write_value;
-+        max_sources_lagged = limit_write_value;
-+      end
++      if (limit_write_applies) note_limit(last_axi_edge, limit_write_value);
 +    end
-+    header_limit = max_sources_lagged;
-+    max_sources_lagged = max_sources;
 +
      // reset synchronisers
      core_sync = {core_sync[0], s_rst_n};
      core_in_reset = !core_sync[1];
-@@ -720,6 +763,7 @@
+@@ -720,6 +797,7 @@
      end
      previous_axi_outputs = s_axi_outputs;
      previous_axi_edge = s_axi_edge;
@@ -150,26 +186,26 @@ diff -u a/tb/mos_tb.sv b/tb/mos_tb.sv
      previous_irq = s_irq;
      if (s_frame_sync && !previous_frame_sync) last_frame_edge = edge_number;
      previous_frame_sync = s_frame_sync;
-@@ -731,6 +775,9 @@
+@@ -731,6 +809,9 @@
      if (port_reset_acts) begin
        port_resets++;
        axi_epoch++;
-+      max_sources = MAX_SOURCES_RESET;
++      note_limit(edge_number, MAX_SOURCES_RESET);
 +      port_reset_edge = edge_number;
 +      limit_write_open = 1'b0;
        // a transfer cut by the reset gets no response
        if (write_address_taken) writes_cut++;
        if (read_address_taken) reads_cut++;
-@@ -777,6 +824,8 @@
+@@ -777,6 +858,8 @@
        header_seen = 1'b1;
        if (expect_queue.size() == 0) fail($sformatf("result header %h with no detection owed", s_res_data));
        header_edges.push_back(edge_number);
-+      header_limits.push_back(header_limit);
-+      expect_queue[0].limit = header_limit;
++      detection_limit(expect_queue[0], edge_number - 1, expect_queue[0].limit);
++      header_limits.push_back(expect_queue[0].limit);
        if (expect_queue[0].found_idle) begin
          int latency = int'(edge_number - expect_queue[0].last_beat_edge);
          latency_samples++;
-@@ -827,13 +876,24 @@
+@@ -827,13 +910,24 @@
      if (aw_moves) begin
        if (write_address_taken) fail("second write address taken before the B response");
        write_address_taken = 1'b1;
@@ -195,7 +231,7 @@ diff -u a/tb/mos_tb.sv b/tb/mos_tb.sv
      if (b_moves) begin
        write_address_taken = 1'b0;
        write_data_taken = 1'b0;
-@@ -1521,7 +1581,7 @@
+@@ -1521,7 +1615,7 @@
      logic [31:0] value;
      logic [1:0] response;
      bit lost;
@@ -204,7 +240,7 @@ diff -u a/tb/mos_tb.sv b/tb/mos_tb.sv
      start_bench(1'b1);
  
      // identity and reset values
-@@ -1535,6 +1595,7 @@
+@@ -1535,6 +1629,7 @@
      expect_register(ADDR_ROT_MAX, 32'h0);
      expect_register(ADDR_COUNTS, 32'h0);
      expect_register(ADDR_ACTIVE_CONFIG, CONFIG_RESET);
@@ -212,18 +248,16 @@ diff -u a/tb/mos_tb.sv b/tb/mos_tb.sv
      for (int k = 0; k < 8; k++) begin
        expect_register(ADDR_OFFSET + 12'(4 * k), 32'h0);
        expect_register(ADDR_ACTIVE_OFFSET + 12'(4 * k), 32'h0);
-@@ -2000,6 +2061,362 @@
+@@ -2000,6 +2095,322 @@
      sends++;
    endtask
  
 +  // RUN: LIMITS
 +  // The seven-source records are loaded after those of index.txt, so that no
 +  // other run sees them.
-+  localparam longint NEVER = 64'h7FFF_FFFF_FFFF;
 +  int     limit_first = 0;
 +  int     limit_records = 0;
 +  int     limit_now = MAX_SOURCES_RESET;
-+  int     header_delay = -1;
 +  int     response_delay = -1;
 +  string  limit_files [2] = '{"/limits_detections.hex", "/limits_results.hex"};
 +
@@ -267,14 +301,6 @@ diff -u a/tb/mos_tb.sv b/tb/mos_tb.sv
 +    return header_limits[header_limits.size() - 1];
 +  endfunction
 +
-+  task automatic wait_last_beat_held();
-+    longint deadline = cycle + 60000;
-+    while (!(res_valid && res_last)) begin
-+      wait_cycles(1);
-+      if (cycle > deadline) fail("no last beat held");
-+    end
-+  endtask
-+
 +  // The solver is idle for four reads 100 cycles apart, so every detection
 +  // sent is scored and written back, and only the streamer still works.
 +  task automatic wait_solved();
@@ -290,108 +316,84 @@ diff -u a/tb/mos_tb.sv b/tb/mos_tb.sv
 +    end
 +  endtask
 +
-+  // Cycles from a held last beat taken to the next header seen, with that
-+  // result waiting in its slot.
-+  task automatic measure_header_delay();
-+    int headers = header_edges.size();
-+    longint release_edge;
-+    wait_last_beat_held();
-+    release_edge = cycle + 2;
-+    sink_release_edge = release_edge;
-+    while (header_edges.size() == headers) wait_cycles(1);
-+    sink_release_edge = NEVER;
-+    if (last_result_edge != release_edge) fail("held last beat not taken at its release");
-+    header_delay = int'(header_edges[headers] - release_edge);
-+    if (last_header_limit() != limit_now) fail("limit of the calibration header");
-+    $display("next header seen %0d cycles after the last beat", header_delay);
++  // Every detection whose last beat has been taken is scored from here on.
++  task automatic mark_scored();
++    wait_solved();
++    foreach (expect_queue[i]) if (expect_queue[i].scored_by == NEVER) expect_queue[i].scored_by = cycle;
 +  endtask
 +
-+  // The next header is presented offset cycles before the edge of a
-+  // MAX_SOURCES write (offset = write edge - header edge).
-+  task automatic write_against_header(input int offset, input int value);
++  // Cycles from the start of a send in an idle block to the detection's last
++  // beat, and from that beat to its header. The block is deterministic from
++  // the same idle state, so both repeat for the same record.
++  longint lead_cycles = -1;
++  longint last_to_header = -1;
++
++  task automatic calibrate(input int record);
 +    longint start;
-+    longint write_edge;
-+    longint release_edge;
-+    int     waits = 3;
-+    int     headers;
-+    int     old_limit = limit_now;
-+    int     want;
-+    logic [1:0] response;
-+    bit lost;
-+    wait_last_beat_held();
-+    wait_axi_edge();
-+    start = cycle;
-+    while (2 * waits + write_latency + response_delay - offset + 1 - header_delay < 3) waits++;
-+    write_edge = start + 2 * waits + write_latency + response_delay;
-+    release_edge = write_edge - offset + 1 - header_delay;
-+    headers = header_edges.size();
-+    sink_release_edge = release_edge;
-+    fork
-+      begin
-+        repeat (waits - 1) wait_axi_edge();
-+        axi_write_timed(ADDR_MAX_SOURCES, 32'(value), 4'hF, response, lost, 0, 0, 1'b1);
-+      end
-+      begin
-+        while (header_edges.size() == headers) wait_cycles(1);
-+        sink_release_edge = NEVER;
-+      end
-+    join
-+    if (lost || response !== OKAY) fail("MAX_SOURCES write against a header failed");
-+    limit_now = value;
-+    if (limit_write_edge != write_edge) fail("MAX_SOURCES write not answered at its planned edge");
-+    if (last_result_edge != release_edge) fail("held last beat not taken at its planned edge");
-+    if (header_edges[headers] - 1 != write_edge - offset) fail("header not presented at its planned edge");
-+    want = offset < 0 ? value : old_limit;
-+    $display("MAX_SOURCES %0d to %0d acting %0d cycles after a header: the header takes %0d", old_limit,
-+             value, offset, last_header_limit());
-+    if (last_header_limit() != want) fail("limit model and plan disagree at the meeting");
-+  endtask
-+
-+  // The same meeting with the register port's reset: offset = reset edge -
-+  // header edge. The reset acts at the second AXI4-Lite edge after it falls.
-+  task automatic port_reset_against_header(input int offset);
-+    longint start;
-+    longint reset_edge;
-+    longint release_edge;
-+    int     waits = 2;
-+    int     headers;
-+    int     old_limit = limit_now;
-+    wait_last_beat_held();
-+    wait_axi_edge();
-+    start = cycle;
-+    while (2 * waits - offset + 1 - header_delay < 3) waits++;
-+    reset_edge = start + 2 * waits;
-+    release_edge = reset_edge - offset + 1 - header_delay;
-+    headers = header_edges.size();
-+    sink_release_edge = release_edge;
-+    fork
-+      begin
-+        while (cycle < reset_edge - 4) wait_cycles(1);
-+        pulse_port_reset(8);
-+      end
-+      begin
-+        while (header_edges.size() == headers) wait_cycles(1);
-+        sink_release_edge = NEVER;
-+      end
-+    join
-+    note_port_reset();
-+    limit_now = MAX_SOURCES_RESET;
-+    if (port_reset_edge != reset_edge) fail("register port reset not at its planned edge");
-+    if (last_result_edge != release_edge) fail("held last beat not taken at its planned edge");
-+    if (header_edges[headers] - 1 != reset_edge - offset) fail("header not presented at its planned edge");
-+    $display("register port reset %0d cycles after a header with MAX_SOURCES %0d: the header takes %0d",
-+             offset, old_limit, last_header_limit());
-+    if (last_header_limit() != (offset < 0 ? MAX_SOURCES_RESET : old_limit)) begin
-+      fail("limit model and plan disagree at the reset");
-+    end
-+  endtask
-+
-+  task automatic release_tail();
-+    wait_last_beat_held();
-+    sink_release_edge = cycle + 2;
++    int     headers = header_edges.size();
 +    wait_quiet();
-+    sink_release_edge = NEVER;
-+    if (last_header_limit() != limit_now) fail("result after the meetings did not take the last limit");
++    wait_axi_edge();
++    start = cycle;
++    send_record(record);
++    while (header_edges.size() == headers) wait_cycles(1);
++    lead_cycles = last_detection_edge - start;
++    last_to_header = header_edges[headers] - 1 - last_detection_edge;
++    wait_quiet();
++    $display("idle block: last beat %0d cycles after the send, header presented %0d cycles after it",
++             lead_cycles, last_to_header);
++  endtask
++
++  // Send the record again in the idle block and let a MAX_SOURCES write
++  // (reset = 0) or the register port's reset (reset = 1) act at edge
++  // R + offset, where R records the detection's count. Only offset -1 may
++  // change the header's count.
++  task automatic meet_score(input int record, input int offset, input bit reset, input int value);
++    longint start;
++    longint score_edge;
++    longint act_edge;
++    int     shift;
++    int     waits;
++    int     headers = header_edges.size();
++    int     old_limit = limit_now;
++    int     new_limit = reset ? MAX_SOURCES_RESET : value;
++    logic [1:0] response;
++    bit     lost;
++    wait_quiet();
++    wait_axi_edge();
++    shift = int'((lead_cycles + last_to_header - SCORE_TO_HEADER + offset) % 2);
++    if (shift != 0) wait_cycles(1);
++    start = cycle;
++    header_planned = 1'b1;
++    send_record(record);
++    while (last_detection_edge < start) wait_cycles(1);
++    if (last_detection_edge != start + lead_cycles) fail("detection not sent as calibrated");
++    score_edge = last_detection_edge + last_to_header - SCORE_TO_HEADER;
++    act_edge = score_edge + offset;
++    if (reset) begin
++      while (cycle < act_edge - 4) wait_cycles(1);
++      pulse_port_reset(8);
++    end else begin
++      while (cycle < act_edge - write_latency - response_delay - 8) wait_cycles(1);
++      wait_axi_edge();
++      waits = int'(act_edge - cycle - write_latency - response_delay) / 2;
++      repeat (waits - 1) wait_axi_edge();
++      axi_write_timed(ADDR_MAX_SOURCES, 32'(value), 4'hF, response, lost, 0, 0, 1'b1);
++      if (lost || response !== OKAY) fail("MAX_SOURCES write against a scoring end failed");
++    end
++    while (header_edges.size() == headers) wait_cycles(1);
++    if (reset) begin
++      note_port_reset();
++      if (port_reset_edge != act_edge) fail("register port reset not at its planned edge");
++    end else begin
++      if (limit_write_edge != act_edge) fail("MAX_SOURCES write not answered at its planned edge");
++    end
++    limit_now = new_limit;
++    if (header_edges[headers] - 1 != last_detection_edge + last_to_header) fail("header not presented as calibrated");
++    $display("MAX_SOURCES %0d to %0d by %0s at R %0s %0d, header at R + %0d: count %0d", old_limit, new_limit,
++             reset ? "port reset" : "write", offset < 0 ? "-" : "+", offset < 0 ? -offset : offset,
++             SCORE_TO_HEADER, last_header_limit());
++    if (last_header_limit() != (offset < 0 ? new_limit : old_limit)) fail("limit model and plan disagree at the meeting");
++    wait_quiet();
 +  endtask
 +
 +  task automatic run_limits();
@@ -476,52 +478,40 @@ diff -u a/tb/mos_tb.sv b/tb/mos_tb.sv
 +    expect_register(ADDR_MAX_SOURCES, MAX_SOURCES_RESET);
 +    limit_now = MAX_SOURCES_RESET;
 +
-+    // register port reset against a header: default-settings records of two
-+    // or more sources limited to one, and the reset one cycle before, at and
-+    // one cycle after the header
-+    foreach (default_group[i]) if (record_count[default_group[i]] >= 2) deep.push_back(default_group[i]);
-+    if (deep.size() == 0) fail("no default-settings record with two sources");
-+    sink_mode = SINK_HOLD_LAST;
-+    sink_release_edge = NEVER;
-+    write_limit(1);
-+    for (int n = 0; n < 6; n++) send_record(deep[n % deep.size()]);
-+    wait_solved();
-+    measure_header_delay();
-+    for (int offset = -1; offset <= 1; offset++) begin
-+      if (limit_now != 1) write_limit(1);
-+      port_reset_against_header(offset);
-+    end
-+    release_tail();
-+
-+    // every limit on seven sources, each written while the result before it
-+    // holds its last beat
++    // every limit on seven sources, each written before its detection is
++    // sent and after the one before it is scored, with every result held
++    // until all eight are scored
 +    use_settings(record_settings(limit_first));
++    sink_mode = SINK_HOLD;
 +    base = results_done;
-+    write_limit(order[0]);
-+    for (int n = 0; n < 8; n++) send_record(seven_record(n));
 +    for (int n = 0; n < 8; n++) begin
-+      wait_last_beat_held();
-+      if (n < 7) write_limit(order[n + 1]);
-+      sink_release_edge = cycle + 2;
-+      wait_results(base + n + 1);
-+      sink_release_edge = NEVER;
++      write_limit(order[n]);
++      send_record(seven_record(n));
++      mark_scored();
 +    end
++    write_limit(7);
++    sink_mode = SINK_RANDOM;
++    sink_percent = 60;
++    wait_results(base + 8);
 +    for (int n = 0; n < 8; n++) begin
 +      if (header_limits[header_limits.size() - 8 + n] != order[n]) begin
 +        fail($sformatf("result %0d not limited to %0d", n, order[n]));
 +      end
 +    end
 +
-+    // writes while a result is sent, with random stalls and with res_ready
-+    // held low: each result keeps its limit and the next takes the new one
++    // writes while a result is sent and while res_ready holds it: the result
++    // in flight and the one scored behind it keep 7, a detection sent after
++    // the writes takes the last value
++    wait_quiet();
++    sink_mode = SINK_HOLD;
 +    base = results_done;
-+    write_limit(7);
-+    sink_mode = SINK_RANDOM;
-+    sink_percent = 40;
-+    for (int n = 0; n < 3; n++) send_record(seven_record(n));
 +    begin
 +      int headers = header_edges.size();
 +      longint presented;
++      for (int n = 0; n < 2; n++) send_record(seven_record(n));
++      mark_scored();
++      sink_mode = SINK_RANDOM;
++      sink_percent = 40;
 +      while (!(header_edges.size() == headers + 1 && result_beat >= 6)) wait_cycles(1);
 +      presented = header_edges[headers] - 1;
 +      write_limit(2);
@@ -538,25 +528,31 @@ diff -u a/tb/mos_tb.sv b/tb/mos_tb.sv
 +      if (limit_write_edge <= presented || limit_write_edge >= last_result_edge) begin
 +        fail("write not within the held result");
 +      end
++      send_record(seven_record(2));
 +      wait_quiet();
-+      if (header_limits[headers] != 7 || header_limits[headers + 1] != 2 || header_limits[headers + 2] != 5) begin
++      if (header_limits[headers] != 7 || header_limits[headers + 1] != 7 || header_limits[headers + 2] != 5) begin
 +        fail("results across writes in flight not sent with their limits");
 +      end
 +    end
-+
-+    // MAX_SOURCES write one cycle before, at and one cycle after the edge at
-+    // which the next header is presented
-+    sink_mode = SINK_HOLD_LAST;
-+    sink_release_edge = NEVER;
-+    write_limit(6);
-+    for (int n = 0; n < 6; n++) send_record(seven_record(n));
-+    wait_solved();
-+    measure_header_delay();
-+    write_against_header(-1, 1);
-+    write_against_header(0, 4);
-+    write_against_header(1, 0);
-+    release_tail();
 +    sink_mode = SINK_ALWAYS;
++
++    // MAX_SOURCES write acting at R - 1, R and R + 1 in an idle block
++    calibrate(seven_record(0));
++    write_limit(6);
++    meet_score(seven_record(0), -1, 1'b0, 1);
++    meet_score(seven_record(0), 0, 1'b0, 4);
++    meet_score(seven_record(0), 1, 1'b0, 0);
++
++    // the register port's reset acting at R - 1, R and R + 1, on a
++    // default-settings record of two or more sources limited to one
++    foreach (default_group[i]) if (record_count[default_group[i]] >= 2) deep.push_back(default_group[i]);
++    if (deep.size() == 0) fail("no default-settings record with two sources");
++    use_settings(DEFAULT_SETTINGS);
++    calibrate(deep[0]);
++    for (int offset = -1; offset <= 1; offset++) begin
++      write_limit(1);
++      meet_score(deep[0], offset, 1'b1, 0);
++    end
 +
 +    // the core reset keeps MAX_SOURCES
 +    write_limit(4);
@@ -575,7 +571,7 @@ diff -u a/tb/mos_tb.sv b/tb/mos_tb.sv
    // END OF RUN
    task automatic finish_run();
      wait_quiet();
-@@ -2037,6 +2454,7 @@
+@@ -2037,6 +2448,7 @@
        "regs": run_regs();
        "interrupts": run_interrupts();
        "collisions": run_collisions();
