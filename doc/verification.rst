@@ -220,6 +220,38 @@ The ``limits`` run also loads ``limits_detections.hex`` and
 detections are scored with offset 7 at ``-2^31``, which selects seven sources,
 so that every limit below 7 drops an eigenvector. No other run sends them.
 
+Release 1.3 limits run
+----------------------
+
+The bench patch of the metal revision adds ``+test=limits``. The monitor
+keeps the history of MAX_SOURCES at core edges (writes at the edge at which
+BVALID rises, the register port's reset at the edge at which it acts) and
+gives each result the value after edge R - 1, where R records the
+detection's count. The bench cannot see R, so it takes the latest edge that
+R can be, the header edge minus 2, or the edge of a STATUS check that showed
+the detection scored if that is earlier. A change between the detection's
+last beat and that edge fails the run, except in a meeting that a test has
+planned in the idle block, where R is exactly the header edge minus 2.
+
+* ID, reset value, read-back of every value through each address alias,
+  WSTRB[0], SLVERR on the unmapped offsets beside it, a write and a read in
+  one AXI4-Lite cycle, and the register port's reset returning 7.
+* Every limit 0 to 7 on seven-source records, each written before its
+  detection is sent and after the one before it is scored, with all eight
+  results held by ``res_ready`` until the last is scored.
+* Two detections scored and held, then a write while the first is sent and
+  one while ``res_ready`` holds the second. Both keep 7, and a detection sent
+  afterwards takes the last value.
+* In the idle block, the last-beat-to-header delay is measured once per
+  record, and the same detection is sent again with a write whose BVALID
+  rises at R - 1, R and R + 1. Only R - 1 changes the header's count. The
+  same is done with the register port's reset, on a default-settings record
+  of two or more sources limited to one.
+* A core reset keeps MAX_SOURCES, and the next result takes it.
+
+The run fails on the release 1.2 RTL and on a variant whose limit is taken
+one core cycle late.
+
 Figures
 -------
 
@@ -268,31 +300,21 @@ own checks are described under the next headings):
 Release 1.3 was run in Verilator on the sources of ``make metal-src``
 (the release 1.2 RTL and bench with every patch in ``eco/max_sources/``), in
 the way the sign-off command builds and runs the bench, once for each entry of
-``eco/max_sources/design.json``. All twelve runs pass. The eleven runs of
-release 1.2 give the same detections, results, core cycles and figures as
-on the release 1.2 sources (``detection_cycles`` 6,510, ``latency_cycles``
-6,717, ``rotation_cycles`` 37), and ``regs`` reads one register more.
-``limits`` takes 161,000 core cycles, about a quarter of what the other
-eleven take together. The sign-off command was also run with
-``--only design,bench`` on a scratch configuration under ``build/`` that
-differs from ``signoff/mos.toml`` only in naming
-``eco/max_sources/design.json``. Both checks passed (15 of 15 bench items),
-and the twelve runs took 16.5 s of simulation, ``limits`` 3.1 s of it,
-against 13.0 s for the eleven runs on the release 1.2 sources in a run of
-``signoff/mos.toml`` on the same loaded machine. A MAX_SOURCES write's
-BVALID rises two core cycles after the edge that takes the last of its
-address and data. ``limits`` fails as it should on these designs:
+``eco/max_sources/design.json``. All twelve runs pass in 16.7 s together
+(``limits`` 2.7 s). The eleven runs of release 1.2 give the same detections,
+results, core cycles and figures as on the release 1.2 sources
+(``detection_cycles`` 6,510, ``latency_cycles`` 6,717, ``rotation_cycles``
+37), and ``regs`` reads one register more. In the idle block the count is
+recorded 6,645 to 6,648 cycles after the last beat, and the header follows
+the record by 2 cycles. ``limits`` fails as it should on these designs:
 
 * The release 1.2 RTL with the bench patch: ``register 000 reads 4d4f5301,
-  expected 4d4f5302``, at the first read. With only the ID changed, the next
-  check fails: ``read of 024 answered 10, expected 00``.
-* The limit taken one core cycle late in the streamer: ``record 20
-  (workload_08) tag 0214 beat 0: got 022a307f00b10214, expected
-  022a307f00b40214`` at the reset one cycle before a header. With the reset
-  trials left out, the write one cycle before a header fails in the same way
-  (``seven_0``, a count of 6 where 1 is due).
-* The beat count not limited while the header is: ``record 13 beat 8 of 9:
-  res_last 0``.
+  expected 4d4f5302``, at the first read.
+* The limit taken one core cycle late before the record: ``record 40
+  (seven_0) tag 0c28 beat 0: got 0c2a307f00b60c28, expected
+  0c2a307f00b10c28``, the write at R - 1.
+* The limit applied in the streamer when a result is sent: ``record 40 beat
+  16 of 17: res_last 0``, a held result changed by a later write.
 
 The four-state bench runs, coverage, mutants and the netlist runs have not
 been run on the release 1.3 sources.
@@ -364,9 +386,13 @@ Limits
   design that applied it at the edge that takes the address and data, one
   AXI4-Lite cycle earlier, would fail the write meeting, but no such design
   was run.
-* The MAX_SOURCES meetings rest on a header delay that the run measures once
-  on an idle streamer. If a design's delay varied, the run would fail on its
-  planned edges rather than pass.
+* The MAX_SOURCES meetings rest on the two cycles from the count record to
+  the header in the idle block, a constant of the bench, and on a delay that
+  the run measures once. If a design's delays varied, the run would fail on
+  its planned edges rather than pass.
+* A planned meeting of a write with the record of a result that waits behind
+  others is not run. Outside the idle-block meetings the bench fails on any
+  change of MAX_SOURCES between a detection's last beat and its record.
 * Writes and resets of MAX_SOURCES are checked against headers only with the
   AXI4-Lite clock running.
 * The write-back meetings (``slots_full`` and the write-back reset) are timed
