@@ -19,6 +19,10 @@ set_global_routing_layer_adjustment met1-met2 0.2
 set_global_routing_layer_adjustment met3-met4 0.05
 set block [ord::get_db_block]
 
+# The router mends an antenna by a layer jump. Its diode repair would add a base cell, so the diode is
+# kept from it.
+set_dont_use sky130_fd_sc_hd__diode_*
+
 # SNAPSHOT
 proc net_pins {net} {
   lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
@@ -97,19 +101,23 @@ if {[llength $metal_spaced] > 0} {
 }
 
 # CHECKS OF THE EDIT
-set moved_cells 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name]} {
-    error "metal: cell $name was added"
+# Run after the edit and again after routing.
+proc check_cells {when} {
+  global block cells_before
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} {
+      error "metal: cell $name was added $when"
+    }
+    if {[dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+      error "metal: cell $name was moved or resized $when"
+    }
   }
-  if {[dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-    error "metal: cell $name was moved or resized"
+  if {[llength [$block getInsts]] != [dict size $cells_before]} {
+    error "metal: cells were removed $when"
   }
 }
-if {[llength [$block getInsts]] != [dict size $cells_before]} {
-  error "metal: cells were removed"
-}
+check_cells "by the patch"
 
 # TOUCHED NETS
 global_route -start_incremental
@@ -131,6 +139,8 @@ puts "metal: [llength $changed_nets] nets routed again"
 # ROUTING
 global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion.rpt
 detailed_route -output_drc $out/drc.rpt -verbose 1
+
+check_cells "in routing"
 
 set markers [router_markers $out/drc.rpt]
 set antenna_nets [check_antennas -report_file $out/antenna.rpt]
