@@ -101,6 +101,16 @@ order. ``make handoff`` builds those of the base revision (below) in
 ``build/mos/handoff/``, and ``make east-handoff`` the same views of the
 reduced revision in ``build/mos_east/handoff/``.
 
+From release 1.3 the views are those of the metal revision: the release 1.2
+final layout of each revision with the MAX_SOURCES patch on its spare cells
+(``build/mos/metal_final`` and ``build/mos_east/metal_final``). Its base
+layers, its pins, its outline and its ports are those of release 1.2, so a
+top level that holds release 1.2 takes release 1.3 by replacing the metal
+and via layers and the netlist, parasitics and timing models. The ID
+register reads 0x4D4F5302 (revision 0x02), and software that does not write
+MAX_SOURCES sees the results of release 1.2. The interface document gives
+the register and the rule of when a write applies.
+
 Hand-off views
 --------------
 
@@ -393,6 +403,22 @@ mos_east    ss_100C_1v60 +0.003 ns ``frame_sync``     -0.226 ns ``s_axi_araddr[4
                          setup                        setup (0.708 ns)
 mos_east    ff_n40C_1v95 +0.001 ns ``snap_data[91]``  -0.086 ns ``s_axi_araddr[6]``  0      PASS
                          hold                         setup (0.216 ns)
+=========== ============ ============================ ============================== ====== ======
+
+Release 1.3's layouts, the metal patch on release 1.2 (the views of the
+working build of commit ``513ba8e``):
+
+=========== ============ ============================ ============================== ====== ======
+revision    corner       most optimistic              most pessimistic (allowed)     faults result
+=========== ============ ============================ ============================== ====== ======
+mos         ss_100C_1v60 +0.005 ns ``snap_data[104]`` -0.211 ns ``s_axi_araddr[10]`` 0      PASS
+                         setup                        hold (0.489 ns)
+mos         ff_n40C_1v95 +0.001 ns ``scan_in[5]``     -0.076 ns ``s_axi_bready``     0      PASS
+                         setup                        setup (0.152 ns)
+mos_east    ss_100C_1v60 +0.003 ns ``snap_data[102]`` -0.298 ns ``s_axi_araddr[6]``  0      PASS
+                         setup                        setup (0.694 ns)
+mos_east    ff_n40C_1v95 +0.001 ns ``snap_tag[3]``    -0.087 ns ``s_axi_araddr[11]`` 0      PASS
+                         setup                        setup (0.223 ns)
 =========== ============ ============================ ============================== ====== ======
 
 Release 1.2's layouts, with the planned reset trees (the views of its
