@@ -49,3 +49,9 @@ reset_trunks_open_mos,2026-12-23,d1bfe66,eco,0.637,0.000,0.092,,0,,working chang
 reset_trunks_open_mos_east,2026-12-23,d1bfe66,eco,0.560,0.000,0.084,,0,,same change on the reduced revision: clk insertion 4.148 ns over the plan's 4.0; rejected
 release_1_2_rerun_mos,2026-12-23,6f1c4ee,sign-off,1.058,0.000,0.092,419,0,593621,whole make signoff THREADS=8 with the release bars on a clean checkout after the flow procedures; 2695 s for both; SIGNOFF PASS 30; clk skew 0.364
 release_1_2_rerun_mos_east,2026-12-23,6f1c4ee,sign-off,1.008,0.000,0.113,14,0,590688,same run: SIGNOFF PASS 31; models 0 faults; clk skew 0.441
+metal_streamer_mos,2026-12-23,4f6ae44,metal (stopped),-5.566,-606.240,0.086,,0,593621,working change: limit in the streamer at header time; 29 slew and cap violations from weak cut drivers to far islands; rejected
+metal_streamer_near_mos,2026-12-23,1841011,metal (stopped),-4.249,-428.053,0.086,,0,593621,working change: the same with spares near their inputs; 14 violations; 6 mux2 needed against 4 in the island; rejected
+metal_record_first_mos,2026-12-23,ba34614,metal (stopped),0.827,0.000,0.086,,0,593621,limit at the slot record write; 9 then 7 then 4 electrical violations as the allocation was mended
+metal_record_mos,2026-12-23,513ba8e,metal,0.818,0.000,0.086,,0,593621,45 spares; 79 nets routed again; patch wire 4820 um; new paths +2.996 setup ss +0.316 hold ff; SRAM clock bank 0 spaced; frozen base_layers PASS
+metal_record_mos_east,2026-12-23,513ba8e,metal,0.800,0.000,0.044,,0,590690,46 spares; 82 nets routed again; patch wire 5278 um; new paths +3.685 setup ss +0.312 hold ff; frozen base_layers PASS
+metal_diode_mos,2026-12-23,8adf652,sign-off frozen (partial),,,,,,,router's antenna repair put a diode in place of a fill cell; frozen base_layers FAIL; diode kept from the router since
