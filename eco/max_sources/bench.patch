@@ -231,7 +231,35 @@ diff -u a/tb/mos_tb.sv b/tb/mos_tb.sv
      if (b_moves) begin
        write_address_taken = 1'b0;
        write_data_taken = 1'b0;
-@@ -1521,7 +1615,7 @@
+@@ -1241,6 +1335,7 @@
+   task automatic run_slots_full();
+     logic [31:0] status;
+     longint first_result_edge;
++    longint twelfth_edge;
+     start_bench(1'b0);
+     sink_mode = SINK_HOLD;
+     for (int n = 0; n < 14; n++) send_record(default_record(n));
+@@ -1248,10 +1343,18 @@
+       wait_cycles(1);
+       if (cycle > 60000) fail("12 detections not taken");
+     end
++    // only a first beat waits for a slot, so the 12th detection, which takes
++    // the last free one, is taken in full with every result held
++    twelfth_edge = last_first_beat_edge;
++    while (beats_accepted < 12 * BEATS) begin
++      wait_cycles(1);
++      if (cycle > twelfth_edge + 4000) fail("12th detection not taken in full behind 11 held slots");
++    end
++    $display("12th detection taken in full %0d cycles after its first beat", last_snap_edge - twelfth_edge);
+     // the 13th first beat must wait while every slot is held
+     wait_cycles(300);
+     if (first_beats_accepted != 12) fail("a 13th detection was taken with all 12 slots in use");
+-    if (!snap_valid || snap_ready) fail("13th first beat not waiting");
++    if (!snap_valid || snap_ready || source_queue[0].beat != 0) fail("13th first beat not waiting");
+     expect_register(ADDR_STATUS, 32'h0000_0C00, 32'h0000_0F01);
+     sink_mode = SINK_RANDOM;
+     sink_percent = 50;
+@@ -1521,7 +1624,7 @@
      logic [31:0] value;
      logic [1:0] response;
      bit lost;
@@ -240,7 +268,7 @@ diff -u a/tb/mos_tb.sv b/tb/mos_tb.sv
      start_bench(1'b1);
  
      // identity and reset values
-@@ -1535,6 +1629,7 @@
+@@ -1535,6 +1638,7 @@
      expect_register(ADDR_ROT_MAX, 32'h0);
      expect_register(ADDR_COUNTS, 32'h0);
      expect_register(ADDR_ACTIVE_CONFIG, CONFIG_RESET);
@@ -248,7 +276,7 @@ diff -u a/tb/mos_tb.sv b/tb/mos_tb.sv
      for (int k = 0; k < 8; k++) begin
        expect_register(ADDR_OFFSET + 12'(4 * k), 32'h0);
        expect_register(ADDR_ACTIVE_OFFSET + 12'(4 * k), 32'h0);
-@@ -2000,6 +2095,322 @@
+@@ -2000,6 +2104,339 @@
      sends++;
    endtask
  
@@ -409,6 +437,7 @@ diff -u a/tb/mos_tb.sv b/tb/mos_tb.sv
 +    int          order [8] = '{3, 0, 7, 5, 1, 6, 2, 4};
 +    logic [11:0] unmapped [12] = '{12'h028, 12'h02B, 12'h02C, 12'h030, 12'h034, 12'h038, 12'h03C,
 +                                   12'h080, 12'h0A4, 12'h400, 12'h824, 12'hFFC};
++    logic [11:0] held_unmapped [3] = '{12'h0A4, 12'h084, 12'h0C4};
 +    start_bench(1'b1);
 +    load_limit_vectors();
 +    measure_write_latency();
@@ -449,6 +478,22 @@ diff -u a/tb/mos_tb.sv b/tb/mos_tb.sv
 +    expect_register(ADDR_MAX_SOURCES, 32'h5);
 +    expect_register(ADDR_CONFIG, CONFIG_RESET);
 +    expect_register(ADDR_IRQ_ENABLE, 32'h0);
++
++    // The address taken three cycles before the data, and after it. These
++    // offsets with address bit 7 clear are MAX_SOURCES, CONFIG and OFFSET1.
++    foreach (held_unmapped[i]) begin
++      for (int order = 0; order < 2; order++) begin
++        axi_write_timed(held_unmapped[i], 32'hFFFF_FFFF, 4'hF, response, lost, order == 0 ? 0 : 3,
++                        order == 0 ? 3 : 0);
++        if (lost || response !== SLVERR) begin
++          fail($sformatf("write to %h with its %s first answered %b", held_unmapped[i],
++                         order == 0 ? "address" : "data", response));
++        end
++      end
++    end
++    expect_register(ADDR_MAX_SOURCES, 32'h5);
++    expect_register(ADDR_CONFIG, CONFIG_RESET);
++    expect_register(ADDR_OFFSET + 12'h4, 32'h0);
 +
 +    // write and read in one AXI4-Lite cycle: the read returns the old value
 +    met = 1'b0;
@@ -571,7 +616,7 @@ diff -u a/tb/mos_tb.sv b/tb/mos_tb.sv
    // END OF RUN
    task automatic finish_run();
      wait_quiet();
-@@ -2037,6 +2448,7 @@
+@@ -2037,6 +2474,7 @@
        "regs": run_regs();
        "interrupts": run_interrupts();
        "collisions": run_collisions();
