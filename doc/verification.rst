@@ -102,8 +102,9 @@ reason.
    * - ``slots_full``
      - 14 detections with the sink held: the 13th first beat waits while 12
        slots are in use and STATUS shows 12, and is taken only after the
-       first result has gone; results 3 to 9 then held and released to a
-       ready sink across the write-back of the tenth; all 14 checked in order
+       first result has gone (from release 1.3, also after the 12th has been
+       taken in full); results 3 to 9 then held and released to a ready sink
+       across the write-back of the tenth; all 14 checked in order
      - slots, order
      -
    * - ``resets``
@@ -145,7 +146,8 @@ reason.
      - MAX_SOURCES: the reset value and ID 0x4D4F5302; every value 0 to 7
        read back through each address alias with bits above [2:0] set;
        WSTRB[0] low; SLVERR at 0x028 to 0x03C and at upper-bit aliases of
-       0x024; a write and a read in one AXI4-Lite cycle; 7 again after
+       0x024, also with the address taken before or after the data; a
+       write and a read in one AXI4-Lite cycle; 7 again after
        ``axi_rst_n``. Every limit 0 to 7 on the seven-source records, each
        written while the result before it holds its last beat. Writes in
        mid-result with random stalls and while ``res_ready`` is held low.
@@ -235,7 +237,10 @@ planned in the idle block, where R is exactly the header edge minus 2.
 
 * ID, reset value, read-back of every value through each address alias,
   WSTRB[0], SLVERR on the unmapped offsets beside it, a write and a read in
-  one AXI4-Lite cycle, and the register port's reset returning 7.
+  one AXI4-Lite cycle, and the register port's reset returning 7. The
+  unmapped offsets 0x0A4, 0x084 and 0x0C4, which become MAX_SOURCES, CONFIG
+  and OFFSET1 with address bit 7 clear, are also written with the address
+  taken three cycles before the data and three cycles after it.
 * Every limit 0 to 7 on seven-source records, each written before its
   detection is sent and after the one before it is scored, with all eight
   results held by ``res_ready`` until the last is scored.
@@ -322,8 +327,9 @@ been run on the release 1.3 sources.
 Mutants
 -------
 
-The sign-off mutant check drew five survivors on the first bench. We answered
-each with a test where the ports can show the change.
+The sign-off mutant check drew five survivors on the first bench, and its
+draw with seed 2 three more on the release 1.3 sources (marked "seed 2"). We
+answered each with a test where the ports can show the change.
 
 .. list-table::
    :header-rows: 1
@@ -361,6 +367,31 @@ each with a test where the ports can show the change.
      - survives, no port can differ. The register is used only in the cycle
        after a read loads it (the answer register and the accumulate adder),
        and the extra loads fall in other cycles
+   * - 10, seed 2
+     - the held write address loses index bit 5 (address bit 7) at every
+       AXI4-Lite edge after the one that takes it
+     - caught by ``limits``: 0x0A4, 0x084 and 0x0C4 written with the address
+       three cycles before the data answer OKAY, because they become
+       MAX_SOURCES, CONFIG and OFFSET1. The unmapped writes before gave the
+       address a lead only at random
+   * - 22, seed 2
+     - ``snap_ready`` held low for want of a slot at beats 1 and 2 of the
+       first snapshot instead of at the first beat
+     - caught by ``slots_full``: the 12th detection, which takes the last
+       free slot, stops after its first beat. The run now requires all its
+       24 beats within 4,000 cycles with every result held (478 on the RTL)
+       and the beat left waiting to be a first beat
+   * - 24, seed 2
+     - the block exponent loads at every smoothing edge except the one after
+       the trace sum completes, instead of at that edge only
+     - survives, no port can differ. The exponent is read only at the end of
+       smoothing, into the detection's slot. At the edge after the last trace
+       part the trace sum takes its final value and ``trace_complete`` rises.
+       The design loads the exponent at the next edge. The mutant holds the
+       one of the partial sum over that edge and takes the final one at the
+       edge after, and the sum stays constant until the next detection.
+       Smoothing ends after the 124 entry steps that follow the 8 trace
+       steps, so both record the same exponent
 
 With the new checks the runs take 680,000 core cycles and pass in 6.1 s of
 simulation. The mutant check now leaves only 28, 29 and 93 (28 of 30 and 19
@@ -370,6 +401,16 @@ to fail: the ROT_MAX range on mutant 0, the streamed results on mutant 19,
 ROT_MAX after the core reset on a design whose ROT_MAX has no reset, and the
 two timing premises with their leads moved (the release 400 cycles early,
 the reset 121 cycles late).
+
+The mutant check on the release 1.3 sources with the draw of seed 2 left
+mutants 10, 22 and 24 above, and 27 of 30 caught. We added the held-address
+writes to ``limits`` and the full 12th detection to ``slots_full``. All
+twelve runs then pass in 14.6 s of simulation, and the same draw catches 29
+of 30, leaving 24. Its control draw catches 17 of 20 before and after. Its
+survivors there (95, 101 and 106, in the smoothing unit and the ingest
+pipeline) have not been answered yet. The default draw on the same sources
+still catches 28 of 30 and 19 of 20. Its survivors are the three of the
+first bench, numbered 27, 28 and 93 there.
 
 Limits
 ------
