@@ -321,8 +321,8 @@ the record by 2 cycles. ``limits`` fails as it should on these designs:
 * The limit applied in the streamer when a result is sent: ``record 40 beat
   16 of 17: res_last 0``, a held result changed by a later write.
 
-The four-state bench runs, coverage, mutants and the netlist runs have not
-been run on the release 1.3 sources.
+The four-state bench runs, coverage and the netlist runs have not been run
+on the release 1.3 sources. The mutant check has, as given under "Mutants".
 
 Mutants
 -------
