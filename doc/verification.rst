@@ -294,12 +294,18 @@ own checks are described under the next headings):
   With the checks changed as below, all eleven runs exit 0.
 * ``make four-state`` runs the reset check below on the RTL.
 * ``make scan-sim`` shifts all eight chains of the placed netlist (in CI) and
-  of both final netlists (``make signoff``).
-* The equivalence checker proves the placed netlist (in CI) and both final
-  netlists, the base after the tree, repair and routing and the reduced
-  revision after its ECO (``make equivalence-final`` and
-  ``make equivalence-east`` in ``make signoff``), equal to the RTL, with scan
-  held off. The sign-off command's own rtl check is separate and rests part of
+  of both signed-off netlists (``make signoff``), from release 1.3 the patched
+  ones (``build/*/metal_final/mos.v``).
+* The equivalence checker proves the placed netlist (in CI) equal to the
+  release 1.2 RTL, and in ``make signoff`` from release 1.3 each patched
+  netlist equal to the patched RTL (``make equivalence-metal`` and
+  ``make equivalence-east-metal``) and the reduced revision's patched netlist
+  equal to the base's (``make equivalence-revisions``), with scan held off.
+  ``make equivalence-final`` and ``make equivalence-east`` still prove the
+  release 1.2 final netlists against the release 1.2 RTL.
+* ``make four-state-metal`` runs the reset check and every bench run in the
+  four-state simulator on the patched sources (in CI and in
+  ``make signoff``). The sign-off command's own rtl check is separate and rests part of
   its compare points on random cycles, as its report notes.
 
 Release 1.3 was run in Verilator on the sources of ``make metal-src``
@@ -451,8 +457,8 @@ fault case after the check proper, which must fail with the expected
 message. A check that finds no netlist, no chain table or no result fails.
 
 ``make scan-sim`` takes the scan-stitched netlist named by ``SCAN_NETLIST``
-(``build/mos/place/mos.v`` by default, the routed
-``build/mos/final/mos.v`` once it exists) with the kit's cell models and the
+(``build/mos/place/mos.v`` by default; ``make signoff`` gives it the
+patched netlists) with the kit's cell models and the
 SRAM model:
 
 * ``tests/scan/trace_chains.py`` follows every ``SCD`` pin back through
