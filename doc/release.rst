@@ -1,6 +1,148 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 is a metal revision of release 1.2, in both revisions. The angle
+solver's long-range mode resolves fewer sources than the block can report,
+so software can now limit the source count:
+
+* A register MAX_SOURCES at 0x024 (RW, reset 7, [2:0]). A detection's count
+  is recorded as the lesser of the selected count and MAX_SOURCES when its
+  scoring ends, and its result carries that many eigenvectors, strongest
+  first (5 + 4k beats). A write applies to every detection whose count is
+  recorded after the write's BVALID edge; a write before a detection's last
+  beat always applies to it, and a result that waits or is being sent never
+  changes (the interface document, "Registers").
+* The ID register reads 0x4D4F5302: [7:0] is the revision, 0x02 for this
+  metal revision (0x01 in releases 1.0 to 1.2).
+* Bank 0's SRAM clock is routed again with twice the spacing, because the
+  first crosstalk noise bound of the reset and clock trees put it over the
+  SRAM clock input's margin in the base (the plan, "Crosstalk noise").
+
+The router's warning of coupling on the core reset trunks, open in release
+1.2, is answered by that bound: the trunk that it named reaches 0.268 of the
+supply against a margin of 0.426, and no net of either reset tree is over its
+margin in either revision.
+
+Every base layer of release 1.2 is unchanged: no cell is added, removed,
+moved or resized, and no fill changes. The change uses 45 spare cells in the
+base and 46 in the reduced revision, mapped by ``scripts/metal_patch.py``
+from ``eco/max_sources/change.py`` onto each revision's islands and routed by
+``flow/metal.tcl`` on that revision's release 1.2 final layout, which is
+rebuilt from the release 1.2 sources and checked by hash first (the plan,
+"Metal revision 1.3"). The RTL and bench changes are patches in
+``eco/max_sources/`` on copies of the release 1.2 sources, which stay as they
+are. Release 1.2 (``dda40e2``), release 1.1 (``aaec7f7``) and release 1.0
+(``5e5154e``) stay buildable from their own commits.
+
+What changed against release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================================== ==================================== ====================================
+item                                release 1.2                          release 1.3
+=================================== ==================================== ====================================
+result source count                 the selected count                   the lesser of it and MAX_SOURCES,
+                                                                         recorded when scoring ends
+register map                        0x000 to 0x020, 0x040 to 0x07C       and MAX_SOURCES at 0x024
+identity                            0x4D4F5301                           0x4D4F5302 (revision 0x02)
+spare cells in use                  none                                 45 (base), 46 (reduced) of 502
+bank 0 SRAM clock                   routed at the layers' spacing        twice the spacing (noise bound)
+base layers, pins, outline          release 1.2                          unchanged (sign-off ``frozen``)
+sign-off configurations             ``[frozen]`` of the reduced          ``[frozen]`` of both against their
+                                    revision against the base's logic    own release 1.2 final layouts
+relation of the two revisions       the command's ``frozen`` logic and   the project's proof of the two
+                                    pin order                            patched netlists and the pin
+                                                                         comparison
+crosstalk noise                     not analysed                         bounded on both reset trees and the
+                                                                         clock nets above the leaves
+=================================== ==================================== ====================================
+
+Figures
+~~~~~~~
+
+From the release run (commit ``513ba8e``). The first figure is the base's,
+the second the reduced revision's.
+
+=================================== ================== ======================================
+figure                              limit              release 1.2; release 1.3
+=================================== ================== ======================================
+setup slack, ss_100C_1v60           0                  +1.058, +1.008 ns; +0.995, +1.002 ns
+hold slack, ff_n40C_1v95            0                  +0.092, +0.113 ns; +0.092, +0.113 ns
+scan shift setup, ss                0                  +12.44, +12.28 ns; +12.43, +12.28 ns
+new paths of the patch, ss; ff      0                  none; +2.996 and +0.316 ns, +3.685 and
+                                                       +0.312 ns (patch stage)
+clk skew, ``make check-clocks``     0.5 ns (the plan)  0.364, 0.441 ns; 0.364, 0.446 ns
+clk skew, sign-off                  none               0.340, 0.436 ns; 0.340, 0.440 ns
+clock-pin slew at tt                150 ps             110.1, 147.7 ps; 110.1, 147.7 ps
+port register skew                  0.5 ns             0.117, 0.286 ns; 0.120, 0.288 ns
+IR drop, worst rail                 3% per rail        0.40%, 0.40%; 0.40%, 0.40%
+power, sign-off workload            none               99.7, 98.8 mW; 99.8, 98.8 mW
+standard-cell area (no decap)       none               593,621, 590,688 um2; unchanged
+placed cells (sign-off count)       none               48,072, 48,348; unchanged
+spare cells in use                  none               0; 45 and 46 of 502
+patch wire, longest net             none               none; 4,820 um and 402 um, 5,278 um
+                                                       and 584 um
+nets with changed wires             none               (not a metal change); 222 and 293
+wire length                         none               2.962, 2.772 m; 2.970, 2.781 m
+worst noise bound, reset trees      margin 0.426       not run; 0.316 and 0.298 of the supply
+worst noise bound, clock nets       margin 0.306       0.343 (over) and 0.294 before the patch;
+                                                       0.258 and 0.248 for bank 0's clock
+DRC, LVS, antennas                  clean              clean; clean
+cells from synthesis                34,000 to 42,000   41,908; 42,134 (patched RTL)
+models against the layout           20 ps optimism     0 faults; 0 faults
+coverage, lines and branches        90%                98.4%, 97.7%; 98.4%, 97.7%
+=================================== ================== ======================================
+
+The base's setup slack falls by 0.063 ns on a path that no patch net is on
+(``u_slots.solve_pointer[2]`` to ``u_score.score_value[31]``), among the
+wires that the router moved round the patch.
+
+Open
+~~~~
+
+Nothing is open in the sign-off: there is no ``signoff/pending``, and
+``tb/pending`` is empty. These items are open or known weaknesses:
+
+* The noise bound is the project's own estimate, not a sign-off check. It
+  judges a glitch by the receiver's DC margin, with no credit for its width,
+  mixes corners on purpose (edges at ff, holder at ss, margin at the worst
+  of twenty), takes the flops' reset pins' margins from the two CCS noise
+  corners only, and checks no leaf clock net and no data net (run record
+  ``noise_1_2``).
+* The path from the register-port reset through the three new flops' clear
+  arcs into the slot records is not timed, because the timer leaves clear
+  arcs out. A header and its beats read one record, so they agree whatever
+  that timing is.
+* The rule of when a MAX_SOURCES write applies rests on the edge that
+  records a detection's count, which the ports do not show. The interface
+  document gives the idle-block offsets as measured and the safe rule for
+  software (write before the detection's last beat).
+* The register unit bench of release 1.0 (``tb/unit/control/mos_regs_tb.sv``)
+  still expects the old identity and an unmapped 0x024 and was not run on
+  the patched RTL.
+* The sign-off's default mutant draw leaves the three survivors of release
+  1.2 and puts none of its 50 mutants in the changed lines; the bench's own
+  probes on wrong variants of the change (the limit one cycle late, the limit
+  at the streamer, the release 1.2 RTL) are what show that the limits run
+  catches the changed logic. Extra draws with seeds 2 and 3 left survivors in
+  unchanged logic: seed 2's mutants 10 and 22 are now caught, 24 cannot
+  differ at a port, and 95, 101 and 106 of its control group, and seed 3's
+  9, 12, 13, 26, 97 and 99, have no test yet.
+* The router moved the wires of neighbouring nets to make room for the
+  patch (the frozen check counts 222 nets with changed wires in the base and
+  293 in the reduced revision, of which 79 and 82 are the patch's own).
+* The register island has no inverter, nand2 or nor2 left, so a later change
+  of the register block takes them from gate islands 150 to 200 um away.
+* From release 1.2: the clock trees' balance rests on fixes fitted to this
+  placement, the working array's crowded rows make the router detour some
+  nets, the RTL checks of ``u_score``, ``u_stream`` and ``u_arbiter`` pass
+  unknown operands, the model comparison covers ss and ff in functional mode
+  only, the sign-off's DRC did not check density and takes the SRAMs as the
+  kit's black boxes, and every path through an SRAM rests on its typical
+  view, derated by 10%.
+
 Release 1.2
 -----------
 

@@ -205,3 +205,61 @@ Not run or open
 * ``tb/unit/control/mos_regs_tb.sv``, the register unit bench of release
   1.0, still expects the old identity and an unmapped 0x024, and was not run
   on the patched RTL.
+
+Release run
+-----------
+
+A clean checkout of ``513ba8e`` with an empty build ran
+``make signoff RECORD=1 THREADS=8`` in 151 minutes (9,066 s). It rebuilt both
+revisions of release 1.2, checked the start by hash, patched and routed both,
+and ran every own check and, for each revision, a recording run and a run
+with the release bars::
+
+    SIGNOFF PASS mos: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS mos: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS mos_east: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS mos_east: 31 passed; not applicable: rebuilt, levels, faults
+
+Lines of the base's release run::
+
+    PASS  frozen       3 of 3 items passed, 554 s
+    PASS  equiv        6 of 6 items passed, 484 s
+    PASS  slack        48 of 48 items passed, 486 s
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          10 of 10 items passed
+
+and of the own checks in the same run::
+
+    Verdict: EQUIVALENT (exit 0)            (base against the patched RTL, 114 s)
+    Verdict: EQUIVALENT (exit 0)            (reduced against the patched RTL, 116 s)
+    Verdict: EQUIVALENT (exit 0)            (reduced against base, 3 s)
+    SCAN PASS: 8 chains, 2452 shifts at 40.0 ns
+    clk       9417 pins  insertion min 3.074  mean 3.196  max 3.439 ns  skew 0.364 ns
+    clk       9417 pins  insertion min 3.166  mean 3.492  max 3.612 ns  skew 0.446 ns
+    compare_pins: PASS, 344 pins, east edge and its 2 pins moved by -155.020 um
+    compare_models: PASS mos_east ff_n40C_1v95, 674 checks compared, 0 faults
+    NOISE PASS: 277 victims, worst bound 0.316 of Vdd held high (reset_tree_core_level2_net48), 0.217 held low (clknet_4_0_0_clk), 0 over margin
+    NOISE PASS: 235 victims, worst bound 0.298 of Vdd held high (reset_tree_core_level2_net41), 0.215 held low (clknet_2_0_0_clk), 0 over margin
+
+The recorded figures against release 1.2's (``runs/signoff.csv``):
+
+=================== ==================== ====================
+figure              base, 1.2 to 1.3     reduced, 1.2 to 1.3
+=================== ==================== ====================
+setup slack         +1.058 to +0.995 ns  +1.008 to +1.002 ns
+hold slack          +0.092 to +0.092 ns  +0.113 to +0.113 ns
+power               99.74 to 99.77 mW    98.82 to 98.84 mW
+wire length         2.962 to 2.970 m     2.772 to 2.781 m
+timed endpoints     51,006 to 51,018     +12 likewise
+cells synthesised   41,908 to 42,134     41,908 to 42,134
+=================== ==================== ====================
+
+The synthesised count is now the patched RTL's, the reference of the patched
+netlists; the layouts' cells are release 1.2's. The bench patch changed after
+this run (``8c4048d``: tests for mutants 10 and 22 of the seed 2 draw). On it
+the sign-off command's ``lock``, ``design``, ``bench``, ``coverage``,
+``gatesim`` and ``mutants`` pass on the working build (the figures of
+coverage, 98.4% and 97.7%, and of mutants, 28 of 30 and 19 of 20, are
+unchanged), and CI passed 13 of 13 steps in 545 s on a clean clone of
+``de165cc``. A second whole ``make signoff`` against the recorded figures was
+not run.

@@ -55,3 +55,5 @@ metal_record_first_mos,2026-12-23,ba34614,metal (stopped),0.827,0.000,0.086,,0,5
 metal_record_mos,2026-12-23,513ba8e,metal,0.818,0.000,0.086,,0,593621,45 spares; 79 nets routed again; patch wire 4820 um; new paths +2.996 setup ss +0.316 hold ff; SRAM clock bank 0 spaced; frozen base_layers PASS
 metal_record_mos_east,2026-12-23,513ba8e,metal,0.800,0.000,0.044,,0,590690,46 spares; 82 nets routed again; patch wire 5278 um; new paths +3.685 setup ss +0.312 hold ff; frozen base_layers PASS
 metal_diode_mos,2026-12-23,8adf652,sign-off frozen (partial),,,,,,,router's antenna repair put a diode in place of a fill cell; frozen base_layers FAIL; diode kept from the router since
+release_1_3_mos,2026-12-24,513ba8e,sign-off,0.995,0.000,0.092,419,0,593621,release 1.3: clean checkout; make signoff RECORD=1 THREADS=8 9066 s for both; record then --release SIGNOFF PASS 31; patched netlist proven; noise PASS; frozen base_layers PASS
+release_1_3_mos_east,2026-12-24,513ba8e,sign-off,1.002,0.000,0.113,14,0,590688,release 1.3: --release SIGNOFF PASS 31; patched netlist proven against RTL and base; models 0 faults; pin comparison PASS; clk skew 0.446

@@ -9,11 +9,11 @@ mos,excepted_endpoints,0
 mos,exceptions,4
 mos,hold_slack_ns,0.092498
 mos,period_ns,13.333
-mos,power_mw,99.7386
-mos,setup_slack_ns,1.05781
-mos,synth_cells,41908
-mos,timed_endpoints,51006
-mos,wire_length_um,2.96187e+06
+mos,power_mw,99.7679
+mos,setup_slack_ns,0.994722
+mos,synth_cells,42134
+mos,timed_endpoints,51018
+mos,wire_length_um,2.97007e+06
 mos_east,bench_detection_cycles,6510
 mos_east,bench_latency_cycles,6717
 mos_east,bench_rotation_cycles,37
@@ -22,10 +22,10 @@ mos_east,core_area_um2,2.85485e+06
 mos_east,die_area_um2,2.96265e+06
 mos_east,excepted_endpoints,0
 mos_east,exceptions,4
-mos_east,hold_slack_ns,0.113011
+mos_east,hold_slack_ns,0.113476
 mos_east,period_ns,13.333
-mos_east,power_mw,98.8153
-mos_east,setup_slack_ns,1.00777
-mos_east,synth_cells,41908
-mos_east,timed_endpoints,51006
-mos_east,wire_length_um,2.77196e+06
+mos_east,power_mw,98.8418
+mos_east,setup_slack_ns,1.00188
+mos_east,synth_cells,42134
+mos_east,timed_endpoints,51018
+mos_east,wire_length_um,2.78058e+06
