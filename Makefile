@@ -23,6 +23,8 @@ include tools/tools.mk
 -include flow/reset.mk
 -include flow/metal.mk
 -include flow/noise.mk
+-include flow/fast.mk
+-include flow/clear_arcs.mk
 
 # TEST VECTORS
 cases:

@@ -98,7 +98,12 @@ if {[llength $weak_nets] > 0} {
     set master [[$inst getMaster] getName]
     if {[regexp {^(sky130_fd_sc_hd__(?:buf|inv|clkbuf|clkinv))_[0-9]+$} $master -> family]} {
       puts "ECO: $name, driver [$inst getName] $master -> ${family}_16"
+      # The planned reset trees' buffers are held against repair, and a stronger cell in the same
+      # place keeps the tree as planned.
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
       replace_cell [get_cells [$inst getName]] ${family}_16
+      $inst setDoNotTouch $held
     } else {
       set loads [lmap iterm [$net getITerms] {
         expr {[$iterm isInputSignal] ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]}

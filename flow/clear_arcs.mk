@@ -1,0 +1,61 @@
+# CLEAR ARCS
+# The timer leaves paths through preset and clear arcs out unless sta_preset_clear_arcs_enabled is set.
+# This times the register-port reset through the clear arcs of the flops on its tree into the slot
+# records, late at ss and early at ff, on a signed-off layout. The rules rebuild nothing.
+CLEAR_ARCS_ODB ?= $(MOS)/$(SIGNED)/mos.odb
+CLEAR_ARCS_SPEF_DIR ?= $(MOS)/$(SIGNED_SPEF)
+CLEAR_ARCS_SDC ?= constraints/mos_func.sdc
+CLEAR_ARCS_DIR ?= $(MOS)/clear_arcs
+CLEAR_ARCS_CORNERS := ss ff
+CLEAR_ARCS_INPUTS = $(CLEAR_ARCS_ODB) $(CLEAR_ARCS_CORNERS:%=$(CLEAR_ARCS_SPEF_DIR)/mos_%.spef) $(CLEAR_ARCS_SDC) \
+  $(MACRO_VIEWS)/$(SRAM)_TT_1p8V_25C.lib
+
+# $(1) output folder, $(2) corner, $(3) more environment
+clear_arcs_run = $(STAGE_ENV) SDC=$(CLEAR_ARCS_SDC) STAGE_DIR=$(1) STAGE_INPUT=$(CLEAR_ARCS_ODB) \
+  SPEF=$(CLEAR_ARCS_SPEF_DIR)/mos_$(2).spef CLEAR_ARCS_CORNER=$(2) $(3) $(PNR) flow/clear_arcs.tcl
+
+define clear_arcs_check_inputs
+	@for file in $(CLEAR_ARCS_INPUTS); do \
+	  test -f $$file || { echo "clear arcs: $$file is missing; it is not rebuilt here"; exit 1; }; \
+	done
+endef
+
+.PHONY: clear-arcs clear-arcs-cases east-clear-arcs
+
+clear-arcs: clear-arcs-cases flow/clear_arcs.tcl
+	$(clear_arcs_check_inputs)
+	@mkdir -p $(CLEAR_ARCS_DIR)
+	@for corner in $(CLEAR_ARCS_CORNERS); do \
+	  $(call clear_arcs_run,$(CLEAR_ARCS_DIR),$$corner) > $(CLEAR_ARCS_DIR)/clear_arcs_$$corner.log 2>&1 \
+	    || { tail -5 $(CLEAR_ARCS_DIR)/clear_arcs_$$corner.log; exit 1; }; \
+	done
+	@grep -h '^clear_arcs' $(CLEAR_ARCS_CORNERS:%=$(CLEAR_ARCS_DIR)/clear_arcs_%.rpt) | tee $(CLEAR_ARCS_DIR)/summary.rpt
+
+# The reduced outline: the same rule on its signed-off layout and parasitics.
+east-clear-arcs:
+	$(MAKE) clear-arcs CLEAR_ARCS_ODB=$(EAST)/$(SIGNED)/mos.odb CLEAR_ARCS_SPEF_DIR=$(EAST)/$(SIGNED_SPEF) \
+	  CLEAR_ARCS_DIR=$(EAST)/clear_arcs
+
+# The report must fail when the variable is not set, since the paths through the clear arcs then vanish,
+# and when no flop on the tree feeds the target registers (here the core reset synchroniser, which only the
+# rst_n port feeds).
+clear-arcs-cases: flow/clear_arcs.tcl
+	$(clear_arcs_check_inputs)
+	@mkdir -p $(CLEAR_ARCS_DIR)/disabled $(CLEAR_ARCS_DIR)/unfed
+	@if $(call clear_arcs_run,$(CLEAR_ARCS_DIR)/disabled,ss,CLEAR_ARCS_ENABLE=0) > $(CLEAR_ARCS_DIR)/disabled/report.log 2>&1; then \
+	  echo "clear-arc report passed with sta_preset_clear_arcs_enabled 0"; exit 1; \
+	elif grep -q "clear arcs: no max path runs through a clear arc of the [0-9]* flops (sta_preset_clear_arcs_enabled 0)" \
+	    $(CLEAR_ARCS_DIR)/disabled/report.log; then \
+	  echo "clear-arc report fails without sta_preset_clear_arcs_enabled as it should"; \
+	else \
+	  tail -5 $(CLEAR_ARCS_DIR)/disabled/report.log; exit 1; \
+	fi
+	@if $(call clear_arcs_run,$(CLEAR_ARCS_DIR)/unfed,ss,CLEAR_ARCS_TO='u_clock_reset.u_core_reset.*') \
+	  > $(CLEAR_ARCS_DIR)/unfed/report.log 2>&1; then \
+	  echo "clear-arc report passed registers that no flop on the tree feeds"; exit 1; \
+	elif grep -q "clear arcs: no flop with its clear or preset pin on the .* tree feeds the data pins of u_clock_reset.u_core_reset" \
+	    $(CLEAR_ARCS_DIR)/unfed/report.log; then \
+	  echo "clear-arc report fails where no flop on the tree feeds the targets as it should"; \
+	else \
+	  tail -5 $(CLEAR_ARCS_DIR)/unfed/report.log; exit 1; \
+	fi

@@ -1,0 +1,429 @@
+source flow/settings.tcl
+source flow/procs.tcl
+set out $::env(STAGE_DIR)
+set corner $::env(CLEAR_ARCS_CORNER)
+proc env_or {name default} {
+  expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
+}
+set enable [env_or CLEAR_ARCS_ENABLE 1]
+set synchroniser [env_or CLEAR_ARCS_SYNC u_clock_reset.u_axi_reset]
+set target_pattern [env_or CLEAR_ARCS_TO u_slots.*]
+set scan_pins [env_or CLEAR_ARCS_SCAN_PINS {SCD SCE}]
+set libraries [dict create \
+  ss $slow_lib \
+  ff $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib]
+set delays [dict create ss max ff min]
+if {![dict exists $delays $corner]} {
+  error "clear arcs: corner '$corner' is neither ss nor ff"
+}
+set min_max [dict get $delays $corner]
+
+# DESIGN
+# One corner a session, since a generated clock's latency mixes corners in one session.
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+read_liberty [dict get $libraries $corner]
+read_liberty $sram_lib
+read_db $::env(STAGE_INPUT)
+set block [ord::get_db_block]
+
+# The variable is set before the constraints are read: the port budgets of the SDC time the design already.
+set sta_preset_clear_arcs_enabled $enable
+puts "sta_preset_clear_arcs_enabled $sta_preset_clear_arcs_enabled"
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+read_spef $::env(SPEF)
+set_propagated_clock [all_clocks]
+
+proc ns {seconds} {
+  expr {$seconds * 1e9}
+}
+
+proc is_buffer {inst} {
+  regexp {__(buf|bufbuf|clkbuf|dlygate4sd[1-3]|clkdlybuf4s[0-9]+|dlymetal6s[246]s)_[0-9]+$} [[$inst getMaster] getName]
+}
+
+# Loads behind buffers, and the buffers (as in reset_report.tcl).
+proc fanout {net} {
+  set loads {}
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_buffer $inst]} {
+      lappend buffers $inst
+      lassign [fanout [[$inst findITerm X] getNet]] more_loads more_buffers
+      lappend loads {*}$more_loads
+      lappend buffers {*}$more_buffers
+    } else {
+      lappend loads $iterm
+    }
+  }
+  return [list $loads $buffers]
+}
+
+# REGISTER-PORT RESET TREE
+# The synchroniser's second stage feeds the test-mode mux, whose output is the distributed net; its leaves
+# are the clear and preset pins behind the tree's buffers.
+set stage {}
+foreach inst [$block getInsts] {
+  if {[string match $synchroniser.stage2* [$inst getName]]} {
+    lappend stage $inst
+  }
+}
+if {[llength $stage] != 1} {
+  error "clear arcs: [llength $stage] instances match $synchroniser.stage2"
+}
+set stage [lindex $stage 0]
+set stage_name [$stage getName]
+set mux {}
+foreach iterm [lindex [fanout [[$stage findITerm Q] getNet]] 0] {
+  if {[string match *__mux2_* [[[$iterm getInst] getMaster] getName]]} {
+    lappend mux [$iterm getInst]
+  }
+}
+if {[llength $mux] != 1} {
+  error "clear arcs: [llength $mux] muxes behind $stage_name"
+}
+set root [[[lindex $mux 0] findITerm X] getNet]
+lassign [fanout $root] loads buffers
+set leaves [dict create]
+foreach iterm $loads {
+  if {[[$iterm getMTerm] getName] in {RESET_B SET_B}} {
+    dict set leaves [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [[$iterm getNet] getName]
+  }
+}
+if {[dict size $leaves] == 0} {
+  error "clear arcs: no clear or preset pin behind [$root getName]"
+}
+puts "register-port reset tree: $stage_name, root [$root getName], [llength $buffers] buffers, [dict size $leaves] clear and preset pins"
+
+# TARGET REGISTERS
+# Their data pins, less the scan pins, which carry nothing in the functional mode.
+set target_cells {}
+foreach cell [all_registers -cells] {
+  if {[string match $target_pattern [get_full_name $cell]]} {
+    lappend target_cells [get_full_name $cell]
+  }
+}
+if {[llength $target_cells] == 0} {
+  error "clear arcs: no register matches $target_pattern"
+}
+set target_set [dict create]
+foreach name $target_cells {
+  dict set target_set $name 1
+}
+set target_pins {}
+foreach pin [all_registers -data_pins] {
+  set cell [get_full_name [$pin instance]]
+  if {[dict exists $target_set $cell] && [get_property $pin lib_pin_name] ni $scan_pins} {
+    lappend target_pins $pin
+  }
+}
+if {[llength $target_pins] == 0} {
+  error "clear arcs: no data pin on the [llength $target_cells] registers matching $target_pattern"
+}
+puts "target registers: [llength $target_cells] matching $target_pattern, [llength $target_pins] data pins"
+
+# FLOPS
+# A flop counts if its clear or preset pin is a leaf of the tree and one of its outputs lies in the fanin of
+# the target registers' data pins.
+set fanin_outputs [dict create]
+foreach pin [get_fanin -to $target_pins -flat] {
+  if {[get_property $pin direction] eq "output"} {
+    dict set fanin_outputs [get_full_name $pin] 1
+  }
+}
+set flops [dict create]
+dict for {leaf net} $leaves {
+  set inst_name [file dirname $leaf]
+  set inst [$block findInst $inst_name]
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [dict exists $fanin_outputs $inst_name/[[$iterm getMTerm] getName]]} {
+      lappend outputs $inst_name/[[$iterm getMTerm] getName]
+    }
+  }
+  if {[llength $outputs] == 0} {
+    continue
+  }
+  if {[dict exists $flops $inst_name]} {
+    dict with flops $inst_name {
+      lappend async $leaf
+      lappend nets $net
+    }
+    continue
+  }
+  set reached [get_fanout -from [get_pins $outputs] -flat -endpoints_only]
+  set fed {}
+  foreach pin $reached {
+    set cell [get_full_name [$pin instance]]
+    if {[dict exists $target_set $cell] && [get_property $pin lib_pin_name] ni $scan_pins} {
+      lappend fed $cell
+    }
+  }
+  dict set flops $inst_name [dict create master [[$inst getMaster] getName] async [list $leaf] nets [list $net] \
+    outputs $outputs output_nets [lmap name $outputs {[[[$block findInst $inst_name] findITerm [file tail $name]] getNet] getName}] \
+    targets [llength [lsort -unique $fed]]]
+}
+
+set report [open $out/clear_arcs_$corner.rpt w]
+puts $report "clear arcs, $corner, $min_max paths: $::env(STAGE_INPUT), SDC $::env(SDC), SPEF $::env(SPEF)"
+puts $report "sta_preset_clear_arcs_enabled $sta_preset_clear_arcs_enabled"
+puts $report "register-port reset tree: $stage_name, root [$root getName], [llength $buffers] buffers, [dict size $leaves] clear and preset pins"
+puts $report "target registers: [llength $target_cells] matching $target_pattern, [llength $target_pins] data pins (less $scan_pins)"
+puts $report ""
+puts $report "flops with a clear or preset pin on the tree and an output in the targets' fanin: [dict size $flops]"
+puts $report [format "  %-28s %-26s %-28s %-30s %s" flop cell "clear/preset pin" "tree net" "output (net), target registers fed"]
+dict for {name flop} $flops {
+  puts $report [format "  %-28s %-26s %-28s %-30s %s (%s), %d" $name [dict get $flop master] \
+    [join [lmap pin [dict get $flop async] {file tail $pin}] ,] [join [dict get $flop nets] ,] \
+    [join [lmap pin [dict get $flop outputs] {file tail $pin}] ,] [join [dict get $flop output_nets] ,] [dict get $flop targets]]
+}
+puts "flops found: [dict size $flops]"
+dict for {name flop} $flops {
+  puts "  $name [dict get $flop master] [join [dict get $flop async] ,] on [join [dict get $flop nets] ,] -> [join [dict get $flop outputs] ,] ([dict get $flop targets] target registers)"
+}
+if {[dict size $flops] == 0} {
+  close $report
+  error "clear arcs: no flop with its clear or preset pin on the $synchroniser tree feeds the data pins of $target_pattern"
+}
+
+# PATHS
+# Through a flop's clear or preset pin and then one of its outputs: that is through the clear (preset) arc,
+# for a path that ends at the clear pin itself passes the first and not the second. One path per endpoint.
+proc clear_arc_of {end async_pins output_pins} {
+  set names [lmap point [$end points] {get_full_name [$point pin]}]
+  foreach async $async_pins {
+    set at [lsearch -exact $names $async]
+    if {$at >= 0 && [lindex $names [expr {$at + 1}]] in $output_pins} {
+      return [list $async [lindex $names [expr {$at + 1}]] $at]
+    }
+  }
+  return {}
+}
+
+proc read_slack {end} {
+  set slack [$end slack]
+  if {![string is double -strict $slack] || abs($slack) > 1e-3} {
+    error "clear arcs: no slack can be read at [get_full_name [$end pin]] ($slack)"
+  }
+  return $slack
+}
+
+set failures {}
+set all_ends {}
+set rows {}
+dict for {name flop} $flops {
+  set ends [find_timing_paths -through [get_pins [dict get $flop async]] -through [get_pins [dict get $flop outputs]] \
+    -path_delay $min_max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack]
+  set count 0
+  set to_targets 0
+  set worst {}
+  set worst_target {}
+  foreach end $ends {
+    set arc [clear_arc_of $end [dict get $flop async] [dict get $flop outputs]]
+    if {$arc eq ""} {
+      lappend failures "$name: a path to [get_full_name [$end pin]] passes its pins but not its clear arc"
+      continue
+    }
+    set start [get_full_name [[lindex [$end points] 0] pin]]
+    if {[file dirname $start] ne $stage_name} {
+      lappend failures "$name: the path to [get_full_name [$end pin]] starts at $start, not at $stage_name"
+    }
+    set slack [read_slack $end]
+    incr count
+    lappend all_ends [list $slack $end $name $arc]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+    if {[dict exists $target_set [get_full_name [[$end pin] instance]]]} {
+      incr to_targets
+      if {$worst_target eq "" || $slack < $worst_target} {
+        set worst_target $slack
+      }
+    }
+  }
+  if {$count == 0} {
+    lappend failures "$name: no $min_max path runs through its clear arc"
+  } elseif {$to_targets == 0} {
+    lappend failures "$name: no $min_max path through its clear arc reaches $target_pattern"
+  }
+  lappend rows [list $name $count $to_targets $worst $worst_target]
+}
+
+puts $report ""
+puts $report "$min_max paths through each flop's clear arc, one per endpoint"
+puts $report [format "  %-28s %8s %12s %12s %14s" flop endpoints "to targets" "worst slack" "worst to targets"]
+foreach row $rows {
+  lassign $row name count to_targets worst worst_target
+  puts $report [format "  %-28s %8d %12d %12s %14s" $name $count $to_targets \
+    [expr {$worst eq "" ? "-" : [format %.3f [ns $worst]]}] [expr {$worst_target eq "" ? "-" : [format %.3f [ns $worst_target]]}]]
+}
+
+if {[llength $all_ends] == 0} {
+  puts $report ""
+  puts $report "FAIL no $min_max path runs through a clear arc of the [dict size $flops] flops"
+  close $report
+  error "clear arcs: no $min_max path runs through a clear arc of the [dict size $flops] flops (sta_preset_clear_arcs_enabled $sta_preset_clear_arcs_enabled)"
+}
+
+# The worst over all flops, and the number of distinct endpoints reached through their clear arcs.
+set all_ends [lsort -real -index 0 $all_ends]
+set endpoints [dict create]
+set target_endpoints [dict create]
+foreach item $all_ends {
+  set pin [get_full_name [[lindex $item 1] pin]]
+  dict set endpoints $pin 1
+  if {[dict exists $target_set [get_full_name [[[lindex $item 1] pin] instance]]]} {
+    dict set target_endpoints $pin 1
+  }
+}
+lassign [lindex $all_ends 0] worst_slack worst_end worst_flop worst_arc
+set worst_targets {}
+foreach item $all_ends {
+  if {[dict exists $target_set [get_full_name [[[lindex $item 1] pin] instance]]]} {
+    set worst_targets $item
+    break
+  }
+}
+
+# The main delays of a path: launch clock, synchroniser clock to output, reset tree, clear arc, logic after
+# the flop, and the capture side.
+proc path_delays {end arc} {
+  lassign $arc async output at
+  set points [$end points]
+  set first [lindex $points 0]
+  set start_pin [get_full_name [$first pin]]
+  set stage [file dirname $start_pin]
+  set clock_pin [get_pins -of_objects [get_cells $stage] -filter "is_register_clock == 1"]
+  set side [expr {[$end min_max] eq "max" ? "max" : "min"}]
+  # Pin properties are in the session's time unit, path methods in seconds.
+  set launch [sta::time_ui_sta [get_property $clock_pin arrival_${side}_rise]]
+  set start_at [$first arrival]
+  set async_at [[lindex $points $at] arrival]
+  set output_at [[lindex $points [expr {$at + 1}]] arrival]
+  set arrival [$end data_arrival_time]
+  set required [$end data_required_time]
+  set edge [$end target_clk_time]
+  set capture [$end target_clk_delay]
+  set crpr [$end check_crpr]
+  set margin [$end margin]
+  # The reconvergence credit comes signed as it applies; the setup time is taken off, the hold time added.
+  # What is left is the clock uncertainty.
+  if {[$end min_max] eq "max"} {
+    set rest [expr {$required - ($edge + $capture + $crpr - $margin)}]
+  } else {
+    set rest [expr {$required - ($edge + $capture + $crpr + $margin)}]
+  }
+  set lines {}
+  lappend lines [format "    launch clock %-8s at %s      %8.3f ns" [get_name [$end startpoint_clock]] [get_full_name $clock_pin] [ns $launch]]
+  lappend lines [format "    synchroniser clock to %s      %8.3f ns" [file tail $start_pin] [ns [expr {$start_at - $launch}]]]
+  lappend lines [format "    reset tree %s -> %s   %8.3f ns" $start_pin $async [ns [expr {$async_at - $start_at}]]]
+  lappend lines [format "    clear arc %s -> %s            %8.3f ns" $async [file tail $output] [ns [expr {$output_at - $async_at}]]]
+  lappend lines [format "    logic %s -> %s   %8.3f ns" $output [get_full_name [$end pin]] [ns [expr {$arrival - $output_at}]]]
+  lappend lines [format "    data arrival                                      %8.3f ns" [ns $arrival]]
+  lappend lines [format "    capture clock %-8s edge %.3f, network %.3f, reconvergence %.3f, uncertainty %+.3f, %s %.3f ns" \
+    [get_name [$end target_clk]] [ns $edge] [ns $capture] [ns $crpr] [ns $rest] [$end check_role] [ns $margin]]
+  lappend lines [format "    data required                                     %8.3f ns" [ns $required]]
+  lappend lines [format "    slack                                             %8.3f ns" [ns [$end slack]]]
+  return $lines
+}
+
+proc describe {label item} {
+  lassign $item slack end flop arc
+  set lines [list [format "%s: slack %.3f ns (%s), %s -> %s, through %s -> %s" $label [ns $slack] [$end check_role] \
+    [get_full_name [[lindex [$end points] 0] pin]] [get_full_name [$end pin]] [lindex $arc 0] [file tail [lindex $arc 1]]]]
+  lappend lines {*}[path_delays $end $arc]
+  return $lines
+}
+
+puts $report ""
+puts $report "endpoints reached through the clear arcs: [dict size $endpoints], of which [dict size $target_endpoints] on $target_pattern"
+foreach line [describe "worst $min_max path" [lindex $all_ends 0]] {
+  puts $report $line
+}
+if {$worst_targets ne "" && [lindex $worst_targets 1] ne $worst_end} {
+  foreach line [describe "worst $min_max path into $target_pattern" $worst_targets] {
+    puts $report $line
+  }
+}
+if {$worst_slack < 0} {
+  lappend failures [format "the worst %s path through a clear arc fails by %.3f ns" $min_max [ns [expr {-$worst_slack}]]]
+}
+set summary [format "clear_arcs %s %s slack %.3f paths %d flops %d" $corner $min_max [ns $worst_slack] [dict size $endpoints] [dict size $flops]]
+if {$worst_targets ne ""} {
+  set target_summary [format "clear_arcs_targets %s %s %s slack %.3f paths %d" $corner $min_max $target_pattern \
+    [ns [lindex $worst_targets 0]] [dict size $target_endpoints]]
+} else {
+  set target_summary "clear_arcs_targets $corner $min_max $target_pattern: no path"
+}
+
+# For comparison, not a condition of the check: every flop whose clear or preset pin is on the tree, whatever
+# its outputs feed (registers of both clocks and output ports).
+set tree_async {}
+set tree_outputs {}
+dict for {leaf net} $leaves {
+  lappend tree_async $leaf
+  foreach iterm [[$block findInst [file dirname $leaf]] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend tree_outputs [file dirname $leaf]/[[$iterm getMTerm] getName]
+    }
+  }
+}
+set tree_ends [find_timing_paths -through [get_pins $tree_async] -through [get_pins [lsort -unique $tree_outputs]] \
+  -path_delay $min_max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack]
+puts $report ""
+set tree_worst {}
+if {[llength $tree_ends] > 0} {
+  lassign [lindex [lsort -real -index 0 [lmap end $tree_ends {list [read_slack $end] $end}]] 0] slack end
+  set arc [clear_arc_of $end $tree_async $tree_outputs]
+  set tree_worst [list $slack $end [file dirname [lindex $arc 0]] $arc]
+  set tree_summary [format "clear_arcs_tree %s %s slack %.3f paths %d flops %d%s (every flop on the tree; worst %s -> %s through %s)" \
+    $corner $min_max [ns $slack] [llength $tree_ends] [llength [lsort -unique [lmap leaf $tree_async {file dirname $leaf}]]] \
+    [expr {$slack < 0 ? " VIOLATED" : ""}] [get_full_name [[lindex [$end points] 0] pin]] [get_full_name [$end pin]] [lindex $arc 0]]
+} else {
+  set tree_summary "clear_arcs_tree $corner $min_max: no path through the clear arcs of the tree's [dict size $leaves] pins"
+}
+puts $report "every flop on the tree, for comparison (no condition of the check): $tree_summary"
+if {$tree_worst ne ""} {
+  foreach line [describe "worst $min_max path through any clear arc on the tree" $tree_worst] {
+    puts $report $line
+  }
+}
+puts $report ""
+puts $report "full path of the worst:"
+close $report
+report_checks -path_delay $min_max -through [get_pins [lindex $worst_arc 0]] -through [get_pins [lindex $worst_arc 1]] \
+  -to [$worst_end pin] -format full_clock_expanded -fields {slew cap input_pin fanout} -digits 3 >> $out/clear_arcs_$corner.rpt
+if {$worst_targets ne "" && [lindex $worst_targets 1] ne $worst_end} {
+  set report [open $out/clear_arcs_$corner.rpt a]
+  puts $report "full path of the worst into $target_pattern:"
+  close $report
+  report_checks -path_delay $min_max -through [get_pins [lindex $worst_targets 3 0]] -through [get_pins [lindex $worst_targets 3 1]] \
+    -to [[lindex $worst_targets 1] pin] -format full_clock_expanded -fields {slew cap input_pin fanout} -digits 3 \
+    >> $out/clear_arcs_$corner.rpt
+}
+if {$tree_worst ne "" && [lindex $tree_worst 1] ne $worst_end} {
+  set report [open $out/clear_arcs_$corner.rpt a]
+  puts $report "full path of the worst through any clear arc on the tree (for comparison):"
+  close $report
+  report_checks -path_delay $min_max -through [get_pins [lindex $tree_worst 3 0]] -through [get_pins [lindex $tree_worst 3 1]] \
+    -to [[lindex $tree_worst 1] pin] -format full_clock_expanded -fields {slew cap input_pin fanout} -digits 3 \
+    >> $out/clear_arcs_$corner.rpt
+}
+set report [open $out/clear_arcs_$corner.rpt a]
+foreach failure $failures {
+  puts $report "FAIL $failure"
+}
+puts $report $tree_summary
+puts $report $target_summary
+puts $report $summary
+close $report
+puts [exec cat $out/clear_arcs_$corner.rpt]
+if {[llength $failures] > 0} {
+  error "clear arcs: [join $failures {; }]"
+}
