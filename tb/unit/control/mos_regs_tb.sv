@@ -18,6 +18,7 @@ module mos_regs_tb;
   localparam logic [11:0] ADDRESS_ROT_MAX = 12'h018;
   localparam logic [11:0] ADDRESS_COUNTS = 12'h01C;
   localparam logic [11:0] ADDRESS_ACTIVE_CONFIG = 12'h020;
+  localparam logic [11:0] ADDRESS_MAX_SOURCES = 12'h024;
   localparam logic [11:0] ADDRESS_OFFSET = 12'h040;
   localparam logic [11:0] ADDRESS_ACTIVE_OFFSET = 12'h060;
 
@@ -490,6 +491,7 @@ module mos_regs_tb;
   logic [31:0] active_model [2][8];
   logic [4:0]  shift_model [2];
   logic        criterion_model [2];
+  logic [2:0]  max_sources_model;
 
   task automatic check_set_ports();
     for (int s = 0; s < 2; s++) begin
@@ -517,10 +519,11 @@ module mos_regs_tb;
     shift_model[1] = 5'd16;
     criterion_model[0] = 1'b0;
     criterion_model[1] = 1'b0;
+    max_sources_model = 3'd7;
   endtask
 
   task automatic test_reset_values();
-    read_expect(ADDRESS_ID, 32'h4D4F5301);
+    read_expect(ADDRESS_ID, 32'h4D4F5302);
     read_expect(ADDRESS_CONFIG, 32'h00001000);
     read_expect(ADDRESS_COMMIT, 32'h0);
     read_expect(ADDRESS_STATUS, 32'h0);
@@ -529,6 +532,7 @@ module mos_regs_tb;
     read_expect(ADDRESS_ROT_MAX, {24'd0, rotation_max});
     read_expect(ADDRESS_COUNTS, 32'h0);
     read_expect(ADDRESS_ACTIVE_CONFIG, 32'h00001000);
+    read_expect(ADDRESS_MAX_SOURCES, 32'h7);
     for (int k = 0; k < 8; k++) begin
       read_expect(ADDRESS_OFFSET + 12'(4 * k), 32'h0);
       read_expect(ADDRESS_ACTIVE_OFFSET + 12'(4 * k), 32'h0);
@@ -613,12 +617,62 @@ module mos_regs_tb;
     read_expect(ADDRESS_OFFSET + 12'd2, 32'h1234_5678);
   endtask
 
+  // MAX_SOURCES: field [2:0], only WSTRB[0] applies, kept by the core reset.
+  task automatic test_max_sources();
+    logic [3:0] strobe;
+    read_expect(ADDRESS_MAX_SOURCES, 32'h7);
+    for (int value = 0; value < 8; value++) begin
+      write_okay(ADDRESS_MAX_SOURCES, 32'(value), 4'hF, value % 3);
+      max_sources_model = 3'(value);
+      read_expect(ADDRESS_MAX_SOURCES, 32'(max_sources_model));
+    end
+    // bits 31:3 read 0 and ignore writes
+    write_okay(ADDRESS_MAX_SOURCES, 32'hFFFF_FFF8, 4'hF, ORDER_TOGETHER);
+    max_sources_model = 3'd0;
+    read_expect(ADDRESS_MAX_SOURCES, 32'h0);
+    write_okay(ADDRESS_MAX_SOURCES, 32'hA5A5_A5A5, 4'hF, ORDER_DATA_FIRST);
+    max_sources_model = 3'd5;
+    read_expect(ADDRESS_MAX_SOURCES, 32'h5);
+    // a write with WSTRB[0] low leaves it unchanged
+    for (int s = 0; s < 16; s++) begin
+      strobe = 4'(s);
+      write_okay(ADDRESS_MAX_SOURCES, {29'h1FFF_FFFF, ~max_sources_model}, strobe, s % 3);
+      if (strobe[0]) begin
+        max_sources_model = ~max_sources_model;
+      end
+      read_expect(ADDRESS_MAX_SOURCES, 32'(max_sources_model));
+    end
+    // bits 1:0 of the address are ignored
+    write_okay(ADDRESS_MAX_SOURCES + 12'd3, 32'h0000_0002, 4'h1, ORDER_TOGETHER);
+    max_sources_model = 3'd2;
+    read_expect(ADDRESS_MAX_SOURCES + 12'd1, 32'h2);
+    // the core reset alone keeps it
+    write_okay(ADDRESS_MAX_SOURCES, 32'h0000_0003, 4'h1, ORDER_TOGETHER);
+    max_sources_model = 3'd3;
+    @(posedge clk);
+    #1;
+    rst_n = 1'b0;
+    wait_core_cycles(8);
+    read_expect(ADDRESS_STATUS, 32'h00000001);
+    read_expect(ADDRESS_MAX_SOURCES, 32'h3);
+    @(posedge clk);
+    #1;
+    rst_n = 1'b1;
+    wait_core_cycles(3);
+    read_expect(ADDRESS_STATUS, 32'h00000000);
+    read_expect(ADDRESS_MAX_SOURCES, 32'h3);
+    read_expect(ADDRESS_CONFIG, 32'h00001000);
+    for (int k = 0; k < 8; k++) begin
+      read_expect(ADDRESS_OFFSET + 12'(4 * k), shadow_model[k]);
+    end
+  endtask
+
   task automatic test_unmapped();
-    logic [11:0] unmapped [10] = '{12'h024, 12'h028, 12'h03C, 12'h080, 12'h0FC, 12'h100,
-                                   12'h440, 12'h460, 12'h800, 12'hFFC};
+    logic [11:0] unmapped [13] = '{12'h028, 12'h02C, 12'h030, 12'h034, 12'h038, 12'h03C, 12'h080,
+                                   12'h0FC, 12'h100, 12'h440, 12'h460, 12'h800, 12'hFFC};
     logic [1:0]  response;
     logic [31:0] data;
-    for (int i = 0; i < 10; i++) begin
+    for (int i = 0; i < 13; i++) begin
       axi_write(unmapped[i], 32'hFFFF_FFFF, 4'hF, i % 3, response);
       check(response == SLVERR, $sformatf("write to unmapped 0x%03x answered %0d", unmapped[i], response));
       axi_read(unmapped[i], data, response);
@@ -631,12 +685,13 @@ module mos_regs_tb;
     write_okay(ADDRESS_ACTIVE_CONFIG, 32'hFFFF_FFFF, 4'hF, ORDER_TOGETHER);
     write_okay(ADDRESS_ACTIVE_OFFSET + 12'h4, 32'hFFFF_FFFF, 4'hF, ORDER_TOGETHER);
     write_okay(ADDRESS_STATUS, 32'hFFFF_FFFF, 4'hF, ORDER_TOGETHER);
-    read_expect(ADDRESS_ID, 32'h4D4F5301);
+    read_expect(ADDRESS_ID, 32'h4D4F5302);
     read_expect(ADDRESS_COUNTS, 32'h0);
     read_expect(ADDRESS_ACTIVE_CONFIG, 32'h00001000);
     read_expect(ADDRESS_CONFIG, 32'h00001000);
     read_expect(ADDRESS_IRQ_STATUS, 32'h0);
     read_expect(ADDRESS_COMMIT, 32'h0);
+    read_expect(ADDRESS_MAX_SOURCES, 32'(max_sources_model));
     for (int k = 0; k < 8; k++) begin
       read_expect(ADDRESS_OFFSET + 12'(4 * k), shadow_model[k]);
       read_expect(ADDRESS_ACTIVE_OFFSET + 12'(4 * k), 32'h0);
@@ -990,6 +1045,7 @@ module mos_regs_tb;
     for (int phase = 0; phase < 6; phase++) begin
       write_okay(ADDRESS_OFFSET, 32'h0BAD_0000 + 32'(phase), 4'hF, ORDER_TOGETHER);
       write_okay(ADDRESS_IRQ_ENABLE, 32'hF, 4'h1, ORDER_TOGETHER);
+      write_okay(ADDRESS_MAX_SOURCES, 32'(phase), 4'h1, ORDER_TOGETHER);
       pulse_events(3'b001);
       write_okay(ADDRESS_COMMIT, 32'h1, 4'h1, ORDER_TOGETHER);
       fork
@@ -1026,6 +1082,7 @@ module mos_regs_tb;
   // Whole-block reset length with axi_clk_en running: eight core cycles.
   task automatic test_reset_lengths();
     write_okay(ADDRESS_CONFIG, 32'h0000_0301, 4'hF, ORDER_TOGETHER);
+    write_okay(ADDRESS_MAX_SOURCES, 32'h0000_0004, 4'h1, ORDER_TOGETHER);
     @(posedge clk);
     #(PORT_DELAY);
     axi_rst_n = 1'b0;
@@ -1037,6 +1094,7 @@ module mos_regs_tb;
     model_reset();
     read_expect(ADDRESS_CONFIG, 32'h00001000);
     read_expect(ADDRESS_STATUS, 32'h0);
+    read_expect(ADDRESS_MAX_SOURCES, 32'h7);
   endtask
 
   // MAIN
@@ -1054,6 +1112,7 @@ module mos_regs_tb;
     test_status_fields();
     test_orders();
     test_strobes();
+    test_max_sources();
     test_unmapped();
     test_read_write_together();
     test_commit();
