@@ -139,3 +139,36 @@ bench-four-state-fault:
 	else \
 	  cat $(BENCH_FOUR_STATE_FAULT_DIR)/run.log; exit 1; \
 	fi
+
+# WRITE-BACK TO HEADER DISTANCE
+# The latency run with a probe bound into the design, which times the eigensolver's 72 result words
+# against each result header. The bench gets the first clock's period, as sign-off runs it.
+WRITE_BACK_DIR ?= $(OWN_SIMS)/write_back
+WRITE_BACK_CASE_DIR := $(OWN_SIMS)/write_back_case
+WRITE_BACK_PROBE := tb/probes/write_back_probe.sv
+WRITE_BACK_ARGS ?=
+WRITE_BACK_PERIOD = $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
+
+.PHONY: write-back-distance write-back-distance-case
+
+write-back-distance:
+	@mkdir -p $(WRITE_BACK_DIR)
+	@start=$$(date +%s); \
+	$(SIM) --top $(BENCH_TOP) $(DESIGN_FILES) $(BENCH_FILES) $(WRITE_BACK_PROBE) +test=latency $(WRITE_BACK_ARGS) \
+		+period_ns=$(WRITE_BACK_PERIOD) > $(WRITE_BACK_DIR)/sim.log 2>&1 < /dev/null; sim=$$?; \
+	grep -E '^(write_back_summary|FIGURE latency_cycles|BENCH)|^ERROR' $(WRITE_BACK_DIR)/sim.log | head -n 12; \
+	echo "write-back-distance: $(DESIGN_JSON) at $(WRITE_BACK_PERIOD) ns, simulation exit $$sim, $$(( $$(date +%s) - start )) s"; \
+	[ $$sim -eq 0 ] && grep -q '^BENCH PASS' $(WRITE_BACK_DIR)/sim.log && grep -q '^write_back_summary' $(WRITE_BACK_DIR)/sim.log
+
+# The probe is told to wait for a 73rd word, which no write-back has, so it must fail while the bench passes.
+write-back-distance-case:
+	@mkdir -p $(WRITE_BACK_CASE_DIR)
+	@if $(MAKE) --no-print-directory write-back-distance WRITE_BACK_DIR=$(WRITE_BACK_CASE_DIR) \
+		WRITE_BACK_ARGS=+write_back_words=73 > $(WRITE_BACK_CASE_DIR)/run.log 2>&1; then \
+	  echo "write-back-distance: passed a probe that waits for a 73rd result word"; exit 1; \
+	elif grep -q 'no write-back of 73 result words seen' $(WRITE_BACK_CASE_DIR)/sim.log \
+		&& grep -q '^BENCH PASS' $(WRITE_BACK_CASE_DIR)/sim.log; then \
+	  echo "write-back-distance: fails on a probe that waits for a 73rd result word as it should"; \
+	else \
+	  cat $(WRITE_BACK_CASE_DIR)/run.log; exit 1; \
+	fi
