@@ -27,6 +27,11 @@ $(FAST_SRC)/stamp: $(METAL_SRC)/stamp fast/rtl.patch
 fast-synth: $(FAST_SRC)/stamp
 	$(MAKE) synth DESIGN_JSON=$(FAST_DESIGN) SYNTH_DIR=$(FAST)/synth
 
+# The netlist is the synthesis sub-make's own target, so the rule stands only outside it.
+ifneq ($(abspath $(SYNTH_DIR)),$(abspath $(FAST)/synth))
+$(FAST_NETLIST): fast-synth ;
+endif
+
 # LAYOUT STAGES
 # As in the base flow: a stage's stamp changes only with the content of its inputs.
 FAST_ENV = PLATFORM_DIR=$(PLATFORM_DIR) MACRO_VIEWS=$(MACRO_VIEWS) NETLIST=$(FAST_NETLIST) SDC=$(FAST_SDC)
@@ -55,14 +60,13 @@ endef
 
 $(eval $(call fast_stamp,floorplan,$(FAST_COMMON) flow/floorplan.tcl flow/outline.tcl flow/scan_swap.tcl $(FAST_NETLIST) $(MACRO_VIEWS)/$(SRAM)_TT_1p8V_25C.lib))
 $(eval $(call fast_stamp,pdn,$(FAST_COMMON) flow/pdn.tcl flow/grid.tcl $(FAST)/floorplan/mos.odb))
-$(eval $(call fast_stamp,ports,$(FAST_COMMON) flow/fast_ports.tcl $(FAST)/pdn/mos.odb))
+$(eval $(call fast_stamp,ports,$(FAST_COMMON) flow/fast_ports.tcl flow/fast_procs.tcl $(FAST)/pdn/mos.odb))
 $(eval $(call fast_stamp,place,$(FAST_COMMON) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/reset_tree.tcl $(FAST_SDC) constraints/mos_common.sdc $(FAST)/ports/mos.odb))
 $(eval $(call fast_stamp,cts,$(FAST_COMMON) flow/cts.tcl $(FAST_SDC) constraints/mos_common.sdc $(FAST)/place/mos.odb))
-$(eval $(call fast_stamp,route,$(FAST_COMMON) flow/route.tcl flow/decap_report.tcl $(FAST_SDC) constraints/mos_common.sdc $(ANTENNA_LEF) $(FAST)/cts/mos.odb))
+$(eval $(call fast_stamp,clock,$(FAST_COMMON) flow/fast_clock.tcl flow/fast_procs.tcl $(FAST_SDC) constraints/mos_common.sdc $(FAST)/cts/mos.odb))
+$(eval $(call fast_stamp,route,$(FAST_COMMON) flow/route.tcl flow/decap_report.tcl $(FAST_SDC) constraints/mos_common.sdc $(ANTENNA_LEF) $(FAST)/clock/mos.odb))
 $(eval $(call fast_stamp,eco,$(FAST_COMMON) flow/eco.tcl flow/decap_report.tcl $(FAST_SDC) constraints/mos_common.sdc $(ANTENNA_LEF) $(FAST)/route/mos.odb))
 $(eval $(call fast_stamp,final,$(FAST_COMMON) flow/final.tcl flow/stream.py $(ANTENNA_LEF) $(SRAM_GDS) $(FAST)/eco/mos.odb))
-
-$(FAST)/floorplan/inputs.sha256: fast-synth
 
 $(FAST)/floorplan/mos.odb: $(FAST)/floorplan/inputs.sha256
 	$(call fast_stage,floorplan,floorplan.tcl,)
@@ -89,8 +93,12 @@ fast-global-route: $(FAST)/cts/mos.odb flow/east_global_route.tcl
 	  > $(FAST)/global_route/global_route.log 2>&1 || { tail -20 $(FAST)/global_route/global_route.log; exit 1; }
 	@cat $(FAST)/global_route/summary.rpt
 
+$(FAST)/clock/mos.odb: $(FAST)/clock/inputs.sha256
+	$(call fast_stage,clock,fast_clock.tcl,$(FAST)/cts/mos.odb)
+	@cat $(@D)/clock.rpt
+
 $(FAST)/route/mos.odb: $(FAST)/route/inputs.sha256
-	$(call fast_stage,route,route.tcl,$(FAST)/cts/mos.odb)
+	$(call fast_stage,route,route.tcl,$(FAST)/clock/mos.odb)
 	@cat $(@D)/summary.rpt
 
 $(FAST)/eco/mos.odb: $(FAST)/eco/inputs.sha256

@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/procs.tcl
+source flow/fast_procs.tcl
 set out $::env(STAGE_DIR)
 
 # DESIGN
@@ -18,20 +19,6 @@ set dbu [$block getDbUnitsPerMicron]
 # its pin and held there, and its own input gets the whole cycle to cross the die.
 set port_flops {irq}
 set report [open $out/ports.rpt w]
-
-proc free_at {row_y x width} {
-  global block
-  foreach inst [$block getInsts] {
-    if {![$inst isPlaced]} {
-      continue
-    }
-    set box [$inst getBBox]
-    if {[$box yMin] <= $row_y && [$box yMax] > $row_y && [$box xMin] < $x + $width && [$box xMax] > $x} {
-      return 0
-    }
-  }
-  return 1
-}
 
 foreach name $port_flops {
   set bterm [$block findBTerm $name]
@@ -52,26 +39,7 @@ foreach name $port_flops {
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set width [[$driver getMaster] getWidth]
 
-  # rows by their distance from the pin, sites from the pin's end of each row
-  set best ""
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    set site [$row getSpacing]
-    set distance_y [expr {abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
-    for {set x [expr {[$box xMax] - $width}]} {$x >= [$box xMin]} {incr x -$site} {
-      set distance [expr {$distance_y + abs($x + $width / 2 - $pin_x)}]
-      if {$best ne "" && $distance >= [lindex $best 0]} {
-        break
-      }
-      if {[free_at [$box yMin] $x $width]} {
-        set best [list $distance $x [$box yMin] [$row getOrient]]
-        break
-      }
-    }
-  }
-  if {$best eq ""} {
-    error "no free site for the flop of $name"
-  }
+  set best [nearest_free_site $pin_x $pin_y $width]
   lassign $best distance x y orient
   $driver setOrient $orient
   $driver setLocation $x $y

@@ -195,11 +195,11 @@ proc clock_leaf_arrivals {which} {
 }
 
 # A leaf buffer of clk whose earliest register lies more than window ahead of the median leaf gets a
-# clkbuf_2 in front. The placement estimate reads the gated banks up to 0.8 ns late, since their clock
+# clkbuf_2 in front, by the placement estimate unless parasitics names global_routing. The placement estimate reads the gated banks up to 0.8 ns late, since their clock
 # nets carry the SRAM clock buffers, so the median and not the latest leaf is the reference.
-proc trim_early_leaves {window} {
+proc trim_early_leaves {window {parasitics placement}} {
   set block [ord::get_db_block]
-  estimate_parasitics -placement
+  estimate_parasitics -$parasitics
   set leaf_arrivals [clock_leaf_arrivals earliest]
   set leaf_times [lsort -real [dict values $leaf_arrivals]]
   set median [lindex $leaf_times [expr {[llength $leaf_times] / 2}]]
