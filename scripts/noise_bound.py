@@ -441,6 +441,9 @@ def path_resistance(resistors, source):
     return distance
 
 
+UNCOUPLED_LIMIT_FF = 1.0
+
+
 def is_constant(transition):
     return re.search(r'/(LO|HI)$', transition['driver']) is not None
 
@@ -484,7 +487,9 @@ def victim_bound(name, victim, parasitics, owner, node_name, transitions, hold, 
         injected[aggressor][node(here)] += value
     if abs(total_wire - parasitics['total']) > 1e-3 * max(parasitics['total'], 1e-3):
         raise NoiseError(f"spef: {name} caps sum to {total_wire:.4f} fF, the net total is {parasitics['total']:.4f} fF")
-    if couplings == 0:
+    # A net of a few microns, a buffer abutting its one receiver, can have no neighbour within the
+    # extractor's reach. A longer net without coupling means the coupling was not extracted.
+    if couplings == 0 and parasitics['total'] >= UNCOUPLED_LIMIT_FF:
         raise NoiseError(f"spef: {name} has no coupling capacitance")
 
     driver_node = None
@@ -686,8 +691,12 @@ def run(args):
                 raise NoiseError(f"spef: receiver {key} of {name} not among its pins")
             node = spef_pins[key]
             pin_caps[node] = pin_capacitance([edge_lib] + macro_libs, receiver_cell, receiver_pin) * 1000.0
-            receiving[node] = (f"{receiver_cell.replace('sky130_fd_sc_hd__', '')}/{receiver_pin}",
-                               margin(receiver_cell, receiver_pin))
+            label = f"{receiver_cell.replace('sky130_fd_sc_hd__', '')}/{receiver_pin}"
+            if re.search(r'__diode_[0-9]+$', receiver_cell):
+                # an antenna diode is a load with no logic stage behind it, so no glitch can upset it
+                receiving[node] = (label, {level: (1.0, 'any', 'antenna diode') for level in ('low', 'high')})
+            else:
+                receiving[node] = (label, margin(receiver_cell, receiver_pin))
         result = {}
         failures = []
         for level, edge, pull in (('high', 'fall', 'rise'), ('low', 'rise', 'fall')):

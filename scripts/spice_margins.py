@@ -46,7 +46,8 @@ def first_stage(circuits, cell, pin):
     name, net = cell, pin
     while True:
         circuit = circuits[name]
-        gated = [device for device in circuit['devices'] if device[1] == net]
+        # transistors only: a diode's two terminals gate nothing
+        gated = [device for device in circuit['devices'] if len(device) == 4 and device[1] == net]
         below = [(nodes, master) for nodes, master in circuit['instances'] if net in nodes]
         if gated and not below:
             outputs = set()
