@@ -36,6 +36,11 @@ read_sdc $::env(SDC)
 read_spef $::env(SPEF)
 set_propagated_clock [all_clocks]
 
+# The database escapes the brackets of bus bits in instance names, and the timer's names do not.
+proc timer_name {name} {
+  string map {\\ {}} $name
+}
+
 proc ns {seconds} {
   expr {$seconds * 1e9}
 }
@@ -143,7 +148,7 @@ dict for {leaf net} $leaves {
   set inst [$block findInst $inst_name]
   set outputs {}
   foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [dict exists $fanin_outputs $inst_name/[[$iterm getMTerm] getName]]} {
+    if {[$iterm isOutputSignal] && [dict exists $fanin_outputs [timer_name $inst_name]/[[$iterm getMTerm] getName]]} {
       lappend outputs $inst_name/[[$iterm getMTerm] getName]
     }
   }
@@ -197,10 +202,14 @@ if {[dict size $flops] == 0} {
 # for a path that ends at the clear pin itself passes the first and not the second. One path per endpoint.
 proc clear_arc_of {end async_pins output_pins} {
   set names [lmap point [$end points] {get_full_name [$point pin]}]
+  set outputs [dict create]
+  foreach output $output_pins {
+    dict set outputs [timer_name $output] $output
+  }
   foreach async $async_pins {
-    set at [lsearch -exact $names $async]
-    if {$at >= 0 && [lindex $names [expr {$at + 1}]] in $output_pins} {
-      return [list $async [lindex $names [expr {$at + 1}]] $at]
+    set at [lsearch -exact $names [timer_name $async]]
+    if {$at >= 0 && [dict exists $outputs [lindex $names [expr {$at + 1}]]]} {
+      return [list $async [dict get $outputs [lindex $names [expr {$at + 1}]]] $at]
     }
   }
   return {}
@@ -294,6 +303,9 @@ foreach item $all_ends {
 # The main delays of a path: launch clock, synchroniser clock to output, reset tree, clear arc, logic after
 # the flop, and the capture side.
 proc path_delays {end arc} {
+  if {[llength $arc] != 3} {
+    error "clear arcs: the path to [get_full_name [$end pin]] passes no clear arc that could be named"
+  }
   lassign $arc async output at
   set points [$end points]
   set first [lindex $points 0]
@@ -351,8 +363,13 @@ if {$worst_targets ne "" && [lindex $worst_targets 1] ne $worst_end} {
     puts $report $line
   }
 }
-if {$worst_slack < 0} {
-  lappend failures [format "the worst %s path through a clear arc fails by %.3f ns" $min_max [ns [expr {-$worst_slack}]]]
+# The check is on the paths into the target registers. The worst path through the same clear arcs to any
+# other endpoint is reported beside it.
+if {$worst_targets eq ""} {
+  lappend failures "no $min_max path through a clear arc reaches $target_pattern"
+} elseif {[lindex $worst_targets 0] < 0} {
+  lappend failures [format "the worst %s path through a clear arc into %s fails by %.3f ns" $min_max $target_pattern \
+    [ns [expr {-[lindex $worst_targets 0]}]]]
 }
 set summary [format "clear_arcs %s %s slack %.3f paths %d flops %d" $corner $min_max [ns $worst_slack] [dict size $endpoints] [dict size $flops]]
 if {$worst_targets ne ""} {
