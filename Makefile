@@ -10,7 +10,7 @@ CONFIG := signoff/mos.toml
 SIGNED := metal_final
 SIGNED_SPEF := metal
 
-.PHONY: all ci cases check-cases model-test bench bench-ci early signoff signoff-base scan-sim-final check-clocks doc-picture clean
+.PHONY: all ci cases check-cases model-test bench bench-ci bench-fast equivalence-fast-place unit-control early signoff signoff-base scan-sim-final check-clocks doc-picture clean
 
 all: place
 
@@ -25,6 +25,7 @@ include tools/tools.mk
 -include flow/noise.mk
 -include flow/fast.mk
 -include flow/clear_arcs.mk
+-include flow/fast_checks.mk
 
 # TEST VECTORS
 cases:
@@ -43,6 +44,21 @@ bench: metal-src
 
 bench-ci: metal-src
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci -j $(THREADS)
+
+# The 90 MHz grade's bench and mutants on its own RTL, and its flow through global placement.
+FAST_CONFIG := signoff/mos_fast.toml
+
+bench-fast: fast-src
+	$(SIGNOFF) run $(FAST_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_fast -j $(THREADS)
+
+equivalence-fast-place: fast-place
+	$(MAKE) equivalence DESIGN_JSON=$(FAST_DESIGN) EQ_NETLIST=$(FAST)/place/mos.v EQ_DIR=$(FAST)/equivalence \
+	  EQ_STAGES=$(FAST)/synth/stages
+
+# UNIT BENCHES
+# The register unit bench follows release 1.3's register map, so it runs on the patched sources.
+unit-control: metal-src
+	RTL_DIR=$(METAL_SRC)/rtl BUILD_DIR=$(abspath $(BUILD))/unit_control tb/unit/control/run_units.sh
 
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/mos/place/mos.def --out $(BUILD)/signoff/early -j $(THREADS)
@@ -63,22 +79,43 @@ check-clocks: $(BUILD)/mos/$(SIGNED)/mos.gds
 		echo "clock report fails a 0.05 ns skew limit as it should"; \
 	fi
 
-# The whole sign-off of both revisions: every stage to GDS, the ECO of the reduced outline, the
-# proofs of both final netlists, the command with the release bars, and the project's own checks.
-# The revisions run one after the other, since one whole run of the command takes most of the machine.
+# The whole sign-off of both grades: every stage to GDS, the ECO of the reduced outline, the metal
+# patch, the proofs of the final netlists, the command with the release bars, and the project's own
+# checks. The 75 MHz grade's revisions run one after the other.
 # A release run compares its figures with runs/signoff.csv and may not write it, so RECORD=1 first
 # records them in a whole run of its own.
 SIGNOFF_FLAGS = --release
 record_run = $(if $(RECORD),$(SIGNOFF) run $(1) --record -j $(THREADS) --out $(BUILD)/signoff/record_$(2))
 
-signoff:
+# The 90 MHz grade runs beside the 75 MHz grade's two revisions, once the sources and views that
+# both read are made.
+.PHONY: signoff-shared signoff-75 signoff-fast
+
+signoff: signoff-shared
+	$(MAKE) signoff-fast & fast=$$!; $(MAKE) signoff-75; status=$$?; wait $$fast || status=1; exit $$status
+	$(MAKE) fast-check-pins
+
+signoff-shared: metal-src fast-src $(MACRO_VIEWS)/$(SRAM)_TT_1p8V_25C.lib $(ANTENNA_LEF) check-compare-pins noise-cases \
+  unit-control
+
+signoff-75:
 	$(MAKE) signoff-base
 	$(MAKE) signoff-east
+	$(MAKE) east-clear-arcs
+	$(MAKE) write-back-distance DESIGN_JSON=$(METAL_DESIGN) WRITE_BACK_DIR=$(METAL)/write_back
 
 signoff-base: metal equivalence-metal scan-sim-final four-state-metal check-clocks handoff
-	$(MAKE) check-models sram-paths noise
+	$(MAKE) check-models sram-paths noise clear-arcs
 	$(call record_run,$(CONFIG),mos)
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS)
+
+signoff-fast: fast
+	$(MAKE) equivalence-fast fast-scan-sim fast-four-state fast-check-clocks fast-reset-report
+	$(MAKE) fast-handoff fast-check-models fast-sram-paths fast-noise fast-clear-arcs
+	$(MAKE) write-back-distance write-back-distance-case DESIGN_JSON=$(FAST_DESIGN) WRITE_BACK_DIR=$(FAST)/write_back \
+	  OWN_SIMS=$(FAST)/own_sims
+	$(call record_run,$(FAST_CONFIG),mos_fast)
+	$(SIGNOFF) run $(FAST_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS)
 
 # EQUIVALENCE OF THE FINAL NETLISTS
 # After the tree, repair and routing, and after the reduced revision's ECO. An undecided proof fails.
@@ -109,4 +146,4 @@ ci:
 	scripts/ci.sh
 
 clean:
-	rm -rf $(BUILD)/mos $(BUILD)/mos_east $(BUILD)/signoff
+	rm -rf $(BUILD)/mos $(BUILD)/mos_east $(BUILD)/mos_fast $(BUILD)/signoff
