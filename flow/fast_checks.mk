@@ -260,3 +260,28 @@ $(FAST_SRAM_PATHS)/sram_paths.rpt: $(SRAM_PATHS_CORNERS:%=$(FAST_HANDOFF)/mos_%.
 	fi
 	cat $(SRAM_PATHS_CORNERS:%=$(@D)/%.rpt) > $@
 	@awk '/^SRAM paths/ { show = 1 } /^worst paths/ { show = 0 } show' $@
+
+# PATH CLASSES
+# Worst setup slack by class at ss on the grade's final layout, and on release 1.3's signed-off base
+# layout for the run record's comparison.
+FAST_PATH_CLASSES := $(FAST)/path_classes
+
+.PHONY: fast-path-classes
+fast-path-classes: fast-layout-current
+	@mkdir -p $(FAST_PATH_CLASSES)/release_1_3
+	$(FAST_ENV) STAGE_DIR=$(FAST_PATH_CLASSES) STAGE_INPUT=$(FAST)/final/mos.odb PATH_STAGE=routed \
+	  SPEF=$(FAST)/eco/mos_ss.spef $(PNR) flow/path_classes.tcl > $(FAST_PATH_CLASSES)/classes.log 2>&1 \
+	  || { tail -5 $(FAST_PATH_CLASSES)/classes.log; exit 1; }
+	$(STAGE_ENV) STAGE_DIR=$(FAST_PATH_CLASSES)/release_1_3 STAGE_INPUT=$(MOS)/$(SIGNED)/mos.odb PATH_STAGE=routed \
+	  SPEF=$(MOS)/$(SIGNED_SPEF)/mos_ss.spef $(PNR) flow/path_classes.tcl > $(FAST_PATH_CLASSES)/release_1_3/classes.log 2>&1 \
+	  || { tail -5 $(FAST_PATH_CLASSES)/release_1_3/classes.log; exit 1; }
+	@paste -d '|' $(FAST_PATH_CLASSES)/release_1_3/path_classes.rpt $(FAST_PATH_CLASSES)/path_classes.rpt \
+	  | awk -F'|' '{ printf "%-30s %10s %10s\n", substr($$1, 1, 30), substr($$1, 32, 10), substr($$2, 32, 10) }' \
+	  | tee $(FAST_PATH_CLASSES)/comparison.rpt
+
+# PICTURE
+# The grade's routed layout; committed.
+.PHONY: fast-picture
+fast-picture: fast-layout-current
+	$(FAST_ENV) PICTURE_DEF=$(FAST)/final/mos.def PICTURE_FILE=doc/pictures/fast_routed.png PICTURE_RESOLUTION=3.2 \
+	  $(PICTURE) flow/picture.tcl > $(FAST)/picture.log 2>&1 || { tail -5 $(FAST)/picture.log; exit 1; }

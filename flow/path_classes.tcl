@@ -19,9 +19,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # PARASITICS
 # A placement is timed on estimated wires with ideal clocks, a built tree on its global routes with the
-# routing stage's layer reserve.
+# routing stage's layer reserve, and a routed layout on its extracted parasitics at ss.
 if {$stage eq "place"} {
   estimate_parasitics -placement
+} elseif {$stage eq "routed"} {
+  set_propagated_clock [all_clocks]
+  read_spef $::env(SPEF)
 } else {
   set_propagated_clock [all_clocks]
   set_global_routing_layer_adjustment met1-met2 0.2
