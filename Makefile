@@ -88,11 +88,12 @@ SIGNOFF_FLAGS = --release
 record_run = $(if $(RECORD),$(SIGNOFF) run $(1) --record -j $(THREADS) --out $(BUILD)/signoff/record_$(2))
 
 # The 90 MHz grade runs beside the 75 MHz grade's two revisions, once the sources and views that
-# both read are made.
+# both read are made. It starts half a minute later, since both makes rewrite the shared views' stamp
+# when they start and two writers of one stamp can collide.
 .PHONY: signoff-shared signoff-75 signoff-fast
 
 signoff: signoff-shared
-	$(MAKE) signoff-fast & fast=$$!; $(MAKE) signoff-75; status=$$?; wait $$fast || status=1; exit $$status
+	(sleep 30; $(MAKE) signoff-fast) & fast=$$!; $(MAKE) signoff-75; status=$$?; wait $$fast || status=1; exit $$status
 	$(MAKE) fast-check-pins
 
 signoff-shared: metal-src fast-src $(MACRO_VIEWS)/$(SRAM)_TT_1p8V_25C.lib $(ANTENNA_LEF) check-compare-pins noise-cases \
