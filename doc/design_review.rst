@@ -244,3 +244,94 @@ is lost; the spare flops keep their scan data and enable pins and the chains
 keep their length and order; all used flops hang on leaves of the
 free-running clock tree; the read path keeps 4.95 ns of setup slack for the
 word-9 and identity terms.
+
+90 MHz grade
+------------
+
+The plan of the 90 MHz grade (the plan, "90 MHz grade (``mos_fast``)") was
+reviewed by reading only, against the specification, the grade's locked
+limits and the locked bench of release 1.3, with the release 1.3 records.
+Each finding was checked against the plan and fixed there unless its row
+says otherwise. The ids S1 to S5 of this round are its own and are not those
+of the plan's second round above. The covering runs are the grade's own, in
+its release run and its run record (``runs/release_1_4.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - S1
+     - The locked ``tb/pending`` row ``*`` lets any item be listed. A project
+       row such as ``mos_fast:slack:setup/func/*`` matches it and turns a
+       timing miss into SIGNOFF OPEN.
+     - medium
+     - Kept. ``signoff/pending`` is the project's own list and would hold
+       such a row anyway, so the locked row only lets a bench item be listed
+       in ``tb/pending`` with its reason. The release bars allow nothing
+       open.
+     - the grade's release run with ``--release``; ``signoff/pending``
+       stays the project's own list, and ``tb/pending`` lists bench items
+   * - S2
+     - Port budgets scaled with the period (north 4.417, south 5.0, west
+       12.25 and east 5.584 ns in the first draft) hand the block 0.9 to
+       2.45 ns that the neighbours' clock-to-output and the top-level wires
+       do not give back. The locked bench itself drives the AXI4-Lite inputs
+       14.7 ns after the edge.
+     - high
+     - Fixed in the limits. The budgets stay 5.3, 6.0, 14.7 and 6.7 ns.
+       ``irq`` then has 4.1 ns from its flop to the pin against 5.9 ns in
+       release 1.3, so its flop is placed beside the east pin.
+     - sign-off ``sdc`` and ``slack`` on ``mos_fast``; the port paths by
+       interface in the grade's run record (``runs/release_1_4.rst``)
+   * - S3
+     - ``cells = 76000`` leaves the size check far above the planned size,
+       so a speed build that grows the angle unit 1.5 times passes it
+       unnoticed.
+     - medium
+     - Kept, as R12. The figure is a ceiling, and the grade reports its
+       synthesised and placed counts against the planned 38,000 and
+       release 1.3's 42,134.
+     - the grade's synthesis and placed cell counts against the planned
+       38,000 and release 1.3's 42,134, in the README's size row
+   * - S4
+     - The cycle budget leaves out the latencies that the locked bench
+       fixes. A retiming register on the 3 mm path from the register block
+       to the east pin puts ``irq`` three cycles after a result's last beat,
+       and ``test=interrupts`` fails. One register on the channel wires
+       moves the bank write from c+5 to c+6, so the 8-cycle ``rst_n``
+       minimum, for which the bench resets, no longer clears the bank
+       pipeline. More than about 35 cycles added between the write-back and
+       the header move the bench's write-back reset into scoring with no
+       failure.
+     - high
+     - Fixed in the plan. It lists the latencies that the bench fixes
+       (rotation window 33 to 44, ``irq`` at 2, AXI4-Lite read data in the
+       next cycle, reset minimum 8, scoring end to header 2) and closes
+       their paths by placement, layers and buffering, never by an added
+       register. The write-back-to-header distance is measured and kept.
+     - all twelve bench runs on ``mos_fast``; the measured
+       write-back-to-header distance in the run record
+   * - S5
+     - The measured figures are not the same at the ports of the two
+       grades. ROT_MAX can read up to 43 where the interface document gives
+       37, and the latency and the offsets of the scoring end move, while
+       both grades read ID 0x4D4F5302.
+     - medium
+     - Fixed in the plan. The identity names the function revision, which
+       both grades share and the locked bench expects. The grade is named
+       in the hand-off views and the integration notes, and the interface
+       document gives each grade's measured figures.
+     - bench run ``test=regs`` on both grades; the interface document's
+       figures for each grade, named by their runs
+
+Also read and found sound: the clocks and their uncertainties in both
+modes, the AXI4-Lite clock as ``clk`` divided by two through the same gate
+(the bench still catches a gate one core cycle late at 11.111 ns), hold, the
+cycle arithmetic, the bench's period taken from the first clock of
+``fast/design.json``, the angle unit's loop of 7.44 ns in its unit run
+(``runs/cordic_ss.rst``), the die-area goal and the IR drop.

@@ -651,6 +651,212 @@ input's 0.306, because of the met3 address and data wires beside it. The
 metal patch of release 1.3 routes it again with twice the spacing, which
 brings it to 0.258 (run record ``release_1_3``).
 
+90 MHz grade (``mos_fast``)
+---------------------------
+
+The 90 MHz grade ``mos_fast`` is release 1.3's block, with its function,
+register map and identity, closed at 11.111 ns on the base outline for a SoC
+whose core runs at 90 MHz. The reduced outline is not built at this speed.
+Release 1.3 stays the 75 MHz grade in both outlines, with its figures
+unchanged, since both grades ship. The grade is signed off as ``mos_fast``
+(``signoff/mos_fast.toml``) under its locked limits
+(``signoff/mos_fast.limits.toml``).
+
+================================ ========================== ==========================
+item                             release 1.3                ``mos_fast``
+================================ ========================== ==========================
+``clk``, ``func``                13.333 ns, setup           11.111 ns, 0.333 ns
+                                 uncertainty 0.4 ns
+``axi_clk``, ``func``            26.667 ns, 0.8 ns          22.222 ns, 0.667 ns
+outlines                         base and reduced           base only
+================================ ========================== ==========================
+
+``axi_clk`` is still ``clk`` divided by two through the same gate and
+``axi_clk_en``. Everything else stays as in release 1.3: ``shift`` at 40 ns,
+hold with 50 ps at ff_n40C_1v95, the port budgets (north 5.3, south 6.0,
+west 14.7 and east 6.7 ns), the cycle bounds, 3% IR drop per rail with 8 mW
+per SRAM, signals on met1 to met4, and the 3,100 x 1,006 um outline with at
+most 3,118,600 um2 of die area. The port budgets do not shrink with the
+clock, because the neighbours' clock-to-output and the top-level wires stay
+the same. The cycle bounds do not either, so a detection takes 17% less time.
+
+Timing budget
+~~~~~~~~~~~~~
+
+At ss_100C_1v60 the 11.111 ns cycle less 0.333 ns of uncertainty and about
+0.5 ns of scan mux and setup leaves about 10.3 ns. The 5% late derate takes
+that to about 9.8 ns of cell and wire delay, against about 11.8 ns at 75 MHz
+(see Timing plan). Every path loses about 2.2 ns of slack against release
+1.3. The base's worst path in release 1.3 had +0.995 ns in sign-off (release
+run, run record ``release_1_3``), so it is about 1.2 ns short, and every path
+that had less than about 2.2 ns needs work, most of it in the RTL.
+
+We follow the paths in classes of start and end points.
+``flow/path_classes.tcl`` reports the worst slack of each class and its
+endpoints under zero, at placement or on global routes. The classes that
+release 1.3 points to are these:
+
+* slot pointer to score value (``u_slots.solve_pointer`` to
+  ``u_score.score_value``), the base's worst signed-off path of release 1.3,
+* the angle unit's feed into the rotation lane (``u_cordic.sine`` to the
+  lane's ``sa_low``),
+* the working array's read muxes, into ``u_array.read_data_a`` and
+  ``read_data_b``,
+* the wires between the channels and the logic region, on the paths into
+  the bank pipelines, which are fenced in the channels,
+* the east and south port paths.
+
+The run records of release 1.3 give no slack by class, so the first class is
+the only one with a release 1.3 figure. The half-cycle bank read loses 1.1 ns
+and keeps about 3.8 ns in the base by the margins of release 1.3 (see SRAM
+paths), so it needs no change.
+
+Port paths
+~~~~~~~~~~
+
+With the budgets unchanged, less of each cycle is left inside the block:
+
+=============================== ============= ==================================
+interface                       budget        left inside the block at 90 MHz
+=============================== ============= ==================================
+snapshot stream (north)         5.3 ns        about 5.8 ns from the pin
+result stream (south)           6.0 ns        about 5.1 ns to the pin
+AXI4-Lite (west, ``axi_clk``)   14.7 ns       about 7.2 ns
+``frame_sync``, ``irq``,        6.7 ns        about 4.1 ns
+``axi_clk_en`` (east)
+=============================== ============= ==================================
+
+``irq`` took 5.9 ns from its flop to the east pin in release 1.3, since the
+register block sits by the west pins. That does not fit in 4.1 ns, so the
+flop (``u_regs.irq``) is placed at the free site nearest the east pin and
+held there, and its input crosses the die in a full cycle. No register is
+added on the way, because the bench fixes the cycle in which ``irq`` rises
+(below).
+
+Cycle budget
+~~~~~~~~~~~~
+
+In release 1.3 a rotation takes 37 cycles, and a detection takes 6,510
+cycles sustained and 6,717 from the last beat to the result header. Each
+cycle added to a rotation costs 168 cycles a detection, and a stage outside
+the rotation loop costs its cycles once a detection. The 44-cycle bound
+would allow 7 more cycles a rotation, but the other two bounds allow 6:
+
+* sustained, 6,510 + 6 x 168 = 7,518 cycles against 7,600,
+* latency, 6,717 + 1,008 = 7,725 cycles against 7,800.
+
+The locked bench of release 1.3 must pass unchanged, and it fixes these
+latencies. Their paths are therefore closed by placement, layers and
+buffering, never by an added register.
+
+========================================================= ====================
+latency the bench fixes                                   cycles
+========================================================= ====================
+rotation, pivot read to last write (the bench's window)   33 to 44
+``irq`` high after a result's last beat, with its         2
+interrupt enabled
+AXI4-Lite read data after the address                     the next AXI4-Lite
+                                                          cycle
+``rst_n`` low for the reset minimum, which covers the     8
+synchroniser, the assertion and the bank pipeline
+scoring end R to the result header                        2
+========================================================= ====================
+
+The ``resets`` run (part 0) resets the core in the middle of a write-back,
+timed from a fixed lead of 141 cycles before the header. If more than about
+35 cycles were added between the write-back and the header, that reset would
+land in scoring and the run would still pass. The grade therefore keeps its
+write-back-to-header distance within about 35 cycles of release 1.3's, and
+the run record gives the measured figure.
+
+``LANES`` may be 1 or 2 in this grade. Two lanes halve the 14 issue cycles of
+a rotation, which buys room for pipeline stages, but a rotation must still
+take at least 33 cycles. The grade keeps one lane, since its timing changes
+so far add no cycle and a second lane moves the block further from 38,000
+cells (see Units).
+
+Sources and flow
+~~~~~~~~~~~~~~~~
+
+The grade's RTL is release 1.3's sources, that is release 1.2's ``rtl/`` with
+the MAX_SOURCES patch, and the grade's timing changes are a patch of their
+own, ``fast/rtl.patch``. ``make fast-src`` copies release 1.3's patched
+sources into ``build/mos_fast/src`` and applies the grade's patch to the
+copy. Release 1.3's sources, its patches in ``eco/max_sources/`` and its flow
+stay as they are and still rebuild release 1.3's layouts.
+``fast/design.json`` names the grade's sources with the release 1.3 bench,
+and ``constraints/mos_fast_func.sdc`` holds its functional constraints. The
+shift mode keeps the base's constraints.
+
+``flow/fast.mk`` runs the base flow's stage scripts in the grade's own build
+folder, ``build/mos_fast``, on the grade's netlist and constraints
+(``make fast-synth``, ``make fast``). One stage is the grade's own. Between
+the power grid and placement, ``flow/fast_ports.tcl`` places the ``irq`` flop
+at the free site nearest its pin and holds it there.
+``make fast-global-route`` times a placement on the global routes of its
+built tree before the detailed router is started.
+
+A second stage of the grade's own, ``flow/fast_clock.tcl``, runs between the
+clock tree and routing. The ``irq`` flop is the only free-running sink at the
+east edge, and the tree builder hangs it alone on a leaf in the logic region,
+1.4 mm away, so the stage moves that leaf beside the flop and holds it, with
+a ``clkbuf_16`` on the long wire in front. The reset tree's leaf beside the
+flop is fed over 1.9 mm, and four repeaters split that wire. Every SRAM
+clock net gets twice the spacing, as bank 0's did in the metal revision, and
+early clock leaves are trimmed again on global routes, since the tree
+stage's trim by the placement estimate left four leaves near the root 0.6 ns
+early once routed. The run record ``release_1_4`` gives each cause and its
+figures.
+
+First trial and first pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first trial took release 1.3's RTL unchanged. Synthesis at 11.111 ns gave
+43,339 cells, against 42,140 for release 1.3's sources at 13.333 ns in the
+same build (the release run recorded 42,134), and by its own estimate met the
+clock with 0.08 ns to spare. Placed on the base floorplan with scan, clock
+gates, spares, on-chip variation and uncertainty, it had -2.410 ns of setup
+slack at placement (32 endpoints), on the AXI4-Lite read address into
+``s_axi_rdata`` before the port buffers were in. After the clock tree stage
+and its repair, on global routes, the worst was -1.418 ns in the working
+array's read muxes (``u_jacobi.read_entry_a`` to
+``u_jacobi.u_array.read_data_a``), with 10 endpoints under zero in that
+class.
+
+The first pass holds the array's read address decoded. ``mos_jacobi``
+registers a one-hot group select and a one-hot word select beside the
+address, and ``mos_work_array`` builds both levels of the read as and-or
+trees on them, so that every select line starts at a flop. No cycle is
+added. On global routes the class went from -1.418 to +0.245 ns, and the
+worst path is then in the angle unit's own iteration (``u_cordic.y`` to
+``u_cordic.x``), -0.173 ns at 2 endpoints. In the grade's flow the ``irq``
+flop sits 17.9 um from its pin.
+
+Worst setup slack at ss on global routes after the clock tree, in ns, with
+the endpoints under zero in parentheses:
+
+=============================== =============== ===============
+class                           first trial     first pass
+=============================== =============== ===============
+slot pointer to score value     +0.403          +0.232
+angle unit into the lane        +0.812          +0.686
+angle unit, own iteration       +0.289          -0.173 (2)
+working array read muxes        -1.418 (10)     +0.245
+working array writes            -0.005 (1)      +0.881
+bank pipelines                  +0.191          +0.219
+arbiter                         +0.996          +1.033
+south ports in (``res_ready``)  +0.488          +0.629
+south ports out                 +2.342          +1.509
+east ports in                   +1.066          +0.246
+east ports out (``irq``)        +0.428          +1.414
+=============================== =============== ===============
+
+The bench on the grade's RTL measures 6,510 cycles a detection, 6,717 from
+the last beat to the header and 37 a rotation, as in release 1.3, and the
+write-back probe 141 and 70 cycles from the first and last result word to
+the header, as in release 1.3. The grade's final figures, with every class,
+are in its run record.
+
 Timing plan
 -----------
 

@@ -57,3 +57,7 @@ metal_record_mos_east,2026-12-23,513ba8e,metal,0.800,0.000,0.044,,0,590690,46 sp
 metal_diode_mos,2026-12-23,8adf652,sign-off frozen (partial),,,,,,,router's antenna repair put a diode in place of a fill cell; frozen base_layers FAIL; diode kept from the router since
 release_1_3_mos,2026-12-24,513ba8e,sign-off,0.995,0.000,0.092,419,0,593621,release 1.3: clean checkout; make signoff RECORD=1 THREADS=8 9066 s for both; record then --release SIGNOFF PASS 31; patched netlist proven; noise PASS; frozen base_layers PASS
 release_1_3_mos_east,2026-12-24,513ba8e,sign-off,1.002,0.000,0.113,14,0,590688,release 1.3: --release SIGNOFF PASS 31; patched netlist proven against RTL and base; models 0 faults; pin comparison PASS; clk skew 0.446
+fast_trial,2026-12-24,63fec02,global route after the tree stage,-1.750,-9.381,0.014,73,,,fast/rtl.patch empty (release 1.3 RTL) at 11.111 ns; 43339 cells; slow corner alone -1.418; placement WNS -2.410 (AXI4-Lite read before port buffers); worst class working array read muxes
+fast_first_pass,2026-12-24,63fec02,global route after the tree stage,-0.173,,,,,,decoded working-array read selects; array reads +0.245; worst the angle unit's iteration
+fast_first,2026-12-24,63fec02,sign-off,0.888,0.000,0.091,401,0,602937,first whole sign-off of mos_fast: 28 passed; clocks FAIL (irq clock pin 278.65 ps at tt); record FAIL (no figures); own checks: clk skew 0.804; noise 0.365 over on the irq reset feed
+mos_fast_second,2026-12-24,54b3796,sign-off,0.896,0.000,0.078,279,0,603033,clock stage: irq leaf moved; 4 reset repeaters; SRAM clock spacing; early leaves trimmed on global routes; 29 passed; record FAIL (no figures); own checks PASS; clk skew 0.477
