@@ -111,6 +111,19 @@ register reads 0x4D4F5302 (revision 0x02), and software that does not write
 MAX_SOURCES sees the results of release 1.2. The interface document gives
 the register and the rule of when a write applies.
 
+The 90 MHz grade ``mos_fast`` is delivered with the same views, built by
+``make fast-handoff`` in ``build/mos_fast/handoff/``. Its timing models are
+named ``mos_fast_ss_100C_1v60.lib`` and so on (library ``mos_fast_<corner>``)
+and its constraints ``mos_fast_func.sdc``, while the cell, LEF macro and
+netlist module stay ``mos``. Its outline, pin table, layers and supply pins
+are those of release 1.3's base revision (``make fast-check-pins`` compares
+the pin tables line by line), so a top level laid out for the base takes the
+grade in the same place. Its core clock must be 90 MHz or slower, with the
+AXI4-Lite clock still the core clock divided by two through ``axi_clk_en``,
+and its ports keep the 75 MHz grade's budgets. The models were checked
+against the grade's layout at ss and ff (0 faults of 674 at each, at most
++0.003 ns optimistic; run record ``release_1_4``).
+
 Hand-off views
 --------------
 

@@ -235,6 +235,24 @@ last element written back. A rotation is at least 33 cycles (the pivot read,
 18 angle steps and 14 pair updates) and at most 44; with one rotation lane it
 is 37.
 
+Both grades read the same identity, since it names the function revision.
+The figures that the block measures are given for each grade, from the
+bench on each grade's sources (the 90 MHz grade's run record,
+``release_1_4``):
+
+=============================================== ============= =============
+figure                                          75 MHz        90 MHz
+                                                (``mos``)     (``mos_fast``)
+=============================================== ============= =============
+core clock                                      13.333 ns     11.111 ns
+ROT_MAX after a detection                       37            37
+last beat to header, idle block                 6,651 to      6,651 to
+                                                6,717 cycles  6,717 cycles
+scoring end R to header, idle block             2 cycles      2 cycles
+first and last result word written back         141 and 70    141 and 70
+before the header                               cycles        cycles
+=============================================== ============= =============
+
 Requests that meet
 ------------------
 

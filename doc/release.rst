@@ -1,6 +1,104 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 adds a 90 MHz grade of the block, ``mos_fast``, for a SoC whose
+core clock runs at 90 MHz. It has release 1.3's function, register map and
+identity (0x4D4F5302, which names the function revision that both grades
+share), the base outline with release 1.3's pin table, the same layers and
+the same cycle bounds, and it is closed at 11.111 ns at ss_100C_1v60. The
+reduced outline is not built at 90 MHz. Release 1.3 of both revisions is the
+75 MHz grade, unchanged.
+
+The grade is a new implementation from synthesis (the plan, "90 MHz grade"):
+
+* Its RTL is release 1.3's sources with one change, ``fast/rtl.patch``. The
+  working array's read address is held decoded, a one-hot group and word
+  select registered beside it, so that the array's read select lines start
+  at a flop. It adds no register to any path the bench times, and the
+  grade's cycle figures are release 1.3's.
+* Its flow is the base's stage scripts in its own build folder, with two
+  stages of its own. ``flow/fast_ports.tcl`` holds the ``irq`` flop at the
+  free site beside the east pin. ``flow/fast_clock.tcl`` moves that flop's
+  clock leaf beside it, puts four repeaters on its reset leaf's 1.9 mm feed,
+  gives the SRAM clock nets twice the spacing and trims early clock leaves on
+  global routes.
+* Its constraints are ``constraints/mos_fast_func.sdc``, with clk at 11.111 ns
+  and 0.333 ns of setup uncertainty and axi_clk at 22.222 ns and 0.667 ns, and
+  the unchanged ``mos_shift.sdc``.
+* Its hand-off views are in ``build/mos_fast/handoff`` (Liberty named
+  ``mos_fast_<corner>``, constraints ``mos_fast_func.sdc``).
+
+The register unit bench now follows release 1.3's register map and runs on
+its sources (``make unit-control``). The clear-arc report times the
+register-port reset through the clear arcs of the flops on its tree into the
+slot records in all three layouts, which release 1.3 left open.
+
+Figures
+~~~~~~~
+
+From the working build of commit ``54b3796`` (runs ``mos_fast_second`` and
+the grade's own checks); release 1.3's from its release run.
+
+=================================== ================== ============ ============
+figure                              limit              release 1.3  ``mos_fast``
+                                                       base
+=================================== ================== ============ ============
+clk period                          13.333; 11.111 ns  13.333 ns    11.111 ns
+setup slack, ss_100C_1v60           0                  +0.995 ns    +0.896 ns
+hold slack, ff_n40C_1v95            0                  +0.092 ns    +0.078 ns
+scan shift setup, ss                0                  +12.43 ns    +12.78 ns
+clk skew, own clock report          0.5 ns (the plan)  0.364 ns     0.477 ns
+clk insertion, own clock report     4.0 ns (the plan)  3.44 ns      3.77 ns
+clock-pin slew at tt                150 ps             110.1 ps     141.7 ps
+port register skew, sign-off        0.5 ns             0.120 ns     0.220 ns
+IR drop, worst rail                 3% per rail        0.40%        0.43%
+power, sign-off workload            none               99.8 mW      110.1 mW
+cells synthesised, placed           76,000             42,134,      43,422,
+                                                       48,072       49,593
+wire length                         none               2.970 m      3.033 m
+half-cycle SRAM read, worst column  0                  see 1.2      +3.620 ns
+worst noise bound, reset trees      margin             0.316        0.380 held
+                                                                    high, 0.304
+                                                                    low
+clear arcs into the slot records    0                  +4.602 ns    +2.883 ns
+rotation, latency, sustained        44, 7,800, 7,600   37, 6,717,   37, 6,717,
+                                                       6,510        6,510
+write-back to header                about 35 cycles    141, 70      141, 70
+                                    of release 1.3's
+DRC, LVS, antennas                  clean              clean        clean
+models against the layout           20 ps optimism     0 faults     0 faults
+coverage, lines and branches        90%                98.4%,       98.4%,
+                                                       97.7%        97.6%
+=================================== ================== ============ ============
+
+Open
+~~~~
+
+* The grade's figures are not yet recorded in ``runs/signoff.csv``, so its
+  sign-off reads ``record`` as failed, and no run of it with the release bars
+  has finished. ``make signoff RECORD=1`` from a clean checkout of
+  ``54b3796`` was started for all three configurations; a second whole run
+  against the recorded figures has not been made.
+* The clear-arc report passes into the slot records in every layout, but
+  through the same register-port reset other clear-arc paths fail where no
+  limit applies: the reset through ``u_regs.irq`` to the ``irq`` port
+  (-2.091 ns in the grade, -0.306 ns in release 1.3's reduced revision), and
+  through ``u_regs.set_criterion[0]`` to a register-block register
+  (-0.115 ns in the grade). The sign-off command does not time clear arcs.
+* The grade's clk skew (0.477 ns) and clock-pin slew at tt (141.7 ps) sit
+  close to their limits, and rest on trims fitted to this placement.
+* The half-cycle SRAM read keeps +3.620 ns in column B, 0.2 ns under the
+  plan's 3.8 ns estimate from release 1.3's margins.
+* The noise bound now accepts a victim under 1 fF without coupling and skips
+  antenna diodes as receivers; no bad case was added for the first.
+* The bench is locked for the grade, so its three mutant survivors (those of
+  the release 1.2 draw) keep no new test.
+* Release 1.3's open items stand (below), but for the register unit bench
+  and the clear-arc path into the slot records, which this release closes.
+
 Release 1.3
 -----------
 

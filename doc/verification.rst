@@ -418,6 +418,40 @@ pipeline) have not been answered yet. The default draw on the same sources
 still catches 28 of 30 and 19 of 20. Its survivors are the three of the
 first bench, numbered 27, 28 and 93 there.
 
+90 MHz grade
+------------
+
+The grade ``mos_fast`` is checked by the release 1.3 bench, unchanged: the
+same twelve runs, with the period taken from ``fast/design.json``
+(11.111 ns). The bench may not change for this grade, so a mutant that
+survives on the grade's sources could get no new test here. The three that
+survive are those of the release 1.2 draw, renumbered, and the reasons
+given there hold, since the grade changes neither when the working array is
+read or written nor any bank.
+
+On the grade's sources (``make fast-src``) all twelve runs pass, in
+Verilator as the sign-off command runs them and in the four-state simulator
+(``make fast-four-state``, 12 runs, 0 assertions fired). The command's
+gate-level runs pass on the grade's final netlist (24 of 24), and its
+coverage reads 98.4% of lines and 97.6% of branches. The default mutant draw
+catches 28 of 30 and 19 of 20. Its survivors are these:
+
+* 10: bit 15 of ``V[7][3]`` (entry 67, ``u_jacobi.u_array.gen_group[16]``)
+  cleared when its group is written and the entry is not, mutant 29 of the
+  release 1.2 draw.
+* 27: the eigensolver's result queue count has no reset, mutant 28 of the
+  release 1.2 draw.
+* 93: bank 2's read register loads at every clocked edge, mutant 93 of the
+  release 1.2 draw.
+
+The write-back probe (``tb/probes/write_back_probe.sv``,
+``make write-back-distance``) is bound into the design in the latency run and
+times the 72 result-word grants at the bank arbiter against each result
+header. It gives 141 cycles from the first word and 70 from the last in every
+detection, on release 1.3's sources and on the grade's, so the reset of the
+``resets`` run aims at the same word (36 of 72) in both. It fails when it
+waits for a 73rd word that never comes (``make write-back-distance-case``).
+
 Limits
 ------
 
