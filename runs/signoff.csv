@@ -29,3 +29,18 @@ mos_east,setup_slack_ns,1.00188
 mos_east,synth_cells,42134
 mos_east,timed_endpoints,51018
 mos_east,wire_length_um,2.78058e+06
+mos_fast,bench_detection_cycles,6510
+mos_fast,bench_latency_cycles,6717
+mos_fast,bench_rotation_cycles,37
+mos_fast,cell_area_um2,603033
+mos_fast,core_area_um2,3.00748e+06
+mos_fast,die_area_um2,3.1186e+06
+mos_fast,excepted_endpoints,0
+mos_fast,exceptions,4
+mos_fast,hold_slack_ns,0.077799
+mos_fast,period_ns,11.111
+mos_fast,power_mw,110.148
+mos_fast,setup_slack_ns,0.895937
+mos_fast,synth_cells,43422
+mos_fast,timed_endpoints,51280
+mos_fast,wire_length_um,3.03271e+06
