@@ -39,8 +39,10 @@ slot records in all three layouts, which release 1.3 left open.
 Figures
 ~~~~~~~
 
-From the working build of commit ``54b3796`` (runs ``mos_fast_second`` and
-the grade's own checks); release 1.3's from its release run.
+From the release run of commit ``54b3796`` (``make signoff RECORD=1
+THREADS=8`` on a clean checkout, ``SIGNOFF PASS mos_fast: 30 passed`` with
+``--release``) and the grade's own checks of the same commit; release 1.3's
+from its release run.
 
 =================================== ================== ============ ============
 figure                              limit              release 1.3  ``mos_fast``
@@ -77,11 +79,9 @@ coverage, lines and branches        90%                98.4%,       98.4%,
 Open
 ~~~~
 
-* The grade's figures are not yet recorded in ``runs/signoff.csv``, so its
-  sign-off reads ``record`` as failed, and no run of it with the release bars
-  has finished. ``make signoff RECORD=1`` from a clean checkout of
-  ``54b3796`` was started for all three configurations; a second whole run
-  against the recorded figures has not been made.
+* The grade's figures were recorded and then met with the release bars in
+  one whole run. A second whole ``make signoff`` against the committed
+  figures was not run in this release.
 * The clear-arc report passes into the slot records in every layout, but
   through the same register-port reset other clear-arc paths fail where no
   limit applies: the reset through ``u_regs.irq`` to the ``irq`` port

@@ -248,7 +248,7 @@ figure                         release 1.3   ``mos_fast``
 cells synthesised              42,134        43,422
 cells placed (sign-off count)  48,072        49,593
 standard-cell area             593,621 um2   603,033 um2
-utilisation (sign-off)         not recorded  77.5%
+utilisation (sign-off)         77.2%         77.5%
 wire length                    2.970 m       3.033 m
 rotation lanes                 1             1
 ============================== ============= ============
@@ -256,10 +256,55 @@ rotation lanes                 1             1
 Not run or not checked
 ----------------------
 
-* The grade's figures were not recorded before the release run, so no run of
-  the grade with the release bars was made on the working build.
 * The path classes are read by the flow's extraction, not sign-off's.
 * The clear-arc paths that fail (``irq`` port, ``u_regs.set_criterion[0]``)
   were not changed, since no limit covers them.
 * No bad case shows the noise bound accepting an uncoupled net of under 1 fF
   and refusing one just over.
+
+Release run
+-----------
+
+A clean checkout of commit ``54b3796`` with an empty ``build/`` ran ``make
+signoff RECORD=1 THREADS=8``, starting at 05:33. The grade's part ran beside
+the 75 MHz grade's and started half a minute later. Each part rebuilt every
+stage from the sources, ran the project's own checks, a recording run of the
+sign-off command and then a run with ``--release``::
+
+    SIGNOFF PASS mos_fast: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS mos: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS mos_fast: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS mos: 31 passed; not applicable: rebuilt, levels, faults
+
+The release 1.2 start check passed in the same run::
+
+    build/mos/final/mos.def: OK
+    build/mos/final/mos.v: OK
+
+The grade's figures in the release run equal those of the working build
+(setup +0.896 ns, hold +0.078 ns, clk skew 0.415 ns by sign-off, clock-pin
+slew 141.69 ps at tt, power 110.1 mW, IR drop 0.43%), and ``mos``'s recorded
+rows came out with the same values as release 1.3's.
+
+===================================== ============ ============
+figure, release run                   ``mos``      ``mos_fast``
+===================================== ============ ============
+clk period                            13.333 ns    11.111 ns
+setup slack, ss                       +0.995 ns    +0.896 ns
+hold slack, ff                        +0.092 ns    +0.078 ns
+scan shift setup, ss                  +12.43 ns    +12.78 ns
+clk skew, sign-off                    0.340 ns     0.415 ns
+clock insertion, sign-off mean        3.12 ns      3.49 ns
+clock-pin slew at tt                  110.1 ps     141.7 ps
+port register skew                    0.120 ns     0.220 ns
+IR drop                               0.40%        0.43%
+power                                 99.8 mW      110.1 mW
+cells synthesised, placed             42,134,      43,422,
+                                      48,072       49,593
+utilisation                           77.2%        77.5%
+wire length                           2.970 m      3.033 m
+coverage, lines and branches          98.4, 97.7%  98.4, 97.6%
+mutants                               28/30, 19/20 28/30, 19/20
+===================================== ============ ============
+
+The picture of the grade's routed layout is ``doc/pictures/fast_routed.png``.

@@ -61,3 +61,5 @@ fast_trial,2026-12-24,63fec02,global route after the tree stage,-1.750,-9.381,0.
 fast_first_pass,2026-12-24,63fec02,global route after the tree stage,-0.173,,,,,,decoded working-array read selects; array reads +0.245; worst the angle unit's iteration
 fast_first,2026-12-24,63fec02,sign-off,0.888,0.000,0.091,401,0,602937,first whole sign-off of mos_fast: 28 passed; clocks FAIL (irq clock pin 278.65 ps at tt); record FAIL (no figures); own checks: clk skew 0.804; noise 0.365 over on the irq reset feed
 mos_fast_second,2026-12-24,54b3796,sign-off,0.896,0.000,0.078,279,0,603033,clock stage: irq leaf moved; 4 reset repeaters; SRAM clock spacing; early leaves trimmed on global routes; 29 passed; record FAIL (no figures); own checks PASS; clk skew 0.477
+release_1_4_mos_fast,2026-12-24,54b3796,sign-off,0.896,0.000,0.078,279,0,603033,release 1.4: clean checkout; make signoff RECORD=1 THREADS=8; record SIGNOFF PASS 29 then --release SIGNOFF PASS 30; own checks PASS
+release_1_4_mos,2026-12-24,54b3796,sign-off,0.995,0.000,0.092,419,0,593621,release 1.4 run of release 1.3's base: record and --release SIGNOFF PASS 31; recorded figures unchanged
