@@ -80,8 +80,10 @@ Open
 ~~~~
 
 * The grade's figures were recorded and then met with the release bars in
-  one whole run. A second whole ``make signoff`` against the committed
-  figures was not run in this release.
+  one whole run (161 minutes, all three configurations SIGNOFF PASS with
+  ``--release``), and a second clean run of the grade's part alone against
+  the committed figures passed. A second whole ``make signoff`` of all three
+  was not run in this release.
 * The clear-arc report passes into the slot records in every layout, but
   through the same register-port reset other clear-arc paths fail where no
   limit applies: the reset through ``u_regs.irq`` to the ``irq`` port

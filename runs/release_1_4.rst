@@ -152,14 +152,16 @@ Clear arcs
 register-port reset through the clear arcs of the flops on its tree into the
 slot records, with ``sta_preset_clear_arcs_enabled`` set, on each signed-off
 layout. In release 1.3 the MAX_SOURCES flops are the spare ``sdfrtp`` cells,
-in the grade the RTL register.
+in the grade the RTL register. The figures are those of the release run;
+with the bus-bit names matched, the report finds six flops in every layout
+(the three MAX_SOURCES bits, ``set_current`` and ``set_criterion[1:0]``).
 
 ==================== ====================== ====================== ======================
 layout               into the slot records  any endpoint, same     any flop on the tree,
                      (ss; ff)               flops (ss)             for comparison (ss)
 ==================== ====================== ====================== ======================
-release 1.3 base     +4.602; +1.539 ns      +2.759 ns              +0.253 ns
-release 1.3 reduced  +4.140; +1.521 ns      +0.506 ns              -0.306 ns
+release 1.3 base     +4.602; +1.512 ns      +1.175 ns              +0.253 ns
+release 1.3 reduced  +4.140; +1.507 ns      +0.506 ns              -0.306 ns
 ``mos_fast``         +2.883; +1.419 ns      -0.115 ns              -2.091 ns
 ==================== ====================== ====================== ======================
 
@@ -266,7 +268,7 @@ Release run
 -----------
 
 A clean checkout of commit ``54b3796`` with an empty ``build/`` ran ``make
-signoff RECORD=1 THREADS=8``, starting at 05:33. The grade's part ran beside
+signoff RECORD=1 THREADS=8`` in 161 minutes (exit 0). The grade's part ran beside
 the 75 MHz grade's and started half a minute later. Each part rebuilt every
 stage from the sources, ran the project's own checks, a recording run of the
 sign-off command and then a run with ``--release``::
@@ -275,16 +277,27 @@ sign-off command and then a run with ``--release``::
     SIGNOFF PASS mos: 30 passed; not applicable: rebuilt, levels, faults, record
     SIGNOFF PASS mos_fast: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS mos: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS mos_east: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS mos_east: 31 passed; not applicable: rebuilt, levels, faults
+    pins: build/mos_fast/handoff/mos_pins.csv equals build/mos/handoff/mos_pins.csv, 344 pins
 
 The release 1.2 start check passed in the same run::
 
     build/mos/final/mos.def: OK
     build/mos/final/mos.v: OK
+    build/mos_east/final/mos.def: OK
+    build/mos_east/final/mos.v: OK
 
 The grade's figures in the release run equal those of the working build
 (setup +0.896 ns, hold +0.078 ns, clk skew 0.415 ns by sign-off, clock-pin
 slew 141.69 ps at tt, power 110.1 mW, IR drop 0.43%), and ``mos``'s recorded
-rows came out with the same values as release 1.3's.
+and ``mos_east``'s recorded rows came out with the same values as release
+1.3's, so ``runs/signoff.csv`` changed only by the grade's rows.
+
+A second clean checkout, of ``e3e83b4`` with those figures committed, then
+ran the grade's part alone (``make signoff-shared signoff-fast THREADS=8``,
+47 minutes) against them: ``SIGNOFF PASS mos_fast: 30 passed`` with
+``--release``, exit 0. No second whole run of the 75 MHz grade was made.
 
 ===================================== ============ ============
 figure, release run                   ``mos``      ``mos_fast``

@@ -63,3 +63,5 @@ fast_first,2026-12-24,63fec02,sign-off,0.888,0.000,0.091,401,0,602937,first whol
 mos_fast_second,2026-12-24,54b3796,sign-off,0.896,0.000,0.078,279,0,603033,clock stage: irq leaf moved; 4 reset repeaters; SRAM clock spacing; early leaves trimmed on global routes; 29 passed; record FAIL (no figures); own checks PASS; clk skew 0.477
 release_1_4_mos_fast,2026-12-24,54b3796,sign-off,0.896,0.000,0.078,279,0,603033,release 1.4: clean checkout; make signoff RECORD=1 THREADS=8; record SIGNOFF PASS 29 then --release SIGNOFF PASS 30; own checks PASS
 release_1_4_mos,2026-12-24,54b3796,sign-off,0.995,0.000,0.092,419,0,593621,release 1.4 run of release 1.3's base: record and --release SIGNOFF PASS 31; recorded figures unchanged
+release_1_4_mos_east,2026-12-24,54b3796,sign-off,1.002,0.000,0.113,14,0,590688,release 1.4 run of release 1.3's reduced revision: record and --release SIGNOFF PASS 31; recorded figures unchanged
+release_1_4_fast_second,2026-12-24,e3e83b4,sign-off,0.896,0.000,0.078,279,0,603033,second clean checkout with the recorded figures: make signoff-shared signoff-fast THREADS=8 47 min; --release SIGNOFF PASS 30
