@@ -8,8 +8,10 @@ EQ_DIR ?= $(BUILD)/mos/equivalence
 EQ_WALL_S ?= 600
 EQ_THREADS ?= 4
 EQ_KIT := $(PDK_ROOT)/sky130A/libs.ref
+# The SRAM macro is the design description's.
+EQ_SRAM ?= $(firstword $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(or $(DESIGN_JSON),design.json)"))["macros"]))'))
 EQ_LIBS := $(EQ_KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
-	$(EQ_KIT)/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+	$(EQ_KIT)/sky130_sram_macros/lib/$(EQ_SRAM)_TT_1p8V_25C.lib
 EQ_STAGES ?= $(BUILD)/mos/synth/stages
 # The reference is the RTL, or another netlist when two layouts of one design are compared.
 EQ_SOURCES ?= $(DESIGN_FILES)

@@ -8,7 +8,8 @@ DESIGN_JSON ?= design.json
 SIM_THREADS ?= 4
 SIM_LIMIT_S ?= 300
 SIM_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-SIM_SRAM := tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
+# The SRAM model is the design description's macro's.
+SIM_SRAM = tb/models/$(firstword $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["macros"]))')).v
 SIM = timeout --kill-after=10 $(SIM_LIMIT_S) poppy sim --threads $(SIM_THREADS) \
 	-DFUNCTIONAL -DUNIT_DELAY= $(SIM_CELLS)/primitives.v -v $(SIM_CELLS)/sky130_fd_sc_hd.v $(SIM_SRAM)
 

@@ -5,15 +5,16 @@ set_thread_count $threads
 # LIBRARIES
 # The slow corner comes first and sets the units. The SRAM view comes last.
 set kit $::env(PDK_ROOT)/sky130A/libs.ref
+set sram $::env(SYNTH_SRAM)
 read_liberty $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-read_liberty $kit/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+read_liberty $kit/sky130_sram_macros/lib/${sram}_TT_1p8V_25C.lib
 set_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow*}
 set_tie_cells -high {sky130_fd_sc_hd__conb_1 HI} -low {sky130_fd_sc_hd__conb_1 LO}
 
 # Wires come from the technology LEF, not from the library's wire-load model.
 read_lef -tech $kit/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 read_lef $kit/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
-read_lef $kit/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+read_lef $kit/sky130_sram_macros/lef/$sram.lef
 
 # DESIGN
 read_rtl -top $top {*}$sources
