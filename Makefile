@@ -26,6 +26,8 @@ include tools/tools.mk
 -include flow/fast.mk
 -include flow/clear_arcs.mk
 -include flow/fast_checks.mk
+-include flow/lite.mk
+-include flow/lite_checks.mk
 
 # TEST VECTORS
 cases:

@@ -8,8 +8,9 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM has only a typical view, so its arcs carry twice the derate of the cells.
-set sram_cell [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+# The SRAMs (the 2 KB macro, or the 1 KB macro of the derivative) have only a typical view, so their arcs
+# carry twice the derate of the cells.
+set sram_cell [get_lib_cells */sky130_sram_*_1rw1r_32x*_8]
 set_timing_derate -early 0.90 -cell_delay $sram_cell
 set_timing_derate -late 1.10 -cell_delay $sram_cell
 

@@ -226,11 +226,12 @@ proc trim_early_leaves {window {parasitics placement}} {
 
 # A leaf buffer of clk whose latest register lies more than window behind the median leaf is on a
 # late branch. Each clkbuf on its path from the root, up through clock gates, whose edge is slower
-# than slew_limit becomes a clkbuf_16. Only the weak drivers of a late branch change, so on-time
+# than slew_limit becomes a clkbuf_16, by the placement estimate unless parasitics names global_routing.
+# Only the weak drivers of a late branch change, so on-time
 # branches keep their arrival but for those that share a resized driver.
-proc speed_late_branches {window slew_limit} {
+proc speed_late_branches {window slew_limit {parasitics placement}} {
   set block [ord::get_db_block]
-  estimate_parasitics -placement
+  estimate_parasitics -$parasitics
   set leaf_arrivals [clock_leaf_arrivals latest]
   set leaf_times [lsort -real [dict values $leaf_arrivals]]
   set median [lindex $leaf_times [expr {[llength $leaf_times] / 2}]]
@@ -268,6 +269,95 @@ proc speed_late_branches {window slew_limit} {
   }
   puts [format "%d of %d leaves late, median leaf %.3f ns, %d drivers resized" $late [dict size $leaf_arrivals] \
     $median [llength $slow]]
+}
+
+# A leaf buffer of clk whose latest register lies more than window behind the median leaf is on a
+# late branch. The nearest clock buffer above it that drives nothing but one other clock buffer or gate
+# is taken out, and its load joins the net in front, once no leaf below it would then come more than
+# floor ahead of the median. The builder puts such links in to balance branches by its own estimate;
+# on global routes they can be what makes a branch late. Returns the number taken out.
+proc bypass_late_links {window floor {parasitics global_routing}} {
+  set block [ord::get_db_block]
+  estimate_parasitics -$parasitics
+  set latest [clock_leaf_arrivals latest]
+  set earliest [clock_leaf_arrivals earliest]
+  set leaf_times [lsort -real [dict values $latest]]
+  set median [lindex $leaf_times [expr {[llength $leaf_times] / 2}]]
+  set links {}
+  dict for {name arrival} $latest {
+    if {$arrival <= $median + $window} {
+      continue
+    }
+    set inst [[[[$block findInst $name] findITerm A] getNet] getFirstOutput]
+    set inst [expr {$inst eq "NULL" ? "NULL" : [$inst getInst]}]
+    while {$inst ne "NULL"} {
+      set master [[$inst getMaster] getName]
+      if {[string match sky130_fd_sc_hd__clkbuf_* $master]} {
+        set input A
+        set sinks [lmap iterm [[[$inst findITerm X] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $sinks] == 1 && [regexp {__(clkbuf|sdlclkp)_} [[[[lindex $sinks 0] getInst] getMaster] getName]]
+            && [[[$inst findITerm A] getNet] getFirstOutput] ne "NULL" && ![string match clock_trim_* [$inst getName]]} {
+          lappend links [$inst getName]
+          break
+        }
+      } elseif {[string match sky130_fd_sc_hd__sdlclkp_* $master]} {
+        set input CLK
+      } else {
+        break
+      }
+      set driver [[[$inst findITerm $input] getNet] getFirstOutput]
+      set inst [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+    }
+  }
+  set removed 0
+  foreach name [lsort -unique $links] {
+    set inst [$block findInst $name]
+    set input [get_pins $name/A]
+    set output [get_pins $name/X]
+    set saving [expr {[get_property $output arrival_max_rise] - [get_property $input arrival_max_rise]}]
+    set below [lmap leaf [clock_leaves_below $inst] {expr {[dict exists $earliest $leaf] ? [dict get $earliest $leaf] : [continue]}}]
+    if {[llength $below] == 0} {
+      continue
+    }
+    set first [tcl::mathfunc::min {*}$below]
+    if {$first - $saving < $median - $floor} {
+      puts [format "late link %s kept: a leaf below would come %.3f ns ahead of the median" $name \
+        [expr {$median - $first + $saving}]]
+      continue
+    }
+    set feed [[$inst findITerm A] getNet]
+    set net [[$inst findITerm X] getNet]
+    set sink [lindex [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+    $sink disconnect
+    $sink connect $feed
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    puts [format "late link %s taken out, %.3f ns" $name $saving]
+    incr removed
+  }
+  puts [format "%d late links taken out, median leaf %.3f ns" $removed $median]
+  return $removed
+}
+
+proc clock_leaves_below {inst} {
+  set leaves {}
+  foreach iterm [[[$inst findITerm [expr {[string match *sdlclkp* [[$inst getMaster] getName]] ? "GCLK" : "X"}]] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    set master [[$load getMaster] getName]
+    if {[regexp {__(clkbuf|sdlclkp)_} $master]} {
+      set more [clock_leaves_below $load]
+      if {[llength $more] == 0} {
+        lappend leaves [$load getName]
+      }
+      lappend leaves {*}$more
+    } elseif {[string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]} {
+      lappend leaves [$inst getName]
+    }
+  }
+  return [lsort -unique $leaves]
 }
 
 # ROW FILL

@@ -60,3 +60,9 @@ set place_density 0.60
 set scan_chains 8
 set scan_band 20                     ;# row band height of the chain's serpentine, um
 set sync_first_stage {u_clock_reset.*.stage1*}
+
+# A level with an outline and macro of its own sets its differences in a file of its own, named by the
+# make file that runs its stages.
+if {[info exists ::env(FLOW_SETTINGS)]} {
+  source $::env(FLOW_SETTINGS)
+}

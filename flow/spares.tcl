@@ -18,12 +18,15 @@ set gate_island {inv_2 2 nand2_2 2 nor2_2 2 a21oi_1 1 o21ai_1 1 a22oi_1 1 xor2_1
 set register_island_width 46
 set register_gates {inv_2 6 nand2_2 6 nor2_2 4 a21oi_1 3 o21ai_1 3 a22oi_1 2 o22ai_1 2 xor2_1 2 xnor2_1 2 mux2_1 4}
 set flop_kinds {sdfxtp_1 sdfrtp_1 sedfxtp_1}
+# A level with an outline of its own sets its islands in its settings.
+if {![info exists register_islands]} {
 set register_islands {
   regs    {u_regs.*}                 {808 617}
   score   {u_score.*}                {829 220}
   stream  {u_stream.*}               {1017 131}
   control {u_jacobi.* u_arbiter.*}   {1198 484}
 }                                      ;# control: midway between u_jacobi's own cells and u_arbiter
+}
 
 # LOGIC REGION
 # The logic region lies between columns A and B over the full core height. The channel band, the rows
