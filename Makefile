@@ -10,7 +10,7 @@ CONFIG := signoff/mos.toml
 SIGNED := metal_final
 SIGNED_SPEF := metal
 
-.PHONY: all ci cases check-cases model-test bench bench-ci bench-fast equivalence-fast-place unit-control early signoff signoff-base scan-sim-final check-clocks doc-picture clean
+.PHONY: all ci cases check-cases model-test bench bench-ci bench-fast equivalence-fast-place bench-lite equivalence-lite-place unit-control early signoff signoff-base scan-sim-final check-clocks doc-picture clean
 
 all: place
 
@@ -56,6 +56,16 @@ bench-fast: fast-src
 equivalence-fast-place: fast-place
 	$(MAKE) equivalence DESIGN_JSON=$(FAST_DESIGN) EQ_NETLIST=$(FAST)/place/mos.v EQ_DIR=$(FAST)/equivalence \
 	  EQ_STAGES=$(FAST)/synth/stages
+
+# The derivative's bench and mutants on its own RTL, and its flow through global placement.
+LITE_CONFIG := signoff/mos_lite.toml
+
+bench-lite: lite-src
+	$(SIGNOFF) run $(LITE_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_lite -j $(THREADS)
+
+equivalence-lite-place: lite-place
+	$(MAKE) equivalence DESIGN_JSON=$(LITE_DESIGN) EQ_NETLIST=$(LITE)/place/mos.v EQ_DIR=$(LITE)/equivalence \
+	  EQ_STAGES=$(LITE)/synth/stages
 
 # UNIT BENCHES
 # The register unit bench follows release 1.3's register map, so it runs on the patched sources.
@@ -149,4 +159,4 @@ ci:
 	scripts/ci.sh
 
 clean:
-	rm -rf $(BUILD)/mos $(BUILD)/mos_east $(BUILD)/mos_fast $(BUILD)/signoff
+	rm -rf $(BUILD)/mos $(BUILD)/mos_east $(BUILD)/mos_fast $(BUILD)/mos_lite $(BUILD)/signoff

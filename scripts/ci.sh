@@ -6,7 +6,8 @@
 set -u
 cd "$(dirname "$0")/.."
 
-steps=(model-test check-cases check-compare-pins bench-ci four-state bench-four-state four-state-metal synth place check-floorplan early equivalence scan-sim bench-fast fast-place equivalence-fast-place)
+steps=(model-test check-cases check-compare-pins bench-ci four-state bench-four-state four-state-metal synth place check-floorplan early equivalence scan-sim bench-fast fast-place equivalence-fast-place
+  bench-lite lite-place equivalence-lite-place)
 log_dir=build/ci
 mkdir -p "$log_dir"
 passed=0
