@@ -1,5 +1,5 @@
 import math
-from collections import Counter
+from collections import Counter, deque
 
 import numpy as np
 
@@ -20,6 +20,8 @@ PENALTY_MDL = [1536 * k * (16 - k) for k in range(SIZE)]
 PENALTY_AIC = [round(2048 * k * (16 - k) / math.log(2)) for k in range(SIZE)]
 DEFAULT_SETTINGS = {"criterion": 0, "floor_shift": 16, "offsets": [0] * SIZE}
 MAX_SOURCES_RESET = SIZE - 1
+SLOTS = 12
+SLOTS_FIELD = 15                      # STATUS [11:8]
 
 
 # PRIMITIVES
@@ -328,6 +330,49 @@ def result_beats(tag, count, exponent, clamp, criterion, normalised_trace, value
         for j in range(4):
             beats.append((column[2 * j] & 0xFFFFFFFF) | ((column[2 * j + 1] & 0xFFFFFFFF) << 32))
     return beats
+
+
+# DETECTION SLOTS
+# A detection takes a slot at its first beat and frees it when its result's last beat is taken.
+# A discarded detection is the newest and frees its slot at once.
+class Slots:
+    def __init__(self, slots=SLOTS):
+        if not 1 <= slots <= SLOTS_FIELD:
+            raise ValueError(f"{slots} slots do not fit STATUS [11:8]")
+        self.slots = slots
+        self.tags = deque()
+
+    def in_use(self):
+        return len(self.tags)
+
+    def status(self):
+        return self.in_use() << 8
+
+    def first_beat(self, tag):
+        if len(self.tags) == self.slots:
+            return False
+        self.tags.append(tag)
+        return True
+
+    def discard(self):
+        return self.tags.pop()
+
+    def result_sent(self):
+        return self.tags.popleft()
+
+
+# A burst sent to an idle block whose sink lets out results_sent results and holds the rest.
+def burst(tags, results_sent=0, slots=SLOTS):
+    order = Slots(slots)
+    waiting = deque(tags)
+    taken = []
+    sent = []
+    for step in range(results_sent + 1):
+        if step > 0:
+            sent.append(order.result_sent())
+        while waiting and order.first_beat(waiting[0]):
+            taken.append(waiting.popleft())
+    return {"taken": taken, "waiting": list(waiting), "sent": sent, "status": order.status()}
 
 
 # WHOLE DETECTION

@@ -201,6 +201,68 @@ def test_result_limit():
     assert 7 in selected and 2 in selected
 
 
+# DETECTION SLOTS
+def test_slots_default():
+    assert model.SLOTS == 12 and model.Slots().slots == 12
+    held = model.burst(range(14))
+    assert held["taken"] == list(range(12)) and held["waiting"] == [12, 13]
+    assert held["status"] == 0x0C00
+
+
+def test_slots_fill_and_free():
+    for slots in (12, 6):
+        tags = list(range(slots + 2))
+        held = model.burst(tags, slots=slots)
+        assert held["taken"] == tags[:slots] and held["waiting"] == tags[slots:], slots
+        assert held["status"] == slots << 8, slots
+        one_out = model.burst(tags, 1, slots)
+        assert one_out["sent"] == [0] and one_out["waiting"] == [slots + 1], slots
+        two_out = model.burst(tags, 2, slots)
+        assert two_out["sent"] == [0, 1] and two_out["waiting"] == [], slots
+        assert two_out["status"] == slots << 8, slots
+
+
+def test_six_slots():
+    held = model.burst(range(8), slots=6)
+    assert held["taken"] == list(range(6)) and held["waiting"] == [6, 7]
+    assert held["status"] == 0x0600
+    assert model.burst(range(8), 1, 6)["taken"] == list(range(7))
+
+    # after two results, four held (slots less two) still leave the next detection a slot
+    assert model.burst(range(14), 2, 6)["taken"] == list(range(8))
+
+    # eight held results do not fit, two held groups of four do
+    assert len(model.burst(range(8), slots=6)["taken"]) < 8
+    order = model.Slots(6)
+    for group in range(2):
+        tags = list(range(4 * group, 4 * group + 4))
+        assert all(order.first_beat(tag) for tag in tags)
+        assert order.status() == 0x0400
+        assert [order.result_sent() for _ in tags] == tags
+
+
+def test_slot_discard():
+    for slots in (12, 6):
+        order = model.Slots(slots)
+        for tag in range(slots):
+            assert order.first_beat(tag), slots
+        assert not order.first_beat(slots), slots
+        assert order.discard() == slots - 1, slots
+        assert order.first_beat(slots) and not order.first_beat(slots + 1), slots
+        sent = [order.result_sent() for _ in range(slots)]
+        assert sent == list(range(slots - 1)) + [slots], slots
+        assert order.status() == 0, slots
+
+
+def test_slot_count_range():
+    for slots in (0, 16):
+        try:
+            model.Slots(slots)
+        except ValueError:
+            continue
+        raise AssertionError(f"{slots} slots accepted")
+
+
 # FLOATING-POINT REFERENCE
 def test_agrees_with_float_on_easy_cases():
     for name, _, chosen, details in cases():
