@@ -15,8 +15,8 @@ east-eco: $(EAST)/eco/mos.odb
 define east_stamp
 $(EAST)/$(1)/inputs.sha256: $(2) FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.new.$$$$$$$$; sha256sum $(2) > $$$$new || { rm -f $$$$new; exit 1; }; \
+	  if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 $(eval $(call east_stamp,place,$(EAST_COMMON) flow/eco_east.tcl flow/east_reset_tree.tcl flow/reset_tree.tcl flow/east_cts.tcl flow/outline.tcl flow/grid.tcl $(SDC) $(MOS)/final/mos.odb))

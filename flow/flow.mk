@@ -29,8 +29,8 @@ reduced-trial: $(MOS)/reduced/mos.odb
 define stamp
 $(MOS)/$(1)/inputs.sha256: $(2) FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.new.$$$$$$$$; sha256sum $(2) > $$$$new || { rm -f $$$$new; exit 1; }; \
+	  if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 $(eval $(call stamp,macros,$(SRAM_LIB)))

@@ -47,8 +47,8 @@ lite-views: $(LITE_VIEWS)/$(LITE_SRAM)_TT_1p8V_25C.lib $(LITE_ANTENNA_LEF)
 
 $(LITE_VIEWS)/inputs.sha256: $(LITE_SRAM_LIB) $(LITE_SRAM_LEF) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(LITE_SRAM_LIB) $(LITE_SRAM_LEF) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; sha256sum $(LITE_SRAM_LIB) $(LITE_SRAM_LEF) > $$new || { rm -f $$new; exit 1; }; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(LITE_VIEWS)/$(LITE_SRAM)_TT_1p8V_25C.lib: $(LITE_VIEWS)/inputs.sha256
 	sed 's/max_transition *: 0.04;/max_transition : 0.5;/' $(LITE_SRAM_LIB) > $@
@@ -78,8 +78,8 @@ lite-eco: $(LITE)/eco/mos.odb
 define lite_stamp
 $(LITE)/$(1)/inputs.sha256: $(2) FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.new.$$$$$$$$; sha256sum $(2) > $$$$new || { rm -f $$$$new; exit 1; }; \
+	  if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 define lite_stage

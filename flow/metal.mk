@@ -47,8 +47,8 @@ $(1)/metal/patch.tcl: $(1)/metal/start.ok $(METAL_COMMON)
 	$(METAL_MAP) --netlist $(1)/final/mos.v --def $(1)/final/mos.def --tcl $$@ --report $(1)/metal/patch.rpt
 
 $(1)/metal/inputs.sha256: $(METAL_COMMON) $(SDC) $(ANTENNA_LEF) $(1)/metal/patch.tcl $(1)/final/mos.odb FORCE
-	@sha256sum $(METAL_COMMON) $(SDC) $(ANTENNA_LEF) $(1)/metal/patch.tcl $(1)/final/mos.odb > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.new.$$$$$$$$; sha256sum $(METAL_COMMON) $(SDC) $(ANTENNA_LEF) $(1)/metal/patch.tcl $(1)/final/mos.odb > $$$$new || { rm -f $$$$new; exit 1; }; \
+	  if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 
 $(1)/metal/mos.odb: $(1)/metal/inputs.sha256
 	@echo "metal: metal.tcl"
@@ -58,8 +58,8 @@ $(1)/metal/mos.odb: $(1)/metal/inputs.sha256
 
 $(1)/metal_final/inputs.sha256: $(COMMON) flow/final.tcl $(ANTENNA_LEF) $(1)/metal/mos.odb FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $(COMMON) flow/final.tcl $(ANTENNA_LEF) $(1)/metal/mos.odb > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.new.$$$$$$$$; sha256sum $(COMMON) flow/final.tcl $(ANTENNA_LEF) $(1)/metal/mos.odb > $$$$new || { rm -f $$$$new; exit 1; }; \
+	  if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 
 $(1)/metal_final/mos.odb: $(1)/metal_final/inputs.sha256
 	@echo "metal final: final.tcl"

@@ -36,7 +36,9 @@ NOISE_MARGINS = $(PYTHON) scripts/spice_margins.py --netlist $(CELL_SPICE) --net
 noise: noise-cases
 	$(call noise_run,$(NOISE_ODB),$(NOISE_DIR),mos)
 
-east-noise: noise-cases
+# The reduced revision runs beside the base in a whole sign-off, so its cases have a folder of their own.
+east-noise:
+	@$(MAKE) --no-print-directory noise-cases NOISE_CASE_DIR=$(EAST)/noise_cases
 	$(call noise_run,$(EAST_NOISE_ODB),$(EAST_NOISE_DIR),mos_east)
 
 define noise_run
