@@ -91,29 +91,31 @@ check-clocks: $(BUILD)/mos/$(SIGNED)/mos.gds
 		echo "clock report fails a 0.05 ns skew limit as it should"; \
 	fi
 
-# The whole sign-off of both grades: every stage to GDS, the ECO of the reduced outline, the metal
+# The whole sign-off of all four levels: every stage to GDS, the ECO of the reduced outline, the metal
 # patch, the proofs of the final netlists, the command with the release bars, and the project's own
-# checks. The 75 MHz grade's revisions run one after the other.
+# checks.
 # A release run compares its figures with runs/signoff.csv and may not write it, so RECORD=1 first
 # records them in a whole run of its own.
 SIGNOFF_FLAGS = --release
 record_run = $(if $(RECORD),$(SIGNOFF) run $(1) --record -j $(THREADS) --out $(BUILD)/signoff/record_$(2))
 
-# The 90 MHz grade runs beside the 75 MHz grade's two revisions, once the sources and views that
-# both read are made. It starts half a minute later, since both makes rewrite the shared views' stamp
-# when they start and two writers of one stamp can collide.
-.PHONY: signoff-shared signoff-75 signoff-fast
+# The parts run side by side once the sources and views that they share are made: the 90 MHz grade and
+# the derivative each in a make of its own, and the 75 MHz grade's two revisions in two makes once their
+# layouts, the patched netlist and the base's hand-off views, which both read, are built. The makes
+# start half a minute apart, and each writes a stage's stamp through a file of its own.
+.PHONY: signoff-shared signoff-75 signoff-fast signoff-lite
 
 signoff: signoff-shared
-	(sleep 30; $(MAKE) signoff-fast) & fast=$$!; $(MAKE) signoff-75; status=$$?; wait $$fast || status=1; exit $$status
-	$(MAKE) fast-check-pins
+	(sleep 30; $(MAKE) signoff-fast) & fast=$$!; (sleep 60; $(MAKE) signoff-lite) & lite=$$!; \
+	  $(MAKE) signoff-75; status=$$?; wait $$fast || status=1; wait $$lite || status=1; exit $$status
+	$(MAKE) fast-check-pins lite-check-pins lite-path-classes
 
-signoff-shared: metal-src fast-src $(MACRO_VIEWS)/$(SRAM)_TT_1p8V_25C.lib $(ANTENNA_LEF) check-compare-pins noise-cases \
-  unit-control
+signoff-shared: metal-src fast-src lite-src $(MACRO_VIEWS)/$(SRAM)_TT_1p8V_25C.lib $(ANTENNA_LEF) lite-views \
+  check-compare-pins noise-cases unit-control
 
 signoff-75:
-	$(MAKE) signoff-base
-	$(MAKE) signoff-east
+	$(MAKE) metal east-metal metal-synth handoff
+	(sleep 30; $(MAKE) signoff-east) & east=$$!; $(MAKE) signoff-base; status=$$?; wait $$east || status=1; exit $$status
 	$(MAKE) east-clear-arcs
 	$(MAKE) write-back-distance DESIGN_JSON=$(METAL_DESIGN) WRITE_BACK_DIR=$(METAL)/write_back
 
