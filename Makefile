@@ -99,15 +99,16 @@ check-clocks: $(BUILD)/mos/$(SIGNED)/mos.gds
 SIGNOFF_FLAGS = --release
 record_run = $(if $(RECORD),$(SIGNOFF) run $(1) --record -j $(THREADS) --out $(BUILD)/signoff/record_$(2))
 
-# The parts run side by side once the sources and views that they share are made: the 90 MHz grade and
-# the derivative each in a make of its own, and the 75 MHz grade's two revisions in two makes once their
-# layouts, the patched netlist and the base's hand-off views, which both read, are built. The makes
-# start half a minute apart, and each writes a stage's stamp through a file of its own.
+# The parts run side by side once the sources and views that they share are made: the 75 MHz grade's
+# two revisions in two makes once their layouts, the patched netlist and the base's hand-off views, which
+# both read, are built, and beside them the 90 MHz grade and then the derivative. Four sign-off runs at
+# once took more than the machine's 47 GB, and the kernel stopped one. The makes start half a minute
+# apart, and each writes a stage's stamp through a file of its own.
 .PHONY: signoff-shared signoff-75 signoff-fast signoff-lite
 
 signoff: signoff-shared
-	(sleep 30; $(MAKE) signoff-fast) & fast=$$!; (sleep 60; $(MAKE) signoff-lite) & lite=$$!; \
-	  $(MAKE) signoff-75; status=$$?; wait $$fast || status=1; wait $$lite || status=1; exit $$status
+	(sleep 30; $(MAKE) signoff-fast; status=$$?; $(MAKE) signoff-lite || status=1; exit $$status) & grades=$$!; \
+	  $(MAKE) signoff-75; status=$$?; wait $$grades || status=1; exit $$status
 	$(MAKE) fast-check-pins lite-check-pins lite-path-classes
 
 signoff-shared: metal-src fast-src lite-src $(MACRO_VIEWS)/$(SRAM)_TT_1p8V_25C.lib $(ANTENNA_LEF) lite-views \

@@ -44,3 +44,18 @@ mos_fast,setup_slack_ns,0.895937
 mos_fast,synth_cells,43422
 mos_fast,timed_endpoints,51280
 mos_fast,wire_length_um,3.03271e+06
+mos_lite,bench_detection_cycles,6510
+mos_lite,bench_latency_cycles,6717
+mos_lite,bench_rotation_cycles,37
+mos_lite,cell_area_um2,575737
+mos_lite,core_area_um2,2.51569e+06
+mos_lite,die_area_um2,2.6158e+06
+mos_lite,excepted_endpoints,0
+mos_lite,exceptions,4
+mos_lite,hold_slack_ns,0.095127
+mos_lite,period_ns,13.333
+mos_lite,power_mw,91.31
+mos_lite,setup_slack_ns,1.07276
+mos_lite,synth_cells,41437
+mos_lite,timed_endpoints,48942
+mos_lite,wire_length_um,2.88793e+06
