@@ -335,3 +335,77 @@ modes, the AXI4-Lite clock as ``clk`` divided by two through the same gate
 cycle arithmetic, the bench's period taken from the first clock of
 ``fast/design.json``, the angle unit's loop of 7.44 ns in its unit run
 (``runs/cordic_ss.rst``), the die-area goal and the IR drop.
+
+Derivative with 1 KB banks
+--------------------------
+
+The plan of the derivative (the plan, "Derivative with 1 KB banks
+(``mos_lite``)") was reviewed by reading only, against the specification,
+its locked limits, the 1 KB macro's LEF and Liberty views and release 1.3's
+sources, bench and records. Each finding was checked against the sources
+and fixed in the plan unless its row says otherwise. The covering runs are
+the derivative's own, in its release run and its run record
+(``runs/release_1_5.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - D1
+     - The locked bench can't pass with six slots beyond the slots-full run.
+       The limits run holds the result stream and sends eight seven-source
+       detections, so the seventh first beat waits for ever. The
+       write-back-under-streaming case holds 8 results, which six slots
+       never reach, so its write-back passes with no read against it.
+     - high
+     - Fixed in the plan. The derivative's bench patch changes every
+       slot-count item and lists each changed line: slots-full fills 6,
+       the limits run sends two held groups of four, and at most 4 results
+       are held with the lead recomputed.
+     - all twelve bench runs on ``mos_lite``; the held results streaming
+       across the 72-word write-back, in the run record
+   * - D2
+     - The register block and the offset table fenced into a 115 x 479.78 um
+       channel fill about 130% of its rows. The first outline's placement
+       failed at 103% with the same contents in a larger channel.
+     - high
+     - Fixed in the plan. As in the base, only the bank-side pipelines are
+       fenced and the register block is left to the placer by the west pins.
+     - each fence's fill in the first placement (29.9% to 31.7%), in the
+       plan and the run record
+   * - D3
+     - ``cells = 76000`` passes a netlist of 100,000 cells at 1.5 times the
+       figure, and a die of 2.65 mm2 holds the cells at 39.5% instead of 41%.
+     - medium
+     - Kept. The cell figure is a ceiling at twice the planned size, as R12
+       and the 90 MHz grade's S3. The outline is derived from the first
+       placement at 41% and recorded with its utilisation, and the locked
+       area is its ceiling.
+     - the synthesised count against 38,000 and the first placement's
+       utilisation (41.0%), in the run record and the README
+   * - D4
+     - Setting ``SLOTS = 6`` alone still builds 2 KB banks with 9-bit
+       addresses, and editing ``rtl/`` breaks the hash check of the rebuilt
+       release 1.2 layouts.
+     - medium
+     - Fixed in the plan. The derivative's RTL is a patch of its own on a
+       copy of release 1.3's sources (slots, address width, macro), and the
+       model takes the slot count as an option.
+     - the release run's start hash check; the derivative's equivalence
+       proof against its patched RTL
+
+Also noted and kept: the identity stays 0x4D4F5302, so software can't tell
+the derivative apart by its registers, and the integration notes and
+hand-off views name it. The requirement of 12 detections in flight can't
+hold with 256-word banks, and the plan states the derivative's six.
+
+Also read and found sound: the word map (252 of 256 words, 8-bit address),
+the macro area, the outline arithmetic, the logic region's width, the
+channel tracks, the 1 KB macro's read timing, pin facing and supply rings,
+throughput with six slots, the bench runs that keep at most four detections
+in flight, and the rest of the limits.

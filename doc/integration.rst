@@ -124,6 +124,24 @@ and its ports keep the 75 MHz grade's budgets. The models were checked
 against the grade's layout at ss and ff (0 faults of 674 at each, at most
 +0.003 ns optimistic; run record ``release_1_4``).
 
+The derivative ``mos_lite`` has six 1 KB SRAM banks
+(sky130_sram_1kbyte_1rw1r_32x256_8) and six detection slots, at 75 MHz on
+an outline of its own, 2,750 x 951.2 um (2.62 mm2). ``make lite-handoff``
+builds the same views in ``build/mos_lite/handoff/``. Its timing models are
+named ``mos_lite_ss_100C_1v60.lib`` and so on (library ``mos_lite_<corner>``)
+and its constraints ``mos_lite_func.sdc``, while the cell, LEF macro and
+netlist module stay ``mos``. Each side holds the base's pins in the base's
+order (``make lite-check-pins`` compares side and order with release 1.3's
+table), but the coordinates are its own: the north and south pins lie
+between x 975 and 1,747 um, the west pins within 75 um of y 478.2 um, and
+``frame_sync`` and ``irq`` at y 475.0 and 481.8 um on the east edge. The
+met5 straps continue the top-level grid at the base's pitch (17 of each
+supply). Its clocks, port budgets, layers and supply figures are the 75 MHz
+grade's. It reads ID 0x4D4F5302 like the full block, so software that must
+know it can hold only six detections has to be told by the SoC's own
+description. A seventh detection sent in a burst waits at its first beat
+with ``snap_ready`` low until a result has gone out.
+
 Hand-off views
 --------------
 

@@ -92,7 +92,8 @@ counter and sets IRQ_STATUS.FRAMING. A discarded detection produces no result.
 
 ``snap_ready`` is low while the core is in reset, while the snapshot buffer
 is full, and at a detection's first beat while all 12 detection slots are in
-use. Detections are returned in the order of their first beats.
+use (all 6 in the derivative ``mos_lite``). Detections are returned in the
+order of their first beats.
 
 Result stream
 -------------
@@ -235,23 +236,28 @@ last element written back. A rotation is at least 33 cycles (the pivot read,
 18 angle steps and 14 pair updates) and at most 44; with one rotation lane it
 is 37.
 
-Both grades read the same identity, since it names the function revision.
-The figures that the block measures are given for each grade, from the
-bench on each grade's sources (the 90 MHz grade's run record,
-``release_1_4``):
+Both grades and the derivative read the same identity, since it names the
+function revision. The figures that the block measures are given for each,
+from the bench on each one's sources (the run records ``release_1_4`` and
+``release_1_5``):
 
-=============================================== ============= =============
-figure                                          75 MHz        90 MHz
-                                                (``mos``)     (``mos_fast``)
-=============================================== ============= =============
-core clock                                      13.333 ns     11.111 ns
-ROT_MAX after a detection                       37            37
-last beat to header, idle block                 6,651 to      6,651 to
-                                                6,717 cycles  6,717 cycles
-scoring end R to header, idle block             2 cycles      2 cycles
-first and last result word written back         141 and 70    141 and 70
-before the header                               cycles        cycles
-=============================================== ============= =============
+=============================================== =============== =============== ===============
+figure                                          75 MHz          90 MHz          derivative
+                                                (``mos``)       (``mos_fast``)  (``mos_lite``)
+=============================================== =============== =============== ===============
+core clock                                      13.333 ns       11.111 ns       13.333 ns
+detection slots, STATUS [11:8] at most          12              12              6
+ROT_MAX after a detection                       37              37              37
+last beat to header, idle block                 6,651 to        6,651 to        6,651 to
+                                                6,717 cycles    6,717 cycles    6,717 cycles
+scoring end R to header, idle block             2 cycles        2 cycles        2 cycles
+first and last result word written back         141 and 70      141 and 70      141 and 70
+before the header                               cycles          cycles          cycles
+=============================================== =============== =============== ===============
+
+In the derivative the seventh first beat of a burst waits until a result's
+last beat frees a slot, and with the result stream held at most six results
+wait.
 
 Requests that meet
 ------------------

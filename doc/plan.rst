@@ -857,6 +857,162 @@ write-back probe 141 and 70 cycles from the first and last result word to
 the header, as in release 1.3. The grade's final figures, with every class,
 are in its run record.
 
+Derivative with 1 KB banks (``mos_lite``)
+-----------------------------------------
+
+``mos_lite`` is the block for a SoC whose memory plan offers the kit's 1 KB
+macro, sky130_sram_1kbyte_1rw1r_32x256_8 (479.78 x 397.5 um, 32 x 256, port
+0 on the bottom and west edges as on the 2 KB macro). It has six of these
+banks and six detection slots, and is otherwise release 1.3's block at
+75 MHz: the same function per detection, register map, identity, clocks,
+modes, port budgets, layers, IR drop and cycle bounds. It is a new
+implementation from synthesis on an outline of its own, signed off as
+``mos_lite`` (``signoff/mos_lite.toml``) under its locked limits
+(``signoff/mos_lite.limits.toml``).
+
+================================ ============================ ============================
+item                             release 1.3 base (``mos``)   ``mos_lite``
+================================ ============================ ============================
+banks                            six 32 x 512, 1.707 mm2      six 32 x 256, 1.144 mm2
+detection slots                  12                           6
+bank word address                9 bits                       8 bits
+outline                          3,100 x 1,006 um, 3.12 mm2   2,750 x 951.2 um, 2.62 mm2
+die area goal                    at most 3,118,600 um2        at most 2,650,000 um2
+================================ ============================ ============================
+
+Slots and word map
+~~~~~~~~~~~~~~~~~~
+
+Slot ``n`` still owns words ``42 n`` to ``42 n + 41`` in every bank, with
+the covariance at offsets 0 to 29 and the results at 30 to 41. Six slots use
+252 of the 256 words, so every bank word address is 8 bits wide. The slot
+pointers keep their 4-bit fields and stay below 6, and the slot records are
+indexed by their low three bits.
+
+The pipeline holds at most one detection accumulating, one being smoothed or
+solved and one waiting to stream, so six slots keep the solver's rate of
+6,510 cycles a detection. What halves is burst absorption:
+
+* the seventh first beat of a burst waits, with ``snap_ready`` low, until a
+  slot is freed by its result's last beat (the full block waits at the
+  thirteenth),
+* with the result stream held, at most six results wait,
+* STATUS [11:8] counts up to 6.
+
+The identity stays 0x4D4F5302, since the registers and the function per
+detection are the full block's, so software can't tell the derivative from
+the register map. The integration notes and the hand-off views name
+``mos_lite`` and its six slots. The requirement of up to 12 detections in
+flight is the full block's and does not hold here, because 12 x 42 words do
+not fit in 256.
+
+Sources and bench
+~~~~~~~~~~~~~~~~~
+
+The derivative's RTL is release 1.3's sources with ``lite/rtl.patch``, made
+by ``make lite-src`` on a copy in ``build/mos_lite/src``, as the 90 MHz
+grade's is. The patch sets ``SLOTS`` to 6, narrows every bank word address
+to 8 bits and puts the 1 KB macro into ``mos_sram``. ``rtl/``, ``eco/`` and
+``fast/`` do not change, so the release 1.2 start hash check and the
+figures of releases 1.3 and 1.4 hold. The 1 KB macro's simulation model
+(``tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v``) is our own, with the
+ports of the macro's LEF and Liberty views and the behaviour of the 2 KB
+model. The reference model takes the slot count as an option (12 by
+default), and its self-test runs both counts.
+
+The bench is the locked release 1.3 bench with ``lite/bench.patch``, applied
+to the same copy. It changes every item that depends on the slot count and
+nothing else, and its header lists each changed line with its reason:
+
+* the slots-full run fills 6 slots and holds the seventh,
+* the limits run sends its eight seven-source detections in two held groups
+  of four,
+* the write-back-under-streaming case holds at most 4 results (slots less
+  two), with its lead recomputed so that the held results still stream
+  across a 72-word write-back.
+
+Outline
+~~~~~~~
+
+The outline is derived from the first placement, with scan, clock gates,
+spares, taps and the port and repair buffers in. Its standard cells take
+0.572 mm2 (63,104 cells with taps, ``make lite-outline``), against 0.587 mm2
+in the base. At 41% of the core less the macros:
+
+* core area: 1.144 + 0.572 / 0.41 = 2.539 mm2,
+* core 2,729.6 x 930.2 um with the 10 um inset, die 2,750 x 951.2 um
+  (2.62 mm2, ratio 2.89), 41.0% utilisation.
+
+The plan's first estimate, 2,800 x 930 um, placed at 41.4% but left a
+channel of 106 um, and its global routes overflowed by 586 tracks at the
+mouth of channel A, where the bank buses of banks 0 and 1 meet the
+AXI4-Lite wires to the register block. At 2,790 x 937.6 um (113 um) the
+overflow was 378 tracks. The height was raised to the next step of the
+macros' 6.9 um grid and the width taken down to hold 41%, which gives a
+126.9 um channel and 223 tracks of overflow after the tree (the base had
+185), before the pin and clock changes below brought it to 131. The die is
+84% of the base's and inside the 2,650,000 um2 ceiling.
+
+================================= ==========================================
+item                              value
+================================= ==========================================
+die                               2,750 x 951.2 um
+columns A, B, C (x, um)           35.12, 1,750.20, 2,259.98
+logic region between A and B      1,235.3 um wide
+channel between the banks         y 414.8 to 541.7 um (126.9 um)
+banks                             north R0 with top edges at 939.2 um, south
+                                  MX with top edges at 414.8 um
+north and south pins              x 975 to 1,747 um
+west pins                         channel centre +-75 um
+================================= ==========================================
+
+The height keeps the north banks' top edges within one row of the core's
+north edge, on the 6.9 um grid as in the base. The channel carries the
+same 150 to 162 bank signals per column as in the base's 153 um channel.
+
+Fences
+~~~~~~
+
+Only the bank-side pipelines are fenced, in the channel of their column, as
+in the base. The register block and the offset table are left to the
+placer, which puts them by the west pins, east of column A. In the first
+placement of the chosen outline each fence was about a third full:
+
+========= ============ ================= ================== ======
+fence     cells        cell area (um2)   row area (um2)     fill
+========= ============ ================= ================== ======
+A         1,159        15,907            50,126             31.7%
+B         1,150        15,806            50,119             31.5%
+C         1,183        16,013            53,505             29.9%
+========= ============ ================= ================== ======
+
+Pins
+~~~~
+
+Each side holds the base's pins in the base's order: snapshots, ``clk``,
+``rst_n``, scan inputs and test pins north, results and scan outputs south,
+AXI4-Lite west and ``frame_sync`` and ``irq`` east. Only the coordinates
+follow the outline. The north and south spans end at the logic region's
+east edge (x 975 to 1,747 um) instead of starting at column A, which puts
+``clk`` above the middle of the logic region, where the clock tree branches.
+With ``clk`` near column A the root wire ran 1 mm east and the tree came
+back west to channel A, and clock insertion on global routes reached
+4.19 ns against the 4.0 ns target.
+
+Clock stage
+~~~~~~~~~~~
+
+``flow/lite_clock.tcl`` runs between the tree and routing, on global routes.
+The tree builder puts clock buffers that drive one other clock buffer into
+branches to balance them by its own estimate, and on global routes some of
+them were what made a branch late (two ``clkbuf_4`` links added 0.9 ns above
+the working array's ``leaf_10``). On a branch more than 0.15 ns behind the
+median leaf such a link is taken out, where no leaf below it would then come
+more than 0.35 ns ahead of the median. Every clock buffer left on a late
+branch becomes a ``clkbuf_16``, the early leaves are trimmed as in the tree
+stage, and every SRAM clock net gets twice the spacing, as in the 90 MHz
+grade.
+
 Timing plan
 -----------
 

@@ -1,6 +1,112 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 adds the derivative ``mos_lite`` for a SoC whose memory plan
+offers the kit's 1 KB macro. It has six 32 x 256 banks
+(sky130_sram_1kbyte_1rw1r_32x256_8) and six detection slots, and otherwise
+the 75 MHz grade's function per detection, register map, identity, clocks,
+modes, port budgets, layers, IR drop and cycle bounds, on an outline of its
+own: 2,750 x 951.2 um (2.62 mm2, 84% of the base's). Releases 1.3 and 1.4
+are unchanged.
+
+The derivative is a new implementation from synthesis (the plan,
+"Derivative with 1 KB banks"):
+
+* Its RTL is release 1.3's sources with ``lite/rtl.patch``: ``SLOTS`` 6,
+  8-bit bank word addresses, the 1 KB macro in ``mos_sram`` and the slot
+  records indexed by three pointer bits.
+* Its bench is release 1.3's locked bench with ``lite/bench.patch``, which
+  changes the slots-full run, the limits run and the write-back case for six
+  slots, and nothing else. The reference model takes the slot count as an
+  option.
+* The 1 KB macro's simulation model is the project's own
+  (``tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v``).
+* Its flow is the base's stage scripts in its own build folder
+  (``flow/lite.mk``, settings ``flow/lite_settings.tcl``), with a clock
+  stage of its own (``flow/lite_clock.tcl``) that takes out late links of
+  the tree and trims early leaves on global routes. Its own checks are in
+  ``flow/lite_checks.mk``.
+* The outline comes from the first placement at 41% utilisation, with a
+  126.9 um channel. The north and south pins end at the logic region's east
+  edge, so ``clk`` sits above the middle of the logic region.
+* Software sees six slots in STATUS [11:8], and a seventh detection sent in
+  a burst waits at its first beat. The identity is the full block's
+  (0x4D4F5302); the integration notes and the hand-off views name the
+  derivative.
+
+``make signoff`` now signs off all four levels, with the two revisions of the
+75 MHz grade side by side and the 90 MHz grade and then the derivative beside
+them.
+
+Figures
+~~~~~~~
+
+From the release runs of commits ``5a8e3e8`` (``make signoff RECORD=1
+THREADS=8``, recording pass ``SIGNOFF PASS mos_lite: 29 passed``) and
+``380e003`` (``make signoff THREADS=8`` with the figures committed, ``SIGNOFF
+PASS mos_lite: 30 passed`` with ``--release``),
+both on clean checkouts, and the derivative's own checks of the first.
+
+=================================== ================== ============ ============
+figure                              limit              release 1.3  ``mos_lite``
+                                                       base
+=================================== ================== ============ ============
+setup slack, ss_100C_1v60           0                  +0.995 ns    +1.073 ns
+hold slack, ff_n40C_1v95            0                  +0.092 ns    +0.095 ns
+scan shift setup, ss                0                  +12.43 ns    +12.45 ns
+clk skew, own clock report          0.5 ns (the plan)  0.364 ns     0.370 ns
+clk insertion, own clock report     4.0 ns (the plan)  3.44 ns      3.54 ns
+clock-pin slew at tt                150 ps             110.1 ps     135.8 ps
+IR drop, worst rail                 3% per rail        0.40%        0.35%
+power, sign-off workload            none               99.8 mW      91.3 mW
+cells synthesised, placed           76,000             42,134,      41,437,
+                                                       48,072       47,578
+die area                            2,650,000 um2      3,118,600    2,615,800
+                                                       um2          um2
+wire length                         none               2.970 m      2.888 m
+half-cycle SRAM read, worst column  0                  see 1.2      +5.243 ns
+worst noise bound, clock and reset  margin             0.316        0.377 (margin
+                                                                    0.400)
+clear arcs into the slot records    0                  +4.602 ns    +4.834 ns
+rotation, latency, sustained        44, 7,800, 7,600   37, 6,717,   37, 6,717,
+                                                       6,510        6,510
+write-back to header                about 35 cycles    141, 70      141, 70
+                                    of release 1.3's
+DRC, LVS, antennas                  clean              clean        clean
+models against the layout           20 ps optimism     0 faults     0 faults
+coverage, lines and branches        90%                98.4%,       98.4%,
+                                                       97.7%        97.7%
+mutants                             85%, 70%           28 of 30,    28 of 30,
+                                                       19 of 20     19 of 20
+=================================== ================== ============ ============
+
+Open
+~~~~
+
+* The recording run of ``5a8e3e8`` ran four sign-off runs side by side, and
+  the kernel stopped the base's recording pass when they took the machine's
+  47 GB. The base's figures were already recorded and are unchanged, and the
+  derivative's, the grade's and the reduced revision's recording passes
+  passed; the release passes of that run were stopped once the figures were
+  written. ``make signoff`` now runs three sign-off runs at most, and its
+  second whole run (``380e003``, 107 minutes) passed all four levels with
+  ``--release`` against the committed figures.
+* Three sign-off runs side by side reached 45.9 GB of the machine's 47 GB in
+  the second run, so little memory is left for anything beside it.
+* The noise bound on bank 0's gated clock net in the derivative keeps 0.023
+  of the supply to its receiver's margin.
+* The derivative's write-back-under-streaming case has 4 cycles before the
+  write-back and 5 after it, against 60 and 67 with twelve slots.
+* The clear-arc path through ``u_regs.irq`` to the ``irq`` port fails where
+  no limit applies, in every layout (-0.252 ns in the derivative).
+* The derivative's clock stage is fitted to this placement, as the grade's
+  trims are to its own.
+* Release 1.4's open items stand (below), but for the second whole run of
+  its three configurations, which the second release run above makes.
+
 Release 1.4
 -----------
 

@@ -452,6 +452,53 @@ detection, on release 1.3's sources and on the grade's, so the reset of the
 ``resets`` run aims at the same word (36 of 72) in both. It fails when it
 waits for a 73rd word that never comes (``make write-back-distance-case``).
 
+Derivative with 1 KB banks
+--------------------------
+
+The derivative ``mos_lite`` holds six detections, so the release 1.3 bench
+can't pass on it unchanged: on the derivative's sources ``slots_full`` fails
+with "12 detections not taken" and ``limits`` with a stalled source, since
+the seventh first beat waits for a slot that its held results never free.
+Its bench is that bench with ``lite/bench.patch``, which changes only the
+items that depend on the slot count. The patch's header lists each changed
+line with its reason:
+
+* ``slots_full`` fills six slots and holds the seventh first beat, and reads
+  STATUS 0x0600 while all six are in use.
+* ``limits`` holds the result stream for its eight seven-source detections
+  in two groups of four, and takes the first four results before the fifth
+  detection is sent.
+* The write-back-under-streaming case of ``slots_full`` holds at most four
+  results (slots less two). Its lead is 4 cycles, so that the three held
+  results still stream across the 72-word write-back. The run prints
+  "streamer released 4 cycles before a write-back, held results out 77
+  cycles after its start".
+
+Every other run, vector and expected value is release 1.3's. The other runs
+keep at most four slots in use, but for the workload, whose seventh first
+beat waits until the first result has gone out; its sustained figure stays
+6,510 cycles. The patched bench run on release 1.3's 12-slot sources fails
+``slots_full`` with "a 7th detection was taken with all 6 slots in use", as
+it should.
+
+The reference model takes the slot count as an option (12 by default), and
+its self-test runs both counts: with six slots the seventh first beat
+waits, STATUS reads 0x0600, eight held results don't fit and two held
+groups of four do. With the option ignored three of its tests fail.
+
+On the derivative's sources all twelve runs pass, in Verilator as the
+sign-off command runs them and in the four-state simulator
+(``make lite-four-state``, 12 runs, 0 failed). Coverage reads 98.4% of lines
+and 97.7% of branches, and the default mutant draw catches 28 of 30 and 19
+of 20. Its survivors are 27, 28 and 93, the same three as on the 90 MHz
+grade's sources. The write-back probe gives 141 and 70 cycles on the
+derivative, as on the full block.
+
+The write-back case of the derivative has 4 cycles before the write-back and
+5 after it, against 60 and 67 with twelve slots, so a streamer or write-back
+that moves by a few cycles fails it. Only the end of the window is checked
+by the run itself; its start rests on the probe's 141 cycles.
+
 Limits
 ------
 

@@ -65,3 +65,11 @@ release_1_4_mos_fast,2026-12-24,54b3796,sign-off,0.896,0.000,0.078,279,0,603033,
 release_1_4_mos,2026-12-24,54b3796,sign-off,0.995,0.000,0.092,419,0,593621,release 1.4 run of release 1.3's base: record and --release SIGNOFF PASS 31; recorded figures unchanged
 release_1_4_mos_east,2026-12-24,54b3796,sign-off,1.002,0.000,0.113,14,0,590688,release 1.4 run of release 1.3's reduced revision: record and --release SIGNOFF PASS 31; recorded figures unchanged
 release_1_4_fast_second,2026-12-24,e3e83b4,sign-off,0.896,0.000,0.078,279,0,603033,second clean checkout with the recorded figures: make signoff-shared signoff-fast THREADS=8 47 min; --release SIGNOFF PASS 30
+lite_outline_2800x930,2026-12-24,5fb9d51,place+global route,-0.237,-0.237,0.045,586,,571733,working tree; the plan's outline; 41.4% utilisation; channel 106.2 um; clk skew 0.614 ns; insertion to 4.046 ns
+lite_outline_2790x937.6,2026-12-24,5fb9d51,place+global route,0.000,0.000,0.023,378,,571890,working tree; 41.0%; channel 113.1 um; clk skew 0.528 ns; insertion to 4.057 ns
+lite_outline_2750x951.2,2026-12-24,5fb9d51,place+global route,-0.159,-0.159,-0.039,223,,571980,working tree; 41.0%; channel 126.9 um; clk 3.645 to 4.187 ns
+lite_clock_stage_old_pins,2026-12-24,5fb9d51,clock stage+global route,0.229,0.000,0.022,219,,,working tree; late links out (5); clk 3.576 to 4.114 ns; banks 0 and 1 still late
+lite_pins_east,2026-12-24,df6d017,clock stage+global route,0.525,0.000,0.035,131,,,north and south pins end at the logic region's east edge; clk 3.373 to 3.760 ns; skew 0.387 ns
+lite_first,2026-12-24,df6d017,sign-off,1.073,0.000,0.095,83,0,575737,first whole run without the bench-based checks: 24 passed; goals failed (no bench figures)
+release_1_5_record_lite,2026-12-24,5a8e3e8,sign-off,1.073,0.000,0.095,83,0,575737,recording pass of make signoff RECORD=1 on a clean checkout: SIGNOFF PASS mos_lite 29; base recording pass stopped by the kernel (memory)
+release_1_5_lite,2026-12-24,380e003,sign-off,1.073,0.000,0.095,83,0,575737,second clean checkout: make signoff THREADS=8 107 min; --release SIGNOFF PASS mos_lite 30 (mos 31; mos_east 31; mos_fast 30)
