@@ -877,8 +877,11 @@ banks                            six 32 x 512, 1.707 mm2      six 32 x 256, 1.14
 detection slots                  12                           6
 bank word address                9 bits                       8 bits
 outline                          3,100 x 1,006 um, 3.12 mm2   2,750 x 951.2 um, 2.62 mm2
-die area goal                    at most 3,118,600 um2        at most 2,650,000 um2
+die area goal                    at most 3,118,600 um2        at most 2,615,800 um2      
 ================================ ============================ ============================
+
+The derivative's die-area goal was a ceiling of 2,650,000 um2 in release
+1.5; from release 1.6 the limits fix it at the frozen outline's 2,615,800 um2.
 
 Slots and word map
 ~~~~~~~~~~~~~~~~~~

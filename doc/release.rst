@@ -64,7 +64,7 @@ IR drop, worst rail                 3% per rail        0.40%        0.35%
 power, sign-off workload            none               99.8 mW      91.3 mW
 cells synthesised, placed           76,000             42,134,      41,437,
                                                        48,072       47,578
-die area                            2,650,000 um2      3,118,600    2,615,800
+die area                            2,615,800 um2 [*]  3,118,600    2,615,800
                                                        um2          um2
 wire length                         none               2.970 m      2.888 m
 half-cycle SRAM read, worst column  0                  see 1.2      +5.243 ns
@@ -82,6 +82,10 @@ coverage, lines and branches        90%                98.4%,       98.4%,
 mutants                             85%, 70%           28 of 30,    28 of 30,
                                                        19 of 20     19 of 20
 =================================== ================== ============ ============
+
+[*] The derivative's die-area limit was a ceiling of 2,650,000 um2 when
+release 1.5 was signed off; from release 1.6 the limits fix it at the frozen
+outline, 2,750 x 951.2 um (2,615,800 um2), which release 1.5's layout meets.
 
 Open
 ~~~~

@@ -88,5 +88,5 @@ figure = "bench_max_rotation_cycles"  # pivot read to last element written back
 max = 44
 
 [[goal]]
-figure = "die_area_um2"               # its own outline at 41% utilisation, at most 85% of the base's 3,118,600 um2
-max = 2650000
+figure = "die_area_um2"               # its own outline, fixed at its first placement: 2,750 x 951.2 um, 41% utilisation
+max = 2615800
