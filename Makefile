@@ -29,6 +29,7 @@ include tools/tools.mk
 -include flow/lite.mk
 -include flow/lite_checks.mk
 -include flow/lp.mk
+-include flow/lp_checks.mk
 
 # TEST VECTORS
 cases:

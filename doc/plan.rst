@@ -1016,6 +1016,162 @@ branch becomes a ``clkbuf_16``, the early leaves are trimmed as in the tree
 stage, and every SRAM clock net gets twice the spacing, as in the 90 MHz
 grade.
 
+Low-power revision of the 75 MHz grade (``mos_lp``)
+---------------------------------------------------
+
+``mos_lp`` is the 75 MHz block at lower power for the same SoC slot: release
+1.3's function, register map, identity, clocks, modes, port budgets, layers,
+IR drop and cycle bounds on the base outline with release 1.3's pin
+coordinates, and a power goal of at most 94.0 mW at the sign-off workload. It
+is a new implementation from synthesis, signed off as ``mos_lp``
+(``signoff/mos_lp.toml``) under its locked limits
+(``signoff/mos_lp.limits.toml``). Its RTL is release 1.3's with
+``lp/rtl.patch`` on top, and the locked release 1.3 bench runs on it
+unchanged.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The figures below are release 1.3's base in the release run of ``380e003``
+(``make signoff``), whose sign-off power run gave 99.77 mW: 51.77 mW in its
+instance table and the limits' 48 mW allowance for the six macros, which the
+table does not hold. ``scripts/power_units.py`` sums the table by group, by
+unit and by register.
+
+============== ======== ================= ================================
+group          mW       instances         largest share
+============== ======== ================= ================================
+SRAM macros    24.97    6                 4.16 each
+flops          13.73    9,774             solver 4.69, MAC 3.15
+clock buffers  8.37     1,486             top level 8.32
+other logic    4.61     about 36,000      solver 1.97, top level 2.16
+clock gates    0.09     37
+============== ======== ================= ================================
+
+Every milliwatt of the macros' own 24.97 mW is clock-pin power. The macro's
+Liberty view gives 13.81 pJ for every edge on ``clk0`` and on ``clk1``,
+selected or not, so a macro clocked on both ports at every core edge costs
+4.14 mW. In the workload port 0 is selected in 6.2% to 7.1% of cycles, by
+the activity of the same run, and port 1 never.
+
+The flops that take every core edge cost 3.5 to 3.8 uW each in the table,
+those on the half-rate ``axi_clk`` about 1.8 uW and the solver's gated flops
+about 0.2 uW. Three groups hold most of the ungated ones.
+
+=================================== ========= ====================== ======= ======
+register block flops                clock     loaded by              flops   mW
+=================================== ========= ====================== ======= ======
+active sets (offsets, floor, crit.) clk       a commit at a frame    524     1.854
+offset table                        axi_clk   a write to its word    256     0.453
+write channel holding registers     axi_clk   address and data takes 46      0.115
+read data and response              axi_clk   a read take            34      0.061
+counters                            clk       result and framing     32      0.114
+                                              events
+configuration and interrupt enable  axi_clk   a register write       10      0.018
+handshake, interrupts, commit,      clk and   every edge             19      0.056
+frame samples, source limit         axi_clk
+=================================== ========= ====================== ======= ======
+
+The MAC's flops sit at the ungated figure despite its pipeline gate because
+the gate covers only the operand, product and command stages (399 flops at
+0.43 uW). The two snapshot buffers (768 channel flops) and their snapshot
+numbers and slots (14) are on the free-running clock with load enables,
+which synthesis maps to enable flops that take every edge: 782 flops,
+2.89 mW. In the arbiter the six banks' command registers (258 flops,
+0.94 mW) load on every edge, since their last branch takes the stream's read
+address whether or not a bank is granted, the answer registers (192 flops,
+0.72 mW) are enable flops on the free-running clock, and the tag and bank
+delay lines (64 flops, 0.19 mW) shift on every edge.
+
+From the same run's activity, a beat register of a snapshot buffer loads in
+0.06% of cycles, a bank is granted in 4.2% to 4.7%, an answer register loads
+in 1.7%, the smoothing and stream delay lines carry a valid bit in 2.0% and
+0.3%, the write channel takes in 27% of ``axi_clk`` edges, and no commit
+applies after the first.
+
+Gates
+~~~~~
+
+Each gate is a ``mos_clock_gate`` with ``scan_en`` as its test enable, so it
+is open in shift and its enable acts in the capture cycle. The existing
+gates keep ``test_mode``. No gate adds a cycle: its enable is the condition
+under which its flops loaded before, so each covers every edge at which they
+load, including the edge that starts work.
+
+====================================== ======== ======================================== ==============================
+gates                                  clock    enable                                   below each
+====================================== ======== ======================================== ==============================
+``g_bank[*].u_bank.u_macro_gate`` (6)  clk      the macro's select (a read, a write or   the macro's ``clk0``
+                                                an accumulate's write-back)
+``u_cmac.g_buffer[*].g_beat[*]`` (6)   clk      the handshake that keeps that beat of    128 flops, and the snapshot
+                                                that buffer                              number and slot on the last
+                                                                                         beat
+``u_arbiter.g_command[*]`` (6)         clk      any request to the bank, granted or not  43 flops
+``u_arbiter.g_answer[*]`` (6)          clk      the bank's read coming back              32 flops
+``u_arbiter.u_delay_gate``             clk      a smoothing or stream grant, or a valid  64 flops
+                                                bit in flight
+``u_regs.g_set[*]`` (2)                clk      a commit that fills the set              262 flops
+``u_regs.g_offset[*]`` (8)             axi_clk  a write to the word                      32 flops
+``u_regs`` address and data gates      axi_clk  the address take, the data take          10 and 36 flops
+``u_regs.u_read_gate``                 axi_clk  the read take                            34 flops
+``u_regs`` results and dropped gates   clk      ``event_result``, ``event_framing``      16 flops each
+====================================== ======== ======================================== ==============================
+
+Port 1 of every macro is never used, and its clock is held low. The gates in
+front of the register block's reset flops also open while the register port
+is in reset (a flag flop on the port's reset), and those flops keep their
+load enables below the gate. Simulation applies a clear only at its edge, so
+a reset that is low from the start would otherwise never reach them, and the
+open edge after the reset then loads nothing. No enable depends only on state
+behind its own gate: the MAC's beat gates open on ``snap_valid`` and
+``snap_ready``, the arbiter's on the requesters' registered requests, the
+register block's on the port's takes and the core's events. Flops that load
+on core events keep those events in their enables (the counters, the read
+data) or stay ungated (interrupt status, ``irq``, ROT_MAX and the monitors).
+
+The placer puts each flop gate by its flops. The tree builder hung each
+macro gate low in the tree beside its macro, so the clock stage moves it to
+its bank's pipeline gate in the channel, takes that gate's clock and drives
+the macro's wire through a ``clkbuf_16``, as the macro pins were clocked in
+release 1.3.
+
+Estimate
+~~~~~~~~
+
+A gated flop is taken at the solver's 0.2 uW, a bank's command registers at
+the ungated figure in 5% of cycles, and each new gate's own clock pin at
+3.6 uW on ``clk`` and 1.8 uW on ``axi_clk``. The clock buffers below the new
+gates are not counted.
+
+========================================== ========== ========= ========
+source                                     release    estimate  saving
+                                           1.3, mW    mW        mW
+========================================== ========== ========= ========
+SRAM clocks (port 0 at its select, port 1  24.97      0.93      24.04
+held low)
+register block, 892 flops                  2.60       0.18      2.42
+MAC snapshot buffers, 782 flops            2.89       0.16      2.73
+arbiter command, answers, delay lines,     1.85       0.15      1.70
+514 flops
+new gates' clock pins, 29 on clk, 11 on    0          0.12      -0.12
+axi_clk
+total at the sign-off workload             99.77      69.0      30.8
+the three flop groups alone                99.77      93.0      6.7
+========================================== ========== ========= ========
+
+The three flop groups alone come to 93.0 mW, 1.0 mW under the goal. The
+macros' clock edges without an access are a further 24.0 mW, which the
+function does not need, so the estimate is 69.0 mW with 25 mW of margin.
+Operand isolation and downsizing are not needed for the goal.
+
+Clock tree
+~~~~~~~~~~
+
+The revision keeps the base's tree stage and adds ``flow/lp_clock.tcl``
+between the tree and routing: the macro gates as above, and twice the
+spacing on every SRAM clock net, as in the 90 MHz grade. Hold at ff is
+repaired again on the gated branches in that stage.
+
 Timing plan
 -----------
 

@@ -59,7 +59,8 @@ puts "$joined port buffers join the fence beside their pin"
 
 # SRAM CLOCK PINS
 # The tree builder would give the macros a tree of their own, clocked apart from the registers that
-# launch into them. They leave the clock net here and join the register tree afterwards.
+# launch into them. They leave the clock net here and join the register tree afterwards. A macro clock
+# pin that a clock gate or a tie cell drives already is left on its net.
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master} {
@@ -67,6 +68,9 @@ foreach inst [$block getInsts] {
   }
   foreach name {clk0 clk1} {
     set iterm [$inst findITerm $name]
+    if {[[$iterm getNet] getName] ne "clk"} {
+      continue
+    }
     lappend sram_clock_pins $iterm
     $iterm disconnect
   }
@@ -191,8 +195,7 @@ trim_early_leaves 0.20
 # far banks' scan enables saw 1.96 ns of slew at sign-off. Each gets a buffer tree of its own here.
 estimate_parasitics -placement
 repair_design -case_ports
-set hold_margin 0.1
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing -setup -hold -hold_margin $cts_hold_margin
 
 # LEGALISATION
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

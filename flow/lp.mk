@@ -35,11 +35,12 @@ endif
 LP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) MACRO_VIEWS=$(MACRO_VIEWS) NETLIST=$(LP_NETLIST) SDC=$(LP_SDC)
 LP_COMMON := $(COMMON) flow/lp.mk
 
-.PHONY: lp lp-place lp-cts lp-global-route lp-route lp-eco
+.PHONY: lp lp-place lp-cts lp-clock lp-global-route lp-route lp-eco
 
 lp: $(LP)/final/mos.gds
 lp-place: $(LP)/place/mos.odb
 lp-cts: $(LP)/cts/mos.odb
+lp-clock: $(LP)/clock/mos.odb
 lp-route: $(LP)/route/mos.odb
 lp-eco: $(LP)/eco/mos.odb
 
@@ -60,7 +61,8 @@ $(eval $(call lp_stamp,floorplan,$(LP_COMMON) flow/floorplan.tcl flow/outline.tc
 $(eval $(call lp_stamp,pdn,$(LP_COMMON) flow/pdn.tcl flow/grid.tcl $(LP)/floorplan/mos.odb))
 $(eval $(call lp_stamp,place,$(LP_COMMON) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/reset_tree.tcl $(LP_SDC) constraints/mos_common.sdc $(LP)/pdn/mos.odb))
 $(eval $(call lp_stamp,cts,$(LP_COMMON) flow/cts.tcl $(LP_SDC) constraints/mos_common.sdc $(LP)/place/mos.odb))
-$(eval $(call lp_stamp,route,$(LP_COMMON) flow/route.tcl flow/decap_report.tcl $(LP_SDC) constraints/mos_common.sdc $(ANTENNA_LEF) $(LP)/cts/mos.odb))
+$(eval $(call lp_stamp,clock,$(LP_COMMON) flow/lp_clock.tcl $(LP_SDC) constraints/mos_common.sdc $(LP)/cts/mos.odb))
+$(eval $(call lp_stamp,route,$(LP_COMMON) flow/route.tcl flow/decap_report.tcl $(LP_SDC) constraints/mos_common.sdc $(ANTENNA_LEF) $(LP)/clock/mos.odb))
 $(eval $(call lp_stamp,eco,$(LP_COMMON) flow/eco.tcl flow/decap_report.tcl $(LP_SDC) constraints/mos_common.sdc $(ANTENNA_LEF) $(LP)/route/mos.odb))
 $(eval $(call lp_stamp,final,$(LP_COMMON) flow/final.tcl flow/stream.py $(ANTENNA_LEF) $(SRAM_GDS) $(LP)/eco/mos.odb))
 
@@ -79,14 +81,18 @@ $(LP)/cts/mos.odb: $(LP)/cts/inputs.sha256
 	@head -3 $(@D)/timing.rpt
 
 # A placement is judged on its global routes and their timing before the detailed router is started.
-lp-global-route: $(LP)/cts/mos.odb flow/east_global_route.tcl
+lp-global-route: $(LP)/clock/mos.odb flow/east_global_route.tcl
 	@mkdir -p $(LP)/global_route
-	@$(LP_ENV) STAGE_DIR=$(LP)/global_route STAGE_INPUT=$(LP)/cts/mos.odb $(PNR) flow/east_global_route.tcl \
+	@$(LP_ENV) STAGE_DIR=$(LP)/global_route STAGE_INPUT=$(LP)/clock/mos.odb $(PNR) flow/east_global_route.tcl \
 	  > $(LP)/global_route/global_route.log 2>&1 || { tail -20 $(LP)/global_route/global_route.log; exit 1; }
 	@cat $(LP)/global_route/summary.rpt
 
+$(LP)/clock/mos.odb: $(LP)/clock/inputs.sha256
+	$(call lp_stage,clock,lp_clock.tcl,$(LP)/cts/mos.odb)
+	@cat $(@D)/clock.rpt
+
 $(LP)/route/mos.odb: $(LP)/route/inputs.sha256
-	$(call lp_stage,route,route.tcl,$(LP)/cts/mos.odb)
+	$(call lp_stage,route,route.tcl,$(LP)/clock/mos.odb)
 	@cat $(@D)/summary.rpt
 
 $(LP)/eco/mos.odb: $(LP)/eco/inputs.sha256

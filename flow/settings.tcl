@@ -61,6 +61,9 @@ set scan_chains 8
 set scan_band 20                     ;# row band height of the chain's serpentine, um
 set sync_first_stage {u_clock_reset.*.stage1*}
 
+# CLOCK TREE
+set cts_hold_margin 0.1              ;# hold margin of the repair after the tree, ns
+
 # A level with an outline and macro of its own sets its differences in a file of its own, named by the
 # make file that runs its stages.
 if {[info exists ::env(FLOW_SETTINGS)]} {

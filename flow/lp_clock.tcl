@@ -1,0 +1,116 @@
+source flow/settings.tcl
+source flow/procs.tcl
+set out $::env(STAGE_DIR)
+
+# DESIGN
+read_design_ss_ff
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set db [ord::get_db]
+set block [ord::get_db_block]
+set existing [dict create]
+foreach inst [$block getInsts] {
+  dict set existing [$inst getName] [[$inst getMaster] getName]
+}
+
+# MACRO GATES
+# The tree builder hung each macro's gate low in the tree by the macro, so the macros were clocked
+# 3.40 to 4.12 ns at ss against 3.57 to 3.91 ns for the registers, over the 4.0 ns insertion target.
+# Each macro gate takes the clock of its bank's pipeline gate in the channel, as the macro pins did in
+# release 1.3, and drives the macro's wire through a clkbuf_16 beside it.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match sky130_sram_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set bank [regsub {\.u_sram\.u_macro$} [$inst getName] {}]
+  set macro_gate [$block findInst $bank.u_macro_gate.u_cell]
+  set bank_gate [$block findInst $bank.u_gate.u_cell]
+  if {$macro_gate eq "NULL" || $bank_gate eq "NULL"} {
+    error "macro gates: no gate pair in $bank"
+  }
+  set clock [$macro_gate findITerm CLK]
+  $clock disconnect
+  $clock connect [[$bank_gate findITerm CLK] getNet]
+  $macro_gate swapMaster [$db findMaster sky130_fd_sc_hd__sdlclkp_4]
+  lassign [$bank_gate getLocation] gate_x gate_y
+  $macro_gate setLocation $gate_x [expr {$gate_y + 2720}]
+  if {[$bank_gate getGroup] ne "NULL" && [$macro_gate getGroup] eq "NULL"} {
+    [$bank_gate getGroup] addInst $macro_gate
+  }
+  set macro_pin [get_pins [$inst getName]/clk0]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $macro_pin \
+    -location [list [expr {$gate_x / 1000.0}] [expr {($gate_y - 2720) / 1000.0}]] \
+    -buffer_name macro_clock_$moved -net_name macro_clock_$moved
+  if {[$bank_gate getGroup] ne "NULL"} {
+    [$bank_gate getGroup] addInst [[[[$inst findITerm clk0] getNet] getFirstOutput] getInst]
+  }
+  incr moved
+}
+puts "macro gates moved to their banks' gate clocks: $moved"
+
+# SRAM CLOCKS
+# Twice the spacing keeps the coupling onto the SRAM clock nets within their noise margin, as in the
+# 90 MHz grade.
+create_ndr -name noise_spacing -spacing *2
+set spaced 0
+foreach inst [$block getInsts] {
+  if {![string match sky130_sram_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  assign_ndr -ndr noise_spacing -net [[[$inst findITerm clk0] getNet] getName]
+  incr spaced
+}
+puts "SRAM clock nets with twice the spacing: $spaced"
+
+# REPAIR
+estimate_parasitics -placement
+repair_timing -setup -hold -hold_margin $cts_hold_margin
+
+# LEGALISATION
+# Only the moved gates, their buffers and the repair's cells move; every other cell keeps its place.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match *u_macro_gate* $name]} {
+    continue
+  }
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $existing $name]
+      && [dict get $existing $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+join_fences_in_place
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose -report_file_name $out/placement.rpt
+
+# TIMING
+estimate_parasitics -placement
+set report [open $out/clock.rpt w]
+set latest [clock_leaf_arrivals latest]
+set earliest [clock_leaf_arrivals earliest]
+puts $report [format "clk leaves %d, earliest register %.3f ns, latest %.3f ns on placement wires at ss" [dict size $latest] \
+  [tcl::mathfunc::min {*}[dict values $earliest]] [tcl::mathfunc::max {*}[dict values $latest]]]
+foreach inst [$block getInsts] {
+  if {[string match sky130_sram_* [[$inst getMaster] getName]]} {
+    set pin [get_pins [$inst getName]/clk0]
+    puts $report [format "%s %.3f ns" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+  }
+}
+close $report
+set timing [open $out/timing.rpt w]
+puts $timing "setup WNS [sta::format_time [sta::worst_slack_cmd max] 3] ns"
+puts $timing "setup TNS [sta::format_time [sta::total_negative_slack_cmd max] 3] ns"
+puts $timing "hold WNS [sta::format_time [sta::worst_slack_cmd min] 3] ns"
+close $timing
+
+# CHECKPOINT
+write_db $out/mos.odb
+write_def $out/mos.def
