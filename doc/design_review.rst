@@ -409,3 +409,66 @@ the macro area, the outline arithmetic, the logic region's width, the
 channel tracks, the 1 KB macro's read timing, pin facing and supply rings,
 throughput with six slots, the bench runs that keep at most four detections
 in flight, and the rest of the limits.
+
+Low-power revision
+------------------
+
+The plan of the low-power revision (the plan, "Low-power revision of the
+75 MHz grade (``mos_lp``)") was reviewed by reading only, against the
+specification, its locked limits and release 1.3's sign-off power run and its
+instance table. Each finding was fixed in the plan. The covering runs are the
+revision's own, in its release run and its run record
+(``runs/release_1_6.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - L1
+     - The first estimate reaches the 94.0 mW goal with no margin. The
+       register block's 921 flops average 2.9 uW, not 3.6 uW, and with its
+       event-loaded flops left clocked the three groups come to about
+       94.2 mW before the new gates' own clock pins are counted.
+     - high
+     - Fixed in the plan. The register block's flops are split by clock and
+       load source, the busy fractions are taken from the workload's
+       activity, the gates' pins are counted, and the macros' clock edges
+       without an access are added as a further source from the same table.
+       The estimate is 69.0 mW, and 93.0 mW from the three flop groups
+       alone.
+     - the estimate table in the plan, then the revision's sign-off power
+       run on its routed layout
+   * - L2
+     - Enables that open only while work is in flight miss the edge that
+       starts it: the first beat's handshake after idle, ``snap_last`` in
+       discard after ``rst_n``, a complete snapshot waiting for a bank grant,
+       the first request to an idle bank.
+     - high
+     - Fixed in the plan. Each enable is the condition under which its
+       flops loaded in release 1.3 (the accepting handshake of that beat, any
+       requester's registered request to a bank, the port's takes), so it
+       covers the edge that starts work, and none depends only on state
+       behind its own gate. The MAC's framing, discard and run control stay
+       on the free-running clock.
+     - the locked bench's runs on the revision's RTL and netlists, and the
+       gate probe's first beat after idle and after ``rst_n``
+   * - L3
+     - With ``test_mode`` holding every gate open in capture, the new
+       enables are never observed by scan, and a stuck enable that hangs the
+       block goes unseen.
+     - medium
+     - Fixed in the plan. The new gates' test enable is ``scan_en``, so they
+       are open in shift and follow their enables in capture. The existing
+       gates keep ``test_mode``.
+     - the scan shift simulation through every chain, and the gate probe's
+       capture cycle with a closed enable
+
+Also noted: the macro's Liberty view charges every clock edge on both ports,
+selected or not. The macros' own 25 mW, which the plan first took to follow
+their accesses, is clock-pin power, and the plan's rule that a clock edge
+without an access may be removed covers nearly all of it.
