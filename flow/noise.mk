@@ -59,7 +59,9 @@ define noise_run
 endef
 
 # The bound must pass a trunk held by its own buf_12, call the same trunk over margin when its holder is
-# forced to 50 kOhm, and refuse it once its coupling is removed.
+# forced to 50 kOhm, and refuse it once its coupling is removed or written as zero. A net without coupling
+# is accepted only under 1 fF of wire: a buffer abutting its receiver (0.6 fF) passes and a 1.2 fF stub
+# is refused.
 NOISE_CASES := tests/cases
 NOISE_CASE_DIR := $(BUILD)/noise_cases
 noise_case = $(NOISE_BOUND) --spef $(NOISE_CASES)/$(1).spef --victims $(NOISE_CASES)/$(2).txt \
@@ -82,6 +84,21 @@ noise-cases:
 	  cat $(NOISE_CASE_DIR)/uncoupled.log; echo "noise: passed a trunk without coupling (exit $$status)"; exit 1; \
 	fi; \
 	echo "noise: a trunk without coupling is refused as it should be: $$(cat $(NOISE_CASE_DIR)/uncoupled.log)"
+	@$(call noise_case,noise_trunk_zero_coupling,noise_victims,zero_coupled); status=$$?; \
+	if [ $$status -ne 2 ] || ! grep -q 'reset_trunk has no coupling capacitance' $(NOISE_CASE_DIR)/zero_coupled.log; then \
+	  cat $(NOISE_CASE_DIR)/zero_coupled.log; echo "noise: passed a trunk whose coupling is all zero (exit $$status)"; exit 1; \
+	fi; \
+	echo "noise: a trunk with zero coupling is refused as it should be: $$(cat $(NOISE_CASE_DIR)/zero_coupled.log)"
+	@$(call noise_case,noise_abutted_no_coupling,noise_victims,abutted); status=$$?; \
+	if [ $$status -ne 0 ] || ! grep -q '^NOISE PASS: 1 victims' $(NOISE_CASE_DIR)/abutted.log; then \
+	  cat $(NOISE_CASE_DIR)/abutted.log; echo "noise: refused a 0.6 fF net without coupling (exit $$status)"; exit 1; \
+	fi; \
+	echo "noise: a 0.6 fF net without coupling is accepted as it should be: $$(grep '^NOISE PASS' $(NOISE_CASE_DIR)/abutted.log)"
+	@$(call noise_case,noise_stub_no_coupling,noise_victims,stub); status=$$?; \
+	if [ $$status -ne 2 ] || ! grep -q 'reset_trunk has no coupling capacitance' $(NOISE_CASE_DIR)/stub.log; then \
+	  cat $(NOISE_CASE_DIR)/stub.log; echo "noise: passed a 1.2 fF net without coupling (exit $$status)"; exit 1; \
+	fi; \
+	echo "noise: a 1.2 fF net without coupling is refused as it should be: $$(cat $(NOISE_CASE_DIR)/stub.log)"
 
 # NEIGHBOURS
 # The wire beside each net of NOISE_NETS, or by default beside every victim over margin in the report.

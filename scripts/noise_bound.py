@@ -467,7 +467,7 @@ def victim_bound(name, victim, parasitics, owner, node_name, transitions, hold, 
     ground = defaultdict(float)
     injected = defaultdict(lambda: defaultdict(float))
     total_wire = 0.0
-    couplings = 0
+    coupled = 0.0
     for first, second, value in parasitics['caps']:
         total_wire += value
         if second is None:
@@ -483,13 +483,14 @@ def victim_bound(name, victim, parasitics, owner, node_name, transitions, hold, 
         ground[node(here)] += value
         if aggressor == name:
             continue
-        couplings += 1
+        coupled += value
         injected[aggressor][node(here)] += value
     if abs(total_wire - parasitics['total']) > 1e-3 * max(parasitics['total'], 1e-3):
         raise NoiseError(f"spef: {name} caps sum to {total_wire:.4f} fF, the net total is {parasitics['total']:.4f} fF")
     # A net of a few microns, a buffer abutting its one receiver, can have no neighbour within the
-    # extractor's reach. A longer net without coupling means the coupling was not extracted.
-    if couplings == 0 and parasitics['total'] >= UNCOUPLED_LIMIT_FF:
+    # extractor's reach. A longer net without coupling means the coupling was not extracted. Coupling
+    # lines of zero value count as none.
+    if coupled <= 0.0 and parasitics['total'] >= UNCOUPLED_LIMIT_FF:
         raise NoiseError(f"spef: {name} has no coupling capacitance")
 
     driver_node = None
