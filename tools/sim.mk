@@ -173,3 +173,48 @@ write-back-distance-case:
 	else \
 	  cat $(WRITE_BACK_CASE_DIR)/run.log; exit 1; \
 	fi
+
+# REGISTER-PORT RESET LAUNCHES
+# The register block alone, driven so that irq, both criteria and both floor shifts hold values other than
+# their reset values when the register port's reset asserts, with a probe that counts the transitions that
+# the tree's clear and preset arcs then launch, bit by bit. A register that the clear-arc report excuses
+# (RESET_LAUNCH_EXCUSED, by default the registers of the exception list) must launch none.
+RESET_LAUNCH_DESIGN ?= $(DESIGN_JSON)
+RESET_LAUNCH_DIR ?= $(OWN_SIMS)/reset_launch
+RESET_LAUNCH_CASE_DIR ?= $(OWN_SIMS)/reset_launch_case
+RESET_LAUNCH_EXCEPTIONS ?= $(CLEAR_ARCS_EXCEPTIONS)
+RESET_LAUNCH_EXCUSED ?= $(shell sed -n 's/^\([^# ][^ ]*\) .*/\1/p' $(RESET_LAUNCH_EXCEPTIONS) | paste -sd, -)
+RESET_LAUNCH_MODULES := mos_clock_gate.sv mos_reset_sync.sv mos_clock_reset.sv mos_regs.sv
+RESET_LAUNCH_SOURCES = $(shell $(PYTHON) -c 'import json; files = json.load(open("$(RESET_LAUNCH_DESIGN)"))["files"]; \
+	print(" ".join(f for f in files if f.rsplit("/", 1)[-1] in "$(RESET_LAUNCH_MODULES)".split()))')
+RESET_LAUNCH_FILES := tb/probes/reset_launch_probe.sv tb/probes/reset_launch_tb.sv
+
+.PHONY: reset-launch reset-launch-run reset-launch-case
+reset-launch: reset-launch-run reset-launch-case
+
+reset-launch-run:
+	@test -f $(RESET_LAUNCH_EXCEPTIONS) || { echo "reset-launch: no exception list $(RESET_LAUNCH_EXCEPTIONS)"; exit 1; }
+	@sources="$(RESET_LAUNCH_SOURCES)"; \
+	[ $$(echo $$sources | wc -w) -eq 4 ] || { echo "reset-launch: $(RESET_LAUNCH_DESIGN) names '$$sources', not the 4 modules"; exit 1; }; \
+	for file in $$sources; do test -f $$file || { echo "reset-launch: $$file is missing; it is not rebuilt here"; exit 1; }; done; \
+	mkdir -p $(RESET_LAUNCH_DIR); \
+	start=$$(date +%s); \
+	$(SIM) --top reset_launch_tb $$sources $(RESET_LAUNCH_FILES) +excused=$(RESET_LAUNCH_EXCUSED) \
+		> $(RESET_LAUNCH_DIR)/sim.log 2>&1 < /dev/null; sim=$$?; \
+	grep -E '^reset_launch (u_regs|run)|^reset_launch_(state|summary)|^ERROR' $(RESET_LAUNCH_DIR)/sim.log | head -n 24; \
+	echo "reset-launch: $(RESET_LAUNCH_DESIGN), excused '$(RESET_LAUNCH_EXCUSED)', simulation exit $$sim, $$(( $$(date +%s) - start )) s"; \
+	[ $$sim -eq 0 ] && grep -q '^reset_launch run done' $(RESET_LAUNCH_DIR)/sim.log \
+		&& grep -q '^reset_launch_summary assertions [1-9]' $(RESET_LAUNCH_DIR)/sim.log
+
+# irq stays high into the reset, so a probe that excuses it must fail.
+reset-launch-case:
+	@mkdir -p $(RESET_LAUNCH_CASE_DIR)
+	@if $(MAKE) --no-print-directory reset-launch-run RESET_LAUNCH_DIR=$(RESET_LAUNCH_CASE_DIR) \
+		RESET_LAUNCH_EXCUSED=u_regs.irq > $(RESET_LAUNCH_CASE_DIR)/run.log 2>&1; then \
+	  echo "reset-launch: passed a probe that excuses u_regs.irq"; exit 1; \
+	elif grep -q 'reset_launch: u_regs.irq launched a transition' $(RESET_LAUNCH_CASE_DIR)/sim.log \
+		&& grep -q '^reset_launch run done' $(RESET_LAUNCH_CASE_DIR)/sim.log; then \
+	  echo "reset-launch: fails on a probe that excuses u_regs.irq as it should"; \
+	else \
+	  cat $(RESET_LAUNCH_CASE_DIR)/run.log; exit 1; \
+	fi
