@@ -1,18 +1,23 @@
 # CLEAR ARCS
 # The timer leaves paths through preset and clear arcs out unless sta_preset_clear_arcs_enabled is set.
-# This times the register-port reset through the clear arcs of the flops on its tree into the slot
-# records, late at ss and early at ff, on a signed-off layout. The rules rebuild nothing.
+# This times the register-port reset through the clear and preset arcs of the flops on its tree, late at
+# ss and early at ff, on a signed-off layout. Every path that fails must belong to a register of the
+# exception list, whose arc launches no transition, and every register of that list must launch none in
+# the register block's probe, run on the level's own sources. The rules rebuild nothing.
 CLEAR_ARCS_ODB ?= $(MOS)/$(SIGNED)/mos.odb
 CLEAR_ARCS_SPEF_DIR ?= $(MOS)/$(SIGNED_SPEF)
 CLEAR_ARCS_SDC ?= constraints/mos_func.sdc
 CLEAR_ARCS_DIR ?= $(MOS)/clear_arcs
 CLEAR_ARCS_CORNERS := ss ff
+CLEAR_ARCS_EXCEPTIONS ?= flow/clear_arcs_exceptions.txt
+CLEAR_ARCS_DESIGN ?= $(METAL_DESIGN)
 CLEAR_ARCS_INPUTS = $(CLEAR_ARCS_ODB) $(CLEAR_ARCS_CORNERS:%=$(CLEAR_ARCS_SPEF_DIR)/mos_%.spef) $(CLEAR_ARCS_SDC) \
   $(MACRO_VIEWS)/$(SRAM)_TT_1p8V_25C.lib
 
 # $(1) output folder, $(2) corner, $(3) more environment
 clear_arcs_run = $(STAGE_ENV) SDC=$(CLEAR_ARCS_SDC) STAGE_DIR=$(1) STAGE_INPUT=$(CLEAR_ARCS_ODB) \
-  SPEF=$(CLEAR_ARCS_SPEF_DIR)/mos_$(2).spef CLEAR_ARCS_CORNER=$(2) $(3) $(PNR) flow/clear_arcs.tcl
+  SPEF=$(CLEAR_ARCS_SPEF_DIR)/mos_$(2).spef CLEAR_ARCS_CORNER=$(2) CLEAR_ARCS_EXCEPTIONS=$(CLEAR_ARCS_EXCEPTIONS) $(3) \
+  $(PNR) flow/clear_arcs.tcl
 
 define clear_arcs_check_inputs
 	@for file in $(CLEAR_ARCS_INPUTS); do \
@@ -24,24 +29,33 @@ endef
 
 clear-arcs: clear-arcs-cases flow/clear_arcs.tcl
 	$(clear_arcs_check_inputs)
+	@$(MAKE) --no-print-directory reset-launch RESET_LAUNCH_DESIGN=$(CLEAR_ARCS_DESIGN) \
+	  RESET_LAUNCH_DIR=$(CLEAR_ARCS_DIR)/reset_launch RESET_LAUNCH_CASE_DIR=$(CLEAR_ARCS_DIR)/reset_launch_case
 	@mkdir -p $(CLEAR_ARCS_DIR)
-	@for corner in $(CLEAR_ARCS_CORNERS); do \
+	@status=0; \
+	for corner in $(CLEAR_ARCS_CORNERS); do \
+	  rm -f $(CLEAR_ARCS_DIR)/clear_arcs_$$corner.rpt; \
 	  $(call clear_arcs_run,$(CLEAR_ARCS_DIR),$$corner) > $(CLEAR_ARCS_DIR)/clear_arcs_$$corner.log 2>&1 \
-	    || { tail -5 $(CLEAR_ARCS_DIR)/clear_arcs_$$corner.log; exit 1; }; \
-	done
-	@grep -h '^clear_arcs' $(CLEAR_ARCS_CORNERS:%=$(CLEAR_ARCS_DIR)/clear_arcs_%.rpt) | tee $(CLEAR_ARCS_DIR)/summary.rpt
+	    || { grep -h '^FAIL' $(CLEAR_ARCS_DIR)/clear_arcs_$$corner.rpt || tail -5 $(CLEAR_ARCS_DIR)/clear_arcs_$$corner.log; status=1; }; \
+	done; \
+	grep -h '^clear_arcs' $(CLEAR_ARCS_CORNERS:%=$(CLEAR_ARCS_DIR)/clear_arcs_%.rpt) | tee $(CLEAR_ARCS_DIR)/summary.rpt; \
+	exit $$status
 
-# The reduced outline: the same rule on its signed-off layout and parasitics.
+# The reduced outline: the same rule on its signed-off layout and parasitics, and the base's sources.
 east-clear-arcs:
 	$(MAKE) clear-arcs CLEAR_ARCS_ODB=$(EAST)/$(SIGNED)/mos.odb CLEAR_ARCS_SPEF_DIR=$(EAST)/$(SIGNED_SPEF) \
 	  CLEAR_ARCS_DIR=$(EAST)/clear_arcs
 
 # The report must fail when the variable is not set, since the paths through the clear arcs then vanish,
 # and when no flop on the tree feeds the target registers (here the core reset synchroniser, which only the
-# rst_n port feeds).
+# rst_n port feeds). An exception must cover its own register alone: with set_floor_shift[4] excused and
+# 2.5 ns of slack asked for, so that paths fail on every level, the report must still fail on paths of
+# set_floor_shift[9] into the floor registers of the scoring unit that the excused paths also reach.
+CLEAR_ARCS_EXCUSED_CASE := tests/cases/clear_arcs_exception_case.txt
+
 clear-arcs-cases: flow/clear_arcs.tcl
 	$(clear_arcs_check_inputs)
-	@mkdir -p $(CLEAR_ARCS_DIR)/disabled $(CLEAR_ARCS_DIR)/unfed
+	@mkdir -p $(CLEAR_ARCS_DIR)/disabled $(CLEAR_ARCS_DIR)/unfed $(CLEAR_ARCS_DIR)/excused
 	@if $(call clear_arcs_run,$(CLEAR_ARCS_DIR)/disabled,ss,CLEAR_ARCS_ENABLE=0) > $(CLEAR_ARCS_DIR)/disabled/report.log 2>&1; then \
 	  echo "clear-arc report passed with sta_preset_clear_arcs_enabled 0"; exit 1; \
 	elif grep -q "clear arcs: no max path runs through a clear arc of the [0-9]* flops (sta_preset_clear_arcs_enabled 0)" \
@@ -58,4 +72,18 @@ clear-arcs-cases: flow/clear_arcs.tcl
 	  echo "clear-arc report fails where no flop on the tree feeds the targets as it should"; \
 	else \
 	  tail -5 $(CLEAR_ARCS_DIR)/unfed/report.log; exit 1; \
+	fi
+	@if $(call clear_arcs_run,$(CLEAR_ARCS_DIR)/excused,ss,CLEAR_ARCS_REQUIRED_NS=2.5 \
+	  CLEAR_ARCS_EXCEPTIONS=$(CLEAR_ARCS_EXCUSED_CASE)) > $(CLEAR_ARCS_DIR)/excused/report.log 2>&1; then \
+	  echo "clear-arc report passed with an exception and 2.5 ns of slack asked for"; exit 1; \
+	fi; \
+	report=$(CLEAR_ARCS_DIR)/excused/clear_arcs_ss.rpt; \
+	excused=$$(sed -n 's/^excused u_regs\.set_floor_shift\[4\] SET_B -> \(u_score\.floor_value[^ ]*\) .*/\1/p' $$report | sort -u); \
+	failed=$$(sed -n 's/^FAIL u_regs\.set_floor_shift\[9\] SET_B -> \(u_score\.floor_value[^ ]*\) .*/\1/p' $$report | sort -u); \
+	shared=$$(comm -12 <(echo "$$excused") <(echo "$$failed") | grep -c .); \
+	if [ $$shared -gt 0 ]; then \
+	  echo "clear-arc report fails on set_floor_shift[9] with set_floor_shift[4] excused as it should: $$shared shared endpoints"; \
+	else \
+	  tail -5 $(CLEAR_ARCS_DIR)/excused/report.log; \
+	  echo "clear-arc report: no endpoint with an excused path of set_floor_shift[4] and a failing one of set_floor_shift[9]"; exit 1; \
 	fi

@@ -9,6 +9,8 @@ set enable [env_or CLEAR_ARCS_ENABLE 1]
 set synchroniser [env_or CLEAR_ARCS_SYNC u_clock_reset.u_axi_reset]
 set target_pattern [env_or CLEAR_ARCS_TO u_slots.*]
 set scan_pins [env_or CLEAR_ARCS_SCAN_PINS {SCD SCE}]
+set required [env_or CLEAR_ARCS_REQUIRED_NS 0.0]
+set exception_file [env_or CLEAR_ARCS_EXCEPTIONS ""]
 set libraries [dict create \
   ss $slow_lib \
   ff $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib]
@@ -43,6 +45,37 @@ proc timer_name {name} {
 
 proc ns {seconds} {
   expr {$seconds * 1e9}
+}
+
+# The RTL register of a flop: its instance name without escapes and without the synthesis suffix.
+proc register_of {inst_name} {
+  set name [timer_name $inst_name]
+  set cut [string first {$} $name]
+  expr {$cut < 0 ? $name : [string range $name 0 [expr {$cut - 1}]]}
+}
+
+# EXCEPTIONS
+# One line a register of the tree, by its RTL name, with the reason why its clear or preset arc launches no
+# transition. The names are those of every level's netlist, so one list serves them all.
+set exceptions [dict create]
+if {$exception_file ne ""} {
+  if {[catch {open $exception_file} stream]} {
+    error "clear arcs: no exception list $exception_file"
+  }
+  set number 0
+  while {[gets $stream line] >= 0} {
+    incr number
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+(\S.*)$} $line -> register reason]} {
+      close $stream
+      error "clear arcs: $exception_file:$number: an exception needs a register and its reason"
+    }
+    dict set exceptions $register $reason
+  }
+  close $stream
 }
 
 proc is_buffer {inst} {
@@ -180,6 +213,7 @@ puts $report "clear arcs, $corner, $min_max paths: $::env(STAGE_INPUT), SDC $::e
 puts $report "sta_preset_clear_arcs_enabled $sta_preset_clear_arcs_enabled"
 puts $report "register-port reset tree: $stage_name, root [$root getName], [llength $buffers] buffers, [dict size $leaves] clear and preset pins"
 puts $report "target registers: [llength $target_cells] matching $target_pattern, [llength $target_pins] data pins (less $scan_pins)"
+puts $report "exceptions: [expr {$exception_file eq "" ? "none" : $exception_file}], [dict size $exceptions] registers"
 puts $report ""
 puts $report "flops with a clear or preset pin on the tree and an output in the targets' fanin: [dict size $flops]"
 puts $report [format "  %-28s %-26s %-28s %-30s %s" flop cell "clear/preset pin" "tree net" "output (net), target registers fed"]
@@ -405,12 +439,77 @@ if {[llength $tree_ends] > 0} {
 } else {
   set tree_summary "clear_arcs_tree $corner $min_max: no path through the clear arcs of the tree's [dict size $leaves] pins"
 }
-puts $report "every flop on the tree, for comparison (no condition of the check): $tree_summary"
+puts $report "every flop on the tree: $tree_summary"
 if {$tree_worst ne ""} {
   foreach line [describe "worst $min_max path through any clear arc on the tree" $tree_worst] {
     puts $report $line
   }
 }
+
+# EVERY FLOP ON THE TREE
+# One path to each endpoint through each flop's own clear or preset arc, so that the worst path to an endpoint
+# cannot hide a second one through another flop. A path with less than the required slack fails unless its
+# register is excused.
+set tree_flops [dict create]
+dict for {leaf net} $leaves {
+  dict lappend tree_flops [file dirname $leaf] $leaf
+}
+set judged {}
+set matched [dict create]
+dict for {inst_name async_pins} $tree_flops {
+  set register [register_of $inst_name]
+  if {[dict exists $exceptions $register]} {
+    dict set matched $register 1
+  }
+  set output_pins {}
+  foreach iterm [[$block findInst $inst_name] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend output_pins $inst_name/[[$iterm getMTerm] getName]
+    }
+  }
+  set ends [find_timing_paths -through [get_pins $async_pins] -through [get_pins $output_pins] -path_delay $min_max \
+    -group_path_count 1000000 -endpoint_path_count 1 -slack_max $required]
+  foreach end $ends {
+    set slack [read_slack $end]
+    if {[ns $slack] >= $required} {
+      continue
+    }
+    set arc [clear_arc_of $end $async_pins $output_pins]
+    if {$arc eq ""} {
+      lappend failures "$register: a path to [get_full_name [$end pin]] passes its pins but not its clear arc"
+      continue
+    }
+    lappend judged [list $slack $register [file tail [lindex $arc 0]] [get_full_name [$end pin]] [$end check_role]]
+  }
+}
+set excused_count 0
+set excused_lines {}
+puts $report ""
+puts $report [format "%s paths through the clear or preset arc of each flop on the tree with less than %.3f ns of slack, the worst to each endpoint: %d" \
+  $min_max $required [llength $judged]]
+if {[llength $judged] > 0} {
+  puts $report [format "  %8s  %-34s %-8s %-44s %-14s %s" slack register pin endpoint check status]
+}
+foreach row [lsort -real -index 0 $judged] {
+  lassign $row slack register pin endpoint role
+  set path [format "%s %s -> %s slack %.3f ns (%s)" $register $pin $endpoint [ns $slack] $role]
+  if {[dict exists $exceptions $register]} {
+    incr excused_count
+    lappend excused_lines "excused $path: [dict get $exceptions $register]"
+    set status excused
+  } else {
+    lappend failures $path
+    set status FAIL
+  }
+  puts $report [format "  %8.3f  %-34s %-8s %-44s %-14s %s" [ns $slack] $register $pin $endpoint $role $status]
+}
+dict for {register reason} $exceptions {
+  if {![dict exists $matched $register]} {
+    puts $report "exception $register matches no flop on this tree"
+  }
+}
+set judged_summary [format "clear_arcs_judged %s %s below %.3f: paths %d excused %d failing %d flops %d" $corner $min_max \
+  $required [llength $judged] $excused_count [expr {[llength $judged] - $excused_count}] [dict size $tree_flops]]
 puts $report ""
 puts $report "full path of the worst:"
 close $report
@@ -426,16 +525,20 @@ if {$worst_targets ne "" && [lindex $worst_targets 1] ne $worst_end} {
 }
 if {$tree_worst ne "" && [lindex $tree_worst 1] ne $worst_end} {
   set report [open $out/clear_arcs_$corner.rpt a]
-  puts $report "full path of the worst through any clear arc on the tree (for comparison):"
+  puts $report "full path of the worst through any clear arc on the tree:"
   close $report
   report_checks -path_delay $min_max -through [get_pins [lindex $tree_worst 3 0]] -through [get_pins [lindex $tree_worst 3 1]] \
     -to [[lindex $tree_worst 1] pin] -format full_clock_expanded -fields {slew cap input_pin fanout} -digits 3 \
     >> $out/clear_arcs_$corner.rpt
 }
 set report [open $out/clear_arcs_$corner.rpt a]
+foreach line $excused_lines {
+  puts $report $line
+}
 foreach failure $failures {
   puts $report "FAIL $failure"
 }
+puts $report $judged_summary
 puts $report $tree_summary
 puts $report $target_summary
 puts $report $summary

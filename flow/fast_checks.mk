@@ -113,11 +113,12 @@ fast-noise: fast-layout-current
 	$(call noise_run,$(FAST)/final/mos.odb,$(FAST_NOISE),mos_fast)
 
 # CLEAR ARCS
-# The grade's MAX_SOURCES is the RTL register u_regs.max_sources_n, not a patch on spare cells.
+# The grade's MAX_SOURCES is the RTL register u_regs.max_sources_n, not a patch on spare cells. The
+# register block's probe runs on the grade's own sources.
 .PHONY: fast-clear-arcs
 fast-clear-arcs: fast-layout-current
 	$(MAKE) clear-arcs CLEAR_ARCS_ODB=$(FAST)/final/mos.odb CLEAR_ARCS_SPEF_DIR=$(FAST)/eco \
-	  CLEAR_ARCS_SDC=$(FAST_SDC) CLEAR_ARCS_DIR=$(FAST)/clear_arcs
+	  CLEAR_ARCS_SDC=$(FAST_SDC) CLEAR_ARCS_DIR=$(FAST)/clear_arcs CLEAR_ARCS_DESIGN=$(FAST_DESIGN)
 
 # HAND-OFF VIEWS
 # As handoff.mk makes them, from the grade's final layout and constraints. The final DEF stands for the
