@@ -58,6 +58,21 @@ planned buffer tree (from release 1.2); the top level sees only the two
 reset ports and their synchronisers' recovery and removal figures, which
 the block's timing views carry.
 
+The register-port reset clears ``irq``. It falls in the core cycle after the
+second AXI4-Lite edge after ``axi_rst_n`` falls, and stays low while the
+reset is held, because IRQ_STATUS and IRQ_ENABLE are held at 0 and core
+events are not recorded. The removal moves nothing at ``irq``, and it stays
+low afterwards until software writes IRQ_ENABLE and an enabled event
+occurs. The fall at the assertion is made by the flop's clear at the end of
+the reset tree, so it is not timed to the east budget. At ss it reaches the
+pin 0.306 ns too late in the reduced revision, 2.091 ns too late in the
+90 MHz grade and 0.252 ns too late in the derivative, with 0.253 ns to
+spare in the base (``make clear-arcs``, ``east-clear-arcs``,
+``fast-clear-arcs`` and ``lite-clear-arcs`` on the release layouts, commit
+``241733c``). The top level must therefore take that fall as asynchronous,
+for example by ignoring ``irq`` while it holds ``axi_rst_n`` low or by
+sampling ``irq`` through a synchroniser.
+
 SRAM timing
 -----------
 
