@@ -650,3 +650,61 @@ Limits of these checks:
   became unknown after the first reset. An unknown control output still fails
   the bench and ``make four-state``, but one that stays inside the block is
   not caught by these checks.
+
+Cases of the layout checks
+--------------------------
+
+The noise bound and the clear-arc report are our own checks on the layout,
+and each has cases that must give a known outcome.
+
+``make noise-cases`` runs the bound on hand-written parasitics
+(``tests/cases/noise_*``). A victim without coupling is accepted only under
+1 fF of wire capacitance (the net's SPEF total, without pin loads), since a
+buffer abutting its one receiver can have no neighbour within the
+extractor's reach, while a longer net without coupling means that the
+coupling was not extracted. Coupling lines of zero value count as none.
+
+=================================================== ========================
+case                                                outcome
+=================================================== ========================
+trunk held by its buf_12 (41 fF, 30 fF coupled)    passes
+the same trunk with a 50 kOhm holder                over margin, exit 1
+the same trunk without coupling                     refused, exit 2
+the same trunk with its coupling lines at zero      refused, exit 2
+a 0.6 fF net without coupling                       passes
+a 1.2 fF net without coupling                       refused, exit 2
+=================================================== ========================
+
+Before commit ``d83fefc`` the trunk with zero coupling passed. Run on the
+stored inputs of the release run, the changed bound writes the four levels'
+noise reports byte for byte as before.
+
+The clear-arc report (``make clear-arcs`` and its variants for the other
+levels) takes every flop of the register-port reset tree and the worst path
+to each endpoint through that flop's own clear or preset arc, at ss and at
+ff. A path with negative slack fails unless its register is on
+``flow/clear_arcs_exceptions.txt``, which is kept for registers whose arc
+launches no transition. The list is empty. Besides the two earlier cases
+(the timer's variable unset, and targets that no flop on the tree feeds),
+the report is run with ``u_regs.set_floor_shift[4]`` excused and 2.5 ns of
+slack asked for. It must still fail on paths of
+``u_regs.set_floor_shift[9]`` into the scoring unit's floor registers that
+the excused paths also reach, which it does at 13 to 23 such endpoints on
+the four levels.
+
+``make reset-launch``, which the clear-arc rules call on each level's
+sources, drives the register block alone (``tb/probes/reset_launch_tb.sv``)
+so that ``irq``, both criteria and both floor shifts differ from their
+reset values when the register-port reset asserts. The probe
+(``tb/probes/reset_launch_probe.sv``) counts, bit by bit, the transitions
+that the clear and preset arcs then launch, checks that nothing loads these
+registers while the reset is held, and fails on a launch of any register on
+the exception list. On release 1.3's block ``irq``, ``set_criterion[0]`` and
+``[1]`` and ``set_floor_shift[0]``, ``[1]``, ``[4]``, ``[5]``, ``[6]`` and
+``[9]`` each launch once, so none of them can be excused. Its case excuses
+``u_regs.irq`` and must fail.
+
+The probe's run shows a launch where one exists, but a register that does
+not launch in it is not shown never to launch, so an exception needs a
+proof of its own in its reason. The outcomes above are those of
+``make noise-cases`` and the clear-arc rules at commit ``241733c``.
