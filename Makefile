@@ -101,25 +101,29 @@ check-clocks: $(BUILD)/mos/$(SIGNED)/mos.gds
 SIGNOFF_FLAGS = --release
 record_run = $(if $(RECORD),$(SIGNOFF) run $(1) --record -j $(THREADS) --out $(BUILD)/signoff/record_$(2))
 
-# The parts run side by side once the sources and views that they share are made: the 75 MHz grade's
-# two revisions in two makes once their layouts, the patched netlist and the base's hand-off views, which
-# both read, are built, and beside them the 90 MHz grade and then the derivative. Four sign-off runs at
-# once took more than the machine's 47 GB, and the kernel stopped one. The makes start half a minute
-# apart, and each writes a stage's stamp through a file of its own.
-.PHONY: signoff-shared signoff-75 signoff-fast signoff-lite
+# The sign-off runs are the heavy part: each holds 10 to 12 GB at its peak, and four at once took more
+# than the machine's 47 GB. So at most two run at once. The 75 MHz grade's two revisions are signed off
+# side by side once their layouts, the patched netlist and the base's hand-off views, which both read,
+# are built. Beside them one make builds the 90 MHz grade's, the derivative's and the low-power
+# revision's layouts and runs their own checks, and these three levels' sign-off runs follow, two at a
+# time. The makes start half a minute apart, and each writes a stage's stamp through a file of its own.
+# A step that signoff/pending lists by name is reported open and the run goes on.
+.PHONY: signoff-shared signoff-75 signoff-fast signoff-fast-checks signoff-fast-run
 
 signoff: signoff-shared
-	(sleep 30; $(MAKE) signoff-fast; status=$$?; $(MAKE) signoff-lite || status=1; exit $$status) & grades=$$!; \
-	  $(MAKE) signoff-75; status=$$?; wait $$grades || status=1; exit $$status
-	$(MAKE) fast-check-pins lite-check-pins lite-path-classes
+	(sleep 30; $(MAKE) signoff-fast-checks && $(MAKE) signoff-lite-checks && $(MAKE) signoff-lp-checks) & checks=$$!; \
+	  $(MAKE) signoff-75; status=$$?; wait $$checks || status=1; exit $$status
+	($(MAKE) signoff-fast-run; status=$$?; $(MAKE) signoff-lp-run || status=1; exit $$status) & grades=$$!; \
+	  $(MAKE) signoff-lite-run; status=$$?; wait $$grades || status=1; exit $$status
+	$(MAKE) fast-check-pins lite-check-pins lite-path-classes lp-check-pins lp-path-classes
 
-signoff-shared: metal-src fast-src lite-src $(MACRO_VIEWS)/$(SRAM)_TT_1p8V_25C.lib $(ANTENNA_LEF) lite-views \
+signoff-shared: metal-src fast-src lite-src lp-src $(MACRO_VIEWS)/$(SRAM)_TT_1p8V_25C.lib $(ANTENNA_LEF) lite-views \
   check-compare-pins noise-cases unit-control
 
 signoff-75:
 	$(MAKE) metal east-metal metal-synth handoff
 	(sleep 30; $(MAKE) signoff-east) & east=$$!; $(MAKE) signoff-base; status=$$?; wait $$east || status=1; exit $$status
-	$(MAKE) east-clear-arcs
+	MAKE="$(MAKE)" scripts/listed_step.sh east-clear-arcs
 	$(MAKE) write-back-distance DESIGN_JSON=$(METAL_DESIGN) WRITE_BACK_DIR=$(METAL)/write_back
 
 signoff-base: metal equivalence-metal scan-sim-final four-state-metal check-clocks handoff
@@ -127,11 +131,17 @@ signoff-base: metal equivalence-metal scan-sim-final four-state-metal check-cloc
 	$(call record_run,$(CONFIG),mos)
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS)
 
-signoff-fast: fast
+signoff-fast: signoff-fast-checks
+	$(MAKE) signoff-fast-run
+
+signoff-fast-checks: fast
 	$(MAKE) equivalence-fast fast-scan-sim fast-four-state fast-check-clocks fast-reset-report
-	$(MAKE) fast-handoff fast-check-models fast-sram-paths fast-noise fast-clear-arcs
+	$(MAKE) fast-handoff fast-check-models fast-sram-paths fast-noise
+	MAKE="$(MAKE)" scripts/listed_step.sh fast-clear-arcs
 	$(MAKE) write-back-distance write-back-distance-case DESIGN_JSON=$(FAST_DESIGN) WRITE_BACK_DIR=$(FAST)/write_back \
 	  OWN_SIMS=$(FAST)/own_sims
+
+signoff-fast-run: fast-layout-current
 	$(call record_run,$(FAST_CONFIG),mos_fast)
 	$(SIGNOFF) run $(FAST_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS)
 

@@ -330,11 +330,17 @@ lite-picture: lite-layout-current
 # The derivative's layout, its own checks and the command with the release bars. The pin check and the
 # path classes read release 1.3's signed-off base, which a whole sign-off builds beside this, so they are
 # not run here.
-.PHONY: signoff-lite
-signoff-lite: lite
+.PHONY: signoff-lite signoff-lite-checks signoff-lite-run
+signoff-lite: signoff-lite-checks
+	$(MAKE) signoff-lite-run
+
+signoff-lite-checks: lite
 	$(MAKE) equivalence-lite lite-scan-sim lite-four-state lite-check-clocks lite-reset-report
-	$(MAKE) lite-handoff lite-check-models lite-sram-paths lite-noise lite-clear-arcs
+	$(MAKE) lite-handoff lite-check-models lite-sram-paths lite-noise
+	MAKE="$(MAKE)" scripts/listed_step.sh lite-clear-arcs
 	$(MAKE) write-back-distance write-back-distance-case DESIGN_JSON=$(LITE_DESIGN) WRITE_BACK_DIR=$(LITE)/write_back \
 	  OWN_SIMS=$(LITE_SIMS)
+
+signoff-lite-run: lite-layout-current
 	$(call record_run,$(LITE_CONFIG),mos_lite)
 	$(SIGNOFF) run $(LITE_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS)

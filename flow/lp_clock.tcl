@@ -52,6 +52,26 @@ foreach inst [$block getInsts] {
 }
 puts "macro gates moved to their banks' gate clocks: $moved"
 
+# REGISTER-PORT RESET ROOT
+# At the port reset's assertion the clear arc of irq's flop drives the irq pin, 2.2 mm east of the
+# synchroniser, and came 0.206 ns late for the east budget at ss; the tree's root mux, a mux2_1, took
+# 0.82 ns of it. The root mux becomes a mux2_4.
+set stage [$block findInst {u_clock_reset.u_axi_reset.stage2$_DFF_P_}]
+if {$stage eq "NULL"} {
+  error "reset root: no register-port synchroniser"
+}
+set roots 0
+foreach iterm [[[$stage findITerm Q] getNet] getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && [string match sky130_fd_sc_hd__mux2_* [[$inst getMaster] getName]]} {
+    $inst swapMaster [$db findMaster sky130_fd_sc_hd__mux2_4]
+    incr roots
+  }
+}
+if {$roots != 1} {
+  error "reset root: $roots muxes behind the register-port synchroniser"
+}
+
 # SRAM CLOCKS
 # Twice the spacing keeps the coupling onto the SRAM clock nets within their noise margin, as in the
 # 90 MHz grade.
