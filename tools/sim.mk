@@ -173,3 +173,47 @@ write-back-distance-case:
 	else \
 	  cat $(WRITE_BACK_CASE_DIR)/run.log; exit 1; \
 	fi
+
+# LOW-POWER CLOCK GATES
+# The gate probe drives the low-power revision's RTL from its ports and watches every new clock gate
+# and the flops behind it: idle, the first load after idle and after each reset, capture and shift.
+# Each case tb/probes/lp_*.patch breaks one enable in a copy of that RTL, and the probe must fail on it
+# with the message on the patch's "Expected:" line.
+LP_PROBE := tb/probes/lp_gate_probe.sv
+LP_PROBE_RTL ?= $(BUILD)/mos_lp/src/rtl
+LP_PROBE_DIR ?= $(OWN_SIMS)/lp_gate_probe
+LP_PROBE_CASE_DIR := $(OWN_SIMS)/lp_gate_probe_case
+LP_PROBE_CASES := $(wildcard tb/probes/lp_*.patch)
+LP_PROBE_FILES = $(subst build/mos_lp/src/rtl/,$(LP_PROBE_RTL)/,$(shell $(PYTHON) -c \
+	'import json; print(" ".join(json.load(open("lp/design.json"))["files"]))'))
+
+.PHONY: lp-gate-probe lp-gate-probe-run lp-gate-probe-cases
+
+lp-gate-probe: lp-gate-probe-run lp-gate-probe-cases
+
+lp-gate-probe-run: lp-src
+	@mkdir -p $(LP_PROBE_DIR)
+	@start=$$(date +%s); \
+	$(SIM) --top lp_gate_probe $(LP_PROBE_FILES) $(LP_PROBE) +cases=tests/cases \
+		> $(LP_PROBE_DIR)/sim.log 2>&1 < /dev/null; sim=$$?; \
+	grep -E '^(lp_probe summary|LP PROBE)|lp_probe: ' $(LP_PROBE_DIR)/sim.log | head -n 12; \
+	echo "lp-gate-probe: $(LP_PROBE_RTL), simulation exit $$sim, $$(( $$(date +%s) - start )) s"; \
+	[ $$sim -eq 0 ] && grep -q '^LP PROBE PASS' $(LP_PROBE_DIR)/sim.log
+
+lp-gate-probe-cases: lp-src
+	@test -n "$(LP_PROBE_CASES)" || { echo "lp-gate-probe: no case in tb/probes"; exit 1; }
+	@for case in $(LP_PROBE_CASES); do \
+	  name=$$(basename $$case .patch); folder=$(LP_PROBE_CASE_DIR)/$$name; \
+	  expected=$$(sed -n 's/^Expected: //p' $$case); \
+	  test -n "$$expected" || { echo "lp-gate-probe: $$case has no Expected: line"; exit 1; }; \
+	  rm -rf $$folder; mkdir -p $$folder; cp -r $(LP_PROBE_RTL) $$folder/rtl; \
+	  patch -p1 -s -d $$folder < $$case || exit 1; \
+	  if $(MAKE) --no-print-directory lp-gate-probe-run LP_PROBE_RTL=$$folder/rtl LP_PROBE_DIR=$$folder \
+		> $$folder/run.log 2>&1; then \
+	    echo "lp-gate-probe: passed the broken enable of $$case"; exit 1; \
+	  elif grep -qF "$$expected" $$folder/sim.log && grep -q 'LP PROBE FAIL' $$folder/sim.log; then \
+	    echo "lp-gate-probe: fails on $$name as it should: $$(grep -m 1 -F "$$expected" $$folder/sim.log)"; \
+	  else \
+	    cat $$folder/run.log; exit 1; \
+	  fi; \
+	done
