@@ -499,6 +499,174 @@ The write-back case of the derivative has 4 cycles before the write-back and
 that moves by a few cycles fails it. Only the end of the window is checked
 by the run itself; its start rests on the probe's 141 cycles.
 
+Low-power revision
+------------------
+
+The low-power revision ``mos_lp`` adds 40 clock gates to release 1.3's RTL
+(the plan, section "Low-power revision of the 75 MHz grade", subsection
+"Gates") and runs the release 1.3 bench unchanged. On its sources
+(``make lp-src``) at ``045ff1e`` the sign-off command's bench, coverage and
+mutant checks, run as ``make bench-lp`` runs them, all pass: the twelve runs
+give ``detection_cycles`` 6,510, ``latency_cycles`` 6,717 and
+``rotation_cycles`` 37 as on release 1.3, coverage reads 98.7% of lines and
+98.1% of branches, and the default mutant draw catches 27 of 30 and 17 of 20.
+
+The bench sees a gate that opens late only where a port shows it, and never
+sees one that opens too often. The gate probe (``tb/probes/lp_gate_probe.sv``,
+``make lp-gate-probe``) is therefore a testbench of its own on the revision's
+RTL. It drives the ports as the interface document describes them, reads the
+gate outputs and the flops behind them by hierarchical reference, and gives
+every input that carries no transfer a random value in every cycle, so that a
+gate that follows data instead of a handshake shows. Throughout the run it
+checks that:
+
+* every granted bank request is in that bank's command registers in the next
+  cycle, with the kind, address and data of the requester that the fixed
+  priority picks,
+* every read is in its bank's answer register four cycles after its grant,
+  with its smoothing tag or streamer bank at the end of the delay lines,
+* each macro's ``clk0`` passes exactly the core edges at which ``csb0`` is
+  low, and ``clk1`` is low in every cycle,
+* every kept snapshot beat is in the buffer and position that the plan gives
+  it at the edge that takes it, with the snapshot number and slot at each
+  snapshot's last beat, and both detections' results equal the model's
+  (record ``workload_00``).
+
+``make lp-gate-probe`` runs it in the simulator in four states. At
+``2e96c96`` it ran 18,178 core cycles in 1 s and passed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - step
+     - outcome
+   * - idle, 400 cycles after both resets and 300 after each later step (10
+       windows)
+     - no pulse on any of the 40 gates, with ``frame_sync`` pulsing and no
+       commit armed
+   * - gated reset flops after the resets from time 0 and after a register-port
+       reset from written values
+     - OFFSET0 to 7, both active sets and both counters at their reset
+       values in the flops, and through the port (OFFSET0 to 7,
+       ACTIVE_OFFSET0 to 7, ACTIVE_CONFIG 0x00001000, COUNTS 0); read data 0
+       and OKAY on the port until the first read, also six AXI4-Lite edges
+       after the reset with an unmapped address on the port
+   * - first read after idle and after the register-port reset
+     - ID reads 0x4D4F5302
+   * - first snapshot beat after 300 idle cycles
+     - offered after core edge 790, taken at 791 into buffer 0 position 0;
+       each bank's first accumulate and first write-back after idle in its
+       command registers
+   * - first beat after ``rst_n``
+     - offered from the cycle in which ``rst_n`` rises (core edge 10,126),
+       taken at 10,130 into buffer 0 position 0
+   * - a result's last beat, then a short detection dropped after idle
+     - COUNTS reads one result, then one drop
+   * - first register write after idle and after ``axi_rst_n``
+     - holding registers and the offset word loaded; after the reset the write
+       was offered as ``axi_rst_n`` rose (core edge 17,596) and taken at
+       17,604
+   * - commits after idle and after ``axi_rst_n``
+     - the set that was not current filled at the frame event, seen in the
+       flops and through ACTIVE_CONFIG and ACTIVE_OFFSET0 to 7
+   * - capture (``test_mode`` high, ``scan_en`` low), 40 cycles before and
+       after shift
+     - no pulse on any gate, and every flop behind the gates held
+   * - a write to OFFSET6 in capture
+     - exactly one pulse each on the address, data and OFFSET6 gates, none on
+       the other 37
+   * - shift (``scan_en`` high), 16 cycles
+     - 16 pulses on each of the 40 gates
+   * - totals
+     - 48 beats, 3,480 bank commands (24 of them a bank's first after idle),
+       1,352 read answers and 5,216 selected macro edges checked
+
+Each case in ``tb/probes/lp_*.patch`` breaks one enable in a copy of the
+revision's RTL. ``make lp-gate-probe`` runs the probe on every case and fails
+unless the probe fails with the message that the case names. All four did:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 36 38
+
+   * - case
+     - change
+     - the probe's first message
+   * - ``lp_command_late``
+     - each bank's command gate opens on the bank's valid bit, the previous
+       cycle's grant
+     - bank 0 command registers in cycle 798 after a request: valid 1 kind 00
+       address xxx
+   * - ``lp_beat_running``
+     - the snapshot beat gates open on the MAC pipeline's running bit
+     - snapshot beat 0 of detection 1 not in buffer 0 position 0
+   * - ``lp_delay_open``
+     - the arbiter's delay-line gate held open (mutant 104 below)
+     - u_arbiter.u_delay_gate gave 400 pulses in 400 cycles idle
+   * - ``lp_read_response_open``
+     - the read response loads at every edge of its gate (mutant 109 below)
+     - read data 00000000 and response 10 at the port six AXI4-Lite edges
+       after the reset
+
+The mutant draw on the revision's sources left the survivors below. Five more
+were replaced by the sign-off command's own proofs: two that hold a new gate
+open (the enables of the OFFSET2 and OFFSET3 gates stuck at 1) and three in
+release 1.3's logic (a bit of the working array's read mux, the test enable of
+an array group's gate and the enable of bank 3's pipeline gate held at 1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 56
+
+   * - mutant
+     - change
+     - outcome
+   * - 23
+     - the eigensolver's result queue count has no reset
+     - unchanged logic, mutant 28 of the release 1.2 draw; the queue empties
+       in the first four cycles of the core reset, as given there
+   * - 24
+     - bit 15 of ``V[7][3]`` cleared when its group is written and the entry
+       is not
+     - unchanged logic, mutant 29 of the release 1.2 draw; the cleared bit is
+       never read
+   * - 30
+     - bit 0 of the log table's base stuck at 0 in the scoring unit
+     - unchanged logic. The logarithm of an eigenvalue whose table entry has
+       an odd base is one LSB low, which reaches a port only through the
+       source count, when two orders score within a few LSB of each other.
+       No detection of the bench comes that close. Listed, not answered
+   * - 94
+     - bank 2's read register loads at every edge of its pipeline gate
+     - unchanged logic, mutant 93 of the release 1.2 draw; the register is
+       read only in the cycle after a read loads it
+   * - 104
+     - the arbiter's delay-line gate held open (``stream_delay`` term stuck
+       at 1)
+     - holds a new gate open, so no port can differ. The lines then shift at
+       every edge, as in release 1.3, and their ends are used only with the
+       valid bits beside them, which are on the free-running clock. The probe
+       fails on it (``lp_delay_open``)
+   * - 109
+     - the read response loads at every edge of the read gate, not only at a
+       read's take
+     - new logic, and a port can differ: the gate also opens at the first
+       AXI4-Lite edge after a register-port reset, where the mutant loads
+       SLVERR for an unmapped address on the port while ``s_axi_rvalid`` is
+       low. The bench reads the response only with ``s_axi_rvalid``. The
+       probe now checks the read data and response after that edge and fails
+       on it (``lp_read_response_open``)
+
+Not run: the probe on the revision's netlists, whose gates and flops have
+other names, and the release 1.3 bench on ``lp_command_late`` and
+``lp_beat_running`` (the other two cases are mutants 104 and 109, on which it
+passes). The probe's capture and shift steps drive ``scan_en`` and
+``test_mode`` on the RTL, where the scan chains are not yet stitched, so the
+flops load their functional inputs in shift. A shift through the stitched
+chains of the revision's netlist was not run here. The probe is not yet part
+of CI or ``make signoff``.
+
 Limits
 ------
 
