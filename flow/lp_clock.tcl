@@ -55,7 +55,8 @@ puts "macro gates moved to their banks' gate clocks: $moved"
 # REGISTER-PORT RESET ROOT
 # At the port reset's assertion the clear arc of irq's flop drives the irq pin, 2.2 mm east of the
 # synchroniser, and came 0.206 ns late for the east budget at ss; the tree's root mux, a mux2_1, took
-# 0.82 ns of it. The root mux becomes a mux2_4.
+# 0.82 ns of it. The root mux becomes a mux2_4, which repair may not size down again, since the timer
+# leaves the clear arcs out there.
 set stage [$block findInst {u_clock_reset.u_axi_reset.stage2$_DFF_P_}]
 if {$stage eq "NULL"} {
   error "reset root: no register-port synchroniser"
@@ -65,12 +66,14 @@ foreach iterm [[[$stage findITerm Q] getNet] getITerms] {
   set inst [$iterm getInst]
   if {[$iterm isInputSignal] && [string match sky130_fd_sc_hd__mux2_* [[$inst getMaster] getName]]} {
     $inst swapMaster [$db findMaster sky130_fd_sc_hd__mux2_4]
+    set_dont_touch [get_cells [$inst getName]]
     incr roots
   }
 }
 if {$roots != 1} {
   error "reset root: $roots muxes behind the register-port synchroniser"
 }
+puts "register-port reset root: mux2_4"
 
 # SRAM CLOCKS
 # Twice the spacing keeps the coupling onto the SRAM clock nets within their noise margin, as in the
@@ -87,8 +90,12 @@ foreach inst [$block getInsts] {
 puts "SRAM clock nets with twice the spacing: $spaced"
 
 # REPAIR
+# The repair also sees the paths through clear and preset arcs, so that the long wire from irq's flop to
+# its east pin is buffered for the port reset's assertion as well.
 estimate_parasitics -placement
+set sta_preset_clear_arcs_enabled 1
 repair_timing -setup -hold -hold_margin $cts_hold_margin
+set sta_preset_clear_arcs_enabled 0
 
 # LEGALISATION
 # Only the moved gates, their buffers and the repair's cells move; every other cell keeps its place.
