@@ -68,3 +68,34 @@ equivalence:
 		if [ $$status -eq 0 ] && ! grep -q 'Verdict: EQUIVALENT (exit 0)' run.log; then status=5; fi; \
 		grep -E 'Verdict|diagnosis' run.log | cut -c1-400; tail -n 1 run.log; \
 		echo "eqcheck: exit $$status"; exit $$status
+
+# BAD CASES
+# The rule must find a difference in a copy of the netlist whose first nand2 in EQ_CASE_SCOPE is made a
+# nor2 (exit 1), and must fail without an answer on the netlist itself with a 3 s budget (exit 2).
+EQ_CASE_DIR ?= $(EQ_DIR)_cases
+EQ_CASE_SCOPE ?= u_regs
+
+.PHONY: equivalence-cases
+equivalence-cases:
+	@test -f $(EQ_NETLIST) || { echo "equivalence: no netlist $(EQ_NETLIST)"; exit 1; }
+	@mkdir -p $(EQ_CASE_DIR)
+	@awk -v scope='\\$(EQ_CASE_SCOPE).' -v changed=$(EQ_CASE_DIR)/changed.txt \
+	  '!done && $$1 == "sky130_fd_sc_hd__nand2_1" && index($$2, scope) == 1 { sub(/nand2_1/, "nor2_1"); print $$2 > changed; done = 1 } { print }' \
+	  $(EQ_NETLIST) > $(EQ_CASE_DIR)/mos.v
+	@test -s $(EQ_CASE_DIR)/changed.txt || { echo "equivalence: no nand2 in $(EQ_CASE_SCOPE) of $(EQ_NETLIST)"; exit 1; }
+	@changed=$$(cat $(EQ_CASE_DIR)/changed.txt); \
+	if $(MAKE) --no-print-directory equivalence EQ_NETLIST=$(EQ_CASE_DIR)/mos.v EQ_DIR=$(EQ_CASE_DIR)/changed \
+	  > $(EQ_CASE_DIR)/changed.log 2>&1; then \
+	  echo "equivalence: passed $(EQ_NETLIST) with $$changed made a nor2"; exit 1; \
+	elif grep -q '^eqcheck: exit 1$$' $(EQ_CASE_DIR)/changed.log; then \
+	  echo "equivalence: fails on $$changed made a nor2 as it should, $$(grep -m1 -o 'Found difference for PO: [^ ]*' $(EQ_CASE_DIR)/changed/run.log), $$(grep -m1 -o '^eqcheck: [0-9]* s wall' $(EQ_CASE_DIR)/changed/run.log)"; \
+	else \
+	  tail -n 20 $(EQ_CASE_DIR)/changed.log; exit 1; \
+	fi
+	@if $(MAKE) --no-print-directory equivalence EQ_DIR=$(EQ_CASE_DIR)/budget EQ_WALL_S=3 > $(EQ_CASE_DIR)/budget.log 2>&1; then \
+	  echo "equivalence: passed $(EQ_NETLIST) within a 3 s budget"; exit 1; \
+	elif grep -q '^eqcheck: exit 2$$' $(EQ_CASE_DIR)/budget.log; then \
+	  echo "equivalence: fails without an answer within a 3 s budget as it should"; \
+	else \
+	  tail -n 20 $(EQ_CASE_DIR)/budget.log; exit 1; \
+	fi
