@@ -62,6 +62,27 @@ foreach {clock pins} [list clk $core_pins axi_clk $axi_pins] {
     incr failures
   }
 }
+
+# MACRO CLOCK PINS
+# A macro clock pin that no clock reaches must be tied to a constant, as clk1 is where port 1 is unused.
+# Tied pins are listed and any other unclocked pin fails.
+set tied [dict create]
+foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"] -filter "lib_pin_name =~ clk*"] {
+  set value [sta::pin_sim_logic_value $pin]
+  if {$value in {0 1}} {
+    dict lappend tied "[get_property $pin lib_pin_name] at $value" [get_full_name $pin]
+    continue
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) == Inf} {
+    puts $report "FAIL macro clock pin [get_full_name $pin] has no clock and no constant"
+    incr failures
+  }
+}
+dict for {group pins} $tied {
+  puts $report [format "macro clock pins tied, not clocked: %s on %d macros" $group [llength $pins]]
+}
+
 close $report
 puts [exec cat $out/clocks.rpt]
 if {$failures > 0} {

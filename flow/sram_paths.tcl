@@ -133,6 +133,23 @@ proc arrivals {pins} {
   return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
+# A clock pin of an unused port may be tied instead, and is then listed with the tied pins.
+proc clock_or_tie {macro name} {
+  global failures tied
+  set pin [macro_pins $macro $name]
+  set value [sta::pin_sim_logic_value $pin]
+  if {$value in {0 1}} {
+    dict set tied "clock $name $value" 1
+    return "tied $value"
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) == Inf} {
+    lappend failures "clock: [get_full_name $pin] has no clock and no constant"
+    return "none"
+  }
+  return [format %.3f $arrival]
+}
+
 set clock_rows {}
 foreach column $column_names {
   foreach macro [dict get $banks_of $column] {
@@ -150,8 +167,11 @@ foreach column $column_names {
       continue
     }
     set clk0 [get_property [macro_pins $macro clk0] arrival_max_rise]
-    set clk1 [get_property [macro_pins $macro clk1] arrival_max_rise]
-    lappend clock_rows [list $column [bank_number $macro] $clk0 $clk1 {*}$launch {*}$capture]
+    if {![string is double -strict $clk0] || abs($clk0) == Inf} {
+      lappend failures "clock: no clock reaches [get_full_name [macro_pins $macro clk0]]"
+      continue
+    }
+    lappend clock_rows [list $column [bank_number $macro] $clk0 [clock_or_tie $macro clk1] {*}$launch {*}$capture]
   }
 }
 
@@ -237,7 +257,7 @@ puts $report "clock arrival, rising edge, late, ns; skew is the macro's clk0 les
 puts $report [format "%-7s %-5s %7s %7s %15s %15s %15s" column bank clk0 clk1 "launch" "skew to launch" "capture"]
 foreach row $clock_rows {
   lassign $row column bank clk0 clk1 launch_min launch_max capture_min capture_max
-  puts $report [format "%-7s %-5s %7.3f %7.3f %7.3f %7.3f %7.3f %7.3f %7.3f %7.3f" $column $bank $clk0 $clk1 \
+  puts $report [format "%-7s %-5s %7.3f %7s %7.3f %7.3f %7.3f %7.3f %7.3f %7.3f" $column $bank $clk0 $clk1 \
     $launch_min $launch_max [expr {$clk0 - $launch_max}] [expr {$clk0 - $launch_min}] $capture_min $capture_max]
 }
 
