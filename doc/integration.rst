@@ -142,12 +142,31 @@ know it can hold only six detections has to be told by the SoC's own
 description. A seventh detection sent in a burst waits at its first beat
 with ``snap_ready`` low until a result has gone out.
 
+The low-power revision ``mos_lp`` is the 75 MHz block with clock gates on
+the SRAM clocks and on flops that load in few cycles. ``make lp-handoff``
+builds the same views in ``build/mos_lp/handoff/``, with the timing models
+named ``mos_lp_ss_100C_1v60.lib`` and so on (library ``mos_lp_<corner>``)
+and the constraints ``mos_lp_func.sdc``, while the cell, LEF macro and
+netlist module stay ``mos``. Its outline, pins, layers, supply pins, clocks,
+port budgets and identity are those of release 1.3's base revision, pin
+coordinates included (``make lp-check-pins`` compares the pin tables line by
+line), so a top level laid out for the base takes it in the same place. Each
+SRAM's ``clk0`` is driven by a clock gate inside the block and its ``clk1``
+is tied low. The models were checked against the revision's layout at ss and
+ff (0 faults of 674 at each, at most +0.003 ns optimistic) with
+``make lp-check-models`` at commit ``2670095``. That layout misses the clock
+skew and insertion targets (``make lp-check-clocks``: 0.748 and 4.493 ns at
+ss against 0.5 and 4.0 ns), so its views are not signed off.
+
 Hand-off views
 --------------
 
 ``make handoff`` builds the views of the base revision in ``build/mos/handoff/``
 from the final layout and then checks them. Nothing of this is committed. On 8
-threads it takes about 80 s once the final layout exists.
+threads it takes about 80 s once the final layout exists. ``make
+east-handoff``, ``make fast-handoff``, ``make lite-handoff`` and ``make
+lp-handoff`` build the same views of ``mos_east``, ``mos_fast``, ``mos_lite``
+and ``mos_lp`` in their own build folders.
 
 ========================== ==================================================================
 file                       contents and origin

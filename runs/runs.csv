@@ -73,3 +73,4 @@ lite_pins_east,2026-12-24,df6d017,clock stage+global route,0.525,0.000,0.035,131
 lite_first,2026-12-24,df6d017,sign-off,1.073,0.000,0.095,83,0,575737,first whole run without the bench-based checks: 24 passed; goals failed (no bench figures)
 release_1_5_record_lite,2026-12-24,5a8e3e8,sign-off,1.073,0.000,0.095,83,0,575737,recording pass of make signoff RECORD=1 on a clean checkout: SIGNOFF PASS mos_lite 29; base recording pass stopped by the kernel (memory)
 release_1_5_lite,2026-12-24,380e003,sign-off,1.073,0.000,0.095,83,0,575737,second clean checkout: make signoff THREADS=8 107 min; --release SIGNOFF PASS mos_lite 30 (mos 31; mos_east 31; mos_fast 30)
+lp_own_checks,2026-12-24,2670095,own checks,0.275,0.000,0.050,257,0,584573,mos_lp own checks on the layout of 045ff1e: all pass but the clock targets (clk skew 0.748 ns and insertion 4.493 ns; axi_clk insertion 4.187 ns at ss)
