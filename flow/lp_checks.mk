@@ -5,7 +5,7 @@ LP_STAGE ?= place
 # CLOCK GATE ENABLES
 # The setup slack of every clock gate's enable at ss, by gate group: at placement on estimated wires, on
 # the built tree's global routes, or on the routed layout.
-lp_stage_input = $(if $(filter place,$(1)),$(LP)/place/mos.odb,$(if $(filter global,$(1)),$(LP)/cts/mos.odb,$(LP)/final/mos.odb))
+lp_stage_input = $(if $(filter place,$(1)),$(LP)/place/mos.odb,$(if $(filter global,$(1)),$(LP)/clock/mos.odb,$(LP)/final/mos.odb))
 
 .PHONY: lp-gate-enables lp-path-classes-place lp-path-classes
 
@@ -351,9 +351,15 @@ lp-picture: lp-layout-current
 # SIGN-OFF
 # The revision's layout, its own checks and the command with the release bars. The pin check reads
 # release 1.3's signed-off base, which a whole sign-off builds beside this, so it is not run here.
-.PHONY: signoff-lp
-signoff-lp: lp
-	$(MAKE) equivalence-lp lp-scan-sim lp-four-state lp-check-clocks lp-reset-report
-	$(MAKE) lp-handoff lp-check-models lp-sram-paths lp-noise lp-clear-arcs lp-write-back
+.PHONY: signoff-lp signoff-lp-checks signoff-lp-run
+signoff-lp: signoff-lp-checks
+	$(MAKE) signoff-lp-run
+
+signoff-lp-checks: lp
+	$(MAKE) equivalence-lp lp-scan-sim lp-four-state lp-reset-report
+	MAKE="$(MAKE)" scripts/listed_step.sh lp-check-clocks
+	$(MAKE) lp-handoff lp-check-models lp-sram-paths lp-noise lp-clear-arcs lp-write-back lp-gate-probe
+
+signoff-lp-run: lp-layout-current
 	$(call record_run,$(LP_CONFIG),mos_lp)
 	$(SIGNOFF) run $(LP_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS)
