@@ -28,6 +28,7 @@ include tools/tools.mk
 -include flow/fast_checks.mk
 -include flow/lite.mk
 -include flow/lite_checks.mk
+-include flow/ci.mk
 
 # TEST VECTORS
 cases:

@@ -16,7 +16,7 @@ endif
 STAGE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) MACRO_VIEWS=$(MACRO_VIEWS) NETLIST=$(NETLIST) SDC=$(SDC)
 COMMON := flow/settings.tcl flow/procs.tcl tools/pnr.mk flow/flow.mk
 
-.PHONY: floorplan pdn place reduced-trial check-floorplan check-floorplan-cases layout-picture FORCE
+.PHONY: floorplan pdn place reduced-trial layout-picture FORCE
 
 floorplan: $(MOS)/floorplan/mos.odb
 pdn: $(MOS)/pdn/mos.odb
@@ -64,22 +64,6 @@ $(MOS)/place/mos.odb: $(MOS)/place/inputs.sha256
 $(MOS)/reduced/mos.odb: $(MOS)/reduced/inputs.sha256
 	$(call run_stage,reduced,reduced_trial.tcl,$(MOS)/place/mos.odb)
 	@cat $(@D)/trial.rpt
-
-# CHECKS
-CHECK_FLOORPLAN = PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_floorplan.py
-
-check-floorplan: $(MOS)/place/mos.odb check-floorplan-cases
-	$(CHECK_FLOORPLAN) --stage place $(MOS)/place/mos.def
-
-# The check must reject a north pin east of 1,500 um.
-check-floorplan-cases:
-	@if $(CHECK_FLOORPLAN) --only pins tests/cases/floorplan_pin_east.def > $(MOS)/check_pin_east.log; then \
-	  echo "floorplan check passed a pin east of the span"; exit 1; \
-	elif grep -q "snap_data\[127\] at x 1510" $(MOS)/check_pin_east.log; then \
-	  echo "floorplan check rejects tests/cases/floorplan_pin_east.def as it should"; \
-	else \
-	  cat $(MOS)/check_pin_east.log; exit 1; \
-	fi
 
 # PICTURES
 layout-picture: $(MOS)/floorplan/mos.odb $(MOS)/place/mos.odb

@@ -8,14 +8,15 @@ import re
 import sys
 
 # TARGETS
-UTILISATION_PCT = (38.0, 44.0)      # 41% start, standard cells over core less macros
-PIN_SPAN_X = (728.0, 1500.0)        # north and south pins
+# Every level has three columns of two banks and the same pin sides. The outline, pin span, macro,
+# macro grid and chain count are each level's own and come from its flow settings. The utilisation
+# bounds are given on the command line.
+BANKS = 6
+COLUMNS = 3
 WEST_PIN_REACH = 150.0              # from column A's channel centre line
-SRAM_ROW_GRID = 6.9
-SRAM_ROW_LIFT = 0.8
+OUTLINE_TOLERANCE = 0.005
 SIGNAL_LAYERS = {"met1", "met2", "met3", "met4"}
 SUPPLY_LAYERS = SIGNAL_LAYERS | {"met5"}
-SCAN_CHAINS = 8
 SIDES = {
     "north": ["snap_*", "clk", "rst_n", "scan_in*", "scan_en", "test_mode"],
     "south": ["res_*", "scan_out*"],
@@ -24,12 +25,11 @@ SIDES = {
 }
 ROW_HEIGHT = 2.72                   # unithd
 SITE_WIDTH = 0.46
-SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
-TAP = "sky130_fd_sc_hd__tapvpwrvgnd_1"
 FLOP = re.compile(r"sky130_fd_sc_hd__s?e?df")
 SCAN_FLOP = re.compile(r"sky130_fd_sc_hd__se?df")
 PASS_THROUGH = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal|inv|clkinv)")
 
+CHECKS = ["outline", "macros", "utilisation", "keepouts", "pins", "layers", "scan"]
 failures = []
 
 
@@ -52,13 +52,40 @@ def read_lef_sizes(paths):
     return sizes
 
 
-def read_settings(path):
+def read_settings(paths):
+    """Plain set commands of each file in turn, so a later file overrides an earlier one."""
     values = {}
-    for line in open(path):
-        match = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)", line)
-        if match:
-            values[match.group(1)] = match.group(2).strip("{}")
+    for path in paths:
+        pending = ""
+        for line in open(path):
+            if not pending and line.lstrip().startswith("#"):
+                continue
+            line = pending + line
+            if line.count("{") > line.count("}"):
+                pending = line
+                continue
+            pending = ""
+            match = re.match(r"\s*set\s+(\w+)\s+(\{.*\}|\S+)", line.split(";#")[0], re.S)
+            if match:
+                value = match.group(2)
+                values[match.group(1)] = value[1:-1] if value.startswith("{") else value
     return values
+
+
+def setting(settings, name):
+    if name not in settings:
+        raise SystemExit(f"FAIL the settings give no {name}")
+    return settings[name]
+
+
+def setting_numbers(settings, name, count):
+    try:
+        numbers = [float(v) for v in setting(settings, name).split()]
+    except ValueError:
+        numbers = []
+    if len(numbers) != count:
+        raise SystemExit(f"FAIL setting {name} is '{settings[name]}', expected {count} numbers")
+    return numbers
 
 
 def read_def(path):
@@ -118,21 +145,45 @@ def overlap(a, b):
 
 
 # CHECKS
+def expected_outline(settings, cut_east_pct):
+    """The level's die; the reduced outline gives the east neighbour a share of the length in whole sites."""
+    die = setting_numbers(settings, "die_box", 4)
+    if cut_east_pct:
+        cut = round(cut_east_pct / 100.0 * die[2] / SITE_WIDTH) * SITE_WIDTH
+        die[2] -= cut
+    return tuple(die)
+
+
+def check_outline(design, expected):
+    die = design["die"]
+    width, height = die[2] - die[0], die[3] - die[1]
+    note(f"outline: die {width:.2f} x {height:.2f} um, ratio {width / height:.2f}")
+    if any(abs(a - b) > OUTLINE_TOLERANCE for a, b in zip(die, expected)):
+        fail(f"outline: die {width:.2f} x {height:.2f} um from ({die[0]:.2f}, {die[1]:.2f}), expected "
+             f"{expected[2] - expected[0]:.2f} x {expected[3] - expected[1]:.2f} um from ({expected[0]:.2f}, {expected[1]:.2f})")
+
+
 def check_macros(design, sizes, settings):
-    macros = {n: c for n, c in design["components"].items() if c[0] == SRAM}
-    if len(macros) != 6:
-        fail(f"macros: {len(macros)} SRAMs, expected 6")
+    sram = setting(settings, "sram_master")
+    row_grid = float(setting(settings, "sram_row_grid"))
+    row_lift = float(setting(settings, "sram_row_lift"))
+    macros = {n: c for n, c in design["components"].items() if c[0] == sram}
+    if len(macros) != BANKS:
+        fail(f"macros: {len(macros)} of {sram}, expected {BANKS}")
         return None
-    width, height = sizes[SRAM]
+    if sram not in sizes:
+        fail(f"macros: no LEF size for {sram}")
+        return None
+    width, height = sizes[sram]
     if design["core"] is None:
         fail("macros: the DEF has no rows")
         return None
     core_lx, core_ly, core_ux, core_uy = design["core"]
     columns = sorted({round(c[1], 3) for c in macros.values()})
-    if len(columns) != 3:
-        fail(f"macros: {len(columns)} columns, expected 3")
+    if len(columns) != COLUMNS:
+        fail(f"macros: {len(columns)} columns, expected {COLUMNS}")
         return None
-    geometry = {"columns": columns, "width": width, "height": height, "boxes": []}
+    geometry = {"columns": columns, "width": width, "height": height, "boxes": [], "sram": sram}
     for name, (master, x, y, orient) in sorted(macros.items()):
         box = (x, y, x + width, y + height)
         geometry["boxes"].append(box)
@@ -140,13 +191,15 @@ def check_macros(design, sizes, settings):
         wanted = "N" if north else "FS"
         if orient != wanted:
             fail(f"macros: {name} is {orient}, its {'north' if north else 'south'} bank wants {wanted}")
-        lift = (box[3] - SRAM_ROW_LIFT) / SRAM_ROW_GRID
-        if abs(lift - round(lift)) * SRAM_ROW_GRID > 0.01:
-            fail(f"macros: {name} top edge {box[3]:.3f} is not {SRAM_ROW_LIFT} um above a multiple of {SRAM_ROW_GRID}")
-        if north and core_uy - box[3] > ROW_HEIGHT + SRAM_ROW_LIFT:
+        lift = (box[3] - row_lift) / row_grid
+        if abs(lift - round(lift)) * row_grid > 0.01:
+            fail(f"macros: {name} top edge {box[3]:.3f} is not {row_lift} um above a multiple of {row_grid}")
+        if north and core_uy - box[3] > ROW_HEIGHT + row_lift:
             fail(f"macros: {name} top edge {box[3]:.2f} is not flush with the core's north edge")
-        if not north and box[1] - core_ly > ROW_HEIGHT:
-            fail(f"macros: {name} bottom edge {box[1]:.2f} is not flush with the core's south edge")
+        # A south bank sits on the lowest grid line that keeps it in the core, which can leave up to one
+        # grid step below it where the macro's height does not fit the grid (the 1 KB macro leaves 6.4 um).
+        if not north and not 0 <= box[1] - core_ly < row_grid:
+            fail(f"macros: {name} bottom edge {box[1]:.2f} is not on the grid line nearest the core's south edge")
     corridor = float(settings["corridor_width"])
     gap = float(settings["gap_width"])
     if abs(columns[0] - (core_lx + corridor)) > 0.5:
@@ -166,7 +219,9 @@ def check_macros(design, sizes, settings):
     return geometry
 
 
-def check_utilisation(design, sizes, geometry, settings):
+def check_utilisation(design, sizes, settings, bounds):
+    sram = setting(settings, "sram_master")
+    tap = setting(settings, "tap_master")
     core_lx, core_ly, core_ux, core_uy = design["core"]
     core = (core_ux - core_lx) * (core_uy - core_ly)
     macro_area = 0.0
@@ -177,17 +232,17 @@ def check_utilisation(design, sizes, geometry, settings):
             fail(f"utilisation: no LEF size for {master}")
             continue
         w, h = sizes[master]
-        if master == SRAM:
+        if master == sram:
             macro_area += w * h
-        elif master == TAP:
+        elif master == tap:
             tap_area += w * h
         else:
             cell_area += w * h
     utilisation = 100.0 * cell_area / (core - macro_area)
     note(f"utilisation: cells {cell_area:.0f} um2, taps {tap_area:.0f} um2, core {core:.0f} um2, "
          f"macros {macro_area:.0f} um2: {utilisation:.1f}% (taps add {100.0 * tap_area / (core - macro_area):.1f})")
-    if not UTILISATION_PCT[0] <= utilisation <= UTILISATION_PCT[1]:
-        fail(f"utilisation: {utilisation:.1f}% outside {UTILISATION_PCT[0]} to {UTILISATION_PCT[1]}%")
+    if not bounds[0] <= utilisation <= bounds[1]:
+        fail(f"utilisation: {utilisation:.1f}% outside {bounds[0]} to {bounds[1]}%")
 
 
 def check_keepouts(design, sizes, geometry, settings, placed):
@@ -201,7 +256,7 @@ def check_keepouts(design, sizes, geometry, settings, placed):
     unplaced = 0
     hits = 0
     for name, (master, x, y, orient) in design["components"].items():
-        if master == SRAM:
+        if master == geometry["sram"]:
             continue
         if x is None:
             unplaced += 1
@@ -228,7 +283,8 @@ def side_of(box, die):
     return min(distances, key=distances.get)
 
 
-def check_pins(design, geometry):
+def check_pins(design, geometry, settings):
+    span = setting_numbers(settings, "pin_span_x", 2)
     signal_pins = {n: p for n, p in design["pins"].items() if p[2] not in ("POWER", "GROUND")}
     if not signal_pins:
         fail("pins: the DEF has no signal pins")
@@ -248,8 +304,8 @@ def check_pins(design, geometry):
             fail(f"pins: {name} on the {side} edge, belongs on the {wanted[0]}")
         if layer not in SIGNAL_LAYERS:
             fail(f"pins: {name} on {layer}, signals stay on met1 to met4")
-        if side in ("north", "south") and not (PIN_SPAN_X[0] <= box[0] and box[2] <= PIN_SPAN_X[1]):
-            fail(f"pins: {name} at x {box[0]:.2f} to {box[2]:.2f}, outside {PIN_SPAN_X[0]} to {PIN_SPAN_X[1]} um")
+        if side in ("north", "south") and not (span[0] <= box[0] and box[2] <= span[1]):
+            fail(f"pins: {name} at x {box[0]:.2f} to {box[2]:.2f}, outside {span[0]:g} to {span[1]:g} um")
         if side == "west" and geometry is not None:
             centre = sum(geometry["channel"]) / 2
             y = (box[1] + box[3]) / 2
@@ -318,7 +374,7 @@ def check_scan(design, settings, stitched):
 
     covered = set()
     lengths = []
-    for chain in range(SCAN_CHAINS):
+    for chain in range(int(setting(settings, "scan_chains"))):
         net = net_of.get(("PIN", f"scan_in[{chain}]"))
         if net is None:
             fail(f"scan: scan_in[{chain}] drives nothing")
@@ -358,46 +414,53 @@ def check_scan(design, settings, stitched):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--settings", action="append",
+                        help="the level's flow settings, base first; a later file overrides an earlier one")
+    parser.add_argument("--utilisation", nargs=2, type=float, metavar=("LOW", "HIGH"),
+                        help="bounds on standard cells over core less macros, percent")
+    parser.add_argument("--cut-east", type=float, default=0.0, metavar="PCT",
+                        help="share of the settings' die length given to the east neighbour")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--stage", choices=["floorplan", "place"], default="place")
-    parser.add_argument("--only", choices=["macros", "utilisation", "keepouts", "pins", "layers", "scan"],
-                        action="append")
+    parser.add_argument("--only", choices=CHECKS, action="append")
     args = parser.parse_args()
 
     if not os.path.exists(args.def_file):
         print(f"FAIL no DEF at {args.def_file}")
         return 1
     platform = os.environ.get("PLATFORM_DIR") or os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "sky130hd")
+    settings = read_settings(args.settings or ["flow/settings.tcl"])
     lefs = args.lef or [
         os.path.join(platform, "lef", "sky130_fd_sc_hd_merged.lef"),
-        os.path.join(os.environ["PDK_ROOT"], "sky130A", "libs.ref", "sky130_sram_macros", "lef", SRAM + ".lef"),
+        os.path.join(os.environ["PDK_ROOT"], "sky130A", "libs.ref", "sky130_sram_macros", "lef",
+                     setting(settings, "sram_master") + ".lef"),
     ]
     sizes = read_lef_sizes(lefs)
-    settings = read_settings(args.settings)
     design = read_def(args.def_file)
 
     # Core as the floorplan snaps it: the inset die, cut to whole sites and rows.
-    inset = float(settings["core_inset"])
+    inset = float(setting(settings, "core_inset"))
     die_lx, die_ly, die_ux, die_uy = design["die"]
     core_lx = math.ceil(round((die_lx + inset) / SITE_WIDTH, 6)) * SITE_WIDTH
     core_ly = math.ceil(round((die_ly + inset) / ROW_HEIGHT, 6)) * ROW_HEIGHT
     core_ux = core_lx + math.floor(round((die_ux - inset - core_lx) / SITE_WIDTH, 6)) * SITE_WIDTH
     core_uy = core_ly + math.floor(round((die_uy - inset - core_ly) / ROW_HEIGHT, 6)) * ROW_HEIGHT
     design["core"] = (core_lx, core_ly, core_ux, core_uy)
-    checks = args.only or ["macros", "utilisation", "keepouts", "pins", "layers", "scan"]
+    checks = args.only or CHECKS
 
+    if "outline" in checks:
+        check_outline(design, expected_outline(settings, args.cut_east))
     geometry = check_macros(design, sizes, settings) if "macros" in checks or "keepouts" in checks else None
-    if "utilisation" in checks and design["core"] is None:
-        fail("utilisation: the DEF has no rows")
+    if "utilisation" in checks and args.utilisation is None:
+        fail("utilisation: no bounds given")
     elif "utilisation" in checks:
-        check_utilisation(design, sizes, geometry, settings)
+        check_utilisation(design, sizes, settings, args.utilisation)
     if "keepouts" in checks and geometry is None:
         fail("keep-outs: no macro geometry to hold the cells to")
     elif "keepouts" in checks:
         check_keepouts(design, sizes, geometry, settings, args.stage == "place")
     if "pins" in checks:
-        check_pins(design, geometry)
+        check_pins(design, geometry, settings)
     if "layers" in checks:
         check_layers(design, settings, args.stage == "place")
     if "scan" in checks:
