@@ -1,9 +1,14 @@
 # CHECKS OF EACH LEVEL'S PLACEMENT
-# The floorplan check reads the outline, pin span, macro, macro grid and chain count from the level's
-# own flow settings. The utilisation bounds are the specification's start of 41% within three points.
-# Each level's floorplan check must first reject a case of its own.
+# CI holds each level that it places to the sign-off command's early checks and to the floorplan and
+# scan check. The floorplan check reads the outline, pin span, macro, macro grid and chain count from
+# the level's own flow settings. The utilisation bounds are the specification's start of 41% within
+# three points, and on the reduced outline its "about 48%" within the same three points. Each level's
+# floorplan check must first reject a case of its own.
 FLOORPLAN_CHECK = PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_floorplan.py
 BASE_FLOORPLAN := --settings flow/settings.tcl --utilisation 38 44
+FAST_FLOORPLAN := $(BASE_FLOORPLAN)
+LITE_FLOORPLAN := --settings flow/settings.tcl --settings flow/lite_settings.tcl --utilisation 38 44
+EAST_FLOORPLAN := --settings flow/settings.tcl --cut-east 5 --utilisation 45 51
 CASES := tests/cases
 
 # floorplan_case: options, case DEF, checks, log, text that the rejection must print
@@ -18,7 +23,9 @@ define floorplan_case
 	fi
 endef
 
-.PHONY: check-floorplan check-floorplan-cases
+.PHONY: check-floorplan check-floorplan-cases fast-check-floorplan fast-check-floorplan-cases \
+  lite-check-floorplan lite-check-floorplan-cases east-check-floorplan east-check-floorplan-cases \
+  early-fast early-lite early-east
 
 # BASE
 # The case has a north pin east of 1,500 um.
@@ -27,3 +34,37 @@ check-floorplan: $(MOS)/place/mos.odb check-floorplan-cases
 
 check-floorplan-cases:
 	$(call floorplan_case,$(BASE_FLOORPLAN),$(CASES)/floorplan_pin_east.def,pins,$(MOS)/cases/pin_east.log,snap_data[127] at x 1510)
+
+# 90 MHZ GRADE
+# The grade keeps the base's outline and settings, so the base's case must fail with its options too.
+fast-check-floorplan: $(FAST)/place/mos.odb fast-check-floorplan-cases
+	$(FLOORPLAN_CHECK) $(FAST_FLOORPLAN) --stage place $(FAST)/place/mos.def
+
+fast-check-floorplan-cases:
+	$(call floorplan_case,$(FAST_FLOORPLAN),$(CASES)/floorplan_pin_east.def,pins,$(FAST)/cases/pin_east.log,snap_data[127] at x 1510)
+
+early-fast: $(FAST)/place/mos.odb
+	$(SIGNOFF) run $(FAST_CONFIG) --early $(FAST)/place/mos.def --out $(BUILD)/signoff/early_fast -j $(THREADS)
+
+# DERIVATIVE
+# The case has a north pin at x 900 um, inside the base's span and west of the derivative's 975 um.
+lite-check-floorplan: $(LITE)/place/mos.odb lite-check-floorplan-cases
+	$(FLOORPLAN_CHECK) $(LITE_FLOORPLAN) --stage place $(LITE)/place/mos.def
+
+lite-check-floorplan-cases:
+	$(call floorplan_case,$(LITE_FLOORPLAN),$(CASES)/floorplan_pin_lite.def,pins,$(LITE)/cases/pin_west.log,snap_data[0] at x 899.93)
+
+early-lite: $(LITE)/place/mos.odb lite-views
+	$(SIGNOFF) run $(LITE_CONFIG) --early $(LITE)/place/mos.def --out $(BUILD)/signoff/early_lite -j $(THREADS)
+
+# REDUCED OUTLINE
+# Its placement is the ECO stage on the base's final layout, the first stage of the reduced flow that
+# holds all its cells in the reduced outline. The base's full-length die must fail its outline.
+east-check-floorplan: $(EAST)/place/mos.odb east-check-floorplan-cases
+	$(FLOORPLAN_CHECK) $(EAST_FLOORPLAN) --stage place $(EAST)/place/mos.def
+
+east-check-floorplan-cases:
+	$(call floorplan_case,$(EAST_FLOORPLAN),$(CASES)/floorplan_pin_east.def,outline,$(EAST)/cases/outline.log,expected 2944.98 x 1006.00 um)
+
+early-east: $(EAST)/place/mos.odb
+	$(SIGNOFF) run signoff/mos_east.toml --early $(EAST)/place/mos.def --out $(BUILD)/signoff/early_east -j $(THREADS)
