@@ -46,23 +46,23 @@ bench: metal-src
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
 bench-ci: metal-src
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci -j $(THREADS)
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci -j $(THREADS)
 
-# The 90 MHz grade's bench and mutants on its own RTL, and its flow through global placement.
+# The 90 MHz grade's bench, coverage and mutants on its own RTL, and its flow through global placement.
 FAST_CONFIG := signoff/mos_fast.toml
 
 bench-fast: fast-src
-	$(SIGNOFF) run $(FAST_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_fast -j $(THREADS)
+	$(SIGNOFF) run $(FAST_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_fast -j $(THREADS)
 
 equivalence-fast-place: fast-place
 	$(MAKE) equivalence DESIGN_JSON=$(FAST_DESIGN) EQ_NETLIST=$(FAST)/place/mos.v EQ_DIR=$(FAST)/equivalence \
 	  EQ_STAGES=$(FAST)/synth/stages
 
-# The derivative's bench and mutants on its own RTL, and its flow through global placement.
+# The derivative's bench, coverage and mutants on its own RTL, and its flow through global placement.
 LITE_CONFIG := signoff/mos_lite.toml
 
 bench-lite: lite-src
-	$(SIGNOFF) run $(LITE_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_lite -j $(THREADS)
+	$(SIGNOFF) run $(LITE_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_lite -j $(THREADS)
 
 equivalence-lite-place: lite-place
 	$(MAKE) equivalence DESIGN_JSON=$(LITE_DESIGN) EQ_NETLIST=$(LITE)/place/mos.v EQ_DIR=$(LITE)/equivalence \
