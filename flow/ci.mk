@@ -4,7 +4,7 @@
 # the level's own flow settings. The utilisation bounds are the specification's start of 41% within
 # three points, and on the reduced outline its "about 48%" within the same three points. Each level's
 # floorplan check must first reject a case of its own.
-FLOORPLAN_CHECK = PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_floorplan.py
+CHECK_FLOORPLAN = PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_floorplan.py
 BASE_FLOORPLAN := --settings flow/settings.tcl --utilisation 38 44
 FAST_FLOORPLAN := $(BASE_FLOORPLAN)
 LITE_FLOORPLAN := --settings flow/settings.tcl --settings flow/lite_settings.tcl --utilisation 38 44
@@ -14,7 +14,7 @@ CASES := tests/cases
 # floorplan_case: options, case DEF, checks, log, text that the rejection must print
 define floorplan_case
 	@mkdir -p $(dir $(4))
-	@if $(FLOORPLAN_CHECK) $(1) $(addprefix --only ,$(3)) $(2) > $(4); then \
+	@if $(CHECK_FLOORPLAN) $(1) $(addprefix --only ,$(3)) $(2) > $(4); then \
 	  echo "floorplan check passed $(2)"; exit 1; \
 	elif grep -qF "$(5)" $(4); then \
 	  echo "floorplan check rejects $(2) as it should"; \
@@ -30,7 +30,7 @@ endef
 # BASE
 # The case has a north pin east of 1,500 um.
 check-floorplan: $(MOS)/place/mos.odb check-floorplan-cases
-	$(FLOORPLAN_CHECK) $(BASE_FLOORPLAN) --stage place $(MOS)/place/mos.def
+	$(CHECK_FLOORPLAN) $(BASE_FLOORPLAN) --stage place $(MOS)/place/mos.def
 
 check-floorplan-cases:
 	$(call floorplan_case,$(BASE_FLOORPLAN),$(CASES)/floorplan_pin_east.def,pins,$(MOS)/cases/pin_east.log,snap_data[127] at x 1510)
@@ -38,7 +38,7 @@ check-floorplan-cases:
 # 90 MHZ GRADE
 # The grade keeps the base's outline and settings, so the base's case must fail with its options too.
 fast-check-floorplan: $(FAST)/place/mos.odb fast-check-floorplan-cases
-	$(FLOORPLAN_CHECK) $(FAST_FLOORPLAN) --stage place $(FAST)/place/mos.def
+	$(CHECK_FLOORPLAN) $(FAST_FLOORPLAN) --stage place $(FAST)/place/mos.def
 
 fast-check-floorplan-cases:
 	$(call floorplan_case,$(FAST_FLOORPLAN),$(CASES)/floorplan_pin_east.def,pins,$(FAST)/cases/pin_east.log,snap_data[127] at x 1510)
@@ -49,7 +49,7 @@ early-fast: $(FAST)/place/mos.odb
 # DERIVATIVE
 # The case has a north pin at x 900 um, inside the base's span and west of the derivative's 975 um.
 lite-check-floorplan: $(LITE)/place/mos.odb lite-check-floorplan-cases
-	$(FLOORPLAN_CHECK) $(LITE_FLOORPLAN) --stage place $(LITE)/place/mos.def
+	$(CHECK_FLOORPLAN) $(LITE_FLOORPLAN) --stage place $(LITE)/place/mos.def
 
 lite-check-floorplan-cases:
 	$(call floorplan_case,$(LITE_FLOORPLAN),$(CASES)/floorplan_pin_lite.def,pins,$(LITE)/cases/pin_west.log,snap_data[0] at x 899.93)
@@ -61,10 +61,15 @@ early-lite: $(LITE)/place/mos.odb lite-views
 # Its placement is the ECO stage on the base's final layout, the first stage of the reduced flow that
 # holds all its cells in the reduced outline. The base's full-length die must fail its outline.
 east-check-floorplan: $(EAST)/place/mos.odb east-check-floorplan-cases
-	$(FLOORPLAN_CHECK) $(EAST_FLOORPLAN) --stage place $(EAST)/place/mos.def
+	$(CHECK_FLOORPLAN) $(EAST_FLOORPLAN) --stage place $(EAST)/place/mos.def
 
 east-check-floorplan-cases:
 	$(call floorplan_case,$(EAST_FLOORPLAN),$(CASES)/floorplan_pin_east.def,outline,$(EAST)/cases/outline.log,expected 2944.98 x 1006.00 um)
 
 early-east: $(EAST)/place/mos.odb
 	$(SIGNOFF) run signoff/mos_east.toml --early $(EAST)/place/mos.def --out $(BUILD)/signoff/early_east -j $(THREADS)
+
+# SHARED PREREQUISITES
+# CI builds these once, before the steps that run side by side and read them.
+.PHONY: ci-shared
+ci-shared: metal-src fast-src lite-src $(MACRO_VIEWS)/$(SRAM)_TT_1p8V_25C.lib $(ANTENNA_LEF) lite-views
