@@ -15,6 +15,7 @@ lanes=(
   "east 2 east-place early-east east-check-floorplan model-test check-cases check-compare-pins four-state bench-four-state four-state-metal"
   "fast 3 fast-place equivalence-fast-place early-fast fast-check-floorplan bench-fast"
   "lite 3 lite-place equivalence-lite-place early-lite lite-check-floorplan bench-lite"
+  "lp 3 lp-place equivalence-lp-place early-lp lp-check-floorplan bench-lp"
 )
 
 # CORES
