@@ -108,7 +108,7 @@ record_run = $(if $(RECORD),$(SIGNOFF) run $(1) --record -j $(THREADS) --out $(B
 # are built. Beside them one make builds the 90 MHz grade's, the derivative's and the low-power
 # revision's layouts and runs their own checks, and these three levels' sign-off runs follow, two at a
 # time. The makes start half a minute apart, and each writes a stage's stamp through a file of its own.
-# A step that signoff/pending lists by name is reported open and the run goes on.
+# A step that runs/open_steps.txt lists by name is reported open and the run goes on.
 .PHONY: signoff-shared signoff-75 signoff-fast signoff-fast-checks signoff-fast-run
 
 signoff: signoff-shared

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Continuous-integration steps, each a make target, with a count at the end.
 #
-# A step that fails is open, not failed, only when signoff/pending lists its name as a key of its
+# A step that fails is open, not failed, only when runs/open_steps.txt lists its name as a key of its
 # own (a key without a colon); the row's reason is printed. Any other failure fails the run.
 set -u
 cd "$(dirname "$0")/.."
@@ -74,8 +74,8 @@ lane_cores() {
 # REPORTING
 # Lines of lanes that end together are written one block at a time.
 pending_reason() {
-  [ -f signoff/pending ] || return 1
-  awk -v key="$1" '$1 == key { $1 = ""; sub(/^ +/, ""); print; found = 1 } END { exit !found }' signoff/pending
+  [ -f runs/open_steps.txt ] || return 1
+  awk -v key="$1" '$1 == key { $1 = ""; sub(/^ +/, ""); print; found = 1 } END { exit !found }' runs/open_steps.txt
 }
 
 report() {
@@ -167,7 +167,7 @@ for step in "${shared[@]}" $(for lane in "${lanes[@]}"; do read -r name weight s
   esac
 done
 
-echo "open steps listed in signoff/pending: $open"
+echo "open steps listed in runs/open_steps.txt: $open"
 echo "ci: $((SECONDS - start_all)) s on $cores cores"
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
