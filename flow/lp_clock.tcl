@@ -89,6 +89,44 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM clock nets with twice the spacing: $spaced"
 
+# LATE TREE
+# Once routed the tree came 3.75 to 4.44 ns at ss (clk skew 0.69 ns) against the plan's 4.0 and 0.5 ns:
+# 77 gates put two or three more levels above most registers than in release 1.3, and the gated
+# branches were the latest (the arbiter's answer and command registers, the working array). Every gate
+# becomes an sdlclkp_4, every clock buffer on any branch whose edge is slower than 0.12 ns on global
+# routes a clkbuf_16, then the late links are taken out and the early leaves trimmed as in the
+# derivative's clock stage. Routed, this gave 3.73 to 4.08 ns at ss (skew 0.35 ns), with the arbiter's
+# command registers latest.
+foreach inst [$block getInsts] {
+  if {[string match sky130_fd_sc_hd__sdlclkp_\[12\] [[$inst getMaster] getName]]} {
+    $inst swapMaster [$db findMaster sky130_fd_sc_hd__sdlclkp_4]
+  }
+}
+set_global_routing_layer_adjustment met1-met2 0.2
+set_global_routing_layer_adjustment met3-met4 0.05
+global_route -allow_congestion
+global_route -start_incremental
+speed_late_branches -10.0 0.12 global_routing
+global_route -end_incremental -allow_congestion
+for {set round 0} {$round < 3} {incr round} {
+  global_route -start_incremental
+  set removed [bypass_late_links 0.15 0.35 global_routing]
+  global_route -end_incremental -allow_congestion
+  if {$removed == 0} {
+    break
+  }
+}
+for {set round 0} {$round < 4} {incr round} {
+  global_route -start_incremental
+  trim_early_leaves 0.2 global_routing
+  global_route -end_incremental -allow_congestion
+}
+estimate_parasitics -global_routing
+set latest [clock_leaf_arrivals latest]
+set earliest [clock_leaf_arrivals earliest]
+puts [format "tree on global routes: earliest register %.3f ns, latest %.3f ns at ss" \
+  [tcl::mathfunc::min {*}[dict values $earliest]] [tcl::mathfunc::max {*}[dict values $latest]]]
+
 # REPAIR
 # The repair also sees the paths through clear and preset arcs, so that the long wire from irq's flop to
 # its east pin is buffered for the port reset's assertion as well.
