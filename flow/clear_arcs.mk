@@ -50,8 +50,11 @@ east-clear-arcs:
 # and when no flop on the tree feeds the target registers (here the core reset synchroniser, which only the
 # rst_n port feeds). An exception must cover its own register alone: with set_floor_shift[4] excused and
 # 2.5 ns of slack asked for, so that paths fail on every level, the report must still fail on paths of
-# set_floor_shift[9] into the floor registers of the scoring unit that the excused paths also reach.
-CLEAR_ARCS_EXCUSED_CASE := tests/cases/clear_arcs_exception_case.txt
+# set_floor_shift[9] into the floor registers of the scoring unit that the excused paths also reach. A
+# level whose register block names its sets otherwise gives the two registers and its own case file.
+CLEAR_ARCS_EXCUSED_CASE ?= tests/cases/clear_arcs_exception_case.txt
+CLEAR_ARCS_CASE_EXCUSED ?= u_regs\.set_floor_shift\[4\]
+CLEAR_ARCS_CASE_FAILING ?= u_regs\.set_floor_shift\[9\]
 
 clear-arcs-cases: flow/clear_arcs.tcl
 	$(clear_arcs_check_inputs)
@@ -78,12 +81,12 @@ clear-arcs-cases: flow/clear_arcs.tcl
 	  echo "clear-arc report passed with an exception and 2.5 ns of slack asked for"; exit 1; \
 	fi; \
 	report=$(CLEAR_ARCS_DIR)/excused/clear_arcs_ss.rpt; \
-	excused=$$(sed -n 's/^excused u_regs\.set_floor_shift\[4\] SET_B -> \(u_score\.floor_value[^ ]*\) .*/\1/p' $$report | sort -u); \
-	failed=$$(sed -n 's/^FAIL u_regs\.set_floor_shift\[9\] SET_B -> \(u_score\.floor_value[^ ]*\) .*/\1/p' $$report | sort -u); \
+	excused=$$(sed -n 's/^excused $(CLEAR_ARCS_CASE_EXCUSED) SET_B -> \(u_score\.floor_value[^ ]*\) .*/\1/p' $$report | sort -u); \
+	failed=$$(sed -n 's/^FAIL $(CLEAR_ARCS_CASE_FAILING) SET_B -> \(u_score\.floor_value[^ ]*\) .*/\1/p' $$report | sort -u); \
 	shared=$$(comm -12 <(echo "$$excused") <(echo "$$failed") | grep -c .); \
 	if [ $$shared -gt 0 ]; then \
-	  echo "clear-arc report fails on set_floor_shift[9] with set_floor_shift[4] excused as it should: $$shared shared endpoints"; \
+	  echo "clear-arc report fails on $(CLEAR_ARCS_CASE_FAILING) with $(CLEAR_ARCS_CASE_EXCUSED) excused as it should: $$shared shared endpoints" | tr -d '\\'; \
 	else \
 	  tail -5 $(CLEAR_ARCS_DIR)/excused/report.log; \
-	  echo "clear-arc report: no endpoint with an excused path of set_floor_shift[4] and a failing one of set_floor_shift[9]"; exit 1; \
+	  echo "clear-arc report: no endpoint with an excused path of $(CLEAR_ARCS_CASE_EXCUSED) and a failing one of $(CLEAR_ARCS_CASE_FAILING)" | tr -d '\\'; exit 1; \
 	fi

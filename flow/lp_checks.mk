@@ -187,7 +187,9 @@ lp-noise: lp-layout-current
 .PHONY: lp-clear-arcs
 lp-clear-arcs: lp-layout-current
 	$(MAKE) clear-arcs CLEAR_ARCS_ODB=$(LP)/final/mos.odb CLEAR_ARCS_SPEF_DIR=$(LP)/eco \
-	  CLEAR_ARCS_SDC=$(LP_SDC) CLEAR_ARCS_DIR=$(LP)/clear_arcs STAGE_ENV='$(LP_ENV)'
+	  CLEAR_ARCS_SDC=$(LP_SDC) CLEAR_ARCS_DIR=$(LP)/clear_arcs STAGE_ENV='$(LP_ENV)' \
+	  CLEAR_ARCS_EXCUSED_CASE=tests/cases/clear_arcs_exception_case_lp.txt \
+	  CLEAR_ARCS_CASE_EXCUSED='u_regs\.g_set\[0\]\.floor_shift\[4\]' CLEAR_ARCS_CASE_FAILING='u_regs\.g_set\[1\]\.floor_shift\[4\]'
 
 # HAND-OFF VIEWS
 # As the grade's, from the revision's final layout: the final DEF stands for the final stage's outputs,
