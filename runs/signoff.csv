@@ -59,3 +59,18 @@ mos_lite,setup_slack_ns,1.07276
 mos_lite,synth_cells,41437
 mos_lite,timed_endpoints,48942
 mos_lite,wire_length_um,2.88793e+06
+mos_lp,bench_detection_cycles,6510
+mos_lp,bench_latency_cycles,6717
+mos_lp,bench_rotation_cycles,37
+mos_lp,cell_area_um2,601142
+mos_lp,core_area_um2,3.00748e+06
+mos_lp,die_area_um2,3.1186e+06
+mos_lp,excepted_endpoints,0
+mos_lp,exceptions,4
+mos_lp,hold_slack_ns,0.045343
+mos_lp,period_ns,13.333
+mos_lp,power_mw,66.6019
+mos_lp,setup_slack_ns,1.36397
+mos_lp,synth_cells,42032
+mos_lp,timed_endpoints,49068
+mos_lp,wire_length_um,2.97368e+06
