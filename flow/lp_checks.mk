@@ -349,6 +349,8 @@ $(LP_SRAM_PATHS)/sram_paths.rpt: $(SRAM_PATHS_CORNERS:%=$(LP_HANDOFF)/mos_%.spef
 lp-picture: lp-layout-current
 	$(LP_ENV) PICTURE_DEF=$(LP)/final/mos.def PICTURE_FILE=doc/pictures/lp_routed.png PICTURE_RESOLUTION=3.2 \
 	  $(PICTURE) flow/picture.tcl > $(LP)/picture.log 2>&1 || { tail -5 $(LP)/picture.log; exit 1; }
+	$(PYTHON) scripts/congestion_map.py --def $(LP)/final/mos.def --lef $(SRAM_LEF) \
+	  --report $(LP)/route/congestion.rpt --out doc/pictures/lp_congestion.png
 
 # SIGN-OFF
 # The revision's layout, its own checks and the command with the release bars. The pin check reads
