@@ -7,7 +7,7 @@ LP_STAGE ?= place
 # the built tree's global routes, or on the routed layout.
 lp_stage_input = $(if $(filter place,$(1)),$(LP)/place/mos.odb,$(if $(filter global,$(1)),$(LP)/clock/mos.odb,$(LP)/final/mos.odb))
 
-.PHONY: lp-gate-enables lp-path-classes-place lp-path-classes
+.PHONY: lp-gate-enables lp-path-classes-place lp-path-classes-global lp-path-classes
 
 lp-gate-enables: $(call lp_stage_input,$(LP_STAGE))
 	@mkdir -p $(LP)/gate_enables_$(LP_STAGE)
@@ -18,7 +18,8 @@ lp-gate-enables: $(call lp_stage_input,$(LP_STAGE))
 
 # PATH CLASSES
 # Worst setup slack by class at ss against release 1.3's base: at placement against the base's own
-# placement, and routed against its signed-off layout.
+# placement, on global routes of the built tree against the base's tree stage, and routed against its
+# signed-off layout.
 lp-path-classes-place: $(LP)/place/mos.odb $(MOS)/place/mos.odb
 	@mkdir -p $(LP)/path_classes_place/release_1_3
 	$(LP_ENV) STAGE_DIR=$(LP)/path_classes_place STAGE_INPUT=$(LP)/place/mos.odb PATH_STAGE=place \
@@ -30,6 +31,18 @@ lp-path-classes-place: $(LP)/place/mos.odb $(MOS)/place/mos.odb
 	@paste -d '|' $(LP)/path_classes_place/release_1_3/path_classes.rpt $(LP)/path_classes_place/path_classes.rpt \
 	  | awk -F'|' '{ printf "%-30s %10s %10s\n", substr($$1, 1, 30), substr($$1, 32, 10), substr($$2, 32, 10) }' \
 	  | tee $(LP)/path_classes_place/comparison.rpt
+
+lp-path-classes-global: $(LP)/clock/mos.odb $(MOS)/cts/mos.odb
+	@mkdir -p $(LP)/path_classes_global/release_1_3
+	$(LP_ENV) STAGE_DIR=$(LP)/path_classes_global STAGE_INPUT=$(LP)/clock/mos.odb PATH_STAGE=global \
+	  $(PNR) flow/path_classes.tcl > $(LP)/path_classes_global/classes.log 2>&1 \
+	  || { tail -5 $(LP)/path_classes_global/classes.log; exit 1; }
+	$(STAGE_ENV) STAGE_DIR=$(LP)/path_classes_global/release_1_3 STAGE_INPUT=$(MOS)/cts/mos.odb PATH_STAGE=global \
+	  $(PNR) flow/path_classes.tcl > $(LP)/path_classes_global/release_1_3/classes.log 2>&1 \
+	  || { tail -5 $(LP)/path_classes_global/release_1_3/classes.log; exit 1; }
+	@paste -d '|' $(LP)/path_classes_global/release_1_3/path_classes.rpt $(LP)/path_classes_global/path_classes.rpt \
+	  | awk -F'|' '{ printf "%-30s %10s %10s\n", substr($$1, 1, 30), substr($$1, 32, 10), substr($$2, 32, 10) }' \
+	  | tee $(LP)/path_classes_global/comparison.rpt
 
 lp-path-classes: $(LP)/final/mos.gds
 	@mkdir -p $(LP)/path_classes/release_1_3
