@@ -1,6 +1,126 @@
 Release notes
 =============
 
+Release 1.6
+-----------
+
+Release 1.6 adds the low-power revision of the 75 MHz grade, ``mos_lp``, for
+the same SoC slot as the base: release 1.3's function, register map,
+identity, clocks, modes, port budgets, layers, IR drop and cycle bounds on
+the base outline with release 1.3's pin coordinates, at 66.6 mW at the
+sign-off workload against 99.8 mW and the goal of 94.0 mW. Releases 1.3,
+1.4 and 1.5 are unchanged.
+
+The revision is a new implementation from synthesis (the plan, "Low-power
+revision of the 75 MHz grade"):
+
+* Its RTL is release 1.3's sources with ``lp/rtl.patch``: 40 clock gates
+  behind ``mos_clock_gate`` with ``scan_en`` as their test enable. Each
+  macro's port 0 is clocked only in the cycles that select it and port 1,
+  never used, has its clock held low; the MAC's snapshot buffers are clocked
+  per beat, the arbiter's command and answer registers per bank, and the
+  register block's sets, offset table, holding registers, read data and
+  counters by their loads. No cycle is added, and the locked release 1.3
+  bench passes on it unchanged with 6,510, 6,717 and 37 cycles.
+* Its flow is the base's stage scripts in its own build folder
+  (``flow/lp.mk``) with a clock stage of its own (``flow/lp_clock.tcl``):
+  the macro gates on their banks' gate clocks, the register-port reset
+  tree's root sized up for the clear arc into ``irq``, every gate an
+  ``sdlclkp_4`` and the slow clock buffers ``clkbuf_16``, late links taken
+  out and early leaves trimmed. Its own checks are in ``flow/lp_checks.mk``,
+  and a probe of the new gates (``make lp-gate-probe``) shows each closing
+  when idle, taking the first load after idle and after each reset, and
+  following its enable in capture.
+* Where the power went and the estimate before the RTL are in the plan, and
+  the power by unit and group before and after in ``runs/release_1_6.rst``.
+
+CI and the own checks changed with the review of release 1.5:
+
+* CI's sign-off runs include coverage on every level, and every level that
+  CI places gets the early checks and the floorplan and scan check, which
+  now reads each level's outline, pins, macros and chains from its own flow
+  settings. The reduced revision gets both on its CI placement.
+* CI runs in lanes, one for each level, after one step that builds what
+  several read, with the cores split between the lanes: 32 steps in 1,195 s
+  on a clean checkout of ``bb6dbda``, against 19 steps in 1,431 s.
+* ``make signoff`` signs off five levels with at most two sign-off runs at
+  once. Its peak in the release run was 32.5 GB of the machine's 47 GB, with
+  two sign-off runs and the other levels' own checks side by side.
+* The noise bound counts coupling capacitance, not coupling lines, and its
+  cases show the 1 fF acceptance of a victim without coupling from both
+  sides (a 0.6 fF net accepted, a 1.2 fF one refused) and a trunk whose
+  coupling is written as zero refused.
+* The clear-arc report judges every flop of the register-port reset tree,
+  one path to each endpoint through its own arc. The failing paths into
+  ``irq`` and the scoring registers are real: the reset's assertion is
+  synchronous by design, so they launch a transition, and a probe of the
+  register block shows it. None is excused. The released layouts keep them
+  (listed in ``runs/open_steps.txt``), and the integration notes say what
+  ``irq`` does under the register-port reset.
+
+Figures
+~~~~~~~
+
+From the revision's recording run (``signoff run signoff/mos_lp.toml
+--record`` on the working build of ``bb6dbda``, ``SIGNOFF PASS mos_lp: 29
+passed``), its own checks on that layout, and the release run of
+``fc188b0`` (``make signoff THREADS=8`` on a clean checkout), whose figures
+equal the recorded ones (``SIGNOFF PASS mos_lp: 30 passed`` with
+``--release``; its part was run again in the same checkout after the disk
+filled, see ``runs/release_1_6.rst``).
+
+=================================== ================== ============ ============
+figure                              limit              release 1.3  ``mos_lp``
+                                                       base
+=================================== ================== ============ ============
+power, sign-off workload            94.0 mW            99.77 mW     66.60 mW
+setup slack, ss_100C_1v60           0                  +0.995 ns    +1.364 ns
+hold slack, ff_n40C_1v95            0                  +0.092 ns    +0.045 ns
+scan shift setup, ss                0                  +12.43 ns    +12.44 ns
+clk skew, own clock report          0.5 ns (the plan)  0.364 ns     0.350 ns
+clk insertion, own clock report     4.0 ns (the plan)  3.44 ns      4.078 ns
+clock-pin slew at tt                150 ps             110.1 ps     117.9 ps
+IR drop, worst rail                 3% per rail        0.40%        0.27%
+cells synthesised, placed           76,000             42,134,      42,032,
+                                                       48,072       50,366
+wire length                         none               2.970 m      2.974 m
+half-cycle SRAM read, worst column  0                  see 1.2      +4.800 ns
+worst noise bound, clock and reset  margin             0.316        0.384 (margin
+                                                                    0.400)
+clear arcs into the slot records    0                  +4.602 ns    +2.308 ns
+clear arc into ``irq``              east budget        passes       +0.535 ns
+rotation, latency, sustained        44, 7,800, 7,600   37, 6,717,   37, 6,717,
+                                                       6,510        6,510
+write-back to header                about 35 cycles    141, 70      141, 70
+                                    of release 1.3's
+DRC, LVS, antennas                  clean              clean        clean
+models against the layout           20 ps optimism     0 faults     0 faults
+coverage, lines and branches        90%                98.4%,       98.7%,
+                                                       97.7%        98.1%
+mutants                             85%, 70%           28 of 30,    27 of 30,
+                                                       19 of 20     17 of 20
+=================================== ================== ============ ============
+
+Open
+~~~~
+
+* The low-power revision's clk insertion reaches 4.078 ns at ss against the
+  plan's 4.0 ns, with the skew (0.350 ns) within its 0.5 ns.
+* The released layouts' clear-arc paths into ``irq`` at the register-port
+  reset's assertion miss the east budget (0.306 ns in the reduced revision,
+  2.091 ns in the grade, 0.252 ns in the derivative), and the grade's active
+  sets reach the scoring registers up to 0.230 ns late at that assertion.
+* ``runs/signoff.csv`` got the low-power revision's rows from a recording
+  run of that level alone on the working build; the other levels' rows are
+  those of earlier releases, unchanged. A whole ``make signoff RECORD=1`` of
+  all five levels was not run.
+* The noise bound on the revision's clock net ``clknet_4_3_0_clk`` keeps only
+  0.016 of the supply to its receivers' margin (0.384 held high against
+  0.400).
+* Mutants 104 and 109 of the revision survive the bench; the gate probe
+  fails on both (``doc/verification.rst``).
+* Release 1.5's open items stand but for the memory margin.
+
 Release 1.5
 -----------
 

@@ -663,9 +663,10 @@ other names, and the release 1.3 bench on ``lp_command_late`` and
 ``lp_beat_running`` (the other two cases are mutants 104 and 109, on which it
 passes). The probe's capture and shift steps drive ``scan_en`` and
 ``test_mode`` on the RTL, where the scan chains are not yet stitched, so the
-flops load their functional inputs in shift. A shift through the stitched
-chains of the revision's netlist was not run here. The probe is not yet part
-of CI or ``make signoff``.
+flops load their functional inputs in shift. The shift through the stitched
+chains of the revision's final netlist is ``make lp-scan-sim`` (8 chains,
+9,778 flops). The probe runs in the revision's part of ``make signoff``, not
+in CI.
 
 Limits
 ------
@@ -835,7 +836,7 @@ coupling was not extracted. Coupling lines of zero value count as none.
 =================================================== ========================
 case                                                outcome
 =================================================== ========================
-trunk held by its buf_12 (41 fF, 30 fF coupled)    passes
+trunk held by its buf_12 (41 fF, 30 fF coupled)     passes
 the same trunk with a 50 kOhm holder                over margin, exit 1
 the same trunk without coupling                     refused, exit 2
 the same trunk with its coupling lines at zero      refused, exit 2

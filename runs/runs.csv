@@ -74,3 +74,6 @@ lite_first,2026-12-24,df6d017,sign-off,1.073,0.000,0.095,83,0,575737,first whole
 release_1_5_record_lite,2026-12-24,5a8e3e8,sign-off,1.073,0.000,0.095,83,0,575737,recording pass of make signoff RECORD=1 on a clean checkout: SIGNOFF PASS mos_lite 29; base recording pass stopped by the kernel (memory)
 release_1_5_lite,2026-12-24,380e003,sign-off,1.073,0.000,0.095,83,0,575737,second clean checkout: make signoff THREADS=8 107 min; --release SIGNOFF PASS mos_lite 30 (mos 31; mos_east 31; mos_fast 30)
 lp_own_checks,2026-12-24,2670095,own checks,0.275,0.000,0.050,257,0,584573,mos_lp own checks on the layout of 045ff1e: all pass but the clock targets (clk skew 0.748 ns and insertion 4.493 ns; axi_clk insertion 4.187 ns at ss)
+lp_first_signoff,2026-12-24,045ff1e,sign-off,0.598,0.000,0.063,,0,,first whole signoff run of mos_lp: 29 passed; failed only record (no recorded figures yet); power 65.404 mW; irq clear arc -0.206 ns and clock targets 0.688/4.440 ns failed in own checks
+lp_record,2026-12-24,bb6dbda,sign-off,1.364,0.000,0.045,30,0,601142,signoff run signoff/mos_lp.toml --record on the working build: SIGNOFF PASS mos_lp 29; power 66.60 mW; clk insertion 4.078 ns open
+release_1_6_lp,2026-12-25,fc188b0,sign-off,1.364,0.000,0.045,30,0,601142,clean checkout: make signoff THREADS=8 (SIGNOFF PASS mos 31; mos_east 31; mos_fast 30; mos_lite 30 with --release); disk full in the mos_lp part; make signoff-lp-run in the same checkout: SIGNOFF PASS mos_lp 30; pins equal release 1.3's; peak memory 32.5 GB
