@@ -90,3 +90,20 @@ clear-arcs-cases: flow/clear_arcs.tcl
 	  tail -5 $(CLEAR_ARCS_DIR)/excused/report.log; \
 	  echo "clear-arc report: no endpoint with an excused path of $(CLEAR_ARCS_CASE_EXCUSED) and a failing one of $(CLEAR_ARCS_CASE_FAILING)" | tr -d '\\'; exit 1; \
 	fi
+
+# PATHS STAGE BY STAGE
+# The worst path through the clear arc of irq's flop, and in the grade through the active sets' flops,
+# with each stage's cell, load, delay, place and wire, on each level's signed-off layout. For the cause of
+# a miss and the gain of its fix; it judges nothing.
+CLEAR_PATHS_IRQ := u_regs.irq$$_DFF_PP0_/RESET_B irq
+CLEAR_PATHS_SETS := u_regs.set_floor_shift\[4\]$$_DFFE_PP1P_/SET_B u_score.floor_value\[11\]$$_DFF_P_/D \
+  u_regs.set_criterion\[0\]$$_DFFE_PP0P_/RESET_B u_score.criterion_value\[22\]$$_DFF_P_/D
+clear_arc_paths = @mkdir -p $(2) && $(1) STAGE_DIR=$(2) CLEAR_PATHS='$(3)' $(PNR) flow/clear_arc_paths.tcl > $(2)/paths.log 2>&1 \
+  || { tail -5 $(2)/paths.log; exit 1; }
+
+.PHONY: clear-arc-paths
+clear-arc-paths: flow/clear_arc_paths.tcl
+	$(call clear_arc_paths,$(STAGE_ENV) STAGE_INPUT=$(MOS)/$(SIGNED)/mos.odb SPEF=$(MOS)/$(SIGNED_SPEF)/mos_ss.spef,$(MOS)/clear_arc_paths,$(CLEAR_PATHS_IRQ))
+	$(call clear_arc_paths,$(STAGE_ENV) STAGE_INPUT=$(EAST)/$(SIGNED)/mos.odb SPEF=$(EAST)/$(SIGNED_SPEF)/mos_ss.spef,$(EAST)/clear_arc_paths,$(CLEAR_PATHS_IRQ))
+	$(call clear_arc_paths,$(STAGE_ENV) SDC=$(FAST_SDC) STAGE_INPUT=$(FAST)/final/mos.odb SPEF=$(FAST)/eco/mos_ss.spef,$(FAST)/clear_arc_paths,$(CLEAR_PATHS_IRQ) $(CLEAR_PATHS_SETS))
+	$(call clear_arc_paths,$(LITE_ENV) SDC=$(LITE_SDC) STAGE_INPUT=$(LITE)/final/mos.odb SPEF=$(LITE)/eco/mos_ss.spef,$(LITE)/clear_arc_paths,$(CLEAR_PATHS_IRQ))
