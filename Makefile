@@ -30,6 +30,8 @@ include tools/tools.mk
 -include flow/lite_checks.mk
 -include flow/lp.mk
 -include flow/lp_checks.mk
+-include flow/clear_eco.mk
+-include flow/clear_checks.mk
 -include flow/ci.mk
 
 # TEST VECTORS
@@ -136,7 +138,7 @@ signoff-fast: signoff-fast-checks
 	$(MAKE) signoff-fast-run
 
 signoff-fast-checks: fast
-	$(MAKE) equivalence-fast fast-scan-sim fast-four-state fast-check-clocks fast-reset-report
+	$(MAKE) equivalence-fast equivalence-fast-clear fast-scan-sim fast-four-state fast-check-clocks fast-reset-report
 	$(MAKE) fast-handoff fast-check-models fast-sram-paths fast-noise
 	MAKE="$(MAKE)" scripts/listed_step.sh fast-clear-arcs
 	$(MAKE) write-back-distance write-back-distance-case DESIGN_JSON=$(FAST_DESIGN) WRITE_BACK_DIR=$(FAST)/write_back \
