@@ -43,7 +43,7 @@ clear-arcs: clear-arcs-cases flow/clear_arcs.tcl
 
 # The reduced outline: the same rule on its signed-off layout and parasitics, and the base's sources.
 east-clear-arcs:
-	$(MAKE) clear-arcs CLEAR_ARCS_ODB=$(EAST)/$(SIGNED)/mos.odb CLEAR_ARCS_SPEF_DIR=$(EAST)/$(SIGNED_SPEF) \
+	$(MAKE) clear-arcs CLEAR_ARCS_ODB=$(EAST)/$(EAST_SIGNED)/mos.odb CLEAR_ARCS_SPEF_DIR=$(EAST)/$(EAST_SIGNED_SPEF) \
 	  CLEAR_ARCS_DIR=$(EAST)/clear_arcs
 
 # The report must fail when the variable is not set, since the paths through the clear arcs then vanish,

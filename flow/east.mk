@@ -3,6 +3,9 @@
 # layout: eco_east.tcl moves, places, builds the clock tree again and repairs, and the base's route and
 # final stages run on it.
 EAST := $(BUILD)/mos_east
+# The signed-off layout: release 1.7's late change on release 1.3's metal revision.
+EAST_SIGNED := clear_final
+EAST_SIGNED_SPEF := clear_eco
 EAST_COMMON := $(COMMON) flow/east.mk
 
 .PHONY: east east-place east-route east-eco east-global-route east-handoff check-east-pins
@@ -65,18 +68,18 @@ EAST_HANDOFF_ENV = PLATFORM_DIR=$(PLATFORM_DIR) MACRO_VIEWS=$(MACRO_VIEWS) HANDO
 
 east-handoff: $(EAST_HANDOFF_FILES) check-east-handoff check-east-pins
 
-$(EAST_HANDOFF)/mos.gds: $(EAST)/$(SIGNED)/mos.gds
+$(EAST_HANDOFF)/mos.gds: $(EAST)/$(EAST_SIGNED)/mos.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(EAST_HANDOFF)/mos.lef: $(EAST)/$(SIGNED)/mos.odb
+$(EAST_HANDOFF)/mos.lef: $(EAST)/$(EAST_SIGNED)/mos.odb
 	@mkdir -p $(@D)
-	cp $(EAST)/$(SIGNED)/mos.lef $@
+	cp $(EAST)/$(EAST_SIGNED)/mos.lef $@
 
-$(EAST_HANDOFF)/mos.v $(EAST_HANDOFF_SPEF) &: $(EAST)/$(SIGNED)/mos.odb flow/handoff.tcl flow/settings.tcl
+$(EAST_HANDOFF)/mos.v $(EAST_HANDOFF_SPEF) &: $(EAST)/$(EAST_SIGNED)/mos.odb flow/handoff.tcl flow/settings.tcl
 	@mkdir -p $(EAST_HANDOFF)/work
 	@echo "east handoff: netlist and parasitics"
-	@$(EAST_HANDOFF_ENV) FINAL_DEF=$(EAST)/$(SIGNED)/mos.def $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) \
+	@$(EAST_HANDOFF_ENV) FINAL_DEF=$(EAST)/$(EAST_SIGNED)/mos.def $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) \
 	  flow/handoff.tcl > $(EAST_HANDOFF)/work/handoff.log 2>&1 || { tail -20 $(EAST_HANDOFF)/work/handoff.log; exit 1; }
 
 $(EAST_HANDOFF)/mos_%.sdc: constraints/mos_%.sdc constraints/mos_common.sdc
@@ -87,18 +90,18 @@ $(EAST_HANDOFF)/work/view.sdc: constraints/mos_func.sdc constraints/mos_common.s
 	@mkdir -p $(@D)
 	$(call inline_common,$<) | grep -v '^set_driving_cell' > $@
 
-$(EAST_HANDOFF_LIB) &: $(EAST_HANDOFF_SPEF) $(EAST_HANDOFF)/work/view.sdc $(EAST)/$(SIGNED)/mos.odb flow/timing_view.tcl flow/settings.tcl
+$(EAST_HANDOFF_LIB) &: $(EAST_HANDOFF_SPEF) $(EAST_HANDOFF)/work/view.sdc $(EAST)/$(EAST_SIGNED)/mos.odb flow/timing_view.tcl flow/settings.tcl
 	@for corner in $(HANDOFF_CORNERS); do \
 	  echo "east handoff: timing model $$corner"; \
-	  $(EAST_HANDOFF_ENV) HANDOFF_CORNER=$$corner FINAL_ODB=$(EAST)/$(SIGNED)/mos.odb VIEW_SDC=$(EAST_HANDOFF)/work/view.sdc \
+	  $(EAST_HANDOFF_ENV) HANDOFF_CORNER=$$corner FINAL_ODB=$(EAST)/$(EAST_SIGNED)/mos.odb VIEW_SDC=$(EAST_HANDOFF)/work/view.sdc \
 	    $(PNR) flow/timing_view.tcl > $(EAST_HANDOFF)/work/view_$$corner.log 2>&1 \
 	    || { tail -20 $(EAST_HANDOFF)/work/view_$$corner.log; exit 1; }; \
 	  grep -A3 '^worst\|^tns' $(EAST_HANDOFF)/work/view_$$corner.log | grep -v '^--' | tr '\n' ' '; echo; \
 	done
 
-$(EAST_HANDOFF)/mos_pins.csv: $(EAST)/$(SIGNED)/mos.odb flow/pin_table.py
+$(EAST_HANDOFF)/mos_pins.csv: $(EAST)/$(EAST_SIGNED)/mos.odb flow/pin_table.py
 	@mkdir -p $(@D)
-	$(PYTHON) flow/pin_table.py $(EAST)/$(SIGNED)/mos.def -o $@
+	$(PYTHON) flow/pin_table.py $(EAST)/$(EAST_SIGNED)/mos.def -o $@
 
 # CHECKS
 # The views read back, and the pins match the base's: north, south and west in place, east moved with the edge.
@@ -116,16 +119,17 @@ check-east-pins: $(HANDOFF)/mos_pins.csv $(EAST_HANDOFF)/mos_pins.csv
 # The tree is built again on the reduced layout and held to the base's skew and insertion limits.
 .PHONY: check-east-clocks scan-sim-east signoff-east
 
-check-east-clocks: $(EAST)/$(SIGNED)/mos.gds
-	$(STAGE_ENV) STAGE_INPUT=$(EAST)/$(SIGNED)/mos.odb SPEF=$(EAST)/$(SIGNED_SPEF)/mos_ss.spef STAGE_DIR=$(EAST)/$(SIGNED) \
+check-east-clocks: $(EAST)/$(EAST_SIGNED)/mos.gds
+	$(STAGE_ENV) STAGE_INPUT=$(EAST)/$(EAST_SIGNED)/mos.odb SPEF=$(EAST)/$(EAST_SIGNED_SPEF)/mos_ss.spef STAGE_DIR=$(EAST)/$(EAST_SIGNED) \
 	  CLOCK_SKEW_LIMIT=0.5 CLOCK_LATENCY_LIMIT=4.0 \
-	  $(PNR) flow/clock_report.tcl > $(EAST)/$(SIGNED)/clocks.log 2>&1 || { tail -12 $(EAST)/$(SIGNED)/clocks.log; exit 1; }
-	cat $(EAST)/$(SIGNED)/clocks.rpt
+	  $(PNR) flow/clock_report.tcl > $(EAST)/$(EAST_SIGNED)/clocks.log 2>&1 || { tail -12 $(EAST)/$(EAST_SIGNED)/clocks.log; exit 1; }
+	cat $(EAST)/$(EAST_SIGNED)/clocks.rpt
 
-scan-sim-east: $(EAST)/$(SIGNED)/mos.gds
-	$(MAKE) scan-sim-run SCAN_NETLIST=$(EAST)/$(SIGNED)/mos.v SCAN_DIR=$(EAST)/scan
+scan-sim-east: $(EAST)/$(EAST_SIGNED)/mos.gds
+	$(MAKE) scan-sim-run SCAN_NETLIST=$(EAST)/$(EAST_SIGNED)/mos.v SCAN_DIR=$(EAST)/scan
 
-signoff-east: east-metal equivalence-east-metal equivalence-revisions scan-sim-east check-east-clocks east-handoff
+signoff-east: east-metal equivalence-east-metal equivalence-revisions east-clear-eco equivalence-east-clear scan-sim-east \
+  check-east-clocks east-handoff
 	$(MAKE) check-east-models east-sram-paths east-noise
 	$(call record_run,signoff/mos_east.toml,mos_east)
 	$(SIGNOFF) run signoff/mos_east.toml $(SIGNOFF_FLAGS) -j $(THREADS)
@@ -133,9 +137,9 @@ signoff-east: east-metal equivalence-east-metal equivalence-revisions scan-sim-e
 # PICTURES
 # The routed reduced revision and the overflow of its first global route; committed.
 .PHONY: east-picture
-east-picture: $(EAST)/$(SIGNED)/mos.gds
+east-picture: $(EAST)/$(EAST_SIGNED)/mos.gds
 	mkdir -p doc/pictures
-	$(STAGE_ENV) PICTURE_DEF=$(EAST)/$(SIGNED)/mos.def PICTURE_FILE=doc/pictures/east_routed.png PICTURE_RESOLUTION=3.2 \
+	$(STAGE_ENV) PICTURE_DEF=$(EAST)/$(EAST_SIGNED)/mos.def PICTURE_FILE=doc/pictures/east_routed.png PICTURE_RESOLUTION=3.2 \
 		$(PICTURE) flow/picture.tcl > $(EAST)/east_picture.log 2>&1
-	$(PYTHON) scripts/congestion_map.py --def $(EAST)/$(SIGNED)/mos.def --lef $(SRAM_LEF) \
+	$(PYTHON) scripts/congestion_map.py --def $(EAST)/$(EAST_SIGNED)/mos.def --lef $(SRAM_LEF) \
 		--report $(EAST)/route/congestion.rpt --out doc/pictures/east_congestion.png

@@ -2,10 +2,15 @@
 # No rule here depends on a layout rule, since those remake their stamps on every run. The checks read
 # the grade's layout as it stands and refuse one that is out of date.
 
+# SIGNED-OFF LAYOUT
+# Release 1.7's late change on release 1.4's final layout.
+FAST_SIGNED := clear_final
+FAST_SIGNED_SPEF := clear_eco
+
 # SOURCES AND LAYOUT IN PLACE
 # A stage is current when its recorded inputs still hash the same and its database is newer than its stamp.
 # The stages are read from the stamps that fast.mk declares, so a stage added there is checked as well.
-FAST_STAGES := $(shell sed -n 's/.*call fast_stamp,\([a-z_]*\),.*/\1/p' flow/fast.mk)
+FAST_STAGES := $(shell sed -n 's/.*call fast_stamp,\([a-z_]*\),.*/\1/p' flow/fast.mk) clear_eco clear_final
 
 .PHONY: fast-sources-current fast-layout-current
 
@@ -21,13 +26,13 @@ fast-layout-current: fast-sources-current
 	    && [ $(FAST)/$$stage/mos.odb -nt $(FAST)/$$stage/inputs.sha256 ] \
 	    || { echo "mos_fast: the $$stage stage is missing or out of date; make fast rebuilds it"; exit 1; }; \
 	done
-	@[ $(FAST)/final/mos.gds -nt $(FAST)/final/mos.odb ] \
-	  || { echo "mos_fast: $(FAST)/final/mos.gds is missing or older than the final database; make fast rebuilds it"; exit 1; }
+	@[ $(FAST)/$(FAST_SIGNED)/mos.gds -nt $(FAST)/$(FAST_SIGNED)/mos.odb ] \
+	  || { echo "mos_fast: $(FAST)/$(FAST_SIGNED)/mos.gds is missing or older than the final database; make fast rebuilds it"; exit 1; }
 
 # EQUIVALENCE
 .PHONY: equivalence-fast
 equivalence-fast: fast-layout-current
-	$(MAKE) equivalence DESIGN_JSON=$(FAST_DESIGN) EQ_NETLIST=$(FAST)/final/mos.v \
+	$(MAKE) equivalence DESIGN_JSON=$(FAST_DESIGN) EQ_NETLIST=$(FAST)/$(FAST_SIGNED)/mos.v \
 	  EQ_DIR=$(FAST)/equivalence_final EQ_STAGES=$(FAST)/synth/stages
 
 # OWN SIMULATIONS
@@ -36,7 +41,7 @@ FAST_SIMS := $(FAST)/own_sims
 
 .PHONY: fast-scan-sim fast-four-state
 fast-scan-sim: fast-layout-current
-	$(MAKE) scan-sim SCAN_NETLIST=$(FAST)/final/mos.v OWN_SIMS=$(FAST_SIMS)
+	$(MAKE) scan-sim SCAN_NETLIST=$(FAST)/$(FAST_SIGNED)/mos.v OWN_SIMS=$(FAST_SIMS)
 
 fast-four-state: fast-sources-current
 	$(MAKE) four-state bench-four-state DESIGN_JSON=$(FAST_DESIGN) FAULT_RTL=$(FAST_SRC)/rtl OWN_SIMS=$(FAST_SIMS)
@@ -44,7 +49,7 @@ fast-four-state: fast-sources-current
 # CLOCK TARGETS BY DOMAIN
 # The bad case must fail on its skew, not on anything else.
 FAST_CLOCKS := $(FAST)/clocks
-FAST_CLOCK_ENV = $(FAST_ENV) STAGE_INPUT=$(FAST)/final/mos.odb SPEF=$(FAST)/eco/mos_ss.spef
+FAST_CLOCK_ENV = $(FAST_ENV) STAGE_INPUT=$(FAST)/$(FAST_SIGNED)/mos.odb SPEF=$(FAST)/$(FAST_SIGNED_SPEF)/mos_ss.spef
 
 .PHONY: fast-check-clocks
 fast-check-clocks: fast-layout-current
@@ -65,8 +70,8 @@ fast-check-clocks: fast-layout-current
 # reset_run takes its constraints from STAGE_ENV, which names release 1.3's, so the grade's netlist and
 # constraints are set after it.
 FAST_RESET_TARGETS := fast-reset-report fast-reset-report-cases
-$(FAST_RESET_TARGETS): RESET_ODB = $(FAST)/final/mos.odb
-$(FAST_RESET_TARGETS): RESET_SPEF_DIR = $(FAST)/eco
+$(FAST_RESET_TARGETS): RESET_ODB = $(FAST)/$(FAST_SIGNED)/mos.odb
+$(FAST_RESET_TARGETS): RESET_SPEF_DIR = $(FAST)/$(FAST_SIGNED_SPEF)
 $(FAST_RESET_TARGETS): RESET_CLOCKS = propagated
 $(FAST_RESET_TARGETS): RESET_DIR = $(FAST)/reset_final
 FAST_RESET_ENV = NETLIST=$(FAST_NETLIST) SDC=$(FAST_SDC)
@@ -110,14 +115,14 @@ FAST_NOISE := $(FAST)/noise
 fast-noise: STAGE_ENV = $(FAST_ENV)
 fast-noise: fast-layout-current
 	@$(MAKE) --no-print-directory noise-cases NOISE_CASE_DIR=$(FAST)/noise_cases
-	$(call noise_run,$(FAST)/final/mos.odb,$(FAST_NOISE),mos_fast)
+	$(call noise_run,$(FAST)/$(FAST_SIGNED)/mos.odb,$(FAST_NOISE),mos_fast)
 
 # CLEAR ARCS
 # The grade's MAX_SOURCES is the RTL register u_regs.max_sources_n, not a patch on spare cells. The
 # register block's probe runs on the grade's own sources.
 .PHONY: fast-clear-arcs
 fast-clear-arcs: fast-layout-current
-	$(MAKE) clear-arcs CLEAR_ARCS_ODB=$(FAST)/final/mos.odb CLEAR_ARCS_SPEF_DIR=$(FAST)/eco \
+	$(MAKE) clear-arcs CLEAR_ARCS_ODB=$(FAST)/$(FAST_SIGNED)/mos.odb CLEAR_ARCS_SPEF_DIR=$(FAST)/$(FAST_SIGNED_SPEF) \
 	  CLEAR_ARCS_SDC=$(FAST_SDC) CLEAR_ARCS_DIR=$(FAST)/clear_arcs CLEAR_ARCS_DESIGN=$(FAST_DESIGN)
 
 # HAND-OFF VIEWS
@@ -137,12 +142,12 @@ fast-handoff: $(FAST_HANDOFF_FILES) fast-check-handoff
 
 $(FAST_HANDOFF)/mos.gds $(FAST_HANDOFF)/mos.lef: $(FAST_HANDOFF)/mos.%: FORCE | fast-layout-current
 	@mkdir -p $(@D)
-	@cmp -s $(FAST)/final/mos.$* $@ || cp $(FAST)/final/mos.$* $@
+	@cmp -s $(FAST)/$(FAST_SIGNED)/mos.$* $@ || cp $(FAST)/$(FAST_SIGNED)/mos.$* $@
 
-$(FAST_HANDOFF)/mos.v $(FAST_HANDOFF_SPEF) &: $(FAST)/final/mos.def flow/handoff.tcl flow/settings.tcl | fast-layout-current
+$(FAST_HANDOFF)/mos.v $(FAST_HANDOFF_SPEF) &: $(FAST)/$(FAST_SIGNED)/mos.def flow/handoff.tcl flow/settings.tcl | fast-layout-current
 	@mkdir -p $(FAST_HANDOFF)/work
 	@echo "fast handoff: netlist and parasitics"
-	@$(FAST_HANDOFF_ENV) FINAL_DEF=$(FAST)/final/mos.def $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) \
+	@$(FAST_HANDOFF_ENV) FINAL_DEF=$(FAST)/$(FAST_SIGNED)/mos.def $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) \
 	  flow/handoff.tcl > $(FAST_HANDOFF)/work/handoff.log 2>&1 || { tail -20 $(FAST_HANDOFF)/work/handoff.log; exit 1; }
 
 $(FAST_HANDOFF)/mos_%.sdc: constraints/mos_%.sdc constraints/mos_common.sdc
@@ -155,11 +160,11 @@ $(FAST_HANDOFF)/work/view.sdc: $(FAST_SDC) constraints/mos_common.sdc
 
 # The model session names the library after the block and the corner. The grade's name is put in front,
 # in the library and in its file, since the read-back check takes one from the other.
-$(FAST_HANDOFF_LIB) &: $(FAST_HANDOFF_SPEF) $(FAST_HANDOFF)/work/view.sdc $(FAST)/final/mos.def flow/timing_view.tcl \
+$(FAST_HANDOFF_LIB) &: $(FAST_HANDOFF_SPEF) $(FAST_HANDOFF)/work/view.sdc $(FAST)/$(FAST_SIGNED)/mos.def flow/timing_view.tcl \
   flow/settings.tcl | fast-layout-current
 	@for corner in $(HANDOFF_CORNERS); do \
 	  echo "fast handoff: timing model $$corner"; \
-	  $(FAST_HANDOFF_ENV) HANDOFF_CORNER=$$corner FINAL_ODB=$(FAST)/final/mos.odb VIEW_SDC=$(FAST_HANDOFF)/work/view.sdc \
+	  $(FAST_HANDOFF_ENV) HANDOFF_CORNER=$$corner FINAL_ODB=$(FAST)/$(FAST_SIGNED)/mos.odb VIEW_SDC=$(FAST_HANDOFF)/work/view.sdc \
 	    $(PNR) flow/timing_view.tcl > $(FAST_HANDOFF)/work/view_$$corner.log 2>&1 \
 	    || { tail -20 $(FAST_HANDOFF)/work/view_$$corner.log; exit 1; }; \
 	  sed "s/^library (mos_$$corner) {/library (mos_fast_$$corner) {/" $(FAST_HANDOFF)/mos_$$corner.lib \
@@ -170,9 +175,9 @@ $(FAST_HANDOFF_LIB) &: $(FAST_HANDOFF_SPEF) $(FAST_HANDOFF)/work/view.sdc $(FAST
 	  grep -A3 '^worst\|^tns' $(FAST_HANDOFF)/work/view_$$corner.log | grep -v '^--' | tr '\n' ' '; echo; \
 	done
 
-$(FAST_HANDOFF)/mos_pins.csv: $(FAST)/final/mos.def flow/pin_table.py | fast-layout-current
+$(FAST_HANDOFF)/mos_pins.csv: $(FAST)/$(FAST_SIGNED)/mos.def flow/pin_table.py | fast-layout-current
 	@mkdir -p $(@D)
-	$(PYTHON) flow/pin_table.py $(FAST)/final/mos.def -o $@
+	$(PYTHON) flow/pin_table.py $(FAST)/$(FAST_SIGNED)/mos.def -o $@
 
 # CHECKS
 # The views read back as in check-handoff, which reads each model as mos_NAME.lib holding the library
@@ -241,17 +246,17 @@ FAST_SRAM_PATHS := $(FAST)/sram_paths
 .PHONY: fast-sram-paths
 fast-sram-paths: $(FAST_SRAM_PATHS)/sram_paths.rpt
 
-$(FAST_SRAM_PATHS)/sram_paths.rpt: $(SRAM_PATHS_CORNERS:%=$(FAST_HANDOFF)/mos_%.spef) $(FAST)/final/mos.def \
+$(FAST_SRAM_PATHS)/sram_paths.rpt: $(SRAM_PATHS_CORNERS:%=$(FAST_HANDOFF)/mos_%.spef) $(FAST)/$(FAST_SIGNED)/mos.def \
   flow/sram_paths.tcl flow/fast_checks.mk flow/settings.tcl $(FAST_SDC) constraints/mos_common.sdc | fast-layout-current
 	@mkdir -p $(@D)/case
 	@for corner in $(SRAM_PATHS_CORNERS); do \
 	  echo "sram paths: mos_fast, $$corner"; \
-	  $(FAST_ENV) SRAM_PATHS_CORNER=$$corner SRAM_PATHS_LAYOUT=$(FAST)/final/mos.odb SRAM_PATHS_SPEF=$(FAST_HANDOFF)/mos_$$corner.spef \
+	  $(FAST_ENV) SRAM_PATHS_CORNER=$$corner SRAM_PATHS_LAYOUT=$(FAST)/$(FAST_SIGNED)/mos.odb SRAM_PATHS_SPEF=$(FAST_HANDOFF)/mos_$$corner.spef \
 	    SRAM_PATHS_DIR=$(@D) $(PNR) flow/sram_paths.tcl > $(@D)/$$corner.log 2>&1 \
 	    || { tail -20 $(@D)/$$corner.log; exit 1; }; \
 	done
 	@corner=$(firstword $(SRAM_PATHS_CORNERS)); \
-	if $(FAST_ENV) SRAM_PATHS_CORNER=$$corner SRAM_PATHS_LAYOUT=$(FAST)/final/mos.odb SRAM_PATHS_SPEF=$(FAST_HANDOFF)/mos_$$corner.spef \
+	if $(FAST_ENV) SRAM_PATHS_CORNER=$$corner SRAM_PATHS_LAYOUT=$(FAST)/$(FAST_SIGNED)/mos.odb SRAM_PATHS_SPEF=$(FAST_HANDOFF)/mos_$$corner.spef \
 	    SRAM_PATHS_DIR=$(@D)/case SRAM_PATHS_CLASSES="$(SRAM_PATHS_CASE)" $(PNR) flow/sram_paths.tcl > $(@D)/case/case.log 2>&1; then \
 	  echo "sram paths: passed with the classes '$(SRAM_PATHS_CASE)'"; exit 1; \
 	elif grep -q '^FAIL address: no setup path' $(@D)/case/$$corner.rpt; then \
@@ -270,8 +275,8 @@ FAST_PATH_CLASSES := $(FAST)/path_classes
 .PHONY: fast-path-classes
 fast-path-classes: fast-layout-current
 	@mkdir -p $(FAST_PATH_CLASSES)/release_1_3
-	$(FAST_ENV) STAGE_DIR=$(FAST_PATH_CLASSES) STAGE_INPUT=$(FAST)/final/mos.odb PATH_STAGE=routed \
-	  SPEF=$(FAST)/eco/mos_ss.spef $(PNR) flow/path_classes.tcl > $(FAST_PATH_CLASSES)/classes.log 2>&1 \
+	$(FAST_ENV) STAGE_DIR=$(FAST_PATH_CLASSES) STAGE_INPUT=$(FAST)/$(FAST_SIGNED)/mos.odb PATH_STAGE=routed \
+	  SPEF=$(FAST)/$(FAST_SIGNED_SPEF)/mos_ss.spef $(PNR) flow/path_classes.tcl > $(FAST_PATH_CLASSES)/classes.log 2>&1 \
 	  || { tail -5 $(FAST_PATH_CLASSES)/classes.log; exit 1; }
 	$(STAGE_ENV) STAGE_DIR=$(FAST_PATH_CLASSES)/release_1_3 STAGE_INPUT=$(MOS)/$(SIGNED)/mos.odb PATH_STAGE=routed \
 	  SPEF=$(MOS)/$(SIGNED_SPEF)/mos_ss.spef $(PNR) flow/path_classes.tcl > $(FAST_PATH_CLASSES)/release_1_3/classes.log 2>&1 \
@@ -284,5 +289,5 @@ fast-path-classes: fast-layout-current
 # The grade's routed layout; committed.
 .PHONY: fast-picture
 fast-picture: fast-layout-current
-	$(FAST_ENV) PICTURE_DEF=$(FAST)/final/mos.def PICTURE_FILE=doc/pictures/fast_routed.png PICTURE_RESOLUTION=3.2 \
+	$(FAST_ENV) PICTURE_DEF=$(FAST)/$(FAST_SIGNED)/mos.def PICTURE_FILE=doc/pictures/fast_routed.png PICTURE_RESOLUTION=3.2 \
 	  $(PICTURE) flow/picture.tcl > $(FAST)/picture.log 2>&1 || { tail -5 $(FAST)/picture.log; exit 1; }

@@ -3,9 +3,14 @@
 # it stands and refuses one that is out of date. The derivative's stage sessions need its settings and its
 # macro views, which LITE_ENV names, so every session here is started with LITE_ENV.
 
+# SIGNED-OFF LAYOUT
+# Release 1.7's late change on release 1.5's final layout.
+LITE_SIGNED := clear_final
+LITE_SIGNED_SPEF := clear_eco
+
 # SOURCES AND LAYOUT IN PLACE
 # The stages are read from the stamps that lite.mk declares, so a stage added there is checked as well.
-LITE_STAGES := $(shell sed -n 's/.*call lite_stamp,\([a-z_]*\),.*/\1/p' flow/lite.mk)
+LITE_STAGES := $(shell sed -n 's/.*call lite_stamp,\([a-z_]*\),.*/\1/p' flow/lite.mk) clear_eco clear_final
 
 .PHONY: lite-sources-current lite-layout-current
 
@@ -21,14 +26,14 @@ lite-layout-current: lite-sources-current
 	    && [ $(LITE)/$$stage/mos.odb -nt $(LITE)/$$stage/inputs.sha256 ] \
 	    || { echo "mos_lite: the $$stage stage is missing or out of date; make lite rebuilds it"; exit 1; }; \
 	done
-	@[ $(LITE)/final/mos.gds -nt $(LITE)/final/mos.odb ] \
-	  || { echo "mos_lite: $(LITE)/final/mos.gds is missing or older than the final database; make lite rebuilds it"; exit 1; }
+	@[ $(LITE)/$(LITE_SIGNED)/mos.gds -nt $(LITE)/$(LITE_SIGNED)/mos.odb ] \
+	  || { echo "mos_lite: $(LITE)/$(LITE_SIGNED)/mos.gds is missing or older than the final database; make lite rebuilds it"; exit 1; }
 
 # EQUIVALENCE
 # The proof reads the SRAM view of the macro that the design description names.
 .PHONY: equivalence-lite
 equivalence-lite: lite-layout-current
-	$(MAKE) equivalence DESIGN_JSON=$(LITE_DESIGN) EQ_NETLIST=$(LITE)/final/mos.v \
+	$(MAKE) equivalence DESIGN_JSON=$(LITE_DESIGN) EQ_NETLIST=$(LITE)/$(LITE_SIGNED)/mos.v \
 	  EQ_DIR=$(LITE)/equivalence_final EQ_STAGES=$(LITE)/synth/stages
 
 # OWN SIMULATIONS
@@ -37,7 +42,7 @@ LITE_SIMS := $(LITE)/own_sims
 
 .PHONY: lite-scan-sim lite-four-state
 lite-scan-sim: lite-layout-current
-	$(MAKE) scan-sim DESIGN_JSON=$(LITE_DESIGN) SCAN_NETLIST=$(LITE)/final/mos.v OWN_SIMS=$(LITE_SIMS)
+	$(MAKE) scan-sim DESIGN_JSON=$(LITE_DESIGN) SCAN_NETLIST=$(LITE)/$(LITE_SIGNED)/mos.v OWN_SIMS=$(LITE_SIMS)
 
 lite-four-state: lite-sources-current
 	$(MAKE) four-state bench-four-state DESIGN_JSON=$(LITE_DESIGN) FAULT_RTL=$(LITE_SRC)/rtl OWN_SIMS=$(LITE_SIMS)
@@ -46,7 +51,7 @@ lite-four-state: lite-sources-current
 # Skew and insertion at ss from the flow's extraction; the bad case must fail on its skew. The clock-pin
 # slew at tt is the sign-off command's own, in its clocks check.
 LITE_CLOCKS := $(LITE)/clocks
-LITE_CLOCK_ENV = $(LITE_ENV) STAGE_INPUT=$(LITE)/final/mos.odb SPEF=$(LITE)/eco/mos_ss.spef
+LITE_CLOCK_ENV = $(LITE_ENV) STAGE_INPUT=$(LITE)/$(LITE_SIGNED)/mos.odb SPEF=$(LITE)/$(LITE_SIGNED_SPEF)/mos_ss.spef
 
 .PHONY: lite-check-clocks
 lite-check-clocks: lite-layout-current
@@ -67,8 +72,8 @@ lite-check-clocks: lite-layout-current
 # reset_run starts from STAGE_ENV, which names release 1.3's views, so the derivative's environment is
 # given after it.
 LITE_RESET_TARGETS := lite-reset-report lite-reset-report-cases
-$(LITE_RESET_TARGETS): RESET_ODB = $(LITE)/final/mos.odb
-$(LITE_RESET_TARGETS): RESET_SPEF_DIR = $(LITE)/eco
+$(LITE_RESET_TARGETS): RESET_ODB = $(LITE)/$(LITE_SIGNED)/mos.odb
+$(LITE_RESET_TARGETS): RESET_SPEF_DIR = $(LITE)/$(LITE_SIGNED_SPEF)
 $(LITE_RESET_TARGETS): RESET_CLOCKS = propagated
 $(LITE_RESET_TARGETS): RESET_DIR = $(LITE)/reset_final
 
@@ -114,14 +119,14 @@ lite-noise: SRAM_LIB := $(LITE_SRAM_LIB)
 lite-noise: SRAM_SPICE := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/spice/$(LITE_SRAM).spice
 lite-noise: lite-layout-current
 	@$(MAKE) --no-print-directory noise-cases NOISE_CASE_DIR=$(LITE)/noise_cases
-	$(call noise_run,$(LITE)/final/mos.odb,$(LITE_NOISE),mos_lite)
+	$(call noise_run,$(LITE)/$(LITE_SIGNED)/mos.odb,$(LITE_NOISE),mos_lite)
 
 # CLEAR ARCS
 # As the grade's, MAX_SOURCES is the RTL register u_regs.max_sources_n. The sub-make's sessions take the
 # derivative's environment through STAGE_ENV, and the register block's probe runs on its own sources.
 .PHONY: lite-clear-arcs
 lite-clear-arcs: lite-layout-current
-	$(MAKE) clear-arcs CLEAR_ARCS_ODB=$(LITE)/final/mos.odb CLEAR_ARCS_SPEF_DIR=$(LITE)/eco \
+	$(MAKE) clear-arcs CLEAR_ARCS_ODB=$(LITE)/$(LITE_SIGNED)/mos.odb CLEAR_ARCS_SPEF_DIR=$(LITE)/$(LITE_SIGNED_SPEF) \
 	  CLEAR_ARCS_SDC=$(LITE_SDC) CLEAR_ARCS_DIR=$(LITE)/clear_arcs STAGE_ENV='$(LITE_ENV)' CLEAR_ARCS_DESIGN=$(LITE_DESIGN)
 
 # HAND-OFF VIEWS
@@ -141,12 +146,12 @@ lite-handoff: $(LITE_HANDOFF_FILES) lite-check-handoff
 
 $(LITE_HANDOFF)/mos.gds $(LITE_HANDOFF)/mos.lef: $(LITE_HANDOFF)/mos.%: FORCE | lite-layout-current
 	@mkdir -p $(@D)
-	@cmp -s $(LITE)/final/mos.$* $@ || cp $(LITE)/final/mos.$* $@
+	@cmp -s $(LITE)/$(LITE_SIGNED)/mos.$* $@ || cp $(LITE)/$(LITE_SIGNED)/mos.$* $@
 
-$(LITE_HANDOFF)/mos.v $(LITE_HANDOFF_SPEF) &: $(LITE)/final/mos.def flow/handoff.tcl $(LITE_SETTINGS) | lite-layout-current
+$(LITE_HANDOFF)/mos.v $(LITE_HANDOFF_SPEF) &: $(LITE)/$(LITE_SIGNED)/mos.def flow/handoff.tcl $(LITE_SETTINGS) | lite-layout-current
 	@mkdir -p $(LITE_HANDOFF)/work
 	@echo "lite handoff: netlist and parasitics"
-	@$(LITE_HANDOFF_ENV) FINAL_DEF=$(LITE)/final/mos.def $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) \
+	@$(LITE_HANDOFF_ENV) FINAL_DEF=$(LITE)/$(LITE_SIGNED)/mos.def $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) \
 	  flow/handoff.tcl > $(LITE_HANDOFF)/work/handoff.log 2>&1 || { tail -20 $(LITE_HANDOFF)/work/handoff.log; exit 1; }
 
 # The derivative runs release 1.3's constraints, so its functional file takes the derivative's name.
@@ -164,11 +169,11 @@ $(LITE_HANDOFF)/work/view.sdc: $(LITE_SDC) constraints/mos_common.sdc
 
 # The model session names the library after the block and the corner; the derivative's name is put in
 # front, in the library and in its file, as for the grade.
-$(LITE_HANDOFF_LIB) &: $(LITE_HANDOFF_SPEF) $(LITE_HANDOFF)/work/view.sdc $(LITE)/final/mos.def flow/timing_view.tcl \
+$(LITE_HANDOFF_LIB) &: $(LITE_HANDOFF_SPEF) $(LITE_HANDOFF)/work/view.sdc $(LITE)/$(LITE_SIGNED)/mos.def flow/timing_view.tcl \
   $(LITE_SETTINGS) | lite-layout-current
 	@for corner in $(HANDOFF_CORNERS); do \
 	  echo "lite handoff: timing model $$corner"; \
-	  $(LITE_HANDOFF_ENV) HANDOFF_CORNER=$$corner FINAL_ODB=$(LITE)/final/mos.odb VIEW_SDC=$(LITE_HANDOFF)/work/view.sdc \
+	  $(LITE_HANDOFF_ENV) HANDOFF_CORNER=$$corner FINAL_ODB=$(LITE)/$(LITE_SIGNED)/mos.odb VIEW_SDC=$(LITE_HANDOFF)/work/view.sdc \
 	    $(PNR) flow/timing_view.tcl > $(LITE_HANDOFF)/work/view_$$corner.log 2>&1 \
 	    || { tail -20 $(LITE_HANDOFF)/work/view_$$corner.log; exit 1; }; \
 	  sed "s/^library (mos_$$corner) {/library (mos_lite_$$corner) {/" $(LITE_HANDOFF)/mos_$$corner.lib \
@@ -179,9 +184,9 @@ $(LITE_HANDOFF_LIB) &: $(LITE_HANDOFF_SPEF) $(LITE_HANDOFF)/work/view.sdc $(LITE
 	  grep -A3 '^worst\|^tns' $(LITE_HANDOFF)/work/view_$$corner.log | grep -v '^--' | tr '\n' ' '; echo; \
 	done
 
-$(LITE_HANDOFF)/mos_pins.csv: $(LITE)/final/mos.def flow/pin_table.py | lite-layout-current
+$(LITE_HANDOFF)/mos_pins.csv: $(LITE)/$(LITE_SIGNED)/mos.def flow/pin_table.py | lite-layout-current
 	@mkdir -p $(@D)
-	$(PYTHON) flow/pin_table.py $(LITE)/final/mos.def -o $@
+	$(PYTHON) flow/pin_table.py $(LITE)/$(LITE_SIGNED)/mos.def -o $@
 
 # CHECKS
 # The views read back as in check-handoff, given the corners with the derivative's prefix. The derivative
@@ -277,17 +282,17 @@ LITE_SRAM_PATHS := $(LITE)/sram_paths
 .PHONY: lite-sram-paths
 lite-sram-paths: $(LITE_SRAM_PATHS)/sram_paths.rpt
 
-$(LITE_SRAM_PATHS)/sram_paths.rpt: $(SRAM_PATHS_CORNERS:%=$(LITE_HANDOFF)/mos_%.spef) $(LITE)/final/mos.def \
+$(LITE_SRAM_PATHS)/sram_paths.rpt: $(SRAM_PATHS_CORNERS:%=$(LITE_HANDOFF)/mos_%.spef) $(LITE)/$(LITE_SIGNED)/mos.def \
   flow/sram_paths.tcl flow/lite_checks.mk $(LITE_SETTINGS) $(LITE_SDC) constraints/mos_common.sdc | lite-layout-current
 	@mkdir -p $(@D)/case
 	@for corner in $(SRAM_PATHS_CORNERS); do \
 	  echo "sram paths: mos_lite, $$corner"; \
-	  $(LITE_ENV) SRAM_PATHS_CORNER=$$corner SRAM_PATHS_LAYOUT=$(LITE)/final/mos.odb SRAM_PATHS_SPEF=$(LITE_HANDOFF)/mos_$$corner.spef \
+	  $(LITE_ENV) SRAM_PATHS_CORNER=$$corner SRAM_PATHS_LAYOUT=$(LITE)/$(LITE_SIGNED)/mos.odb SRAM_PATHS_SPEF=$(LITE_HANDOFF)/mos_$$corner.spef \
 	    SRAM_PATHS_DIR=$(@D) $(PNR) flow/sram_paths.tcl > $(@D)/$$corner.log 2>&1 \
 	    || { tail -20 $(@D)/$$corner.log; exit 1; }; \
 	done
 	@corner=$(firstword $(SRAM_PATHS_CORNERS)); \
-	if $(LITE_ENV) SRAM_PATHS_CORNER=$$corner SRAM_PATHS_LAYOUT=$(LITE)/final/mos.odb SRAM_PATHS_SPEF=$(LITE_HANDOFF)/mos_$$corner.spef \
+	if $(LITE_ENV) SRAM_PATHS_CORNER=$$corner SRAM_PATHS_LAYOUT=$(LITE)/$(LITE_SIGNED)/mos.odb SRAM_PATHS_SPEF=$(LITE_HANDOFF)/mos_$$corner.spef \
 	    SRAM_PATHS_DIR=$(@D)/case SRAM_PATHS_CLASSES="$(SRAM_PATHS_CASE)" $(PNR) flow/sram_paths.tcl > $(@D)/case/case.log 2>&1; then \
 	  echo "sram paths: passed with the classes '$(SRAM_PATHS_CASE)'"; exit 1; \
 	elif grep -q '^FAIL address: no setup path' $(@D)/case/$$corner.rpt; then \
@@ -306,8 +311,8 @@ LITE_PATH_CLASSES := $(LITE)/path_classes
 .PHONY: lite-path-classes
 lite-path-classes: lite-layout-current
 	@mkdir -p $(LITE_PATH_CLASSES)/release_1_3
-	$(LITE_ENV) STAGE_DIR=$(LITE_PATH_CLASSES) STAGE_INPUT=$(LITE)/final/mos.odb PATH_STAGE=routed \
-	  SPEF=$(LITE)/eco/mos_ss.spef $(PNR) flow/path_classes.tcl > $(LITE_PATH_CLASSES)/classes.log 2>&1 \
+	$(LITE_ENV) STAGE_DIR=$(LITE_PATH_CLASSES) STAGE_INPUT=$(LITE)/$(LITE_SIGNED)/mos.odb PATH_STAGE=routed \
+	  SPEF=$(LITE)/$(LITE_SIGNED_SPEF)/mos_ss.spef $(PNR) flow/path_classes.tcl > $(LITE_PATH_CLASSES)/classes.log 2>&1 \
 	  || { tail -5 $(LITE_PATH_CLASSES)/classes.log; exit 1; }
 	$(STAGE_ENV) STAGE_DIR=$(LITE_PATH_CLASSES)/release_1_3 STAGE_INPUT=$(MOS)/$(SIGNED)/mos.odb PATH_STAGE=routed \
 	  SPEF=$(MOS)/$(SIGNED_SPEF)/mos_ss.spef $(PNR) flow/path_classes.tcl > $(LITE_PATH_CLASSES)/release_1_3/classes.log 2>&1 \
@@ -321,9 +326,9 @@ lite-path-classes: lite-layout-current
 # committed.
 .PHONY: lite-picture
 lite-picture: lite-layout-current
-	$(LITE_ENV) PICTURE_DEF=$(LITE)/final/mos.def PICTURE_FILE=doc/pictures/lite_routed.png PICTURE_RESOLUTION=3.2 \
+	$(LITE_ENV) PICTURE_DEF=$(LITE)/$(LITE_SIGNED)/mos.def PICTURE_FILE=doc/pictures/lite_routed.png PICTURE_RESOLUTION=3.2 \
 	  $(PICTURE) flow/picture.tcl > $(LITE)/picture.log 2>&1 || { tail -5 $(LITE)/picture.log; exit 1; }
-	$(PYTHON) scripts/congestion_map.py --def $(LITE)/final/mos.def --lef $(LITE_SRAM_LEF) \
+	$(PYTHON) scripts/congestion_map.py --def $(LITE)/$(LITE_SIGNED)/mos.def --lef $(LITE_SRAM_LEF) \
 	  --report $(LITE)/route/congestion.rpt --out doc/pictures/lite_congestion.png
 
 # SIGN-OFF
@@ -335,7 +340,7 @@ signoff-lite: signoff-lite-checks
 	$(MAKE) signoff-lite-run
 
 signoff-lite-checks: lite
-	$(MAKE) equivalence-lite lite-scan-sim lite-four-state lite-check-clocks lite-reset-report
+	$(MAKE) equivalence-lite equivalence-lite-clear lite-scan-sim lite-four-state lite-check-clocks lite-reset-report
 	$(MAKE) lite-handoff lite-check-models lite-sram-paths lite-noise
 	MAKE="$(MAKE)" scripts/listed_step.sh lite-clear-arcs
 	$(MAKE) write-back-distance write-back-distance-case DESIGN_JSON=$(LITE_DESIGN) WRITE_BACK_DIR=$(LITE)/write_back \

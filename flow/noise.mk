@@ -4,8 +4,8 @@
 # EAST_NOISE_ODB, and its report lands in NOISE_DIR or EAST_NOISE_DIR.
 NOISE_ODB ?= $(MOS)/$(SIGNED)/mos.odb
 NOISE_DIR ?= $(MOS)/$(SIGNED)/noise
-EAST_NOISE_ODB ?= $(BUILD)/mos_east/$(SIGNED)/mos.odb
-EAST_NOISE_DIR ?= $(BUILD)/mos_east/$(SIGNED)/noise
+EAST_NOISE_ODB ?= $(EAST)/$(EAST_SIGNED)/mos.odb
+EAST_NOISE_DIR ?= $(EAST)/$(EAST_SIGNED)/noise
 NOISE_JOBS ?= 4
 
 CELL_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib

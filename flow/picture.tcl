@@ -17,6 +17,17 @@ if {[info exists ::env(PICTURE_NETS)]} {
     select -type Net -name $pattern -highlight 0
   }
 }
+# cells and ports to mark, by name pattern, in a second colour
+if {[info exists ::env(PICTURE_CELLS)]} {
+  foreach pattern $::env(PICTURE_CELLS) {
+    select -type Inst -name $pattern -highlight 1
+  }
+}
+if {[info exists ::env(PICTURE_PORTS)]} {
+  foreach pattern $::env(PICTURE_PORTS) {
+    select -type BTerm -name $pattern -highlight 1
+  }
+}
 set area {}
 if {[info exists ::env(PICTURE_AREA)]} {
   set area [list -area $::env(PICTURE_AREA)]
