@@ -107,3 +107,10 @@ clear-arc-paths: flow/clear_arc_paths.tcl
 	$(call clear_arc_paths,$(STAGE_ENV) STAGE_INPUT=$(EAST)/$(SIGNED)/mos.odb SPEF=$(EAST)/$(SIGNED_SPEF)/mos_ss.spef,$(EAST)/clear_arc_paths,$(CLEAR_PATHS_IRQ))
 	$(call clear_arc_paths,$(STAGE_ENV) SDC=$(FAST_SDC) STAGE_INPUT=$(FAST)/final/mos.odb SPEF=$(FAST)/eco/mos_ss.spef,$(FAST)/clear_arc_paths,$(CLEAR_PATHS_IRQ) $(CLEAR_PATHS_SETS))
 	$(call clear_arc_paths,$(LITE_ENV) SDC=$(LITE_SDC) STAGE_INPUT=$(LITE)/final/mos.odb SPEF=$(LITE)/eco/mos_ss.spef,$(LITE)/clear_arc_paths,$(CLEAR_PATHS_IRQ))
+
+# The same paths on the late change's layouts.
+.PHONY: clear-arc-paths-changed
+clear-arc-paths-changed: flow/clear_arc_paths.tcl
+	$(call clear_arc_paths,$(STAGE_ENV) STAGE_INPUT=$(EAST)/$(EAST_SIGNED)/mos.odb SPEF=$(EAST)/$(EAST_SIGNED_SPEF)/mos_ss.spef,$(EAST)/clear_arc_paths_changed,$(CLEAR_PATHS_IRQ))
+	$(call clear_arc_paths,$(STAGE_ENV) SDC=$(FAST_SDC) STAGE_INPUT=$(FAST)/$(FAST_SIGNED)/mos.odb SPEF=$(FAST)/$(FAST_SIGNED_SPEF)/mos_ss.spef,$(FAST)/clear_arc_paths_changed,$(CLEAR_PATHS_IRQ) $(CLEAR_PATHS_SETS))
+	$(call clear_arc_paths,$(LITE_ENV) SDC=$(LITE_SDC) STAGE_INPUT=$(LITE)/$(LITE_SIGNED)/mos.odb SPEF=$(LITE)/$(LITE_SIGNED_SPEF)/mos_ss.spef,$(LITE)/clear_arc_paths_changed,$(CLEAR_PATHS_IRQ))
