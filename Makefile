@@ -102,6 +102,29 @@ check-clocks: $(BUILD)/mos/$(SIGNED)/mos.gds
 SIGNOFF_FLAGS = --release
 record_run = $(if $(RECORD),$(SIGNOFF) run $(1) --record -j $(THREADS) --out $(BUILD)/signoff/record_$(2))
 
+# RESOURCE GUARD
+# The whole sign-off does not start without room for its build folder's growth and memory for two sign-off
+# runs at once. The disk figure is 60 GB until the peak growth of a release run, sampled by
+# scripts/disk_peak.py into DISK_LOG, is known. Release 1.6's run, without RECORD=1 and before the tidy
+# steps, left 20.6 GB in its build folder, and RECORD=1 adds about 1.6 GB for each level.
+SIGNOFF_DISK_GB ?= 60
+# Release 1.6's run peaked at 32.5 GB with two sign-off runs at once.
+SIGNOFF_MEMORY_GB ?= 36
+DISK_LOG ?= $(BUILD)/signoff/disk.csv
+
+signoff-guard:
+	@$(PYTHON) scripts/resource_guard.py --folder $(BUILD) --disk-gb $(SIGNOFF_DISK_GB) --memory-gb $(SIGNOFF_MEMORY_GB)
+
+# The sampler runs beside every level and is stopped when they end, passed or failed. It also stops when
+# the recipe's shell ends (an interrupt, say), which it watches. A sampler that failed fails the run.
+signoff: signoff-guard
+	@mkdir -p $(dir $(DISK_LOG))
+	@$(PYTHON) scripts/disk_peak.py --folder $(BUILD) --csv $(DISK_LOG) --watch $$$$ & sampler=$$!; \
+	  $(MAKE) signoff-levels; status=$$?; \
+	  kill -TERM $$sampler 2> /dev/null; \
+	  wait $$sampler || { echo "disk log: the sampler failed, so $(DISK_LOG) is incomplete"; status=1; }; \
+	  exit $$status
+
 # The sign-off runs are the heavy part: each holds 10 to 12 GB at its peak, and four at once took more
 # than the machine's 47 GB. So at most two run at once. The 75 MHz grade's two revisions are signed off
 # side by side once their layouts, the patched netlist and the base's hand-off views, which both read,
@@ -109,9 +132,9 @@ record_run = $(if $(RECORD),$(SIGNOFF) run $(1) --record -j $(THREADS) --out $(B
 # revision's layouts and runs their own checks, and these three levels' sign-off runs follow, two at a
 # time. The makes start half a minute apart, and each writes a stage's stamp through a file of its own.
 # A step that runs/open_steps.txt lists by name is reported open and the run goes on.
-.PHONY: signoff-shared signoff-75 signoff-fast signoff-fast-checks signoff-fast-run
+.PHONY: signoff-guard signoff-levels signoff-shared signoff-75 signoff-fast signoff-fast-checks signoff-fast-run
 
-signoff: signoff-shared
+signoff-levels: signoff-shared
 	(sleep 30; $(MAKE) signoff-fast-checks && $(MAKE) signoff-lite-checks && $(MAKE) signoff-lp-checks) & checks=$$!; \
 	  $(MAKE) signoff-75; status=$$?; wait $$checks || status=1; exit $$status
 	($(MAKE) signoff-fast-run; status=$$?; $(MAKE) signoff-lp-run || status=1; exit $$status) & grades=$$!; \

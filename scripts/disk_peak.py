@@ -67,7 +67,8 @@ def summary(samples, folder, log, interval):
           f"(first sample {gb(first['build_bytes'])}, growth {gb(largest['build_bytes'] - first['build_bytes'])})")
     print(f"disk peak: free space was lowest at {gb(lowest['free_bytes'])} at {lowest['time']} "
           f"(first sample {gb(first['free_bytes'])}, drop {gb(first['free_bytes'] - lowest['free_bytes'])})")
-    print(f"disk peak: {len(samples)} samples, every {interval:g} s, in {log}")
+    count = f"{len(samples)} sample" + ("s" if len(samples) != 1 else "")
+    print(f"disk peak: {count}, every {interval:g} s, in {log}")
 
 
 def main():
