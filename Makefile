@@ -31,6 +31,7 @@ include tools/tools.mk
 -include flow/lp.mk
 -include flow/lp_checks.mk
 -include flow/ci.mk
+-include flow/tidy.mk
 
 # TEST VECTORS
 cases:
@@ -100,7 +101,8 @@ check-clocks: $(BUILD)/mos/$(SIGNED)/mos.gds
 # A release run compares its figures with runs/signoff.csv and may not write it, so RECORD=1 first
 # records them in a whole run of its own.
 SIGNOFF_FLAGS = --release
-record_run = $(if $(RECORD),$(SIGNOFF) run $(1) --record -j $(THREADS) --out $(BUILD)/signoff/record_$(2))
+record_run = $(if $(RECORD),$(SIGNOFF) run $(1) --record -j $(THREADS) --out $(BUILD)/signoff/record_$(2) \
+  && $(MAKE) tidy-record-$(2))
 
 # RESOURCE GUARD
 # The whole sign-off does not start without room for its build folder's growth and memory for two sign-off
@@ -154,6 +156,7 @@ signoff-base: metal equivalence-metal scan-sim-final four-state-metal check-cloc
 	$(MAKE) check-models sram-paths noise clear-arcs
 	$(call record_run,$(CONFIG),mos)
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS)
+	$(MAKE) tidy-mos
 
 signoff-fast: signoff-fast-checks
 	$(MAKE) signoff-fast-run
@@ -168,6 +171,7 @@ signoff-fast-checks: fast
 signoff-fast-run: fast-layout-current
 	$(call record_run,$(FAST_CONFIG),mos_fast)
 	$(SIGNOFF) run $(FAST_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS)
+	$(MAKE) tidy-mos_fast
 
 # EQUIVALENCE OF THE FINAL NETLISTS
 # After the tree, repair and routing, and after the reduced revision's ECO. An undecided proof fails.

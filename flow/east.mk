@@ -129,6 +129,7 @@ signoff-east: east-metal equivalence-east-metal equivalence-revisions scan-sim-e
 	$(MAKE) check-east-models east-sram-paths east-noise
 	$(call record_run,signoff/mos_east.toml,mos_east)
 	$(SIGNOFF) run signoff/mos_east.toml $(SIGNOFF_FLAGS) -j $(THREADS)
+	$(MAKE) tidy-mos_east
 
 # PICTURES
 # The routed reduced revision and the overflow of its first global route; committed.

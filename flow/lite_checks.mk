@@ -344,3 +344,4 @@ signoff-lite-checks: lite
 signoff-lite-run: lite-layout-current
 	$(call record_run,$(LITE_CONFIG),mos_lite)
 	$(SIGNOFF) run $(LITE_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS)
+	$(MAKE) tidy-mos_lite

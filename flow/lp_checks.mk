@@ -380,3 +380,4 @@ signoff-lp-checks: lp
 signoff-lp-run: lp-layout-current
 	$(call record_run,$(LP_CONFIG),mos_lp)
 	$(SIGNOFF) run $(LP_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS)
+	$(MAKE) tidy-mos_lp
