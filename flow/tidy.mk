@@ -42,7 +42,7 @@ proof_copies = $(foreach proof,$(2),$(1)/$(proof)/in/netlist.v $(1)/$(proof)/in/
 
 TIDY_mos = $(call stage_defs,$(MOS),pdn cts route eco metal) $(call noise_extractions,$(MOS)/$(SIGNED)/noise) \
   $(call proof_copies,$(MOS),equivalence_metal)
-TIDY_mos_east = $(call stage_defs,$(EAST),route eco metal) $(call noise_extractions,$(EAST)/$(SIGNED)/noise) \
+TIDY_mos_east = $(call stage_defs,$(EAST),route eco metal) $(call noise_extractions,$(EAST_NOISE_DIR)) \
   $(call proof_copies,$(EAST),equivalence_metal equivalence_revisions) $(EAST)/equivalence_reference/mos.v
 TIDY_mos_fast = $(call stage_defs,$(FAST),pdn ports cts clock route eco) $(call noise_extractions,$(FAST_NOISE)) \
   $(call proof_copies,$(FAST),equivalence_final)
