@@ -75,6 +75,40 @@ if {$roots != 1} {
 }
 puts "register-port reset root: mux2_4"
 
+# TRUNK
+# The tree builder left the root buffer by the clk pin with a single load, the first buffer of its
+# tree 1 mm away in the logic region, whose two loads sit within 180 um of it. Every register paid both
+# buffers, 0.40 and 0.39 ns at ss. A buffer that is the root's only load is taken out and its loads join
+# the root's net, so the root drives the tree's first split. With the steps below, the routed tree then
+# came 3.47 to 3.82 ns at ss with 0.36 ns of skew.
+set root_net [[$block findBTerm clk] getNet]
+set root_loads [lmap iterm [$root_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+if {[llength $root_loads] != 1 || ![string match sky130_fd_sc_hd__clkbuf_* [[[[lindex $root_loads 0] getInst] getMaster] getName]]} {
+  error "trunk: clk drives [llength $root_loads] pins, not one root buffer"
+}
+set root [[lindex $root_loads 0] getInst]
+set trunk_removed 0
+while {1} {
+  set feed [[$root findITerm X] getNet]
+  set sinks [lmap iterm [$feed getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $sinks] != 1 || ![string match sky130_fd_sc_hd__clkbuf_* [[[[lindex $sinks 0] getInst] getMaster] getName]]} {
+    break
+  }
+  set link [[lindex $sinks 0] getInst]
+  set net [[$link findITerm X] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $feed
+    }
+  }
+  puts "trunk: [$link getName] taken out below [$root getName]"
+  odb::dbInst_destroy $link
+  odb::dbNet_destroy $net
+  incr trunk_removed
+}
+puts "trunk: $trunk_removed buffers taken out below [$root getName]"
+
 # SRAM CLOCKS
 # Twice the spacing keeps the coupling onto the SRAM clock nets within their noise margin, as in the
 # 90 MHz grade.
@@ -95,8 +129,8 @@ puts "SRAM clock nets with twice the spacing: $spaced"
 # branches were the latest (the arbiter's answer and command registers, the working array). Every gate
 # becomes an sdlclkp_4, every clock buffer on any branch whose edge is slower than 0.12 ns on global
 # routes a clkbuf_16, then the late links are taken out and the early leaves trimmed as in the
-# derivative's clock stage. Routed, this gave 3.73 to 4.08 ns at ss (skew 0.35 ns), with the arbiter's
-# command registers latest.
+# derivative's clock stage. Routed, and before the trunk above was shortened, this gave 3.73 to 4.08 ns
+# at ss (skew 0.35 ns), with the arbiter's command registers latest.
 foreach inst [$block getInsts] {
   if {[string match sky130_fd_sc_hd__sdlclkp_\[12\] [[$inst getMaster] getName]]} {
     $inst swapMaster [$db findMaster sky130_fd_sc_hd__sdlclkp_4]
