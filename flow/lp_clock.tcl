@@ -161,6 +161,42 @@ set earliest [clock_leaf_arrivals earliest]
 puts [format "tree on global routes: earliest register %.3f ns, latest %.3f ns at ss" \
   [tcl::mathfunc::min {*}[dict values $earliest]] [tcl::mathfunc::max {*}[dict values $latest]]]
 
+# CLOCK TRUNKS AND RESET TREES
+# The noise bound kept only 0.016 of the supply to the margin on clknet_4_3_0_clk, a 900 um trunk on
+# met3 and met4 with 44% of its capacitance to neighbours at minimum spacing, and other trunks and the
+# long core reset nets came within 0.05 once the tree changed. Every clock net above the leaves, from
+# the clk port through buffers and gates, and every reset tree net is routed with twice the spacing.
+set pending [list [[$block findBTerm clk] getNet]]
+set trunks 0
+while {[llength $pending] > 0} {
+  set pending [lassign $pending net]
+  set below {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {__(clkbuf|sdlclkp)_} [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach pin [$inst getITerms] {
+      if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+        lappend below [$pin getNet]
+      }
+    }
+  }
+  if {[llength $below] > 0} {
+    assign_ndr -ndr noise_spacing -net [$net getName]
+    incr trunks
+    lappend pending {*}$below
+  }
+}
+set resets 0
+foreach net [$block getNets] {
+  if {[string match reset_tree_* [$net getName]]} {
+    assign_ndr -ndr noise_spacing -net [$net getName]
+    incr resets
+  }
+}
+puts "twice the spacing: $trunks clock nets above the leaves, $resets reset tree nets"
+
 # REPAIR
 # The repair also sees the paths through clear and preset arcs, so that the long wire from irq's flop to
 # its east pin is buffered for the port reset's assertion as well.
