@@ -51,8 +51,10 @@ east-clear-arcs:
 # rst_n port feeds). An exception must cover its own register alone: with set_floor_shift[4] excused and
 # 2.5 ns of slack asked for, so that paths fail on every level, the report must still fail on paths of
 # set_floor_shift[9] into the floor registers of the scoring unit that the excused paths also reach. A
-# level whose register block names its sets otherwise gives the two registers and its own case file.
+# level whose register block names its sets otherwise gives the two registers and its own case file, and
+# a level whose sets reach those registers with more slack asks for more.
 CLEAR_ARCS_EXCUSED_CASE ?= tests/cases/clear_arcs_exception_case.txt
+CLEAR_ARCS_CASE_REQUIRED_NS ?= 2.5
 CLEAR_ARCS_CASE_EXCUSED ?= u_regs\.set_floor_shift\[4\]
 CLEAR_ARCS_CASE_FAILING ?= u_regs\.set_floor_shift\[9\]
 
@@ -76,9 +78,9 @@ clear-arcs-cases: flow/clear_arcs.tcl
 	else \
 	  tail -5 $(CLEAR_ARCS_DIR)/unfed/report.log; exit 1; \
 	fi
-	@if $(call clear_arcs_run,$(CLEAR_ARCS_DIR)/excused,ss,CLEAR_ARCS_REQUIRED_NS=2.5 \
+	@if $(call clear_arcs_run,$(CLEAR_ARCS_DIR)/excused,ss,CLEAR_ARCS_REQUIRED_NS=$(CLEAR_ARCS_CASE_REQUIRED_NS) \
 	  CLEAR_ARCS_EXCEPTIONS=$(CLEAR_ARCS_EXCUSED_CASE)) > $(CLEAR_ARCS_DIR)/excused/report.log 2>&1; then \
-	  echo "clear-arc report passed with an exception and 2.5 ns of slack asked for"; exit 1; \
+	  echo "clear-arc report passed with an exception and $(CLEAR_ARCS_CASE_REQUIRED_NS) ns of slack asked for"; exit 1; \
 	fi; \
 	report=$(CLEAR_ARCS_DIR)/excused/clear_arcs_ss.rpt; \
 	excused=$$(sed -n 's/^excused $(CLEAR_ARCS_CASE_EXCUSED) SET_B -> \(u_score\.floor_value[^ ]*\) .*/\1/p' $$report | sort -u); \
