@@ -77,3 +77,6 @@ lp_own_checks,2026-12-24,2670095,own checks,0.275,0.000,0.050,257,0,584573,mos_l
 lp_first_signoff,2026-12-24,045ff1e,sign-off,0.598,0.000,0.063,,0,,first whole signoff run of mos_lp: 29 passed; failed only record (no recorded figures yet); power 65.404 mW; irq clear arc -0.206 ns and clock targets 0.688/4.440 ns failed in own checks
 lp_record,2026-12-24,bb6dbda,sign-off,1.364,0.000,0.045,30,0,601142,signoff run signoff/mos_lp.toml --record on the working build: SIGNOFF PASS mos_lp 29; power 66.60 mW; clk insertion 4.078 ns open
 release_1_6_lp,2026-12-25,fc188b0,sign-off,1.364,0.000,0.045,30,0,601142,clean checkout: make signoff THREADS=8 (SIGNOFF PASS mos 31; mos_east 31; mos_fast 30; mos_lite 30 with --release); disk full in the mos_lp part; make signoff-lp-run in the same checkout: SIGNOFF PASS mos_lp 30; pins equal release 1.3's; peak memory 32.5 GB
+lp_clock_trunk,2026-12-25,3105d56,final,1.172,0.000,0.093,15,0,597063,mos_lp clock stage with the root buffer's single-load link taken out: routed clk 3.465 to 3.822 ns and skew 0.357 ns at ss (was 3.728 to 4.078 and 0.350); noise worst clock net +0.005 (clknet_4_4__f_clk); no sign-off run
+lp_noise_spacing,2026-12-25,e4c3801,final,1.174,0.000,0.069,43,0,597977,mos_lp clock trunks (285 nets) and reset trees (127) at twice the spacing: routed clk 3.413 to 3.698 ns and skew 0.285 ns at ss; noise worst clock or reset net +0.068 (macro_clock_06116) and clknet_4_3_0_clk +0.189 (was +0.016); own checks pass
+lp17_release,2026-12-25,5f6edca,sign-off,1.310,0.000,0.042,43,0,597977,signoff run signoff/mos_lp.toml --release -j 6 on the working build: SIGNOFF PASS mos_lp 30; power 66.50 mW (was 66.60); clk insertion and skew meet the plan
