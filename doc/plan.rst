@@ -1168,9 +1168,25 @@ Clock tree
 ~~~~~~~~~~
 
 The revision keeps the base's tree stage and adds ``flow/lp_clock.tcl``
-between the tree and routing: the macro gates as above, and twice the
-spacing on every SRAM clock net, as in the 90 MHz grade. Hold at ff is
-repaired again on the gated branches in that stage.
+between the tree and routing, with these steps.
+
+* The macro gates move as above.
+* The tree builder leaves the root buffer by the ``clk`` pin driving a
+  single buffer in the middle of the logic region. That buffer is taken out,
+  so every register is clocked one buffer earlier (0.31 ns at ss on global
+  routes).
+* Every clock gate becomes an ``sdlclkp_4`` and every slow clock buffer a
+  ``clkbuf_16``, late links are taken out and early leaves trimmed, all on
+  global routes.
+* Every SRAM clock net, every clock net above the leaves and every reset
+  tree net is routed with twice the spacing. The trunks cross the logic
+  region on met3 and met4 beside the working array's data, and at minimum
+  spacing the noise bound left one of them 0.016 of the supply.
+* Hold at ff is repaired again on the gated branches.
+
+Routed, this gives ``clk`` 3.41 to 3.70 ns at ss with 0.29 ns of skew, and
+the noise bound keeps every clock and reset net at least 0.068 of the supply
+inside its margin (``runs/lp_clock_1_7.rst``).
 
 Timing plan
 -----------
