@@ -117,4 +117,5 @@ reason = "register addresses are word aligned: the interface ignores address bit
 [frozen]
 start = "build/mos_fast/final/mos.def"
 keep = ["logic", "placement", "pins", "outline"]
-reason = "late change: buffers and sizes on two reset branches; no other cell moves"
+except = ["load_slew5193", "output5434", "reset_tree_axi_level1_buffer65", "reset_repeater_irq_17068", "reset_repeater_irq_27067", "reset_repeater_irq_37066", "reset_repeater_irq_47065"]
+reason = "late change: buffers and sizes on two reset branches; the buffer behind irq's flop moves beside it, the sized-up port buffer is legalised 1.4 um west, and the first-level buffer and four repeaters that fed irq's clear pin alone are removed; no other cell moves"
