@@ -134,15 +134,20 @@ signoff: signoff-guard
 # side by side once their layouts, the patched netlist and the base's hand-off views, which both read,
 # are built. Beside them one make builds the 90 MHz grade's, the derivative's and the low-power
 # revision's layouts and runs their own checks, and these three levels' sign-off runs follow, two at a
-# time. The makes start half a minute apart, and each writes a stage's stamp through a file of its own.
+# time: one lane takes the low-power revision's recording run (RECORD=1) and then the grade's runs, the
+# other the derivative's runs and then the low-power revision's release run, which waits for its record. The makes start half a minute apart, and each writes a stage's stamp through a file of its own.
 # A step that runs/open_steps.txt lists by name is reported open and the run goes on.
 .PHONY: signoff-guard signoff-levels signoff-shared signoff-75 signoff-fast signoff-fast-checks signoff-fast-run
 
 signoff-levels: signoff-shared
 	(sleep 30; $(MAKE) signoff-fast-checks && $(MAKE) signoff-lite-checks && $(MAKE) signoff-lp-checks) & checks=$$!; \
 	  $(MAKE) signoff-75; status=$$?; wait $$checks || status=1; exit $$status
-	($(MAKE) signoff-fast-run; status=$$?; $(MAKE) signoff-lp-run || status=1; exit $$status) & grades=$$!; \
-	  $(MAKE) signoff-lite-run; status=$$?; wait $$grades || status=1; exit $$status
+	@rm -f $(LP_RECORDED)
+	($(MAKE) signoff-lp-record && $(MAKE) signoff-fast-run) & grades=$$!; \
+	  $(MAKE) signoff-lite-run; status=$$?; \
+	  while kill -0 $$grades 2> /dev/null && [ ! -f $(LP_RECORDED) ]; do sleep 30; done; \
+	  if [ -f $(LP_RECORDED) ]; then $(MAKE) signoff-lp-release || status=1; else status=1; fi; \
+	  wait $$grades || status=1; exit $$status
 	$(MAKE) fast-check-pins lite-check-pins lite-path-classes lp-check-pins lp-path-classes
 
 signoff-shared: metal-src fast-src lite-src lp-src $(MACRO_VIEWS)/$(SRAM)_TT_1p8V_25C.lib $(ANTENNA_LEF) lite-views \

@@ -370,7 +370,8 @@ lp-picture: lp-layout-current
 # SIGN-OFF
 # The revision's layout, its own checks and the command with the release bars. The pin check reads
 # release 1.3's signed-off base, which a whole sign-off builds beside this, so it is not run here.
-.PHONY: signoff-lp signoff-lp-checks signoff-lp-run
+LP_RECORDED := $(BUILD)/signoff/mos_lp_recorded
+.PHONY: signoff-lp signoff-lp-checks signoff-lp-run signoff-lp-record signoff-lp-release
 signoff-lp: signoff-lp-checks
 	$(MAKE) signoff-lp-run
 
@@ -379,7 +380,16 @@ signoff-lp-checks: lp
 	MAKE="$(MAKE)" scripts/listed_step.sh lp-check-clocks
 	$(MAKE) lp-handoff lp-check-models lp-sram-paths lp-noise lp-clear-arcs lp-write-back lp-gate-probe
 
-signoff-lp-run: lp-layout-current
+signoff-lp-run: signoff-lp-record
+	$(MAKE) signoff-lp-release
+
+# A whole sign-off runs the recording run and the release run in different lanes, so the recording
+# leaves a stamp that the release lane waits for.
+signoff-lp-record: lp-layout-current
+	@rm -f $(LP_RECORDED)
 	$(call record_run,$(LP_CONFIG),mos_lp)
+	@mkdir -p $(dir $(LP_RECORDED)) && touch $(LP_RECORDED)
+
+signoff-lp-release: lp-layout-current
 	$(SIGNOFF) run $(LP_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS)
 	$(MAKE) tidy-mos_lp
