@@ -64,14 +64,25 @@ reset is held, because IRQ_STATUS and IRQ_ENABLE are held at 0 and core
 events are not recorded. The removal moves nothing at ``irq``, and it stays
 low afterwards until software writes IRQ_ENABLE and an enabled event
 occurs. The fall at the assertion is made by the flop's clear at the end of
-the reset tree, so it is not timed to the east budget. At ss it reaches the
-pin 0.306 ns too late in the reduced revision, 2.091 ns too late in the
-90 MHz grade and 0.252 ns too late in the derivative, with 0.253 ns to
-spare in the base (``make clear-arcs``, ``east-clear-arcs``,
-``fast-clear-arcs`` and ``lite-clear-arcs`` on the release layouts, commit
-``241733c``). The top level must therefore take that fall as asynchronous,
-for example by ignoring ``irq`` while it holds ``axi_rst_n`` low or by
-sampling ``irq`` through a synchroniser.
+the reset tree, and it is timed to the east budget like a registered output:
+the synchroniser's clock edge launches it, and the clear-arc report times it
+through the tree and the clear arc to the pin. From release 1.7 every level
+meets that budget at ss, so the top level may sample ``irq`` on ``clk`` as
+any other east output.
+
+=========  ==============  ====================================
+level      slack at ss     layout
+=========  ==============  ====================================
+mos        +0.253 ns       release 1.3
+mos_east   +0.353 ns       release 1.7 late change
+mos_fast   +0.056 ns       release 1.7 late change
+mos_lite   +0.362 ns       release 1.7 late change
+=========  ==============  ====================================
+
+The figures are from ``make clear-arcs``, ``east-clear-arcs``,
+``fast-clear-arcs`` and ``lite-clear-arcs`` on these layouts. Before the late
+change the fall reached the pin 0.306 ns (mos_east), 2.091 ns (mos_fast) and
+0.252 ns (mos_lite) after the budget.
 
 SRAM timing
 -----------
@@ -126,6 +137,18 @@ register reads 0x4D4F5302 (revision 0x02), and software that does not write
 MAX_SOURCES sees the results of release 1.2. The interface document gives
 the register and the rule of when a write applies.
 
+From release 1.7 the reduced revision's views come from its late change
+(``build/mos_east/clear_final``), which moves ``irq``'s clear pin to another
+level of the register-port reset tree in metal and vias. Its base layers are
+still those of release 1.2, so a top level that holds release 1.3 takes
+release 1.7 of ``mos_east`` by replacing the metal and via layers, the
+netlist, the parasitics and the timing models. The 90 MHz grade
+(``build/mos_fast/clear_final``) and the derivative
+(``build/mos_lite/clear_final``) are delivered from their late changes too.
+The derivative's change is in metal and vias only. The grade's adds two
+buffers, removes the five that fed ``irq``'s clear pin alone, resizes two
+cells and moves one, so its base layers change.
+
 The 90 MHz grade ``mos_fast`` is delivered with the same views, built by
 ``make fast-handoff`` in ``build/mos_fast/handoff/``. Its timing models are
 named ``mos_fast_ss_100C_1v60.lib`` and so on (library ``mos_fast_<corner>``)
@@ -167,11 +190,11 @@ port budgets and identity are those of release 1.3's base revision, pin
 coordinates included (``make lp-check-pins`` compares the pin tables line by
 line), so a top level laid out for the base takes it in the same place. Each
 SRAM's ``clk0`` is driven by a clock gate inside the block and its ``clk1``
-is tied low. The models were checked against the revision's layout at ss and
-ff (0 faults of 674 at each, at most +0.003 ns optimistic) with
-``make lp-check-models`` at commit ``2670095``. That layout misses the clock
-skew and insertion targets (``make lp-check-clocks``: 0.748 and 4.493 ns at
-ss against 0.5 and 4.0 ns), so its views are not signed off.
+is tied low. From release 1.7 the revision's layout meets its clock targets
+(``make lp-check-clocks``: clk 3.413 to 3.698 ns at ss with 0.285 ns of skew,
+against 4.0 and 0.5 ns), and its models were checked against it at ss and ff
+with ``make lp-check-models`` (0 faults of 674 at each, at most +0.003 ns
+optimistic).
 
 Hand-off views
 --------------

@@ -295,7 +295,8 @@ own checks are described under the next headings):
 * ``make four-state`` runs the reset check below on the RTL.
 * ``make scan-sim`` shifts all eight chains of the placed netlist (in CI) and
   of both signed-off netlists (``make signoff``), from release 1.3 the patched
-  ones (``build/*/metal_final/mos.v``).
+  ones (``build/*/metal_final/mos.v``) and from release 1.7 the reduced
+  revision's late change (``build/mos_east/clear_final/mos.v``).
 * The equivalence checker proves the placed netlist (in CI) equal to the
   release 1.2 RTL, and in ``make signoff`` from release 1.3 each patched
   netlist equal to the patched RTL (``make equivalence-metal`` and
