@@ -75,12 +75,14 @@ level      slack at ss     layout
 =========  ==============  ====================================
 mos        +0.253 ns       release 1.3
 mos_east   +0.353 ns       release 1.7 late change
-mos_fast   +0.056 ns       release 1.7 late change
+mos_fast   +0.153 ns       release 1.7 late change
 mos_lite   +0.362 ns       release 1.7 late change
+mos_lp     +0.863 ns       release 1.7 clock stage
 =========  ==============  ====================================
 
 The figures are from ``make clear-arcs``, ``east-clear-arcs``,
-``fast-clear-arcs`` and ``lite-clear-arcs`` on these layouts. Before the late
+``fast-clear-arcs``, ``lite-clear-arcs`` and ``lp-clear-arcs`` on these
+layouts. Before the late
 change the fall reached the pin 0.306 ns (mos_east), 2.091 ns (mos_fast) and
 0.252 ns (mos_lite) after the budget.
 

@@ -96,15 +96,17 @@ estimates (``make mos_fast-clear-eco-trial`` and so on).
 * **mos_lite.** Likewise onto ``reset_tree_axi_level3_buffer71``, 193 um away.
   The gated clock nets of banks 0 and 1 are routed again with double spacing
   (see the noise figures below); 4 nets in all, metal and vias only.
-* **mos_fast.** The active sets' four set and clear pins move onto the tree's
-  top buffer (``reset_tree_axi_level5_buffer78``), beside them. Two buf_16
-  (``clear_eco_irq_1`` at x 1,597 um and ``clear_eco_irq_2`` at x 2,340 um, in
-  the channel band) carry the reset from that buffer to ``irq``'s flop in
-  spans of 796, 778 and 777 um, and the four repeaters and the first-level
-  buffer that fed ``irq`` alone are removed. The root mux becomes a mux2_4
+* **mos_fast.** Three of the active sets' set and clear pins move onto the
+  tree's top buffer (``reset_tree_axi_level5_buffer78``), beside them, and
+  ``set_floor_shift[9]``'s onto the second level, 80 um away. One buf_16
+  (``clear_eco_irq_1`` at x 1,980 um, in column B's channel band) carries the
+  reset from the top buffer to ``irq``'s flop in two spans of about 1,130 um,
+  and the four repeaters and the first-level buffer that fed ``irq`` alone are
+  removed. The root mux becomes a mux2_4
   (0.24 ns faster on every branch). ``irq``'s flop drove a buffer 250 um west,
   which slowed its clear arc; that buffer moves beside the flop, and the port
-  buffer becomes a buf_4. 5 cells changed, 12 nets routed again.
+  buffer becomes a buf_4. 4 cells changed, 5 removed and 12 nets routed
+  again.
 
 Trials on placement estimates for the grade, each against the released
 layout's estimate of -1.797 ns at ``irq``:
@@ -117,10 +119,19 @@ and mux2_4, sdfrtp_4 flop, buf_4 port buffer       -0.071 ns
 mux2_4, buf_4, the flop's load buffer moved        +0.417 ns
 as above with mux2_8 and a sdfxtp_4 synchroniser   +0.302 ns
 as above with mux2_2                               +0.320 ns
+third list with three buffers in spans of 560 um   +0.227 ns
+third list with one buffer in spans of 1,130 um    +0.590 ns
 =================================================  ==========
 
-The larger flop and mux are slower at these light loads, so the third list
-was kept. The first trial also showed the second buffer legalised back beside
+The larger flop and mux are slower at these light loads. Routed and
+extracted, the third list gave +0.061 ns at ``irq`` and the one-buffer list
++0.157 ns, so the latter was kept. The first routed layout also failed the
+sign-off DRC (ct.1_b, twice, at 844.91 531.6): on the top buffer's net the
+router set a contact on ``set_floor_shift[9]``'s set pin across one of the
+sdfstp cell's own. A sdfstp_1 in its place kept the fault, and moving that
+pin to the tree's second level removed it, which the kit's deck showed on a
+2,320 by 140 um clip of the channel band and register block before the whole
+run (the fault found on the first layout as a check of the clip). The first trial also showed the second buffer legalised back beside
 the first, since the legaliser keeps non-members out of the channel's fence;
 the stage now lets a new buffer join the fence it is placed in.
 
@@ -135,20 +146,43 @@ changed layouts:
 stage                                  mos_east  mos_fast  mos_lite
 =====================================  ========  ========  ========
 root mux                               0.802     0.576     0.810
-tree after the mux                     0.734     1.566     0.766
-clear arc of ``irq``'s flop            1.036     0.542     0.631
+tree after the mux                     0.734     1.405     0.766
+clear arc of ``irq``'s flop            1.036     0.608     0.631
 ``irq``'s flop to the pin              2.084     0.307     2.760
-slack at ``irq``, ss                   +0.353    +0.056    +0.362
-worst slack of the tree, ss            +0.353    +0.056    +0.362
-worst slack of the tree, ff (min)      +1.021    +0.795    +0.906
-active sets to ``u_score``, ss         n/a       +1.276    n/a
+slack at ``irq``, ss                   +0.353    +0.153    +0.362
+worst slack of the tree, ss            +0.353    +0.153    +0.362
+worst slack of the tree, ff (min)      +1.021    +0.796    +0.906
+active sets to ``u_score``, ss         n/a       +1.243    n/a
 =====================================  ========  ========  ========
 
 Every path through a clear or preset arc of the tree meets its budget at ss
 and ff on all three layouts, so their rows left ``runs/open_steps.txt``. The
-grade keeps only 0.056 ns at ``irq``.
+grade keeps 0.153 ns at ``irq``, the least of the five levels.
 
 .. image:: ../doc/pictures/clear_fast_changed.png
+
+Bank clock noise in the derivative
+----------------------------------
+
+The noise bound (``make lite-noise``) kept only 0.023 of the supply inside the
+receiver's margin on bank 0's gated clock net ``g_bank[0].u_bank._0033_``:
+21.7 of its 44.1 fF was coupling, mostly to the bank's own address and data
+nets beside it (``g_bank[0].u_bank.u_sram._056_``, ``net539``, ``net4464``),
+driven by the gate's sdlclkp_4 with a holding resistance of 4.5 kOhm. The late
+change routes bank 0's and bank 1's gated clock nets again with the double
+spacing rule that the flow already gives the SRAM clock nets.
+
+==============================  ==============  ==============
+net (held high, ss)             released        changed
+==============================  ==============  ==============
+bank 0 gated clock, coupling    21.7 fF         14.9 fF
+bank 0 gated clock, margin      +0.023          +0.141
+bank 1 gated clock, margin      +0.068          +0.148
+worst clock or reset net        +0.023          +0.056
+==============================  ==============  ==============
+
+The worst net is now ``reset_tree_core_level2_net57`` (+0.056), which the
+change does not touch.
 
 Each changed netlist is proved equivalent to its release's final netlist
 (``make equivalence-east-clear``, ``equivalence-fast-clear``,
