@@ -108,10 +108,9 @@ record_run = $(if $(RECORD),$(SIGNOFF) run $(1) --record -j $(THREADS) --out $(B
 
 # RESOURCE GUARD
 # The whole sign-off does not start without room for its build folder's growth and memory for two sign-off
-# runs at once. The disk figure is 60 GB until the peak growth of a release run, sampled by
-# scripts/disk_peak.py into DISK_LOG, is known. Release 1.6's run, without RECORD=1 and before the tidy
-# steps, left 20.6 GB in its build folder, and RECORD=1 adds about 1.6 GB for each level.
-SIGNOFF_DISK_GB ?= 60
+# runs at once. Release 1.7's whole run with RECORD=1 and the tidy steps, sampled by scripts/disk_peak.py
+# into DISK_LOG, grew its build folder to 18.6 GB at its peak; the guard asks for a third more.
+SIGNOFF_DISK_GB ?= 25
 # Release 1.6's run peaked at 32.5 GB with two sign-off runs at once.
 SIGNOFF_MEMORY_GB ?= 36
 DISK_LOG ?= $(BUILD)/signoff/disk.csv
