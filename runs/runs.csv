@@ -80,3 +80,7 @@ release_1_6_lp,2026-12-25,fc188b0,sign-off,1.364,0.000,0.045,30,0,601142,clean c
 lp_clock_trunk,2026-12-25,3105d56,final,1.172,0.000,0.093,15,0,597063,mos_lp clock stage with the root buffer's single-load link taken out: routed clk 3.465 to 3.822 ns and skew 0.357 ns at ss (was 3.728 to 4.078 and 0.350); noise worst clock net +0.005 (clknet_4_4__f_clk); no sign-off run
 lp_noise_spacing,2026-12-25,e4c3801,final,1.174,0.000,0.069,43,0,597977,mos_lp clock trunks (285 nets) and reset trees (127) at twice the spacing: routed clk 3.413 to 3.698 ns and skew 0.285 ns at ss; noise worst clock or reset net +0.068 (macro_clock_06116) and clknet_4_3_0_clk +0.189 (was +0.016); own checks pass
 lp17_release,2026-12-25,5f6edca,sign-off,1.310,0.000,0.042,43,0,597977,signoff run signoff/mos_lp.toml --release -j 6 on the working build: SIGNOFF PASS mos_lp 30; power 66.50 mW (was 66.60); clk insertion and skew meet the plan
+east_clear_eco,2026-12-25,b41cfe1,sign-off,1.001,0.000,0.113,0,0,590688,mos_east late change in metal: irq's clear pin on the reset tree's third level; irq clear arc +0.353 ns at ss (was -0.306); SIGNOFF PASS mos_east 31 with the release bars in the whole run
+fast_clear_eco,2026-12-25,b41cfe1,sign-off,0.896,0.000,0.078,0,0,602993,mos_fast late change: sets on the tree's top and second levels; one buf_16 to irq's flop; five buffers removed; mux2_4 root; irq clear arc +0.153 ns at ss (was -2.091) and sets +1.243 (was -0.230); SIGNOFF PASS mos_fast 31
+lite_clear_eco,2026-12-25,b41cfe1,sign-off,1.073,0.000,0.095,0,0,575737,mos_lite late change in metal: irq's clear pin on the tree's third level and bank 0 and 1 gated clocks at twice the spacing; irq +0.362 ns at ss (was -0.252); bank 0 clock noise +0.141 (was +0.023); SIGNOFF PASS mos_lite 31
+release_1_7,2026-12-25,b41cfe1,sign-off,0.896,0.000,0.042,0,0,,make signoff RECORD=1 THREADS=8 on a clean checkout in 206 min: all five levels SIGNOFF PASS with the release bars after their recording runs; build folder peak 18.6 GB
