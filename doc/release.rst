@@ -1,6 +1,110 @@
 Release notes
 =============
 
+Release 1.7
+-----------
+
+Release 1.7 closes the register-port reset's clear-arc misses of the reduced
+revision, the 90 MHz grade and the derivative by late changes on their
+released layouts, and the low-power revision's two open clock items. No RTL,
+bench, constraint or locked file changes, and the base (``mos``) keeps
+release 1.3's layout.
+
+* At the register-port reset's assertion, ``irq`` now reaches its pin within
+  the east budget at ss on every level: +0.353 ns in ``mos_east`` (was
+  -0.306), +0.153 ns in ``mos_fast`` (was -2.091), +0.362 ns in ``mos_lite``
+  (was -0.252), with the base at +0.253 ns and ``mos_lp`` at +0.863 ns. The
+  grade's active sets reach the scoring registers with +1.24 ns or more (was
+  -0.230). Every path through a clear or preset arc of the tree meets its
+  budget at ss and ff, and the integration notes no longer ask the SoC to take
+  that fall of ``irq`` as asynchronous.
+* The cause of each miss, path by path, and the change lists are in
+  ``runs/clear_arcs_1_7.rst``. The grade's fixed parts leave 1.118 ns for the
+  2,270 um from the tree's root to ``irq``'s flop at its pin, so buffering
+  closes it and ``fast/rtl.patch`` is unchanged.
+* The late change is a stage of its own (``flow/clear_eco.tcl``) that starts
+  from each level's released routed database, rebuilt from the committed
+  files and checked by hash against its release (``eco/clear_arcs/``). It
+  legalises only the changed cells and routes only the nets the change
+  touches. ``mos_east`` and ``mos_lite`` change in metal and vias only (irq's
+  clear pin moves up the tree; the derivative's two bank clock nets get double
+  spacing); ``mos_fast`` adds one buffer, removes five, resizes two cells and
+  moves one. Each new netlist is proved equivalent to its release's, and the
+  pin tables equal their releases'.
+* ``mos_lp``'s clk insertion is 3.413 to 3.698 ns at ss with 0.285 ns of skew
+  (was 3.728 to 4.078 ns against the plan's 4.0 ns): the buffer that was the
+  root's only load is gone. Its clock nets above the leaves and its reset tree
+  nets are routed with double spacing, so the worst clock or reset net keeps
+  +0.068 of the supply to its noise margin (was +0.016). Power is 66.50 mW.
+  The record is ``runs/lp_clock_1_7.rst``.
+* ``make signoff`` refuses to start without 25 GB free on the build folder's
+  file system and 36 GB of memory, samples the build folder's size beside the
+  run (``scripts/disk_peak.py``: 18.6 GB at the peak of the whole run with
+  ``RECORD=1``), and removes after each sign-off run the files that nothing
+  later reads (``flow/tidy.mk``: 18.1 GB in that run).
+
+Figures
+~~~~~~~
+
+From the whole sign-off of a clean checkout of ``b41cfe1`` (``make signoff
+RECORD=1 THREADS=8``, ``runs/release_1_7.rst``), where each level passed its
+recording run and then its run with the release bars. Released figures are
+those that release 1.6 committed in ``runs/signoff.csv`` and the release
+records.
+
+===================================  ===========  ===========  ===========  ===========
+figure                               mos_east     mos_fast     mos_lite     mos_lp
+===================================  ===========  ===========  ===========  ===========
+``irq`` clear arc at ss, released    -0.306 ns    -2.091 ns    -0.252 ns    +0.535 ns
+``irq`` clear arc at ss, 1.7         +0.353 ns    +0.153 ns    +0.362 ns    +0.863 ns
+tree's clear arcs at ff, 1.7         +1.021 ns    +0.796 ns    +0.906 ns    +0.933 ns
+setup at ss, released                +1.002 ns    +0.896 ns    +1.073 ns    +1.364 ns
+setup at ss, 1.7                     +1.001 ns    +0.896 ns    +1.073 ns    +1.310 ns
+hold at ff, released                 +0.113 ns    +0.078 ns    +0.095 ns    +0.045 ns
+hold at ff, 1.7                      +0.113 ns    +0.078 ns    +0.095 ns    +0.042 ns
+scan shift setup at ss, 1.7          +12.28 ns    +12.78 ns    +12.45 ns    +12.30 ns
+power, released                      98.84 mW     110.15 mW    91.31 mW     66.60 mW
+power, 1.7                           98.84 mW     110.15 mW    91.31 mW     66.50 mW
+IR drop, 1.7                         0.40%        0.43%        0.35%        0.27%
+cells placed, 1.7 (released)         48,348 (=)   49,589       47,578 (=)   50,186
+                                                  (49,593)                  (50,366)
+wire length, 1.7                     2.781 m      3.033 m      2.888 m      3.007 m
+change                               metal only   cells +1 -5  metal only   clock stage
+                                                  2 resized
+                                                  2 moved
+nets routed differently              5            256          129          all
+worst clock or reset noise margin    +0.058       +0.019       +0.056       +0.068
+                                                               (was 0.023)  (was 0.016)
+proof against the release's netlist  equivalent   equivalent   equivalent   against RTL
+===================================  ===========  ===========  ===========  ===========
+
+The nets routed differently count, against the released DEF, every net
+whose wires changed: the touched nets (2 in ``mos_east``, 4 in ``mos_lite``,
+12 in ``mos_fast``) and the neighbours that the detailed router moved to
+place them, most of them beside the two double-spaced bank clock nets of
+the derivative and along the grade's two 1,150 um spans.
+
+Open
+~~~~
+
+* After ``runs/signoff.csv`` was committed from the whole run, no second
+  whole ``make signoff`` with ``--release`` was made from a clean checkout of
+  that commit. The whole run's release-bar runs compared each level with the
+  rows its own recording run had just written, and the committed file holds
+  those rows.
+* The grade keeps 0.153 ns at ``irq`` at ss, the least of the five levels.
+* In the grade, the noise bound on the reset tree's top net
+  (``reset_tree_axi_level5_net78``), which the late change extended towards
+  ``irq``, keeps 0.028 of the supply to its margin, and the clock net
+  ``clknet_6_7__f_clk`` keeps 0.019 as released. Both pass; neither has the
+  double spacing that the derivative's bank clocks and the low-power
+  revision's trunks now have.
+* The router did not keep to the touched nets: it moved 3, 125 and 244 other
+  nets in the three late changes (above).
+* Mutants 104 and 109 of the low-power revision survive the bench; the gate
+  probe fails on both (``doc/verification.rst``).
+* Release 1.5's open items stand but for the memory margin.
+
 Release 1.6
 -----------
 

@@ -860,7 +860,10 @@ the report is run with ``u_regs.set_floor_shift[4]`` excused and 2.5 ns of
 slack asked for. It must still fail on paths of
 ``u_regs.set_floor_shift[9]`` into the scoring unit's floor registers that
 the excused paths also reach, which it does at 13 to 23 such endpoints on
-the four levels.
+the four levels. From release 1.7 the low-power revision's sets reach those
+registers with 2.53 ns or more, so its case asks for 3.0 ns, with
+``g_set[0].floor_shift[4]`` excused and ``g_set[1].floor_shift[4]`` failing
+(21 shared endpoints in the release 1.7 run).
 
 ``make reset-launch``, which the clear-arc rules call on each level's
 sources, drives the register block alone (``tb/probes/reset_launch_tb.sv``)
