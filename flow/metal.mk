@@ -5,7 +5,7 @@ METAL := $(BUILD)/metal
 METAL_ECO := eco/max_sources
 METAL_SRC := $(METAL)/src
 METAL_DESIGN := $(METAL_ECO)/design.json
-METAL_PATCHES := $(wildcard $(METAL_ECO)/*.patch)
+METAL_PATCHES := $(METAL_ECO)/bench.patch
 
 .PHONY: metal-src metal-start
 

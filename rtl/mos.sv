@@ -83,6 +83,7 @@ module mos
   logic [1:0]       set_criterion;
   logic [2*5-1:0]   set_floor_shift;
   logic [2*8*32-1:0] set_offsets;
+  logic [2:0]       max_sources;
 
   mos_regs u_regs (
     .clk                (clk),
@@ -121,6 +122,7 @@ module mos
     .set_criterion      (set_criterion),
     .set_floor_shift    (set_floor_shift),
     .set_offsets        (set_offsets),
+    .max_sources        (max_sources),
     .irq                (irq)
   );
 
@@ -210,6 +212,7 @@ module mos
     .results_done     (results_done),
     .score_done       (score_done),
     .score_count      (score_count[2:0]),
+    .max_sources      (max_sources),
     .score_clamp      (score_clamp),
     .score_criterion  (score_criterion),
     .stream_valid     (stream_valid),

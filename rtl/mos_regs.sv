@@ -36,10 +36,11 @@ module mos_regs (
   output logic [1:0]        set_criterion,
   output logic [2*5-1:0]    set_floor_shift,
   output logic [2*8*32-1:0] set_offsets,
+  output logic [2:0]        max_sources,
   output logic              irq
 );
 
-  localparam logic [31:0] IDENTITY = 32'h4D4F5301;
+  localparam logic [31:0] IDENTITY = 32'h4D4F5302;
   localparam logic [4:0]  FLOOR_SHIFT_RESET = 5'd16;
   localparam logic [1:0]  RESPONSE_OKAY = 2'b00;
   localparam logic [1:0]  RESPONSE_SLVERR = 2'b10;
@@ -54,11 +55,12 @@ module mos_regs (
   localparam logic [9:0] INDEX_ROT_MAX       = 10'h006;
   localparam logic [9:0] INDEX_COUNTS        = 10'h007;
   localparam logic [9:0] INDEX_ACTIVE_CONFIG = 10'h008;
+  localparam logic [9:0] INDEX_MAX_SOURCES   = 10'h009;
   localparam logic [6:0] BLOCK_OFFSET        = 7'h02;  // 0x040 to 0x05C
   localparam logic [6:0] BLOCK_ACTIVE_OFFSET = 7'h03;  // 0x060 to 0x07C
 
   function automatic logic register_mapped(input logic [9:0] index);
-    register_mapped = (index[9:5] == 5'd0) && (index[4] || (index[3:0] <= 4'd8));
+    register_mapped = (index[9:5] == 5'd0) && (index[4] || (index[3:0] <= 4'd9));
   endfunction
 
   // WRITE CHANNELS
@@ -229,6 +231,21 @@ module mos_regs (
     end
   end
 
+  // SOURCE LIMIT
+  // The field is held in spare reset flops, which clear to zero, so they hold
+  // its complement and read back 7 after reset.
+  logic [2:0] max_sources_n;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      max_sources_n <= 3'b000;
+    end else if (core_write && write_index == INDEX_MAX_SOURCES) begin
+      max_sources_n <= ~write_data[2:0];
+    end
+  end
+
+  assign max_sources = ~max_sources_n;
+
   // INTERRUPTS AND COUNTERS
   logic [3:0]  irq_status;
   logic [3:0]  irq_set;
@@ -310,6 +327,9 @@ module mos_regs (
         read_value[0] = current_criterion;
         read_value[12:8] = current_floor_shift;
         read_value[16] = set_current;
+      end
+      INDEX_MAX_SOURCES: begin
+        read_value[2:0] = max_sources;
       end
       default: begin
         if (read_index[9:3] == BLOCK_OFFSET) begin

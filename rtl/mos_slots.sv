@@ -21,6 +21,7 @@ module mos_slots
   input  logic        results_done,
   input  logic        score_done,
   input  logic [2:0]  score_count,
+  input  logic [2:0]  max_sources,
   input  logic        score_clamp,
   input  logic        score_criterion,
   output logic        stream_valid,
@@ -127,6 +128,12 @@ module mos_slots
   end
 
   // RECORDS
+  // The source count is limited as it is recorded, so that a result's header
+  // and its beats agree whatever is written to the limit later.
+  logic [2:0]  recorded_count;
+
+  assign recorded_count = (max_sources < score_count) ? max_sources : score_count;
+
   logic        record_clk;
   logic [15:0] record_tag [SLOTS];
   logic [5:0]  record_exponent [SLOTS];
@@ -151,7 +158,7 @@ module mos_slots
       record_trace[solve_pointer] <= smooth_trace;
     end
     if (score_done) begin
-      record_count[solve_pointer] <= score_count;
+      record_count[solve_pointer] <= recorded_count;
       record_clamp[solve_pointer] <= score_clamp;
       record_criterion[solve_pointer] <= score_criterion;
     end
