@@ -294,11 +294,12 @@ module mos
   assign results_done = result_valid & result_ready & result_last;
 
   // SCORING
-  // The detection is scored with the set that it took at its first beat.
+  // The detection is scored with the set that it took at its first beat. The
+  // scoring unit holds that set's settings from the detection's first
+  // eigenvalue, and the slot records the criterion that it held.
   logic eigenvalue_valid;
 
   assign eigenvalue_valid = result_valid & result_ready & (result_index < 7'd8);
-  assign score_criterion = set_criterion[solve_set];
   assign event_clamp = score_done & score_clamp;
 
   mos_score u_score (
@@ -308,9 +309,10 @@ module mos
     .eig_valid   (eigenvalue_valid),
     .eig_data    (result_data),
     .trace       (smooth_trace),
-    .criterion   (score_criterion),
+    .criterion   (set_criterion[solve_set]),
     .floor_shift (solve_set ? set_floor_shift[9:5] : set_floor_shift[4:0]),
     .offsets     (solve_set ? set_offsets[511:256] : set_offsets[255:0]),
+    .criterion_held (score_criterion),
     .done        (score_done),
     .count       (score_count),
     .clamp       (score_clamp)

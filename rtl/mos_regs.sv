@@ -232,8 +232,8 @@ module mos_regs (
   end
 
   // SOURCE LIMIT
-  // The field is held in spare reset flops, which clear to zero, so they hold
-  // its complement and read back 7 after reset.
+  // The field is held as its complement in flops that clear to zero, so it
+  // reads back 7 after reset.
   logic [2:0] max_sources_n;
 
   always_ff @(posedge clk or negedge rst_n) begin

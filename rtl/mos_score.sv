@@ -9,6 +9,7 @@ module mos_score (
   input  logic            criterion,
   input  logic [4:0]      floor_shift,
   input  logic [8*32-1:0] offsets,
+  output logic            criterion_held,
   output logic            done,
   output logic [3:0]      count,
   output logic            clamp
@@ -30,9 +31,32 @@ module mos_score (
     .gated_clk (score_clk)
   );
 
-  // INPUT AND FLOOR
+  // SETTINGS
+  // The criterion, floor shift and offsets are taken at the detection's first
+  // eigenvalue and held until its next first eigenvalue, so that a change of
+  // the set during scoring, a register-port reset among them, does not reach
+  // it. The first eigenvalue's floor takes the floor shift as it is taken.
   logic               input_valid;
   logic [2:0]         arrival_index;
+  logic               settings_take;
+  logic               held_criterion;
+  logic [4:0]         held_floor_shift;
+  logic [8*32-1:0]    held_offsets;
+  logic [4:0]         floor_shift_used;
+
+  assign settings_take = eig_valid & (arrival_index == 3'd0);
+  assign floor_shift_used = settings_take ? floor_shift : held_floor_shift;
+  assign criterion_held = held_criterion;
+
+  always_ff @(posedge score_clk) begin
+    if (settings_take) begin
+      held_criterion <= criterion;
+      held_floor_shift <= floor_shift;
+      held_offsets <= offsets;
+    end
+  end
+
+  // INPUT AND FLOOR
   logic [2:0]         input_index;
   logic [23:0]        input_value;
   logic signed [23:0] trace_shifted;
@@ -42,7 +66,7 @@ module mos_score (
   logic [22:0]        floored_next;
   logic               clamp_any;
 
-  assign trace_shifted = $signed(trace) >>> floor_shift;
+  assign trace_shifted = $signed(trace) >>> floor_shift_used;
   assign floor_next = (trace_shifted < 24'sd1) ? 23'd1 : trace_shifted[22:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -396,7 +420,7 @@ module mos_score (
 
   // 1536 k (16 - k) for MDL and round(2048 k (16 - k) / ln 2) for AIC
   always_comb begin
-    case ({criterion, tail_two_k})
+    case ({held_criterion, tail_two_k})
       4'b0_000: penalty = 18'd0;
       4'b0_001: penalty = 18'd23040;
       4'b0_010: penalty = 18'd43008;
@@ -416,10 +440,10 @@ module mos_score (
     endcase
   end
 
-  assign criterion_next = (criterion ? (24'(spread) <<< 4) : (24'(spread) <<< 3)) + $signed({6'd0, penalty});
+  assign criterion_next = (held_criterion ? (24'(spread) <<< 4) : (24'(spread) <<< 3)) + $signed({6'd0, penalty});
   logic [7:0][31:0] offset_words;
 
-  assign offset_words = offsets;
+  assign offset_words = held_offsets;
   assign offset_selected = offset_words[tail_three_k];
 
   always_ff @(posedge score_clk) begin
