@@ -8,6 +8,10 @@ proc env_or {name default} {
 set enable [env_or CLEAR_ARCS_ENABLE 1]
 set synchroniser [env_or CLEAR_ARCS_SYNC u_clock_reset.u_axi_reset]
 set target_pattern [env_or CLEAR_ARCS_TO u_slots.*]
+set targets [env_or CLEAR_ARCS_TARGETS registers]
+if {$targets ni {registers outside}} {
+  error "clear arcs: targets '$targets' are neither registers nor outside"
+}
 set scan_pins [env_or CLEAR_ARCS_SCAN_PINS {SCD SCE}]
 set required [env_or CLEAR_ARCS_REQUIRED_NS 0.0]
 set exception_file [env_or CLEAR_ARCS_EXCEPTIONS ""]
@@ -54,9 +58,16 @@ proc register_of {inst_name} {
   expr {$cut < 0 ? $name : [string range $name 0 [expr {$cut - 1}]]}
 }
 
+# The RTL register without its bit.
+proc variable_of {register} {
+  regsub {\[[0-9]+\]$} $register {}
+}
+
 # EXCEPTIONS
-# One line a register of the tree, by its RTL name, with the reason why its clear or preset arc launches no
-# transition. The names are those of every level's netlist, so one list serves them all.
+# One line a register, by its RTL name, with its reason. With registers as targets it is a flop of the tree
+# whose clear or preset arc launches no transition. With the outside as targets it is a register that the
+# tree does not reset, by its name with or without the bit, whose value taken as the reset asserts is
+# never used. The names are those of every level's netlist, so one list serves them all.
 set exceptions [dict create]
 if {$exception_file ne ""} {
   if {[catch {open $exception_file} stream]} {
@@ -137,34 +148,117 @@ foreach iterm $loads {
 if {[dict size $leaves] == 0} {
   error "clear arcs: no clear or preset pin behind [$root getName]"
 }
-puts "register-port reset tree: $stage_name, root [$root getName], [llength $buffers] buffers, [dict size $leaves] clear and preset pins"
+set tree_label "$synchroniser reset tree: $stage_name, root [$root getName], [llength $buffers] buffers, [dict size $leaves] clear and preset pins"
+puts $tree_label
 
-# TARGET REGISTERS
-# Their data pins, less the scan pins, which carry nothing in the functional mode.
-set target_cells {}
-foreach cell [all_registers -cells] {
-  if {[string match $target_pattern [get_full_name $cell]]} {
-    lappend target_cells [get_full_name $cell]
-  }
+# Registers that the tree itself resets, by their timer names.
+set held [dict create]
+dict for {leaf net} $leaves {
+  dict set held [timer_name [file dirname $leaf]] 1
 }
-if {[llength $target_cells] == 0} {
-  error "clear arcs: no register matches $target_pattern"
-}
+
+# TARGETS
+# Data pins, less the scan pins, which carry nothing in the functional mode. Either the registers that
+# CLEAR_ARCS_TO matches, or the outside of the tree: every output port, and every register, bank and clock
+# gate that the tree does not reset.
 set target_set [dict create]
-foreach name $target_cells {
-  dict set target_set $name 1
-}
 set target_pins {}
-foreach pin [all_registers -data_pins] {
-  set cell [get_full_name [$pin instance]]
-  if {[dict exists $target_set $cell] && [get_property $pin lib_pin_name] ni $scan_pins} {
-    lappend target_pins $pin
+if {$targets eq "registers"} {
+  foreach cell [all_registers -cells] {
+    if {[string match $target_pattern [get_full_name $cell]]} {
+      dict set target_set [get_full_name $cell] 1
+    }
   }
+  if {[dict size $target_set] == 0} {
+    error "clear arcs: no register matches $target_pattern"
+  }
+  foreach pin [all_registers -data_pins] {
+    set cell [get_full_name [$pin instance]]
+    if {[dict exists $target_set $cell] && [get_property $pin lib_pin_name] ni $scan_pins} {
+      lappend target_pins $pin
+    }
+  }
+  set target_label $target_pattern
+} else {
+  set target_pattern "the outside of the tree"
+  foreach cell [all_registers -cells] {
+    if {![dict exists $held [get_full_name $cell]]} {
+      dict set target_set [get_full_name $cell] 1
+    }
+  }
+  foreach pin [all_registers -data_pins] {
+    if {[dict exists $target_set [get_full_name [$pin instance]]] && [get_property $pin lib_pin_name] ni $scan_pins} {
+      lappend target_pins $pin
+    }
+  }
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ *dlclkp*"] {
+    dict set target_set [get_full_name $cell] 1
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[get_property $pin lib_pin_name] ni [concat CLK $scan_pins]} {
+        lappend target_pins $pin
+      }
+    }
+  }
+  lappend target_pins {*}[all_outputs]
+  set target_label "output ports and registers that $synchroniser does not reset"
 }
 if {[llength $target_pins] == 0} {
-  error "clear arcs: no data pin on the [llength $target_cells] registers matching $target_pattern"
+  error "clear arcs: no data pin on the [dict size $target_set] registers of $target_pattern"
 }
-puts "target registers: [llength $target_cells] matching $target_pattern, [llength $target_pins] data pins"
+puts "targets: [dict size $target_set] registers of $target_pattern, [llength $target_pins] data pins and ports"
+
+proc database_inst {cell} {
+  set inst [$::block findInst [string map {[ \\[ ] \\]} $cell]]
+  if {$inst eq "NULL"} {
+    set inst [$::block findInst $cell]
+  }
+  if {$inst eq "NULL"} {
+    error "clear arcs: no instance $cell in the database"
+  }
+  return $inst
+}
+
+# An endpoint's class: an output port, a register that the tree resets (held), a scan pin, a clock gate's
+# enable, a bank's pin, a register on another reset, or a register without one.
+proc endpoint_class {pin} {
+  if {[get_property $pin is_port]} {
+    return port
+  }
+  set cell [get_full_name [$pin instance]]
+  if {[dict exists $::held $cell]} {
+    return held
+  }
+  if {[get_property $pin lib_pin_name] in $::scan_pins} {
+    return scan
+  }
+  set master [get_property [$pin instance] ref_name]
+  if {[string match *dlclkp* $master]} {
+    return gate
+  }
+  set inst [database_inst $cell]
+  if {[[$inst getMaster] isBlock]} {
+    return bank
+  }
+  # A spare flop's clear is tied off, so it counts as unreset.
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {RESET_B SET_B} || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal] && ![string match *__conb_* [[[$driver getInst] getMaster] getName]]} {
+        return other
+      }
+    }
+  }
+  return unreset
+}
+
+proc is_target {pin} {
+  if {$::targets eq "registers"} {
+    return [dict exists $::target_set [get_full_name [$pin instance]]]
+  }
+  expr {[endpoint_class $pin] ni {held scan}}
+}
 
 # FLOPS
 # A flop counts if its clear or preset pin is a leaf of the tree and one of its outputs lies in the fanin of
@@ -199,8 +293,8 @@ dict for {leaf net} $leaves {
   set fed {}
   foreach pin $reached {
     set cell [get_full_name [$pin instance]]
-    if {[dict exists $target_set $cell] && [get_property $pin lib_pin_name] ni $scan_pins} {
-      lappend fed $cell
+    if {[is_target $pin] && [get_property $pin lib_pin_name] ni $scan_pins} {
+      lappend fed [expr {[get_property $pin is_port] ? [get_full_name $pin] : $cell}]
     }
   }
   dict set flops $inst_name [dict create master [[$inst getMaster] getName] async [list $leaf] nets [list $net] \
@@ -211,8 +305,8 @@ dict for {leaf net} $leaves {
 set report [open $out/clear_arcs_$corner.rpt w]
 puts $report "clear arcs, $corner, $min_max paths: $::env(STAGE_INPUT), SDC $::env(SDC), SPEF $::env(SPEF)"
 puts $report "sta_preset_clear_arcs_enabled $sta_preset_clear_arcs_enabled"
-puts $report "register-port reset tree: $stage_name, root [$root getName], [llength $buffers] buffers, [dict size $leaves] clear and preset pins"
-puts $report "target registers: [llength $target_cells] matching $target_pattern, [llength $target_pins] data pins (less $scan_pins)"
+puts $report $tree_label
+puts $report "targets: [dict size $target_set] registers of $target_pattern, [llength $target_pins] data pins and ports (less $scan_pins)"
 puts $report "exceptions: [expr {$exception_file eq "" ? "none" : $exception_file}], [dict size $exceptions] registers"
 puts $report ""
 puts $report "flops with a clear or preset pin on the tree and an output in the targets' fanin: [dict size $flops]"
@@ -228,7 +322,7 @@ dict for {name flop} $flops {
 }
 if {[dict size $flops] == 0} {
   close $report
-  error "clear arcs: no flop with its clear or preset pin on the $synchroniser tree feeds the data pins of $target_pattern"
+  error "clear arcs: no flop with its clear or preset pin on the $synchroniser tree feeds the data pins of $target_label"
 }
 
 # PATHS
@@ -257,6 +351,22 @@ proc read_slack {end} {
   return $slack
 }
 
+# A path object does not outlive many later searches, so paths are kept by name and searched again where
+# they are described.
+proc endpoint_object {name} {
+  expr {[string first / $name] < 0 ? [get_ports $name] : [get_pins $name]}
+}
+
+proc path_again {arc endpoint} {
+  global min_max
+  set ends [find_timing_paths -through [get_pins [lindex $arc 0]] -through [get_pins [lindex $arc 1]] \
+    -to [endpoint_object $endpoint] -path_delay $min_max -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $ends] != 1} {
+    error "clear arcs: the path through [lindex $arc 0] to $endpoint is not found again"
+  }
+  return [lindex $ends 0]
+}
+
 set failures {}
 set all_ends {}
 set rows {}
@@ -278,12 +388,13 @@ dict for {name flop} $flops {
       lappend failures "$name: the path to [get_full_name [$end pin]] starts at $start, not at $stage_name"
     }
     set slack [read_slack $end]
+    set target [is_target [$end pin]]
     incr count
-    lappend all_ends [list $slack $end $name $arc]
+    lappend all_ends [list $slack [get_full_name [$end pin]] $name $arc $target]
     if {$worst eq "" || $slack < $worst} {
       set worst $slack
     }
-    if {[dict exists $target_set [get_full_name [[$end pin] instance]]]} {
+    if {$target} {
       incr to_targets
       if {$worst_target eq "" || $slack < $worst_target} {
         set worst_target $slack
@@ -319,16 +430,16 @@ set all_ends [lsort -real -index 0 $all_ends]
 set endpoints [dict create]
 set target_endpoints [dict create]
 foreach item $all_ends {
-  set pin [get_full_name [[lindex $item 1] pin]]
+  set pin [lindex $item 1]
   dict set endpoints $pin 1
-  if {[dict exists $target_set [get_full_name [[[lindex $item 1] pin] instance]]]} {
+  if {[lindex $item 4]} {
     dict set target_endpoints $pin 1
   }
 }
 lassign [lindex $all_ends 0] worst_slack worst_end worst_flop worst_arc
 set worst_targets {}
 foreach item $all_ends {
-  if {[dict exists $target_set [get_full_name [[[lindex $item 1] pin] instance]]]} {
+  if {[lindex $item 4]} {
     set worst_targets $item
     break
   }
@@ -380,7 +491,8 @@ proc path_delays {end arc} {
 }
 
 proc describe {label item} {
-  lassign $item slack end flop arc
+  lassign $item slack endpoint flop arc
+  set end [path_again $arc $endpoint]
   set lines [list [format "%s: slack %.3f ns (%s), %s -> %s, through %s -> %s" $label [ns $slack] [$end check_role] \
     [get_full_name [[lindex [$end points] 0] pin]] [get_full_name [$end pin]] [lindex $arc 0] [file tail [lindex $arc 1]]]]
   lappend lines {*}[path_delays $end $arc]
@@ -398,10 +510,11 @@ if {$worst_targets ne "" && [lindex $worst_targets 1] ne $worst_end} {
   }
 }
 # The check is on the paths into the target registers. The worst path through the same clear arcs to any
-# other endpoint is reported beside it.
+# other endpoint is reported beside it. Into the outside of the tree, where a path may be excused, each path
+# is judged below.
 if {$worst_targets eq ""} {
   lappend failures "no $min_max path through a clear arc reaches $target_pattern"
-} elseif {[lindex $worst_targets 0] < 0} {
+} elseif {$targets eq "registers" && [lindex $worst_targets 0] < 0} {
   lappend failures [format "the worst %s path through a clear arc into %s fails by %.3f ns" $min_max $target_pattern \
     [ns [expr {-[lindex $worst_targets 0]}]]]
 }
@@ -427,15 +540,24 @@ dict for {leaf net} $leaves {
 }
 set tree_ends [find_timing_paths -through [get_pins $tree_async] -through [get_pins [lsort -unique $tree_outputs]] \
   -path_delay $min_max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack]
+
+# Each endpoint's worst path by name: slack, endpoint, start, arc and, into the outside of the tree, the
+# endpoint's class and its budget at a port.
+set tree_paths {}
+foreach end $tree_ends {
+  lappend tree_paths [list [read_slack $end] [get_full_name [$end pin]] [get_full_name [[lindex [$end points] 0] pin]] \
+    [clear_arc_of $end $tree_async $tree_outputs] [expr {$targets eq "outside" ? [endpoint_class [$end pin]] : ""}] \
+    [$end margin]]
+}
+set tree_paths [lsort -real -index 0 $tree_paths]
 puts $report ""
 set tree_worst {}
-if {[llength $tree_ends] > 0} {
-  lassign [lindex [lsort -real -index 0 [lmap end $tree_ends {list [read_slack $end] $end}]] 0] slack end
-  set arc [clear_arc_of $end $tree_async $tree_outputs]
-  set tree_worst [list $slack $end [file dirname [lindex $arc 0]] $arc]
+if {[llength $tree_paths] > 0} {
+  lassign [lindex $tree_paths 0] slack endpoint start arc
+  set tree_worst [list $slack $endpoint [file dirname [lindex $arc 0]] $arc]
   set tree_summary [format "clear_arcs_tree %s %s slack %.3f paths %d flops %d%s (every flop on the tree; worst %s -> %s through %s)" \
-    $corner $min_max [ns $slack] [llength $tree_ends] [llength [lsort -unique [lmap leaf $tree_async {file dirname $leaf}]]] \
-    [expr {$slack < 0 ? " VIOLATED" : ""}] [get_full_name [[lindex [$end points] 0] pin]] [get_full_name [$end pin]] [lindex $arc 0]]
+    $corner $min_max [ns $slack] [llength $tree_paths] [llength [lsort -unique [lmap leaf $tree_async {file dirname $leaf}]]] \
+    [expr {$slack < 0 ? " VIOLATED" : ""}] $start $endpoint [lindex $arc 0]]
 } else {
   set tree_summary "clear_arcs_tree $corner $min_max: no path through the clear arcs of the tree's [dict size $leaves] pins"
 }
@@ -446,10 +568,116 @@ if {$tree_worst ne ""} {
   }
 }
 
+# ENDPOINT CLASSES
+# Into the outside of the tree, the worst path to each endpoint by its class. A register that the tree
+# resets is held in reset for the reset's whole length, at least 8 core cycles, so whatever it takes
+# as the reset asserts is cleared, and those paths are counted but not judged.
+set class_rows {}
+if {$targets eq "outside"} {
+  set class_names [dict create port "output ports" unreset "registers without a reset" other "registers on another reset" \
+    gate "clock gates' enables" bank "banks' pins" held "registers that this tree resets (held, not judged)" \
+    scan "scan pins (not judged)"]
+  puts $report ""
+  puts $report "$min_max paths into each class of endpoint, the worst to each endpoint through any flop's clear or preset arc"
+  puts $report [format "  %-52s %9s %10s  %s" class endpoints "worst" "path"]
+  dict for {class label} $class_names {
+    set paths [lsearch -all -inline -exact -index 4 $tree_paths $class]
+    if {[llength $paths] == 0} {
+      lappend class_rows "clear_arcs_class $corner $min_max $class: no path"
+      continue
+    }
+    lassign [lindex $paths 0] slack endpoint start arc
+    set path "$start -> [lindex $arc 0] -> $endpoint"
+    puts $report [format "  %-52s %9d %10.3f  %s" $label [llength $paths] [ns $slack] $path]
+    lappend class_rows [format "clear_arcs_class %s %s %s slack %.3f endpoints %d worst %s" $corner $min_max $class \
+      [ns $slack] [llength $paths] $path]
+  }
+  # The worst path into each RTL register, all of them on another reset and the twelve worst of the rest.
+  foreach {class limit} {other 1000 unreset 12 gate 12} {
+    set worst [dict create]
+    set count [dict create]
+    foreach row [lsearch -all -inline -exact -index 4 $tree_paths $class] {
+      lassign $row slack endpoint start arc
+      set register [variable_of [register_of [file dirname $endpoint]]]
+      dict incr count $register
+      if {![dict exists $worst $register]} {
+        dict set worst $register [list $register $slack [lindex $arc 0]]
+      }
+    }
+    puts $report ""
+    puts $report "[dict get $class_names $class], the worst path into each register or gate ([dict size $worst] of them)"
+    puts $report [format "  %-48s %9s %10s  %s" register endpoints worst through]
+    foreach row [lrange [lsort -real -index 1 [dict values $worst]] 0 [expr {$limit - 1}]] {
+      lassign $row register slack async
+      puts $report [format "  %-48s %9d %10.3f  %s" $register [dict get $count $register] [ns $slack] $async]
+    }
+  }
+  puts $report ""
+  puts $report "output ports against their budgets"
+  puts $report [format "  %-14s %10s %10s  %s" port budget slack "through"]
+  foreach row [lsearch -all -inline -exact -index 4 $tree_paths port] {
+    lassign $row slack port start arc class budget
+    puts $report [format "  %-14s %10.3f %10.3f  %s" $port [ns $budget] [ns $slack] [lindex $arc 0]]
+  }
+}
+
+# The cells that a clock gate clocks.
+proc gated_cells {cell} {
+  set loads {}
+  foreach iterm [[database_inst $cell] getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend loads {*}[lindex [fanout [$iterm getNet]] 0]
+    }
+  }
+  lsort -unique [lmap iterm $loads {timer_name [[$iterm getInst] getName]}]
+}
+
+# The reason that excuses a path into the outside of the tree, or nothing. A clock gate is excused when
+# every register that it clocks is excused or held, since a late enable can only corrupt those.
+proc capture_excuse {pin} {
+  set class [endpoint_class $pin]
+  if {$class eq "port"} {
+    return {}
+  }
+  set register [register_of [get_full_name [$pin instance]]]
+  if {$class ne "gate"} {
+    foreach name [list $register [variable_of $register]] {
+      if {[dict exists $::exceptions $name]} {
+        dict set ::matched $name 1
+        return [dict get $::exceptions $name]
+      }
+    }
+    return {}
+  }
+  set cells [gated_cells [get_full_name [$pin instance]]]
+  if {[llength $cells] == 0} {
+    return {}
+  }
+  set excused {}
+  foreach gated $cells {
+    if {[dict exists $::held $gated]} {
+      continue
+    }
+    set name [variable_of [register_of $gated]]
+    if {![dict exists $::exceptions $name] && ![dict exists $::exceptions [register_of $gated]]} {
+      return {}
+    }
+    lappend excused $name
+  }
+  foreach name [lsort -unique $excused] {
+    dict set ::matched $name 1
+  }
+  if {[llength $excused] == 0} {
+    return "clocks only registers that this tree resets"
+  }
+  return "clocks only [join [lsort -unique $excused] {, }], which are excused, or registers that this tree resets"
+}
+
 # EVERY FLOP ON THE TREE
 # One path to each endpoint through each flop's own clear or preset arc, so that the worst path to an endpoint
 # cannot hide a second one through another flop. A path with less than the required slack fails unless its
-# register is excused.
+# register is excused, or, into the outside of the tree, unless it ends at a held register or a scan pin,
+# or at a register or clock gate that is excused.
 set tree_flops [dict create]
 dict for {leaf net} $leaves {
   dict lappend tree_flops [file dirname $leaf] $leaf
@@ -458,7 +686,7 @@ set judged {}
 set matched [dict create]
 dict for {inst_name async_pins} $tree_flops {
   set register [register_of $inst_name]
-  if {[dict exists $exceptions $register]} {
+  if {$targets eq "registers" && [dict exists $exceptions $register]} {
     dict set matched $register 1
   }
   set output_pins {}
@@ -479,7 +707,10 @@ dict for {inst_name async_pins} $tree_flops {
       lappend failures "$register: a path to [get_full_name [$end pin]] passes its pins but not its clear arc"
       continue
     }
-    lappend judged [list $slack $register [file tail [lindex $arc 0]] [get_full_name [$end pin]] [$end check_role]]
+    set class [expr {$targets eq "outside" ? [endpoint_class [$end pin]] : ""}]
+    set reason [expr {$targets eq "outside" && $class ni {held scan} ? [capture_excuse [$end pin]] : ""}]
+    lappend judged [list $slack $register [file tail [lindex $arc 0]] [get_full_name [$end pin]] [$end check_role] $class \
+      $reason [register_of [file dirname [get_full_name [$end pin]]]]]
   }
 }
 set excused_count 0
@@ -490,10 +721,18 @@ puts $report [format "%s paths through the clear or preset arc of each flop on t
 if {[llength $judged] > 0} {
   puts $report [format "  %8s  %-34s %-8s %-44s %-14s %s" slack register pin endpoint check status]
 }
+set held_count 0
 foreach row [lsort -real -index 0 $judged] {
-  lassign $row slack register pin endpoint role
+  lassign $row slack register pin endpoint role class reason captured
   set path [format "%s %s -> %s slack %.3f ns (%s)" $register $pin $endpoint [ns $slack] $role]
-  if {[dict exists $exceptions $register]} {
+  if {$class in {held scan}} {
+    incr held_count
+    set status $class
+  } elseif {$reason ne ""} {
+    incr excused_count
+    lappend excused_lines "excused $path: $captured $reason"
+    set status excused
+  } elseif {$targets eq "registers" && [dict exists $exceptions $register]} {
     incr excused_count
     lappend excused_lines "excused $path: [dict get $exceptions $register]"
     set status excused
@@ -505,22 +744,24 @@ foreach row [lsort -real -index 0 $judged] {
 }
 dict for {register reason} $exceptions {
   if {![dict exists $matched $register]} {
-    puts $report "exception $register matches no flop on this tree"
+    puts $report [expr {$targets eq "registers" ? "exception $register matches no flop on this tree" \
+      : "exception $register excuses no path here"}]
   }
 }
-set judged_summary [format "clear_arcs_judged %s %s below %.3f: paths %d excused %d failing %d flops %d" $corner $min_max \
-  $required [llength $judged] $excused_count [expr {[llength $judged] - $excused_count}] [dict size $tree_flops]]
+set judged_summary [format "clear_arcs_judged %s %s below %.3f: paths %d%s excused %d failing %d flops %d" $corner \
+  $min_max $required [llength $judged] [expr {$targets eq "outside" ? " held $held_count" : ""}] $excused_count \
+  [expr {[llength $judged] - $held_count - $excused_count}] [dict size $tree_flops]]
 puts $report ""
 puts $report "full path of the worst:"
 close $report
 report_checks -path_delay $min_max -through [get_pins [lindex $worst_arc 0]] -through [get_pins [lindex $worst_arc 1]] \
-  -to [$worst_end pin] -format full_clock_expanded -fields {slew cap input_pin fanout} -digits 3 >> $out/clear_arcs_$corner.rpt
+  -to [endpoint_object $worst_end] -format full_clock_expanded -fields {slew cap input_pin fanout} -digits 3 >> $out/clear_arcs_$corner.rpt
 if {$worst_targets ne "" && [lindex $worst_targets 1] ne $worst_end} {
   set report [open $out/clear_arcs_$corner.rpt a]
   puts $report "full path of the worst into $target_pattern:"
   close $report
   report_checks -path_delay $min_max -through [get_pins [lindex $worst_targets 3 0]] -through [get_pins [lindex $worst_targets 3 1]] \
-    -to [[lindex $worst_targets 1] pin] -format full_clock_expanded -fields {slew cap input_pin fanout} -digits 3 \
+    -to [endpoint_object [lindex $worst_targets 1]] -format full_clock_expanded -fields {slew cap input_pin fanout} -digits 3 \
     >> $out/clear_arcs_$corner.rpt
 }
 if {$tree_worst ne "" && [lindex $tree_worst 1] ne $worst_end} {
@@ -528,7 +769,7 @@ if {$tree_worst ne "" && [lindex $tree_worst 1] ne $worst_end} {
   puts $report "full path of the worst through any clear arc on the tree:"
   close $report
   report_checks -path_delay $min_max -through [get_pins [lindex $tree_worst 3 0]] -through [get_pins [lindex $tree_worst 3 1]] \
-    -to [[lindex $tree_worst 1] pin] -format full_clock_expanded -fields {slew cap input_pin fanout} -digits 3 \
+    -to [endpoint_object [lindex $tree_worst 1]] -format full_clock_expanded -fields {slew cap input_pin fanout} -digits 3 \
     >> $out/clear_arcs_$corner.rpt
 }
 set report [open $out/clear_arcs_$corner.rpt a]
@@ -539,6 +780,9 @@ foreach failure $failures {
   puts $report "FAIL $failure"
 }
 puts $report $judged_summary
+foreach line $class_rows {
+  puts $report $line
+}
 puts $report $tree_summary
 puts $report $target_summary
 puts $report $summary
