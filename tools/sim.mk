@@ -219,6 +219,58 @@ reset-launch-case:
 	  cat $(RESET_LAUNCH_CASE_DIR)/run.log; exit 1; \
 	fi
 
+# CORE RESET DEPOSITS
+# The bench's three reset runs with a probe bound into the design, which makes every register of the
+# core reset's clear-arc exception list unknown just after the first edge of each assertion of the core
+# reset. A run passes on exit 0 with BENCH PASS and a probe summary of one or more assertions and no
+# unknown output. The list's registers are written into the probe as an include.
+CORE_DEPOSIT_DIR ?= $(OWN_SIMS)/core_deposit
+CORE_DEPOSIT_CASE_DIR ?= $(OWN_SIMS)/core_deposit_case
+CORE_DEPOSIT_EXCEPTIONS ?= $(CORE_CLEAR_ARCS_EXCEPTIONS)
+CORE_DEPOSIT_PROBE := tb/probes/core_reset_probe.sv
+CORE_DEPOSIT_RUNS := 0 1 2
+CORE_DEPOSIT_PERIOD = $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
+
+.PHONY: core-reset-deposit core-reset-deposit-run core-reset-deposit-case
+core-reset-deposit: core-reset-deposit-run core-reset-deposit-case
+
+core-reset-deposit-run:
+	@test -f $(CORE_DEPOSIT_EXCEPTIONS) || { echo "core-reset-deposit: no exception list $(CORE_DEPOSIT_EXCEPTIONS)"; exit 1; }
+	@mkdir -p $(CORE_DEPOSIT_DIR)
+	@sed -n "s/^\([^# ][^ ]*\) .*/      force \1 = 'x;\n      release \1;/p" $(CORE_DEPOSIT_EXCEPTIONS) \
+		> $(CORE_DEPOSIT_DIR)/core_reset_deposits.svh
+	@test -s $(CORE_DEPOSIT_DIR)/core_reset_deposits.svh || { echo "core-reset-deposit: $(CORE_DEPOSIT_EXCEPTIONS) lists no register"; exit 1; }
+	@failed=0; begin=$$(date +%s); \
+	for part in $(CORE_DEPOSIT_RUNS); do \
+	  log=$(CORE_DEPOSIT_DIR)/resets_$$part.log; \
+	  $(SIM) -I $(CORE_DEPOSIT_DIR) --top $(BENCH_TOP) $(DESIGN_FILES) $(BENCH_FILES) $(CORE_DEPOSIT_PROBE) \
+		+test=resets +part=$$part +period_ns=$(CORE_DEPOSIT_PERIOD) > $$log 2>&1 < /dev/null; sim=$$?; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
+	  summary=$$(grep '^core_reset_probe assertions' $$log | tail -n 1); \
+	  echo "resets part $$part: exit $$sim, $${verdict:-no verdict}, $${summary:-no probe summary}"; \
+	  grep -m 3 -E '^ERROR|core_reset_probe: ' $$log; \
+	  if [ $$sim -ne 0 ] || [ "$$verdict" != "BENCH PASS" ] || ! echo "$$summary" | grep -q 'assertions [1-9][0-9]* unknown 0$$'; then \
+	    failed=1; \
+	  fi; \
+	done; \
+	echo "core-reset-deposit: $(DESIGN_JSON), $$(grep -c '^[^#]' $(CORE_DEPOSIT_EXCEPTIONS)) registers of $(CORE_DEPOSIT_EXCEPTIONS), $$(( $$(date +%s) - begin )) s"; \
+	exit $$failed
+
+# MAX_SOURCES keeps its value through the core reset and every detection reads it, so a probe that lists
+# it must fail.
+core-reset-deposit-case:
+	@mkdir -p $(CORE_DEPOSIT_CASE_DIR)
+	@echo "u_regs.max_sources_n kept through the core reset" > $(CORE_DEPOSIT_CASE_DIR)/exceptions.txt
+	@if $(MAKE) --no-print-directory core-reset-deposit-run CORE_DEPOSIT_DIR=$(CORE_DEPOSIT_CASE_DIR) \
+		CORE_DEPOSIT_EXCEPTIONS=$(CORE_DEPOSIT_CASE_DIR)/exceptions.txt > $(CORE_DEPOSIT_CASE_DIR)/run.log 2>&1; then \
+	  echo "core-reset-deposit: passed a probe that makes u_regs.max_sources_n unknown"; exit 1; \
+	elif grep -q '^BENCH FAIL result beat unknown' $(CORE_DEPOSIT_CASE_DIR)/resets_0.log \
+		&& grep -q '^core_reset_probe assertions [1-9]' $(CORE_DEPOSIT_CASE_DIR)/resets_0.log; then \
+	  echo "core-reset-deposit: fails on a probe that makes u_regs.max_sources_n unknown as it should"; \
+	else \
+	  cat $(CORE_DEPOSIT_CASE_DIR)/run.log; exit 1; \
+	fi
+
 # LOW-POWER CLOCK GATES
 # The gate probe drives the low-power revision's RTL from its ports and watches every new clock gate
 # and the flops behind it: idle, the first load after idle and after each reset, capture and shift.
