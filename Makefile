@@ -156,10 +156,12 @@ signoff-75:
 	$(MAKE) metal east-metal metal-synth handoff
 	(sleep 30; $(MAKE) signoff-east) & east=$$!; $(MAKE) signoff-base; status=$$?; wait $$east || status=1; exit $$status
 	MAKE="$(MAKE)" scripts/listed_step.sh east-clear-arcs
+	MAKE="$(MAKE)" scripts/listed_step.sh east-core-clear-arcs
 	$(MAKE) write-back-distance DESIGN_JSON=$(METAL_DESIGN) WRITE_BACK_DIR=$(METAL)/write_back
 
 signoff-base: metal equivalence-metal scan-sim-final four-state-metal check-clocks handoff
 	$(MAKE) check-models sram-paths noise clear-arcs
+	MAKE="$(MAKE)" scripts/listed_step.sh core-clear-arcs
 	$(call record_run,$(CONFIG),mos)
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS)
 	$(MAKE) tidy-mos
@@ -171,6 +173,7 @@ signoff-fast-checks: fast
 	$(MAKE) equivalence-fast equivalence-fast-clear fast-scan-sim fast-four-state fast-check-clocks fast-reset-report
 	$(MAKE) fast-handoff fast-check-models fast-sram-paths fast-noise
 	MAKE="$(MAKE)" scripts/listed_step.sh fast-clear-arcs
+	MAKE="$(MAKE)" scripts/listed_step.sh fast-core-clear-arcs
 	$(MAKE) write-back-distance write-back-distance-case DESIGN_JSON=$(FAST_DESIGN) WRITE_BACK_DIR=$(FAST)/write_back \
 	  OWN_SIMS=$(FAST)/own_sims
 

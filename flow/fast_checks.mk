@@ -125,6 +125,14 @@ fast-clear-arcs: fast-layout-current
 	$(MAKE) clear-arcs CLEAR_ARCS_ODB=$(FAST)/$(FAST_SIGNED)/mos.odb CLEAR_ARCS_SPEF_DIR=$(FAST)/$(FAST_SIGNED_SPEF) \
 	  CLEAR_ARCS_SDC=$(FAST_SDC) CLEAR_ARCS_DIR=$(FAST)/clear_arcs CLEAR_ARCS_DESIGN=$(FAST_DESIGN)
 
+# The core reset's report has the grade's own exception list, since its decoded read selects replace
+# read_entry_a and read_entry_b.
+.PHONY: fast-core-clear-arcs
+fast-core-clear-arcs: fast-layout-current
+	$(MAKE) core-clear-arcs CLEAR_ARCS_ODB=$(FAST)/$(FAST_SIGNED)/mos.odb CLEAR_ARCS_SPEF_DIR=$(FAST)/$(FAST_SIGNED_SPEF) \
+	  CLEAR_ARCS_SDC=$(FAST_SDC) CORE_CLEAR_ARCS_DIR=$(FAST)/core_clear_arcs CLEAR_ARCS_DESIGN=$(FAST_DESIGN) \
+	  CORE_CLEAR_ARCS_EXCEPTIONS=fast/clear_arcs_core_exceptions.txt
+
 # HAND-OFF VIEWS
 # As handoff.mk makes them, from the grade's final layout and constraints. The final DEF stands for the
 # final stage's outputs, since the database and the GDS have rules of their own. The GDS and the LEF are

@@ -129,6 +129,12 @@ lite-clear-arcs: lite-layout-current
 	$(MAKE) clear-arcs CLEAR_ARCS_ODB=$(LITE)/$(LITE_SIGNED)/mos.odb CLEAR_ARCS_SPEF_DIR=$(LITE)/$(LITE_SIGNED_SPEF) \
 	  CLEAR_ARCS_SDC=$(LITE_SDC) CLEAR_ARCS_DIR=$(LITE)/clear_arcs STAGE_ENV='$(LITE_ENV)' CLEAR_ARCS_DESIGN=$(LITE_DESIGN)
 
+.PHONY: lite-core-clear-arcs
+lite-core-clear-arcs: lite-layout-current
+	$(MAKE) core-clear-arcs CLEAR_ARCS_ODB=$(LITE)/$(LITE_SIGNED)/mos.odb CLEAR_ARCS_SPEF_DIR=$(LITE)/$(LITE_SIGNED_SPEF) \
+	  CLEAR_ARCS_SDC=$(LITE_SDC) CORE_CLEAR_ARCS_DIR=$(LITE)/core_clear_arcs STAGE_ENV='$(LITE_ENV)' \
+	  CLEAR_ARCS_DESIGN=$(LITE_DESIGN)
+
 # HAND-OFF VIEWS
 # As the grade's, from the derivative's final layout: the final DEF stands for the final stage's outputs,
 # and the GDS and the LEF are compared on every run and copied when they differ.
@@ -343,6 +349,7 @@ signoff-lite-checks: lite
 	$(MAKE) equivalence-lite equivalence-lite-clear lite-scan-sim lite-four-state lite-check-clocks lite-reset-report
 	$(MAKE) lite-handoff lite-check-models lite-sram-paths lite-noise
 	MAKE="$(MAKE)" scripts/listed_step.sh lite-clear-arcs
+	MAKE="$(MAKE)" scripts/listed_step.sh lite-core-clear-arcs
 	$(MAKE) write-back-distance write-back-distance-case DESIGN_JSON=$(LITE_DESIGN) WRITE_BACK_DIR=$(LITE)/write_back \
 	  OWN_SIMS=$(LITE_SIMS)
 

@@ -206,6 +206,12 @@ lp-clear-arcs: lp-layout-current
 	  CLEAR_ARCS_EXCUSED_CASE=tests/cases/clear_arcs_exception_case_lp.txt CLEAR_ARCS_CASE_REQUIRED_NS=3.0 \
 	  CLEAR_ARCS_CASE_EXCUSED='u_regs\.g_set\[0\]\.floor_shift\[4\]' CLEAR_ARCS_CASE_FAILING='u_regs\.g_set\[1\]\.floor_shift\[4\]'
 
+# The core reset's probe runs on the revision's own sources.
+.PHONY: lp-core-clear-arcs
+lp-core-clear-arcs: lp-layout-current
+	$(MAKE) core-clear-arcs CLEAR_ARCS_ODB=$(LP)/final/mos.odb CLEAR_ARCS_SPEF_DIR=$(LP)/eco \
+	  CLEAR_ARCS_SDC=$(LP_SDC) CORE_CLEAR_ARCS_DIR=$(LP)/core_clear_arcs STAGE_ENV='$(LP_ENV)' CLEAR_ARCS_DESIGN=$(LP_DESIGN)
+
 # HAND-OFF VIEWS
 # As the grade's, from the revision's final layout: the final DEF stands for the final stage's outputs,
 # and the GDS and the LEF are compared on every run and copied when they differ.
@@ -379,6 +385,7 @@ signoff-lp-checks: lp
 	$(MAKE) equivalence-lp lp-scan-sim lp-four-state lp-reset-report
 	MAKE="$(MAKE)" scripts/listed_step.sh lp-check-clocks
 	$(MAKE) lp-handoff lp-check-models lp-sram-paths lp-noise lp-clear-arcs lp-write-back lp-gate-probe
+	MAKE="$(MAKE)" scripts/listed_step.sh lp-core-clear-arcs
 
 signoff-lp-run: signoff-lp-record
 	$(MAKE) signoff-lp-release
