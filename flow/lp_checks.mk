@@ -196,14 +196,12 @@ lp-noise: lp-layout-current
 
 # CLEAR ARCS
 # As the grade's, MAX_SOURCES is the RTL register u_regs.max_sources_n. The sub-make's sessions take the
-# revision's environment through STAGE_ENV. Since the clock stage shortened the trunk, the sets' paths
-# into the scoring unit's floor registers keep 2.53 ns or more at ss, so the exception case asks for 3.0 ns
-# to make them fail.
+# revision's environment through STAGE_ENV.
 .PHONY: lp-clear-arcs
 lp-clear-arcs: lp-layout-current
 	$(MAKE) clear-arcs CLEAR_ARCS_ODB=$(LP)/final/mos.odb CLEAR_ARCS_SPEF_DIR=$(LP)/eco \
 	  CLEAR_ARCS_SDC=$(LP_SDC) CLEAR_ARCS_DIR=$(LP)/clear_arcs STAGE_ENV='$(LP_ENV)' \
-	  CLEAR_ARCS_EXCUSED_CASE=tests/cases/clear_arcs_exception_case_lp.txt CLEAR_ARCS_CASE_REQUIRED_NS=3.0 \
+	  CLEAR_ARCS_EXCUSED_CASE=tests/cases/clear_arcs_exception_case_lp.txt \
 	  CLEAR_ARCS_CASE_EXCUSED='u_regs\.g_set\[0\]\.floor_shift\[4\]' CLEAR_ARCS_CASE_FAILING='u_regs\.g_set\[1\]\.floor_shift\[4\]'
 
 # The core reset's probe runs on the revision's own sources.
