@@ -856,14 +856,15 @@ ff. A path with negative slack fails unless its register is on
 ``flow/clear_arcs_exceptions.txt``, which is kept for registers whose arc
 launches no transition. The list is empty. Besides the two earlier cases
 (the timer's variable unset, and targets that no flop on the tree feeds),
-the report is run with ``u_regs.set_floor_shift[4]`` excused and 2.5 ns of
+the report is run with ``u_regs.set_floor_shift[4]`` excused and 5.0 ns of
 slack asked for. It must still fail on paths of
 ``u_regs.set_floor_shift[9]`` into the scoring unit's floor registers that
-the excused paths also reach, which it does at 13 to 23 such endpoints on
-the four levels. From release 1.7 the low-power revision's sets reach those
-registers with 2.53 ns or more, so its case asks for 3.0 ns, with
-``g_set[0].floor_shift[4]`` excused and ``g_set[1].floor_shift[4]`` failing
-(21 shared endpoints in the release 1.7 run).
+the excused paths also reach. The low-power revision's case excuses
+``g_set[0].floor_shift[4]`` and fails on ``g_set[1].floor_shift[4]``. The
+case asked for 2.5 ns (3.0 ns in the low-power revision) until the scoring
+unit held its settings. On the new final layouts no path then failed on four
+of the five levels, so the case failed, and at 5.0 ns it fails as it should
+at 9 to 23 shared endpoints (commit ``3aefad6``).
 
 ``make reset-launch``, which the clear-arc rules call on each level's
 sources, drives the register block alone (``tb/probes/reset_launch_tb.sv``)
@@ -881,3 +882,44 @@ The probe's run shows a launch where one exists, but a register that does
 not launch in it is not shown never to launch, so an exception needs a
 proof of its own in its reason. The outcomes above are those of
 ``make noise-cases`` and the clear-arc rules at commit ``241733c``.
+
+The core reset's report (``make core-clear-arcs`` and its variants) takes
+the tree of ``u_clock_reset.u_core_reset`` in the same way, but judges only
+the paths that leave it: those into the output ports, against their
+budgets, and into every register, bank and clock gate that ``rst_n`` does
+not reset, the register block's among them. A register on the same tree is
+held in reset for at least 8 cycles after it takes its value, so paths into
+it are counted and not judged, and neither are paths into scan pins. A
+failing path is excused only by the register it ends at, which must be on
+``flow/clear_arcs_core_exceptions.txt`` (the grade's is
+``fast/clear_arcs_core_exceptions.txt``, since its read selects differ). The
+list holds registers whose value taken as the reset asserts is never used,
+each with its reason. A clock gate is excused when every register that it
+clocks is excused or on the tree.
+
+``make core-reset-deposit``, which these rules call on each level's sources,
+checks the list. The bench's three reset runs are run with
+``tb/probes/core_reset_probe.sv`` bound into the design. Just after the
+first edge of each assertion of the core reset, the probe makes every listed
+register unknown, as a missed setup time could leave it, and the design must
+write it again before anything reads it. Each run must end with BENCH PASS
+and no unknown control output, after 31 assertions in the three runs. Like
+the register-port probe, it shows a use where one exists in these runs, so a
+register that they never read after a reset is not shown safe.
+
+============================================== ==========================================
+case                                           outcome
+============================================== ==========================================
+timer's variable unset                         fails, no path through a clear arc
+three ports' budgets 1.0 ns short of period    fails on ``snap_ready``, ``res_valid`` and
+                                               ``res_last``
+2.5 ns asked for, full list                    excuses the paths into
+                                               ``u_jacobi.u_cordic.x`` and the working
+                                               array's gates
+2.5 ns asked for, two registers off the list   fails on paths into ``u_jacobi.u_cordic.x``
+                                               and into ``gen_group[0]``'s gate
+probe with ``u_regs.max_sources_n`` listed     BENCH FAIL, an unknown result beat
+============================================== ==========================================
+
+These outcomes are those of the core reset's rules at commit ``db7da84`` on
+every level's final layout.
