@@ -621,15 +621,20 @@ if {$targets eq "outside"} {
   }
 }
 
-# The cells that a clock gate clocks.
+# The cells that a clock gate clocks, less the router's antenna diodes on its nets.
 proc gated_cells {cell} {
-  set loads {}
+  set cells {}
   foreach iterm [[database_inst $cell] getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend loads {*}[lindex [fanout [$iterm getNet]] 0]
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [lindex [fanout [$iterm getNet]] 0] {
+      if {![string match *__diode_* [[[$load getInst] getMaster] getName]]} {
+        lappend cells [timer_name [[$load getInst] getName]]
+      }
     }
   }
-  lsort -unique [lmap iterm $loads {timer_name [[$iterm getInst] getName]}]
+  lsort -unique $cells
 }
 
 # The reason that excuses a path into the outside of the tree, or nothing. A clock gate is excused when
