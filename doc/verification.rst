@@ -856,15 +856,15 @@ ff. A path with negative slack fails unless its register is on
 ``flow/clear_arcs_exceptions.txt``, which is kept for registers whose arc
 launches no transition. The list is empty. Besides the two earlier cases
 (the timer's variable unset, and targets that no flop on the tree feeds),
-the report is run with ``u_regs.set_floor_shift[4]`` excused and 5.0 ns of
+the report is run with ``u_regs.set_floor_shift[4]`` excused and 6.0 ns of
 slack asked for. It must still fail on paths of
 ``u_regs.set_floor_shift[9]`` into the scoring unit's floor registers that
 the excused paths also reach. The low-power revision's case excuses
 ``g_set[0].floor_shift[4]`` and fails on ``g_set[1].floor_shift[4]``. The
 case asked for 2.5 ns (3.0 ns in the low-power revision) until the scoring
 unit held its settings. On the new final layouts no path then failed on four
-of the five levels, so the case failed, and at 5.0 ns it fails as it should
-at 9 to 23 shared endpoints (commit ``3aefad6``).
+of the five levels, so the case failed. At 5.0 ns it failed as it should at 1
+to 23 shared endpoints, and at 6.0 ns at all 23 on every level.
 
 ``make reset-launch``, which the clear-arc rules call on each level's
 sources, drives the register block alone (``tb/probes/reset_launch_tb.sv``)
