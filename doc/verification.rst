@@ -921,5 +921,5 @@ three ports' budgets 1.0 ns short of period    fails on ``snap_ready``, ``res_va
 probe with ``u_regs.max_sources_n`` listed     BENCH FAIL, an unknown result beat
 ============================================== ==========================================
 
-These outcomes are those of the core reset's rules at commit ``db7da84`` on
+These outcomes are those of the core reset's rules at commit ``5158386`` on
 every level's final layout.
