@@ -6,9 +6,9 @@ THREADS ?= 8
 BUILD := build
 SIGNOFF := signoff
 CONFIG := signoff/mos.toml
-# The layout that is signed off and handed off: release 1.3's metal patch on the release 1.2 final layout.
-SIGNED := metal_final
-SIGNED_SPEF := metal
+# The layout that is signed off and handed off, and the stage whose parasitics time it.
+SIGNED := final
+SIGNED_SPEF := eco
 
 .PHONY: all ci cases check-cases model-test bench bench-ci bench-fast equivalence-fast-place bench-lite equivalence-lite-place unit-control early signoff signoff-base scan-sim-final check-clocks doc-picture clean
 
@@ -30,8 +30,6 @@ include tools/tools.mk
 -include flow/lite_checks.mk
 -include flow/lp.mk
 -include flow/lp_checks.mk
--include flow/clear_eco.mk
--include flow/clear_checks.mk
 -include flow/ci.mk
 -include flow/tidy.mk
 
@@ -153,12 +151,12 @@ signoff-shared: metal-src fast-src lite-src lp-src $(MACRO_VIEWS)/$(SRAM)_TT_1p8
   check-compare-pins noise-cases unit-control
 
 signoff-75:
-	$(MAKE) metal east-metal metal-synth handoff
+	$(MAKE) final east metal-synth handoff
 	(sleep 30; $(MAKE) signoff-east) & east=$$!; $(MAKE) signoff-base; status=$$?; wait $$east || status=1; exit $$status
 	MAKE="$(MAKE)" scripts/listed_step.sh east-clear-arcs
 	$(MAKE) write-back-distance DESIGN_JSON=$(METAL_DESIGN) WRITE_BACK_DIR=$(METAL)/write_back
 
-signoff-base: metal equivalence-metal scan-sim-final four-state-metal check-clocks handoff
+signoff-base: final equivalence-final scan-sim-final four-state-metal check-clocks handoff
 	$(MAKE) check-models sram-paths noise clear-arcs
 	$(call record_run,$(CONFIG),mos)
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS)
@@ -168,7 +166,7 @@ signoff-fast: signoff-fast-checks
 	$(MAKE) signoff-fast-run
 
 signoff-fast-checks: fast
-	$(MAKE) equivalence-fast equivalence-fast-clear fast-scan-sim fast-four-state fast-check-clocks fast-reset-report
+	$(MAKE) equivalence-fast fast-scan-sim fast-four-state fast-check-clocks fast-reset-report
 	$(MAKE) fast-handoff fast-check-models fast-sram-paths fast-noise
 	MAKE="$(MAKE)" scripts/listed_step.sh fast-clear-arcs
 	$(MAKE) write-back-distance write-back-distance-case DESIGN_JSON=$(FAST_DESIGN) WRITE_BACK_DIR=$(FAST)/write_back \

@@ -3,9 +3,8 @@
 # layout: eco_east.tcl moves, places, builds the clock tree again and repairs, and the base's route and
 # final stages run on it.
 EAST := $(BUILD)/mos_east
-# The signed-off layout: release 1.7's late change on release 1.3's metal revision.
-EAST_SIGNED := clear_final
-EAST_SIGNED_SPEF := clear_eco
+EAST_SIGNED := final
+EAST_SIGNED_SPEF := eco
 EAST_COMMON := $(COMMON) flow/east.mk
 
 .PHONY: east east-place east-route east-eco east-global-route east-handoff check-east-pins
@@ -128,7 +127,7 @@ check-east-clocks: $(EAST)/$(EAST_SIGNED)/mos.gds
 scan-sim-east: $(EAST)/$(EAST_SIGNED)/mos.gds
 	$(MAKE) scan-sim-run SCAN_NETLIST=$(EAST)/$(EAST_SIGNED)/mos.v SCAN_DIR=$(EAST)/scan
 
-signoff-east: east-metal equivalence-east-metal equivalence-revisions east-clear-eco equivalence-east-clear scan-sim-east \
+signoff-east: east equivalence-east scan-sim-east \
   check-east-clocks east-handoff
 	$(MAKE) check-east-models east-sram-paths east-noise
 	$(call record_run,signoff/mos_east.toml,mos_east)

@@ -4,13 +4,13 @@
 
 # SIGNED-OFF LAYOUT
 # Release 1.7's late change on release 1.4's final layout.
-FAST_SIGNED := clear_final
-FAST_SIGNED_SPEF := clear_eco
+FAST_SIGNED := final
+FAST_SIGNED_SPEF := eco
 
 # SOURCES AND LAYOUT IN PLACE
 # A stage is current when its recorded inputs still hash the same and its database is newer than its stamp.
 # The stages are read from the stamps that fast.mk declares, so a stage added there is checked as well.
-FAST_STAGES := $(shell sed -n 's/.*call fast_stamp,\([a-z_]*\),.*/\1/p' flow/fast.mk) clear_eco clear_final
+FAST_STAGES := $(shell sed -n 's/.*call fast_stamp,\([a-z_]*\),.*/\1/p' flow/fast.mk)
 
 .PHONY: fast-sources-current fast-layout-current
 

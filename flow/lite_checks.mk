@@ -5,12 +5,12 @@
 
 # SIGNED-OFF LAYOUT
 # Release 1.7's late change on release 1.5's final layout.
-LITE_SIGNED := clear_final
-LITE_SIGNED_SPEF := clear_eco
+LITE_SIGNED := final
+LITE_SIGNED_SPEF := eco
 
 # SOURCES AND LAYOUT IN PLACE
 # The stages are read from the stamps that lite.mk declares, so a stage added there is checked as well.
-LITE_STAGES := $(shell sed -n 's/.*call lite_stamp,\([a-z_]*\),.*/\1/p' flow/lite.mk) clear_eco clear_final
+LITE_STAGES := $(shell sed -n 's/.*call lite_stamp,\([a-z_]*\),.*/\1/p' flow/lite.mk)
 
 .PHONY: lite-sources-current lite-layout-current
 
@@ -340,7 +340,7 @@ signoff-lite: signoff-lite-checks
 	$(MAKE) signoff-lite-run
 
 signoff-lite-checks: lite
-	$(MAKE) equivalence-lite equivalence-lite-clear lite-scan-sim lite-four-state lite-check-clocks lite-reset-report
+	$(MAKE) equivalence-lite lite-scan-sim lite-four-state lite-check-clocks lite-reset-report
 	$(MAKE) lite-handoff lite-check-models lite-sram-paths lite-noise
 	MAKE="$(MAKE)" scripts/listed_step.sh lite-clear-arcs
 	$(MAKE) write-back-distance write-back-distance-case DESIGN_JSON=$(LITE_DESIGN) WRITE_BACK_DIR=$(LITE)/write_back \

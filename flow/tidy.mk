@@ -29,21 +29,20 @@ SIGNOFF_RUN_BULK := layout/final.odb layout/final.def layout/final.v layout/fina
 
 # LEVEL FOLDERS
 # Each level's own folder loses:
-# - the DEF beside the database of its pdn, ports, cts, clock, route, eco and metal stages. Stages pass
+# - the DEF beside the database of its pdn, ports, cts, clock, route and eco stages. Stages pass
 #   databases to each other, and only the floorplan, place and final DEFs are read (pictures, early and
-#   floorplan checks, stream, metal patch, hand-off, sign-off).
+#   floorplan checks, stream, hand-off, sign-off).
 # - the noise bound's two extractions, which only its own rule reads
 # - the proofs' copies of the netlist and the synthesis stages (in/netlist.v, in/stages), whose verdicts
-#   stay in run.log and report.json, and the reduced revision's reference netlist for its proof against
-#   the base
+#   stay in run.log and report.json
 stage_defs = $(foreach stage,$(2),$(1)/$(stage)/mos.def)
 noise_extractions = $(1)/mos_ff.spef $(1)/mos_coupling.spef
 proof_copies = $(foreach proof,$(2),$(1)/$(proof)/in/netlist.v $(1)/$(proof)/in/stages)
 
-TIDY_mos = $(call stage_defs,$(MOS),pdn cts route eco metal) $(call noise_extractions,$(MOS)/$(SIGNED)/noise) \
-  $(call proof_copies,$(MOS),equivalence_metal)
-TIDY_mos_east = $(call stage_defs,$(EAST),route eco metal) $(call noise_extractions,$(EAST_NOISE_DIR)) \
-  $(call proof_copies,$(EAST),equivalence_metal equivalence_revisions) $(EAST)/equivalence_reference/mos.v
+TIDY_mos = $(call stage_defs,$(MOS),pdn cts route eco) $(call noise_extractions,$(MOS)/$(SIGNED)/noise) \
+  $(call proof_copies,$(MOS),equivalence_final)
+TIDY_mos_east = $(call stage_defs,$(EAST),route eco) $(call noise_extractions,$(EAST_NOISE_DIR)) \
+  $(call proof_copies,$(EAST),equivalence_final)
 TIDY_mos_fast = $(call stage_defs,$(FAST),pdn ports cts clock route eco) $(call noise_extractions,$(FAST_NOISE)) \
   $(call proof_copies,$(FAST),equivalence_final)
 TIDY_mos_lite = $(call stage_defs,$(LITE),pdn cts clock route eco) $(call noise_extractions,$(LITE_NOISE)) \

@@ -3,8 +3,8 @@ design = "eco/max_sources/design.json"
 
 [files]
 synth = "build/metal/synth/mos.v"
-def = "build/mos/metal_final/mos.def"
-gds = "build/mos/metal_final/mos.gds"
+def = "build/mos/final/mos.def"
+gds = "build/mos/final/mos.gds"
 
 # MODES
 [[mode]]
@@ -107,12 +107,3 @@ sources.VSS = [["met5", 1.0, 38.08], ["met5", 3099.0, 38.08], ["met5", 1.0, 92.4
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "register addresses are word aligned: the interface ignores address bits 1:0"
-
-# FROZEN
-# Release 1.3 is a metal-only change on the spare cells of release 1.2, whose base layers are cut. The
-# start is this revision's release 1.2 final layout, rebuilt from the release 1.2 sources and checked by
-# hash against that release's own before the patch.
-[frozen]
-start = "build/mos/final/mos.def"
-keep = ["base_layers", "pins", "outline"]
-reason = "metal revision: spare cells are connected in metal and vias only; every cell, its place and the fill stay as in release 1.2"

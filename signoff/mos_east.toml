@@ -3,8 +3,8 @@ design = "eco/max_sources/design.json"
 
 [files]
 synth = "build/metal/synth/mos.v"
-def = "build/mos_east/clear_final/mos.def"
-gds = "build/mos_east/clear_final/mos.gds"
+def = "build/mos_east/final/mos.def"
+gds = "build/mos_east/final/mos.gds"
 
 # MODES
 [[mode]]
@@ -114,13 +114,3 @@ reason = "register addresses are word aligned: the interface ignores address bit
 [[goal]]
 figure = "die_area_um2"
 max = 2962650
-
-# FROZEN
-# Release 1.3 is a metal-only change on the spare cells of release 1.2, whose base layers are cut, and
-# release 1.7's late change moves irq's clear pin to another level of the reset tree in metal as well.
-# The start is this revision's release 1.2 final layout, rebuilt from the release 1.2 sources and checked
-# by hash against that release's own before the patch.
-[frozen]
-start = "build/mos_east/final/mos.def"
-keep = ["base_layers", "pins", "outline"]
-reason = "metal revisions: spare cells are connected (release 1.3) and irq's clear pin is moved up the reset tree (release 1.7) in metal and vias only; every cell, its place and the fill stay as in release 1.2"

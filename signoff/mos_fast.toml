@@ -3,8 +3,8 @@ design = "fast/design.json"
 
 [files]
 synth = "build/mos_fast/synth/mos.v"
-def = "build/mos_fast/clear_final/mos.def"
-gds = "build/mos_fast/clear_final/mos.gds"
+def = "build/mos_fast/final/mos.def"
+gds = "build/mos_fast/final/mos.gds"
 
 # MODES
 [[mode]]
@@ -107,15 +107,3 @@ sources.VSS = [["met5", 1.0, 38.08], ["met5", 3099.0, 38.08], ["met5", 1.0, 92.4
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "register addresses are word aligned: the interface ignores address bits 1:0"
-
-# FROZEN
-# Release 1.7's late change buffers and sizes on the reset tree's branches to irq and to the active sets.
-# The start is release 1.4's final layout, rebuilt from the committed sources and checked by hash against
-# that release's own before the change. Fill and decap beside the new and resized cells were cleared and
-# filled again; the buffers that fed irq alone were removed, and the buffer behind irq's flop was moved
-# beside it.
-[frozen]
-start = "build/mos_fast/final/mos.def"
-keep = ["logic", "placement", "pins", "outline"]
-except = ["load_slew5193", "output5434", "reset_tree_axi_level1_buffer65", "reset_repeater_irq_17068", "reset_repeater_irq_27067", "reset_repeater_irq_37066", "reset_repeater_irq_47065"]
-reason = "late change: buffers and sizes on two reset branches; the buffer behind irq's flop moves beside it, the sized-up port buffer is legalised 1.4 um west, and the first-level buffer and four repeaters that fed irq's clear pin alone are removed; no other cell moves"

@@ -3,8 +3,8 @@ design = "lite/design.json"
 
 [files]
 synth = "build/mos_lite/synth/mos.v"
-def = "build/mos_lite/clear_final/mos.def"
-gds = "build/mos_lite/clear_final/mos.gds"
+def = "build/mos_lite/final/mos.def"
+gds = "build/mos_lite/final/mos.gds"
 
 # MODES
 [[mode]]
@@ -108,12 +108,3 @@ sources.VSS = [["met5", 1.0, 38.08], ["met5", 2749.0, 38.08], ["met5", 1.0, 92.4
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "register addresses are word aligned: the interface ignores address bits 1:0"
-
-# FROZEN
-# Release 1.7's late change moves irq's clear pin to another level of the reset tree and routes two bank
-# clock nets again with double spacing. The start is release 1.5's final layout, rebuilt from the
-# committed sources and checked by hash against that release's own before the change.
-[frozen]
-start = "build/mos_lite/final/mos.def"
-keep = ["base_layers", "pins", "outline"]
-reason = "late change in metal and vias only: every cell, its place and the fill stay as in release 1.5"
