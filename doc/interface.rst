@@ -89,6 +89,8 @@ all its beats. A detection whose 24th beat has ``snap_last`` low is discarded,
 and every later beat up to and including the next one with ``snap_last``
 high is discarded with it. Each discarded detection adds one to the drop
 counter and sets IRQ_STATUS.FRAMING. A discarded detection produces no result.
+FRAMING is set and the drop counted at the beat that shows the detection
+bad: an early ``snap_last``, or a 24th beat without it.
 
 ``snap_ready`` is low while the core is in reset, while the snapshot buffer
 is full, and at a detection's first beat while all 12 detection slots are in
@@ -188,9 +190,12 @@ event with a commit armed, the shadow set is copied into the set that is not
 current, that set becomes current, COMMIT[0] clears and IRQ_STATUS.COMMIT
 is set. If a detection that took the other set is still waiting to be
 scored, the commit stays armed and is tried again at the next frame event.
+A detection that is discarded, or dropped by the core reset, stops holding
+its set at the edge that discards it or at which the reset acts.
 A frame event is a core cycle in which ``frame_sync`` is sampled high after
-being sampled low in the cycle before. Detections in flight are never
-changed by a frame event.
+being sampled low in the cycle before. The sample is registered, so
+``frame_sync`` high in cycle c and low in cycle c - 1 makes c + 1 the frame
+event. Detections in flight are never changed by a frame event.
 
 IRQ_STATUS bits are set by core events: RESULT when a result's last beat is
 taken, FRAMING when a detection is discarded, CLAMP when a detection is scored
@@ -198,7 +203,8 @@ with an eigenvalue raised to the floor, and COMMIT when a commit takes effect.
 ``irq`` is high while any bit of IRQ_STATUS is set with its enable. The
 status bits, the counters and ``irq`` run on the free-running core clock,
 so they update while ``axi_clk_en`` is held low: ``irq`` rises in the second
-core cycle after the event that sets its bit.
+core cycle after the event that sets its bit. COUNTS counts at the edge at which the
+event sets its IRQ_STATUS bit.
 
 MAX_SOURCES limits the source count of every result (see "Result stream").
 It is not part of the shadow set and needs no commit. Only WSTRB[0] applies
@@ -248,12 +254,17 @@ figure                                          75 MHz          90 MHz          
 core clock                                      13.333 ns       11.111 ns       13.333 ns
 detection slots, STATUS [11:8] at most          12              12              6
 ROT_MAX after a detection                       37              37              37
-last beat to header, idle block                 6,651 to        6,651 to        6,651 to
-                                                6,717 cycles    6,717 cycles    6,717 cycles
+last beat to header, idle block                 6,651 cycles    6,651 cycles    6,651 cycles
+last beat to header, detections back to back    6,717 cycles    6,717 cycles    6,717 cycles
 scoring end R to header, idle block             2 cycles        2 cycles        2 cycles
 first and last result word written back         141 and 70      141 and 70      141 and 70
 before the header                               cycles          cycles          cycles
 =============================================== =============== =============== ===============
+
+Last beat to header counts from the cycle in which the last beat moves to the
+cycle in which the header is first presented. The idle block gives 6,651 for
+every detection. The 6,717 is the bench's latency, measured with detections
+back to back.
 
 In the derivative the seventh first beat of a burst waits until a result's
 last beat frees a slot, and with the result stream held at most six results
@@ -308,7 +319,7 @@ The minimum length of ``rst_n`` is 8 core cycles: two for the synchroniser,
 one for the assertion to reach every flop, and five for the bank pipelines
 to finish the access in flight.
 
-``axi_rst_n`` resets the register port and every register, including
+``axi_rst_n`` resets the register port and every register but ROT_MAX, including
 IRQ_STATUS, the counters, both active sets and MAX_SOURCES. Its synchroniser
 runs on the AXI4-Lite clock, so it acts only at AXI4-Lite edges, and the
 port's outputs change only at those edges. From the second AXI4-Lite edge

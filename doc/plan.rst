@@ -1587,9 +1587,9 @@ first take after ``axi_rst_n`` rises     fourth edge (the synchroniser
                                          rise at the third)
 ======================================== ======================================
 
-SLVERR is answered for any word index (address bits 11:2) outside 0 to 8
+SLVERR is answered for any word index (address bits 11:2) outside 0 to 9
 and 16 to 31. Writes to the read-only registers answer OKAY and change
-nothing. Byte lanes without their ``s_axi_wstrb`` bit are not written. The
+nothing, but a write to ROT_MAX clears it. Byte lanes without their ``s_axi_wstrb`` bit are not written. The
 fields of IRQ_STATUS, COMMIT and ROT_MAX all lie in byte 0, so a write
 without ``s_axi_wstrb[0]`` clears, arms and resets nothing.
 
@@ -1612,7 +1612,9 @@ Settings sets and commit
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``frame_sync`` is sampled once on ``clk``, and the frame event is a cycle
-whose sample is high after a low one. A commit applies in a frame-event
+whose sample is high after a low one. The sample is registered, so
+``frame_sync`` high in cycle c and low in cycle c - 1 makes c + 1 the frame
+event. A commit applies in a frame-event
 cycle in which it is armed and ``set_in_use`` is clear for the set that is
 not current. At the closing edge the shadow CONFIG and OFFSET0 to 7 are
 copied into that set, ``set_current`` flips, the commit is disarmed and
