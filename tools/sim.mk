@@ -262,3 +262,25 @@ lp-gate-probe-cases: lp-src
 	    cat $$folder/run.log; exit 1; \
 	  fi; \
 	done
+
+# REGISTER-PORT RESET ACROSS SCORING
+# tb/reset_sweep_tb.sv on the RTL of a level's description, or on a copy of it in RESET_SWEEP_RTL, with
+# the description's SRAM model and first clock's period. The vectors are model/gen_sweep.py's.
+RESET_SWEEP_DIR ?= $(OWN_SIMS)/reset_sweep
+RESET_SWEEP_CASES ?= $(BUILD)/reset_sweep/cases
+RESET_SWEEP_RTL ?=
+RESET_SWEEP_FILES = $(if $(RESET_SWEEP_RTL),$(addprefix $(RESET_SWEEP_RTL)/,$(notdir $(DESIGN_FILES))),$(DESIGN_FILES))
+RESET_SWEEP_PERIOD = $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
+
+.PHONY: reset-sweep-run
+
+reset-sweep-run:
+	@test -f $(RESET_SWEEP_CASES)/sweep_results.hex || { echo "reset-sweep: no vectors in $(RESET_SWEEP_CASES)"; exit 1; }
+	@for file in $(RESET_SWEEP_FILES); do test -f $$file || { echo "reset-sweep: $$file is missing"; exit 1; }; done
+	@mkdir -p $(RESET_SWEEP_DIR)
+	@start=$$(date +%s); \
+	$(SIM) --top reset_sweep_tb $(RESET_SWEEP_FILES) tb/reset_sweep_tb.sv +cases=$(RESET_SWEEP_CASES) \
+		+period_ns=$(RESET_SWEEP_PERIOD) > $(RESET_SWEEP_DIR)/sim.log 2>&1 < /dev/null; sim=$$?; \
+	grep -E '^(sweep (calibration|error)|FIGURE|first_eigenvalue_lead|SWEEP)|^ERROR' $(RESET_SWEEP_DIR)/sim.log | head -n 16; \
+	echo "reset-sweep: $(DESIGN_JSON)$(if $(RESET_SWEEP_RTL), with $(RESET_SWEEP_RTL)) at $(RESET_SWEEP_PERIOD) ns, simulation exit $$sim, $$(( $$(date +%s) - start )) s"; \
+	[ $$sim -eq 0 ] && grep -q '^SWEEP PASS' $(RESET_SWEEP_DIR)/sim.log
