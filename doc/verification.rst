@@ -821,6 +821,109 @@ Limits of these checks:
   the bench and ``make four-state``, but one that stays inside the block is
   not caught by these checks.
 
+Register-port reset during scoring
+----------------------------------
+
+Scoring takes the criterion, floor shift and offsets of a detection's set at
+the core edge F at which it takes the detection's first eigenvalue, and holds
+them until the count is recorded (commit ``75e42bb``). Before that commit the
+scoring unit read the active sets directly for all of its cycles, so a
+register-port reset that cleared them during scoring gave results that
+neither set gives. The locked bench does not reach this, so a bench of our
+own does: ``tb/reset_sweep_tb.sv``, with its vectors written into the build
+folder by ``model/gen_sweep.py``.
+
+Every point starts with both resets at their minimum lengths. The bench then
+enables the COMMIT interrupt, writes a set of its own to the shadow, commits
+it with a frame event, writes MAX_SOURCES = 5 and sends the detection of
+``workload_01`` to the idle block with ``res_ready`` held high. The model
+gives three results for it:
+
+=================== ======================================= ===== ===== =========
+result              settings                                count clamp criterion
+=================== ======================================= ===== ===== =========
+defaults, limit 7   MDL, floor shift 16, offsets 0          3     0     0
+own set, limit 7    AIC, floor shift 2, offsets 6 and 7 at  6     1     1
+                    -200,000 and -206,000
+own set, limit 5    the same, cut by MAX_SOURCES            5     1     1
+=================== ======================================= ===== ===== =========
+
+With floor shift 2 every score is the order's penalty plus its offset. The
+two offsets lie 6,000 apart, between the AIC step from 6 to 7 and the MDL
+step, so MDL with the same offsets selects 7 and AIC without them 0, and a
+result scored with parts of both sets shows in its count.
+
+``axi_rst_n`` is then held low for 4 AXI4-Lite cycles so that it acts at the
+edge A (the second AXI4-Lite edge after it falls). H is the edge after which
+the header is first on ``res_data``, and the count is recorded at
+R = H - 2. The expected result is:
+
+* defaults, limit 7, for A at H - 141 or before (F - 1 or before),
+* own set, limit 7, for A from H - 140 to H - 3,
+* own set, limit 5, for A at H - 2 or later.
+
+A takes every second edge from H - 150 to H + 4 and every edge from
+H - 146 to H - 130 and from H - 5 to H + 1, 90 points in all. Two runs
+without the reset first measure the delay from the last snapshot beat to
+the header (6,650 edges on every level), and each point is placed from it.
+A point fails unless the header comes at the planned edge and ``irq`` (the
+COMMIT status) is high after A - 1 and low after A, which shows that the
+reset acted at A. The header with its count, clamp and criterion bits and
+other fields, every beat, the beat count 5 + 4k and ``res_last`` on exactly
+the last beat are compared with the expected result. The boundary is
+``FIRST_EIGENVALUE_LEAD`` (140) in the bench, one value for every level, and
+the bench prints the first edge at which it sees the own set as ``FIGURE
+first_eigenvalue_lead``.
+
+``make reset-sweep`` runs the bench on each level's sources and on the RTL
+of commit ``eb97e61``, which must fail. The per-level targets run in CI.
+Results of ``make reset-sweep`` at commit ``0e53c88``, one thread a run and
+four runs at once (23 s in all):
+
+==================================== ========== ========================== ======
+sources                              clock      outcome                    wall
+==================================== ========== ========================== ======
+75 MHz (``mos`` and ``mos_east``)    13.333 ns  90 points pass, F = H-140  10 s
+90 MHz grade (``mos_fast``)          11.111 ns  90 points pass, F = H-140  11 s
+derivative (``mos_lite``)            13.333 ns  90 points pass, F = H-140  10 s
+low-power revision (``mos_lp``)      13.333 ns  90 points pass, F = H-140  7 s
+``eb97e61``                          13.333 ns  76 of 90 points fail       10 s
+==================================== ========== ========================== ======
+
+On the RTL of ``eb97e61`` the headers were these:
+
+============== ===== ===== ========= ==========================================
+A              count clamp criterion outcome
+============== ===== ===== ========= ==========================================
+H-150 to H-141 3     0     0         defaults, limit 7, as expected
+H-140          3     0     0         defaults, where the own set is expected
+H-139, H-138   3     1     0         neither set
+H-137          4     1     0         neither set
+H-136          5     1     0         neither set
+H-135          6     1     0         neither set
+H-134 to H-104 0     1     0         neither set
+H-102 to H-90  7     1     0         neither set
+H-88 to H-3    6     1     0         neither set (the criterion bit alone)
+H-2 to H+4     5     1     1         own set, limit 5, as expected
+============== ===== ===== ========= ==========================================
+
+The criterion bit was taken from the active set when the count was
+recorded, so every reset before R cleared it. We applied the level patches
+to the same RTL by hand and ran the bench on each: the grade, the derivative
+and the low-power revision gave the same 76 failures at the same points. A
+probe of the scoring unit's take of the first eigenvalue, run once on the
+75 MHz sources and not kept, also put F at H - 140.
+
+Limits of the bench:
+
+* One detection, one set and the idle block. A reset during the scoring of a
+  detection that waits behind others, or with ``axi_clk_en`` held low, is
+  not run.
+* F and R are found from the ports, relative to H in the idle block, and rest
+  on the reference model's three results.
+* The bench runs on the RTL in the four-state simulator only, not in
+  Verilator and not on netlists.
+
 Cases of the layout checks
 --------------------------
 
