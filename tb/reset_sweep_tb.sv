@@ -179,8 +179,8 @@ module reset_sweep_tb;
   longint      header_edge;
   logic [63:0] got [RESULT_WORDS];
   longint      act_edge = -1;
-  bit          irq_before;
-  bit          irq_after;
+  logic        irq_before;
+  logic        irq_after;
   int          stray_beats = 0;
 
   always @(negedge clk) begin
