@@ -325,8 +325,14 @@ runs on the AXI4-Lite clock, so it acts only at AXI4-Lite edges, and the
 port's outputs change only at those edges. From the second AXI4-Lite edge
 after ``axi_rst_n`` falls until the second AXI4-Lite edge after it rises, the
 port accepts no address or data and presents no response, and ``irq`` is low.
-A transfer cut by the reset is lost. The core goes on, and detections in flight
-are scored with the default settings. The minimum length of ``axi_rst_n``
+A transfer cut by the reset is lost. The core goes on. A detection whose
+scoring has not begun is scored with the default settings, and one whose
+scoring has begun keeps its own set. The scoring unit takes the set at the
+edge F that takes the detection's first eigenvalue, so the detection whose
+count is recorded at R is scored wholly with the defaults if the reset acts
+at F - 1 or before, and wholly with its own set if it acts at F or later.
+Header bits 28 and 29 describe the set that scored it. In the idle block F
+is R - 138. The minimum length of ``axi_rst_n``
 is 4 AXI4-Lite cycles (8 core cycles with ``axi_clk_en`` running).
 MAX_SOURCES returns to 7 at the edge at which the reset acts, and that edge
 counts as a write's E does: the detection whose count is recorded at R takes

@@ -1642,9 +1642,15 @@ edge that takes the read, so an increment at that edge is not seen.
 Scoring
 ~~~~~~~
 
-``mos_score`` registers each eigenvalue at its handshake and floors it in
-the next cycle against ``max(1, t >>> shift)``, which is registered from the
-held ``trace`` and ``floor_shift`` every cycle. The floored values and their
+``mos_score`` takes the criterion, floor shift and offsets of the
+detection's set at the handshake of its first eigenvalue and holds them
+until the next detection's first eigenvalue, so a change of the active sets
+during scoring, a register-port reset among them, does not reach the
+detection. The slot records the held criterion with the count. Each
+eigenvalue is registered at its handshake and floored in the next cycle
+against ``max(1, t >>> shift)``, which is registered from the held
+``trace`` and floor shift every cycle (the first eigenvalue's from the
+shift as it is taken). The floored values and their
 logs are kept, eight of each. One log pipeline of six stages (input, leading
 one, shift to bit 22, the 64-entry table of ``L[h]`` and ``L[h + 1] - L[h]``,
 the 5x10 product, the sum) serves the eight values first and then the eight
