@@ -1,5 +1,9 @@
 source flow/settings.tcl
 source flow/procs.tcl
+
+# Both resets assert through the flops' clear and preset arcs, which the timer leaves out unless asked, so
+# repair would never see a late reset edge to a port or a register.
+set sta_preset_clear_arcs_enabled 1
 set out $::env(STAGE_DIR)
 
 # DESIGN

@@ -1,5 +1,9 @@
 source flow/settings.tcl
 source flow/procs.tcl
+
+# Both resets assert through the flops' clear and preset arcs, which the timer leaves out unless asked, so
+# repair would never see a late reset edge to a port or a register.
+set sta_preset_clear_arcs_enabled 1
 set out $::env(STAGE_DIR)
 
 # DESIGN
@@ -55,8 +59,7 @@ puts "macro gates moved to their banks' gate clocks: $moved"
 # REGISTER-PORT RESET ROOT
 # At the port reset's assertion the clear arc of irq's flop drives the irq pin, 2.2 mm east of the
 # synchroniser, and came 0.206 ns late for the east budget at ss; the tree's root mux, a mux2_1, took
-# 0.82 ns of it. The root mux becomes a mux2_4, which repair may not size down again, since the timer
-# leaves the clear arcs out there.
+# 0.82 ns of it. The root mux becomes a mux2_4, which repair may not size down again.
 set stage [$block findInst {u_clock_reset.u_axi_reset.stage2$_DFF_P_}]
 if {$stage eq "NULL"} {
   error "reset root: no register-port synchroniser"
@@ -198,12 +201,10 @@ foreach net [$block getNets] {
 puts "twice the spacing: $trunks clock nets above the leaves, $resets reset tree nets"
 
 # REPAIR
-# The repair also sees the paths through clear and preset arcs, so that the long wire from irq's flop to
-# its east pin is buffered for the port reset's assertion as well.
+# The paths through the clear arcs are timed here too, so the long wire from irq's flop to its east pin
+# is buffered for the port reset's assertion as well.
 estimate_parasitics -placement
-set sta_preset_clear_arcs_enabled 1
 repair_timing -setup -hold -hold_margin $cts_hold_margin
-set sta_preset_clear_arcs_enabled 0
 
 # LEGALISATION
 # Only the moved gates, their buffers and the repair's cells move; every other cell keeps its place.
