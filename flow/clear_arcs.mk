@@ -49,12 +49,12 @@ east-clear-arcs:
 # The report must fail when the variable is not set, since the paths through the clear arcs then vanish,
 # and when no flop on the tree feeds the target registers (here the core reset synchroniser, which only the
 # rst_n port feeds). An exception must cover its own register alone: with set_floor_shift[4] excused and
-# 2.5 ns of slack asked for, so that paths fail on every level, the report must still fail on paths of
+# 4.0 ns of slack asked for, so that paths fail on every level, the report must still fail on paths of
 # set_floor_shift[9] into the floor registers of the scoring unit that the excused paths also reach. A
 # level whose register block names its sets otherwise gives the two registers and its own case file, and
 # a level whose sets reach those registers with more slack asks for more.
 CLEAR_ARCS_EXCUSED_CASE ?= tests/cases/clear_arcs_exception_case.txt
-CLEAR_ARCS_CASE_REQUIRED_NS ?= 2.5
+CLEAR_ARCS_CASE_REQUIRED_NS ?= 4.0
 CLEAR_ARCS_CASE_EXCUSED ?= u_regs\.set_floor_shift\[4\]
 CLEAR_ARCS_CASE_FAILING ?= u_regs\.set_floor_shift\[9\]
 
