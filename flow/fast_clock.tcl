@@ -1,6 +1,10 @@
 source flow/settings.tcl
 source flow/procs.tcl
 source flow/fast_procs.tcl
+
+# Both resets assert through the flops' clear and preset arcs, which the timer leaves out unless asked, so
+# repair would never see a late reset edge to a port or a register.
+set sta_preset_clear_arcs_enabled 1
 set out $::env(STAGE_DIR)
 
 # DESIGN
@@ -79,47 +83,94 @@ foreach name $port_flops {
 }
 
 # PORT FLOP RESETS
-# The reset tree's leaf beside each port flop hangs on a level-two net that crosses the die from the
-# logic region. That net read 1.37 ns of slew at ss and came 0.033 of the supply over its noise margin
-# held low. Repeaters split the wire into pieces of at most reset_reach.
-set reset_reach 450.0
+# The reset leaf beside each port flop hung on a level-two net from the logic region, and with repeaters
+# on that net the register-port reset's assertion reached irq 1.69 ns late for the east budget at ss once
+# the clear arcs were timed. The flop's clear pin is fed from the tree's root net instead, by buf_16
+# repeaters at most reset_reach apart, and the leaf goes.
+set reset_reach 1300.0
 set repeaters 0
+
+# The net that drives a tree net from above, or the net itself at the top of the tree.
+proc reset_net_above {net} {
+  set driver [[$net getFirstOutput] getInst]
+  if {![string match reset_tree_* [$driver getName]]} {
+    return $net
+  }
+  return [[$driver findITerm A] getNet]
+}
+
+proc reset_root_net {net} {
+  while {[set above [reset_net_above $net]] ne $net} {
+    set net $above
+  }
+  return $net
+}
+
+# Moves a clear or preset pin to another net; the tree's nets are held against repair.
+proc reset_reconnect {iterm net} {
+  set old [$iterm getNet]
+  set held [list [$old isDoNotTouch] [$net isDoNotTouch]]
+  $old setDoNotTouch 0
+  $net setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $net
+  $old setDoNotTouch [lindex $held 0]
+  $net setDoNotTouch [lindex $held 1]
+}
+
 foreach name $port_flops {
   set flop [driving_flop [[$block findBTerm $name] getNet]]
   set reset_pin [$flop findITerm RESET_B]
   if {$reset_pin eq "NULL"} {
     continue
   }
-  set leaf [[[$reset_pin getNet] getFirstOutput] getInst]
-  set feed [[$leaf findITerm A] getNet]
-  set driver [[$feed getFirstOutput] getInst]
-  lassign [$driver getLocation] driver_x driver_y
-  lassign [$leaf getLocation] leaf_x leaf_y
-  set distance [expr {abs($leaf_x - $driver_x) + abs($leaf_y - $driver_y)}]
+  set leaf_net [$reset_pin getNet]
+  set leaf [[$leaf_net getFirstOutput] getInst]
+  set root_net [reset_root_net $leaf_net]
+  reset_reconnect $reset_pin $root_net
+  set leaf_loads [lmap iterm [$leaf_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $leaf_loads] == 0 && [string match reset_tree_* [$leaf getName]]} {
+    set removed [$leaf getName]
+    set feed_net [[$leaf findITerm A] getNet]
+    set feed_held [$feed_net isDoNotTouch]
+    foreach held [list $leaf $leaf_net $feed_net] {
+      $held setDoNotTouch 0
+    }
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $leaf_net
+    $feed_net setDoNotTouch $feed_held
+  } else {
+    set removed none
+  }
+
+  set root [[$root_net getFirstOutput] getInst]
+  set root_name [$root getName]
+  set root_net_name [$root_net getName]
+  lassign [$root getLocation] root_x root_y
+  lassign [$flop getLocation] flop_x flop_y
+  set distance [expr {abs($flop_x - $root_x) + abs($flop_y - $root_y)}]
   set pieces [expr {int(ceil($distance / ($reset_reach * 1000)))}]
-  set load $leaf
+  set load_pin $reset_pin
   for {set piece [expr {$pieces - 1}]} {$piece > 0} {incr piece -1} {
-    set x [expr {$driver_x + ($leaf_x - $driver_x) * $piece / $pieces}]
-    set y [expr {$driver_y + ($leaf_y - $driver_y) * $piece / $pieces}]
+    set x [expr {$root_x + ($flop_x - $root_x) * $piece / $pieces}]
+    set y [expr {$root_y + ($flop_y - $root_y) * $piece / $pieces}]
     set buffer_name reset_repeater_${name}_$piece
-    # the tree's buffers are held against repair, and let go only for the insertion
-    set net [[$load findITerm A] getNet]
-    set held [list [$load isDoNotTouch] [$net isDoNotTouch]]
-    $load setDoNotTouch 0
+    set net [$load_pin getNet]
+    set held [$net isDoNotTouch]
     $net setDoNotTouch 0
-    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins [get_pins [$load getName]/A] \
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 \
+      -load_pins [get_pins [[$load_pin getInst] getName]/[[$load_pin getMTerm] getName]] \
       -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $buffer_name -net_name ${buffer_name}_net
-    $load setDoNotTouch [lindex $held 0]
-    $net setDoNotTouch [lindex $held 1]
-    set buffer [[[[$load findITerm A] getNet] getFirstOutput] getInst]
-    [[$load findITerm A] getNet] setDoNotTouch [lindex $held 1]
+    $net setDoNotTouch $held
+    set buffer [[[$load_pin getNet] getFirstOutput] getInst]
+    [[$buffer findITerm X] getNet] setDoNotTouch 1
     $buffer setDoNotTouch 1
     lappend moved $buffer
-    set load $buffer
+    set load_pin [$buffer findITerm A]
     incr repeaters
   }
-  puts $report [format "%s: reset leaf %s %.0f um from %s, %d repeaters" $name [$leaf getName] \
-    [expr {$distance / 1000.0}] [$driver getName] [expr {$pieces - 1}]]
+  puts $report [format "%s: clear pin on the root net %s, %.0f um from %s, %d repeaters, leaf removed: %s" $name \
+    $root_net_name [expr {$distance / 1000.0}] $root_name [expr {$pieces - 1}] $removed]
 }
 
 # SRAM CLOCKS
@@ -153,6 +204,41 @@ for {set round 0} {$round < 4} {incr round} {
   trim_early_leaves 0.2 global_routing
   global_route -end_incremental -allow_congestion
 }
+
+# LATE CLEAR ARCS
+# The core reset's assertion reaches the rotation unit's step registers 2.4 ns after its synchroniser,
+# and their clear arcs into the rotation datapath missed by up to 0.8 ns on routed parasitics. A flop
+# whose clear or preset arc starts a path with less than clear_arc_margin of slack on global routes takes
+# that pin from the net two levels up its tree.
+set clear_arc_margin 0.6
+set clear_arc_levels 2
+estimate_parasitics -global_routing
+set lifted [dict create]
+foreach end [find_timing_paths -path_delay max -slack_max $clear_arc_margin -group_path_count 5000 -endpoint_path_count 1] {
+  foreach point [$end points] {
+    set pin [$point pin]
+    if {![regexp {/(RESET_B|SET_B)$} [get_full_name $pin]]} {
+      continue
+    }
+    set inst_name [get_full_name [get_cells -of_objects $pin]]
+    set iterm [[$block findInst $inst_name] findITerm [get_property $pin lib_pin_name]]
+    if {[string match reset_tree_* [[$iterm getNet] getName]] && ![dict exists $lifted $inst_name]} {
+      dict set lifted $inst_name $iterm
+    }
+  }
+}
+global_route -start_incremental
+dict for {inst_name iterm} $lifted {
+  set net [$iterm getNet]
+  for {set level 0} {$level < $clear_arc_levels} {incr level} {
+    set net [reset_net_above $net]
+  }
+  set from [[$iterm getNet] getName]
+  reset_reconnect $iterm $net
+  puts $report "clear pin of $inst_name moved from $from to [$net getName]"
+}
+global_route -end_incremental -allow_congestion
+puts $report "clear pins moved up the reset trees: [dict size $lifted]"
 
 # LEGALISATION
 # The moved leaves sit on free sites already, and only new cells and the resized drivers move. The
