@@ -1005,7 +1005,7 @@ back west to channel A, and clock insertion on global routes reached
 Clock stage
 ~~~~~~~~~~~
 
-``flow/lite_clock.tcl`` runs between the tree and routing, on global routes.
+``flow/clock.tcl`` runs between the tree and routing, on global routes (the base and the reduced outline run it too from release 1.8).
 The tree builder puts clock buffers that drive one other clock buffer into
 branches to balance them by its own estimate, and on global routes some of
 them were what made a branch late (two ``clkbuf_4`` links added 0.9 ns above

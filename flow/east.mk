@@ -22,7 +22,8 @@ $(EAST)/$(1)/inputs.sha256: $(2) FORCE
 endef
 
 $(eval $(call east_stamp,place,$(EAST_COMMON) flow/eco_east.tcl flow/east_reset_tree.tcl flow/reset_tree.tcl flow/east_cts.tcl flow/outline.tcl flow/grid.tcl $(SDC) $(MOS)/final/mos.odb))
-$(eval $(call east_stamp,route,$(EAST_COMMON) flow/route.tcl flow/decap_report.tcl $(SDC) $(ANTENNA_LEF) $(EAST)/place/mos.odb))
+$(eval $(call east_stamp,clock,$(EAST_COMMON) flow/clock.tcl $(SDC) $(EAST)/place/mos.odb))
+$(eval $(call east_stamp,route,$(EAST_COMMON) flow/route.tcl flow/decap_report.tcl $(SDC) $(ANTENNA_LEF) $(EAST)/clock/mos.odb))
 $(eval $(call east_stamp,eco,$(EAST_COMMON) flow/eco.tcl flow/decap_report.tcl $(SDC) $(ANTENNA_LEF) $(EAST)/route/mos.odb))
 $(eval $(call east_stamp,final,$(EAST_COMMON) flow/final.tcl flow/stream.py $(ANTENNA_LEF) $(SRAM_GDS) $(EAST)/eco/mos.odb))
 
@@ -37,8 +38,13 @@ east-global-route: $(EAST)/place/mos.odb flow/east_global_route.tcl
 	  > $(EAST)/global_route/global_route.log 2>&1 || { tail -20 $(EAST)/global_route/global_route.log; exit 1; }
 	@cat $(EAST)/global_route/summary.rpt
 
+# The base's clock stage on the rebuilt tree.
+$(EAST)/clock/mos.odb: $(EAST)/clock/inputs.sha256
+	$(call run_stage,clock,clock.tcl,$(EAST)/place/mos.odb)
+	@cat $(@D)/clock.rpt
+
 $(EAST)/route/mos.odb: $(EAST)/route/inputs.sha256
-	$(call run_stage,route,route.tcl,$(EAST)/place/mos.odb)
+	$(call run_stage,route,route.tcl,$(EAST)/clock/mos.odb)
 	@cat $(@D)/summary.rpt
 
 $(EAST)/eco/mos.odb: $(EAST)/eco/inputs.sha256

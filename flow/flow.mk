@@ -75,9 +75,10 @@ layout-picture: $(MOS)/floorplan/mos.odb $(MOS)/place/mos.odb
 	fi
 
 # CLOCK TREE, ROUTING AND GDS
-.PHONY: cts route eco final
+.PHONY: cts clock route eco final
 
 cts: $(MOS)/cts/mos.odb
+clock: $(MOS)/clock/mos.odb
 route: $(MOS)/route/mos.odb
 eco: $(MOS)/eco/mos.odb
 final: $(MOS)/final/mos.gds
@@ -88,7 +89,8 @@ SRAM_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
 ANTENNA_LEF := $(MACRO_VIEWS)/$(SRAM).lef
 
 $(eval $(call stamp,cts,$(COMMON) flow/cts.tcl $(SDC) $(MOS)/place/mos.odb))
-$(eval $(call stamp,route,$(COMMON) flow/route.tcl flow/decap_report.tcl $(SDC) $(ANTENNA_LEF) $(MOS)/cts/mos.odb))
+$(eval $(call stamp,clock,$(COMMON) flow/clock.tcl $(SDC) $(MOS)/cts/mos.odb))
+$(eval $(call stamp,route,$(COMMON) flow/route.tcl flow/decap_report.tcl $(SDC) $(ANTENNA_LEF) $(MOS)/clock/mos.odb))
 $(eval $(call stamp,eco,$(COMMON) flow/eco.tcl flow/decap_report.tcl $(SDC) $(ANTENNA_LEF) $(MOS)/route/mos.odb))
 $(eval $(call stamp,final,$(COMMON) flow/final.tcl flow/stream.py $(ANTENNA_LEF) $(SRAM_GDS) $(MOS)/eco/mos.odb))
 
@@ -102,8 +104,13 @@ $(MOS)/cts/mos.odb: $(MOS)/cts/inputs.sha256
 	$(call run_stage,cts,cts.tcl,$(MOS)/place/mos.odb)
 	@head -3 $(@D)/timing.rpt
 
+# Late links, late branches and early leaves on global routes, and the SRAM clocks at double spacing.
+$(MOS)/clock/mos.odb: $(MOS)/clock/inputs.sha256
+	$(call run_stage,clock,clock.tcl,$(MOS)/cts/mos.odb)
+	@cat $(@D)/clock.rpt
+
 $(MOS)/route/mos.odb: $(MOS)/route/inputs.sha256
-	$(call run_stage,route,route.tcl,$(MOS)/cts/mos.odb)
+	$(call run_stage,route,route.tcl,$(MOS)/clock/mos.odb)
 	@cat $(@D)/summary.rpt
 
 $(MOS)/eco/mos.odb: $(MOS)/eco/inputs.sha256

@@ -92,7 +92,7 @@ $(eval $(call lite_stamp,floorplan,$(LITE_COMMON) flow/floorplan.tcl flow/outlin
 $(eval $(call lite_stamp,pdn,$(LITE_COMMON) flow/pdn.tcl flow/grid.tcl $(LITE)/floorplan/mos.odb))
 $(eval $(call lite_stamp,place,$(LITE_COMMON) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/reset_tree.tcl $(LITE_SDCS) $(LITE)/pdn/mos.odb))
 $(eval $(call lite_stamp,cts,$(LITE_COMMON) flow/cts.tcl $(LITE_SDCS) $(LITE)/place/mos.odb))
-$(eval $(call lite_stamp,clock,$(LITE_COMMON) flow/lite_clock.tcl $(LITE_SDCS) $(LITE)/cts/mos.odb))
+$(eval $(call lite_stamp,clock,$(LITE_COMMON) flow/clock.tcl $(LITE_SDCS) $(LITE)/cts/mos.odb))
 $(eval $(call lite_stamp,route,$(LITE_COMMON) flow/route.tcl flow/decap_report.tcl $(LITE_SDCS) $(LITE_ANTENNA_LEF) $(LITE)/clock/mos.odb))
 $(eval $(call lite_stamp,eco,$(LITE_COMMON) flow/eco.tcl flow/decap_report.tcl $(LITE_SDCS) $(LITE_ANTENNA_LEF) $(LITE)/route/mos.odb))
 $(eval $(call lite_stamp,final,$(LITE_COMMON) flow/final.tcl flow/stream.py $(LITE_ANTENNA_LEF) $(LITE_SRAM_GDS) $(LITE)/eco/mos.odb))
@@ -127,7 +127,7 @@ lite-global-route: $(LITE)/clock/mos.odb flow/east_global_route.tcl
 	@cat $(LITE)/global_route/summary.rpt
 
 $(LITE)/clock/mos.odb: $(LITE)/clock/inputs.sha256
-	$(call lite_stage,clock,lite_clock.tcl,$(LITE)/cts/mos.odb)
+	$(call lite_stage,clock,clock.tcl,$(LITE)/cts/mos.odb)
 	@cat $(@D)/clock.rpt
 
 $(LITE)/route/mos.odb: $(LITE)/route/inputs.sha256

@@ -84,33 +84,7 @@ puts "register-port reset root: mux2_4"
 # buffers, 0.40 and 0.39 ns at ss. A buffer that is the root's only load is taken out and its loads join
 # the root's net, so the root drives the tree's first split. With the steps below, the routed tree then
 # came 3.47 to 3.82 ns at ss with 0.36 ns of skew.
-set root_net [[$block findBTerm clk] getNet]
-set root_loads [lmap iterm [$root_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-if {[llength $root_loads] != 1 || ![string match sky130_fd_sc_hd__clkbuf_* [[[[lindex $root_loads 0] getInst] getMaster] getName]]} {
-  error "trunk: clk drives [llength $root_loads] pins, not one root buffer"
-}
-set root [[lindex $root_loads 0] getInst]
-set trunk_removed 0
-while {1} {
-  set feed [[$root findITerm X] getNet]
-  set sinks [lmap iterm [$feed getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  if {[llength $sinks] != 1 || ![string match sky130_fd_sc_hd__clkbuf_* [[[[lindex $sinks 0] getInst] getMaster] getName]]} {
-    break
-  }
-  set link [[lindex $sinks 0] getInst]
-  set net [[$link findITerm X] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $feed
-    }
-  }
-  puts "trunk: [$link getName] taken out below [$root getName]"
-  odb::dbInst_destroy $link
-  odb::dbNet_destroy $net
-  incr trunk_removed
-}
-puts "trunk: $trunk_removed buffers taken out below [$root getName]"
+take_out_trunk_links clk
 
 # SRAM CLOCKS
 # Twice the spacing keeps the coupling onto the SRAM clock nets within their noise margin, as in the
@@ -134,6 +108,8 @@ puts "SRAM clock nets with twice the spacing: $spaced"
 # routes a clkbuf_16, then the late links are taken out and the early leaves trimmed as in the
 # derivative's clock stage. Routed, and before the trunk above was shortened, this gave 3.73 to 4.08 ns
 # at ss (skew 0.35 ns), with the arbiter's command registers latest.
+# Release 1.8's new run came 3.10 to 3.66 ns routed (skew 0.551 ns) with the banks' pipelines earliest, so
+# the trim takes leaves 0.15 ns ahead of the median.
 foreach inst [$block getInsts] {
   if {[string match sky130_fd_sc_hd__sdlclkp_\[12\] [[$inst getMaster] getName]]} {
     $inst swapMaster [$db findMaster sky130_fd_sc_hd__sdlclkp_4]
@@ -155,7 +131,7 @@ for {set round 0} {$round < 3} {incr round} {
 }
 for {set round 0} {$round < 4} {incr round} {
   global_route -start_incremental
-  trim_early_leaves 0.2 global_routing
+  trim_early_leaves 0.15 global_routing
   global_route -end_incremental -allow_congestion
 }
 estimate_parasitics -global_routing

@@ -194,6 +194,39 @@ proc clock_leaf_arrivals {which} {
   return $leaf_arrivals
 }
 
+# A clock buffer that is the only load of the root buffer by the clock pin is taken out, and its loads
+# join the root's net, so the root drives the tree's first split.
+proc take_out_trunk_links {port} {
+  set block [ord::get_db_block]
+  set root_net [[$block findBTerm $port] getNet]
+  set root_loads [lmap iterm [$root_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $root_loads] != 1 || ![string match sky130_fd_sc_hd__clkbuf_* [[[[lindex $root_loads 0] getInst] getMaster] getName]]} {
+    error "trunk: $port drives [llength $root_loads] pins, not one root buffer"
+  }
+  set root [[lindex $root_loads 0] getInst]
+  set trunk_removed 0
+  while {1} {
+    set feed [[$root findITerm X] getNet]
+    set sinks [lmap iterm [$feed getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $sinks] != 1 || ![string match sky130_fd_sc_hd__clkbuf_* [[[[lindex $sinks 0] getInst] getMaster] getName]]} {
+      break
+    }
+    set link [[lindex $sinks 0] getInst]
+    set net [[$link findITerm X] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $feed
+      }
+    }
+    puts "trunk: [$link getName] taken out below [$root getName]"
+    odb::dbInst_destroy $link
+    odb::dbNet_destroy $net
+    incr trunk_removed
+  }
+  puts "trunk: $trunk_removed buffers taken out below [$root getName]"
+}
+
 # A leaf buffer of clk whose earliest register lies more than window ahead of the median leaf gets a
 # clkbuf_2 in front, by the placement estimate unless parasitics names global_routing. The placement estimate reads the gated banks up to 0.8 ns late, since their clock
 # nets carry the SRAM clock buffers, so the median and not the latest leaf is the reference.

@@ -39,9 +39,9 @@ stage_defs = $(foreach stage,$(2),$(1)/$(stage)/mos.def)
 noise_extractions = $(1)/mos_ff.spef $(1)/mos_coupling.spef
 proof_copies = $(foreach proof,$(2),$(1)/$(proof)/in/netlist.v $(1)/$(proof)/in/stages)
 
-TIDY_mos = $(call stage_defs,$(MOS),pdn cts route eco) $(call noise_extractions,$(MOS)/$(SIGNED)/noise) \
+TIDY_mos = $(call stage_defs,$(MOS),pdn cts clock route eco) $(call noise_extractions,$(MOS)/$(SIGNED)/noise) \
   $(call proof_copies,$(MOS),equivalence_final)
-TIDY_mos_east = $(call stage_defs,$(EAST),route eco) $(call noise_extractions,$(EAST_NOISE_DIR)) \
+TIDY_mos_east = $(call stage_defs,$(EAST),clock route eco) $(call noise_extractions,$(EAST_NOISE_DIR)) \
   $(call proof_copies,$(EAST),equivalence_final)
 TIDY_mos_fast = $(call stage_defs,$(FAST),pdn ports cts clock route eco) $(call noise_extractions,$(FAST_NOISE)) \
   $(call proof_copies,$(FAST),equivalence_final)

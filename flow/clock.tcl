@@ -19,9 +19,15 @@ foreach inst [$block getInsts] {
   dict set existing [$inst getName] [[$inst getMaster] getName]
 }
 
+# TRUNK
+# The tree builder leaves the root buffer by the clk pin with a single load, the first buffer of its tree
+# 1 mm away in the logic region. Routed, the base came 4.065 ns at ss against the 4.0 ns insertion target
+# with it, so the link goes as in the low-power revision's clock stage.
+take_out_trunk_links clk
+
 # SRAM CLOCKS
 # Twice the spacing keeps the coupling onto the SRAM clock nets within their noise margin, as in the
-# 90 MHz grade.
+# 90 MHz grade's clock stage.
 create_ndr -name noise_spacing -spacing *2
 set spaced 0
 foreach inst [$block getInsts] {
@@ -39,9 +45,10 @@ foreach inst [$block getInsts] {
 puts "SRAM clock nets with twice the spacing: $spaced"
 
 # LATE LINKS AND EARLY LEAVES ON GLOBAL ROUTES
-# On global routes the tree came 3.65 to 4.19 ns at ss against the 4.0 ns insertion target, and the
-# late leaves sat below chains of clkbuf_4 that each drive one clock buffer (0.43 and 0.47 ns above the
-# working array's leaf_10). Such a link on a late branch is taken out where no leaf below would come
+# On global routes the derivative's tree came 3.65 to 4.19 ns at ss against the 4.0 ns insertion target,
+# and the late leaves sat below chains of clkbuf_4 that each drive one clock buffer (0.43 and 0.47 ns
+# above the working array's leaf_10). Routed, the base came 3.50 to 4.07 ns (skew 0.565 ns) and the
+# reduced outline 3.66 to 4.24 ns (skew 0.576 ns) without this stage. Such a link on a late branch is taken out where no leaf below would come
 # early, and every clock buffer still on a late branch becomes a clkbuf_16. The early leaves are then trimmed as in the tree stage. Each round's changes are routed before
 # the next round reads them.
 set late_window 0.15
