@@ -124,10 +124,12 @@ lite-noise: lite-layout-current
 # CLEAR ARCS
 # As the grade's, MAX_SOURCES is the RTL register u_regs.max_sources_n. The sub-make's sessions take the
 # derivative's environment through STAGE_ENV, and the register block's probe runs on its own sources.
+# Its sets reach the floor registers with more than 4.0 ns of slack, so the exception case asks 5.0 ns.
 .PHONY: lite-clear-arcs
 lite-clear-arcs: lite-layout-current
 	$(MAKE) clear-arcs CLEAR_ARCS_ODB=$(LITE)/$(LITE_SIGNED)/mos.odb CLEAR_ARCS_SPEF_DIR=$(LITE)/$(LITE_SIGNED_SPEF) \
-	  CLEAR_ARCS_SDC=$(LITE_SDC) CLEAR_ARCS_DIR=$(LITE)/clear_arcs STAGE_ENV='$(LITE_ENV)' CLEAR_ARCS_DESIGN=$(LITE_DESIGN)
+	  CLEAR_ARCS_SDC=$(LITE_SDC) CLEAR_ARCS_DIR=$(LITE)/clear_arcs STAGE_ENV='$(LITE_ENV)' CLEAR_ARCS_DESIGN=$(LITE_DESIGN) \
+	  CLEAR_ARCS_CASE_REQUIRED_NS=5.0
 
 # HAND-OFF VIEWS
 # As the grade's, from the derivative's final layout: the final DEF stands for the final stage's outputs,
