@@ -1005,7 +1005,7 @@ back west to channel A, and clock insertion on global routes reached
 Clock stage
 ~~~~~~~~~~~
 
-``flow/lite_clock.tcl`` runs between the tree and routing, on global routes.
+``flow/clock.tcl`` runs between the tree and routing, on global routes (the base and the reduced outline run it too from release 1.8).
 The tree builder puts clock buffers that drive one other clock buffer into
 branches to balance them by its own estimate, and on global routes some of
 them were what made a branch late (two ``clkbuf_4`` links added 0.9 ns above
@@ -1587,9 +1587,9 @@ first take after ``axi_rst_n`` rises     fourth edge (the synchroniser
                                          rise at the third)
 ======================================== ======================================
 
-SLVERR is answered for any word index (address bits 11:2) outside 0 to 8
+SLVERR is answered for any word index (address bits 11:2) outside 0 to 9
 and 16 to 31. Writes to the read-only registers answer OKAY and change
-nothing. Byte lanes without their ``s_axi_wstrb`` bit are not written. The
+nothing, but a write to ROT_MAX clears it. Byte lanes without their ``s_axi_wstrb`` bit are not written. The
 fields of IRQ_STATUS, COMMIT and ROT_MAX all lie in byte 0, so a write
 without ``s_axi_wstrb[0]`` clears, arms and resets nothing.
 
@@ -1612,7 +1612,9 @@ Settings sets and commit
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``frame_sync`` is sampled once on ``clk``, and the frame event is a cycle
-whose sample is high after a low one. A commit applies in a frame-event
+whose sample is high after a low one. The sample is registered, so
+``frame_sync`` high in cycle c and low in cycle c - 1 makes c + 1 the frame
+event. A commit applies in a frame-event
 cycle in which it is armed and ``set_in_use`` is clear for the set that is
 not current. At the closing edge the shadow CONFIG and OFFSET0 to 7 are
 copied into that set, ``set_current`` flips, the commit is disarmed and
@@ -1640,9 +1642,15 @@ edge that takes the read, so an increment at that edge is not seen.
 Scoring
 ~~~~~~~
 
-``mos_score`` registers each eigenvalue at its handshake and floors it in
-the next cycle against ``max(1, t >>> shift)``, which is registered from the
-held ``trace`` and ``floor_shift`` every cycle. The floored values and their
+``mos_score`` takes the criterion, floor shift and offsets of the
+detection's set at the handshake of its first eigenvalue and holds them
+until the next detection's first eigenvalue, so a change of the active sets
+during scoring, a register-port reset among them, does not reach the
+detection. The slot records the held criterion with the count. Each
+eigenvalue is registered at its handshake and floored in the next cycle
+against ``max(1, t >>> shift)``, which is registered from the held
+``trace`` and floor shift every cycle (the first eigenvalue's from the
+shift as it is taken). The floored values and their
 logs are kept, eight of each. One log pipeline of six stages (input, leading
 one, shift to bit 22, the 64-entry table of ``L[h]`` and ``L[h + 1] - L[h]``,
 the 5x10 product, the sum) serves the eight values first and then the eight
