@@ -27,8 +27,10 @@ take_out_trunk_links clk
 
 # SRAM CLOCKS
 # Twice the spacing keeps the coupling onto the SRAM clock nets within their noise margin, as in the
-# 90 MHz grade's clock stage.
-create_ndr -name noise_spacing -spacing *2
+# 90 MHz grade's clock stage. The reduced outline brings the rule from the base's layout.
+if {[$block findNonDefaultRule noise_spacing] eq "NULL"} {
+  create_ndr -name noise_spacing -spacing *2
+}
 set spaced 0
 foreach inst [$block getInsts] {
   if {![string match sky130_sram_* [[$inst getMaster] getName]]} {
