@@ -129,27 +129,16 @@ order. ``make handoff`` builds those of the base revision (below) in
 ``build/mos/handoff/``, and ``make east-handoff`` the same views of the
 reduced revision in ``build/mos_east/handoff/``.
 
-From release 1.3 the views are those of the metal revision: the release 1.2
-final layout of each revision with the MAX_SOURCES patch on its spare cells
-(``build/mos/metal_final`` and ``build/mos_east/metal_final``). Its base
-layers, its pins, its outline and its ports are those of release 1.2, so a
-top level that holds release 1.2 takes release 1.3 by replacing the metal
-and via layers and the netlist, parasitics and timing models. The ID
-register reads 0x4D4F5302 (revision 0x02), and software that does not write
-MAX_SOURCES sees the results of release 1.2. The interface document gives
-the register and the rule of when a write applies.
-
-From release 1.7 the reduced revision's views come from its late change
-(``build/mos_east/clear_final``), which moves ``irq``'s clear pin to another
-level of the register-port reset tree in metal and vias. Its base layers are
-still those of release 1.2, so a top level that holds release 1.3 takes
-release 1.7 of ``mos_east`` by replacing the metal and via layers, the
-netlist, the parasitics and the timing models. The 90 MHz grade
-(``build/mos_fast/clear_final``) and the derivative
-(``build/mos_lite/clear_final``) are delivered from their late changes too.
-The derivative's change is in metal and vias only. The grade's adds two
-buffers, removes the five that fed ``irq``'s clear pin alone, resizes two
-cells and moves one, so its base layers change.
+From release 1.8 every level is laid out again from the mended sources
+(``build/mos/final``, ``build/mos_east/final`` and each level's ``final``
+stage), so every layer changes, with the netlist, parasitics and timing
+models. The outline, the pins and their order, the supply straps and the
+ports stay, and the pin comparisons of each level's own checks hold them to
+release 1.3's tables. A top level that holds an earlier release replaces
+the whole macro. The ID register reads 0x4D4F5302 (revision 0x02) as from
+release 1.3, and software that does not write MAX_SOURCES sees the results
+of release 1.2. The interface document gives the register and the rule of
+when a write applies.
 
 The 90 MHz grade ``mos_fast`` is delivered with the same views, built by
 ``make fast-handoff`` in ``build/mos_fast/handoff/``. Its timing models are
@@ -192,11 +181,10 @@ port budgets and identity are those of release 1.3's base revision, pin
 coordinates included (``make lp-check-pins`` compares the pin tables line by
 line), so a top level laid out for the base takes it in the same place. Each
 SRAM's ``clk0`` is driven by a clock gate inside the block and its ``clk1``
-is tied low. From release 1.7 the revision's layout meets its clock targets
-(``make lp-check-clocks``: clk 3.413 to 3.698 ns at ss with 0.285 ns of skew,
-against 4.0 and 0.5 ns), and its models were checked against it at ss and ff
-with ``make lp-check-models`` (0 faults of 674 at each, at most +0.003 ns
-optimistic).
+is tied low. Its layout meets its clock targets (``make lp-check-clocks``:
+clk 3.209 to 3.663 ns at ss with 0.454 ns of skew, against 4.0 and 0.5 ns,
+in the whole sign-off of release 1.8), and its models are checked against it
+at ss and ff with ``make lp-check-models``.
 
 Hand-off views
 --------------

@@ -442,13 +442,15 @@ Metal revision 1.3
 
 Release 1.3 adds the MAX_SOURCES register, which lets software limit the
 source count of the results, and changes the identity's revision field. Its
-base layers are those of release 1.2, whose masks are taken as cut, so the
-change is made in metal and vias only, on the spare cells, in both
-revisions. The release 1.2 sources stay as they are and rebuild the
-release 1.2 layouts. The change to the RTL and to the testbench is a patch
-in ``eco/max_sources/`` that ``make metal-src`` applies to a copy in
-``build/metal/src/``, and the copy is what the sign-off configurations
-name. Its interface is in the interface document.
+base layers were those of release 1.2, whose masks were taken as cut, so the
+change was made in metal and vias only, on the spare cells, in both
+revisions. From release 1.8 the RTL change is part of ``rtl/`` and every
+level is laid out in a new run, so the patch below no longer makes a layout
+of the build; its rules (``flow/metal_patch.mk``) run at commit ``79ec1f4``.
+The bench patch in ``eco/max_sources/`` is still applied to a copy of
+``rtl/`` and ``tb/`` in ``build/metal/src/`` by ``make metal-src``, and the
+copy is what the sign-off configurations name. The interface is in the
+interface document.
 
 The RTL states what the metal builds. The limit is held in three spare
 scan flops with asynchronous reset of the register island (sdfrtp), on the

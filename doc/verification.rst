@@ -294,16 +294,11 @@ own checks are described under the next headings):
   With the checks changed as below, all eleven runs exit 0.
 * ``make four-state`` runs the reset check below on the RTL.
 * ``make scan-sim`` shifts all eight chains of the placed netlist (in CI) and
-  of both signed-off netlists (``make signoff``), from release 1.3 the patched
-  ones (``build/*/metal_final/mos.v``) and from release 1.7 the reduced
-  revision's late change (``build/mos_east/clear_final/mos.v``).
+  of each level's signed-off netlist (``make signoff``, ``build/*/final/mos.v``).
 * The equivalence checker proves the placed netlist (in CI) equal to the
-  release 1.2 RTL, and in ``make signoff`` from release 1.3 each patched
-  netlist equal to the patched RTL (``make equivalence-metal`` and
-  ``make equivalence-east-metal``) and the reduced revision's patched netlist
-  equal to the base's (``make equivalence-revisions``), with scan held off.
-  ``make equivalence-final`` and ``make equivalence-east`` still prove the
-  release 1.2 final netlists against the release 1.2 RTL.
+  RTL, and in ``make signoff`` each level's final netlist equal to its RTL
+  (``make equivalence-final``, ``make equivalence-east`` and the levels'
+  own targets), with scan held off.
 * ``make four-state-metal`` runs the reset check and every bench run in the
   four-state simulator on the patched sources (in CI and in
   ``make signoff``). The sign-off command's own rtl check is separate and rests part of
