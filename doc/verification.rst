@@ -871,7 +871,9 @@ the bench prints the first edge at which it sees the own set as ``FIGURE
 first_eigenvalue_lead``.
 
 ``make reset-sweep`` runs the bench on each level's sources and on the RTL
-of commit ``eb97e61``, which must fail. The per-level targets run in CI.
+of commit ``eb97e61``, which must fail (``make reset-sweep-unmended`` puts
+that commit's scoring unit into a copy of ``rtl/`` with
+``tests/cases/unmended_scoring.patch``). Every target runs in CI.
 Results of ``make reset-sweep`` at commit ``0e53c88``, one thread a run and
 four runs at once (23 s in all):
 

@@ -88,10 +88,10 @@ ci-shared: metal-src fast-src lite-src lp-src $(MACRO_VIEWS)/$(SRAM)_TT_1p8V_25C
 
 # REGISTER-PORT RESET ACROSS SCORING
 # The sweep bench on each level's sources, where the base's serve both revisions of the 75 MHz grade. The
-# sources of eb97e61, whose scoring unit read the active sets until a detection's count was recorded, must
-# fail it with results that neither set gives.
+# scoring unit before the mend, which read the active sets until a detection's count was recorded, must
+# fail it with results that neither set gives; the patch puts it into a copy of rtl/.
 SWEEP_CASES := $(BUILD)/reset_sweep/cases
-SWEEP_UNMENDED := eb97e61
+SWEEP_UNMENDED := tests/cases/unmended_scoring.patch
 SWEEP_UNMENDED_DIR := $(BUILD)/reset_sweep/unmended
 reset_sweep = $(MAKE) --no-print-directory reset-sweep-run DESIGN_JSON=$(1) RESET_SWEEP_CASES=$(SWEEP_CASES) \
   RESET_SWEEP_DIR=$(BUILD)/reset_sweep/$(2)
@@ -118,18 +118,17 @@ reset-sweep-lite: lite-src reset-sweep-cases
 reset-sweep-lp: lp-src reset-sweep-cases
 	$(call reset_sweep,$(LP_DESIGN),lp)
 
-reset-sweep-unmended: reset-sweep-cases
-	@git rev-parse -q --verify $(SWEEP_UNMENDED)^{commit} > /dev/null \
-	  || { echo "reset-sweep: commit $(SWEEP_UNMENDED) is not in this checkout"; exit 1; }
+reset-sweep-unmended: reset-sweep-cases $(SWEEP_UNMENDED)
 	@rm -rf $(SWEEP_UNMENDED_DIR)
 	@mkdir -p $(SWEEP_UNMENDED_DIR)
-	@git archive $(SWEEP_UNMENDED) rtl | tar -x -C $(SWEEP_UNMENDED_DIR)
+	@cp -r rtl $(SWEEP_UNMENDED_DIR)/
+	@patch -p1 -s -d $(SWEEP_UNMENDED_DIR) < $(SWEEP_UNMENDED)
 	@if $(call reset_sweep,$(METAL_DESIGN),unmended) RESET_SWEEP_RTL=$(SWEEP_UNMENDED_DIR)/rtl \
 	  > $(SWEEP_UNMENDED_DIR)/run.log 2>&1; then \
-	  echo "reset-sweep: passed the sources of $(SWEEP_UNMENDED)"; exit 1; \
+	  echo "reset-sweep: passed the unmended sources"; exit 1; \
 	elif grep -q '^sweep error at H-[0-9]*: got neither set' $(SWEEP_UNMENDED_DIR)/sim.log \
 	  && grep -q '^SWEEP FAIL' $(SWEEP_UNMENDED_DIR)/sim.log; then \
-	  echo "reset-sweep: fails on the sources of $(SWEEP_UNMENDED) as it should: $$(grep '^SWEEP FAIL' $(SWEEP_UNMENDED_DIR)/sim.log)"; \
+	  echo "reset-sweep: fails on the unmended sources as it should: $$(grep '^SWEEP FAIL' $(SWEEP_UNMENDED_DIR)/sim.log)"; \
 	  grep -m 2 '^sweep error' $(SWEEP_UNMENDED_DIR)/sim.log; \
 	else \
 	  cat $(SWEEP_UNMENDED_DIR)/run.log; exit 1; \
