@@ -84,3 +84,8 @@ east_clear_eco,2026-12-25,b41cfe1,sign-off,1.001,0.000,0.113,0,0,590688,mos_east
 fast_clear_eco,2026-12-25,b41cfe1,sign-off,0.896,0.000,0.078,0,0,602993,mos_fast late change: sets on the tree's top and second levels; one buf_16 to irq's flop; five buffers removed; mux2_4 root; irq clear arc +0.153 ns at ss (was -2.091) and sets +1.243 (was -0.230); SIGNOFF PASS mos_fast 31
 lite_clear_eco,2026-12-25,b41cfe1,sign-off,1.073,0.000,0.095,0,0,575737,mos_lite late change in metal: irq's clear pin on the tree's third level and bank 0 and 1 gated clocks at twice the spacing; irq +0.362 ns at ss (was -0.252); bank 0 clock noise +0.141 (was +0.023); SIGNOFF PASS mos_lite 31
 release_1_7,2026-12-25,b41cfe1,sign-off,0.896,0.000,0.042,0,0,,make signoff RECORD=1 THREADS=8 on a clean checkout in 206 min: all five levels SIGNOFF PASS with the release bars after their recording runs; build folder peak 18.6 GB
+new_run_first,2026-12-25,75e42bb,ECO,0.933,0.000,0.097,,0,599016,mos from the mended sources with release 1.7's flow: irq clear arc -0.348 ns at ss by the own report (mos_east +0.319 mos_lite -0.818 mos_lp +0.722); mos_fast ECO +0.524 mos_lite +1.031 mos_lp +0.442 without the clear arcs timed
+clear_arcs_timed,2026-12-25,651eee9,ECO,0.037,0.000,0.115,,0,,layout stages time both resets' clear arcs: mos ECO +0.037 irq +1.122; mos_lite +0.761 irq +1.380; mos_lp +0.170; mos_east +0.235; mos_fast stopped after routing at -1.687 (irq) TNS -17.104 with core-reset paths into the rotation datapath at -0.80
+fast_reset_root,2026-12-25,bc2291b,route,-0.118,-0.118,0.117,583,0,620880,mos_fast irq's clear pin on the register-port root net by one buf_16 and 8 clear pins lifted two levels at 0.3 ns margin: one path left (step_select[8] into the rotation datapath)
+fast_reset_lift,2026-12-25,bc2291b,ECO,0.202,0.000,0.112,246,0,620645,mos_fast with 15 clear pins lifted at 0.6 ns margin: setup met at the ECO stage; irq clear arc +0.342 ns at ss
+base_clock_stage,2026-12-25,30c3026,ECO,0.143,0.000,0.093,139,0,603989,mos with flow/clock.tcl and the trunk link removed: clk 3.470 to 3.818 ns at ss skew 0.348 (was 3.501 to 4.066 skew 0.565); axi_clk 3.662 to 3.767; mos_lp trim at 0.15 ns: skew 0.454 (was 0.551)
