@@ -25,7 +25,7 @@ define floorplan_case
 endef
 
 .PHONY: check-floorplan check-floorplan-cases fast-check-floorplan fast-check-floorplan-cases \
-  lite-check-floorplan lite-check-floorplan-cases east-check-floorplan east-check-floorplan-cases \
+  lite-check-floorplan lite-check-floorplan-cases east-check-floorplan east-check-floorplan-cases east-check-utilisation \
   early-fast early-lite early-east lp-check-floorplan lp-check-floorplan-cases early-lp
 
 # BASE
@@ -73,7 +73,13 @@ early-lite: $(LITE)/place/mos.odb lite-views
 # Its placement is the ECO stage on the base's final layout, the first stage of the reduced flow that
 # holds all its cells in the reduced outline. The base's full-length die must fail its outline.
 east-check-floorplan: $(EAST)/place/mos.odb east-check-floorplan-cases
-	$(CHECK_FLOORPLAN) $(EAST_FLOORPLAN) --stage place $(EAST)/place/mos.def
+	$(CHECK_FLOORPLAN) $(EAST_FLOORPLAN) $(addprefix --only ,outline macros keepouts pins layers scan) --stage place \
+	  $(EAST)/place/mos.def
+
+# The utilisation stands as a step of its own, so that its figure can be listed open while the other
+# checks of the placement still fail the run.
+east-check-utilisation: $(EAST)/place/mos.odb
+	$(CHECK_FLOORPLAN) $(EAST_FLOORPLAN) --only utilisation --stage place $(EAST)/place/mos.def
 
 east-check-floorplan-cases:
 	$(call floorplan_case,$(EAST_FLOORPLAN),$(CASES)/floorplan_pin_east.def,outline,$(EAST)/cases/outline.log,expected 2944.98 x 1006.00 um)

@@ -27,7 +27,7 @@ ROW_HEIGHT = 2.72                   # unithd
 SITE_WIDTH = 0.46
 FLOP = re.compile(r"sky130_fd_sc_hd__s?e?df")
 SCAN_FLOP = re.compile(r"sky130_fd_sc_hd__se?df")
-PASS_THROUGH = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal|inv|clkinv)")
+PASS_THROUGH = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|clkdlybuf|dlygate|dlymetal|inv|clkinv)")
 
 CHECKS = ["outline", "macros", "utilisation", "keepouts", "pins", "layers", "scan"]
 failures = []
