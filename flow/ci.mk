@@ -25,7 +25,7 @@ define floorplan_case
 endef
 
 .PHONY: check-floorplan check-floorplan-cases fast-check-floorplan fast-check-floorplan-cases \
-  lite-check-floorplan lite-check-floorplan-cases east-check-floorplan east-check-floorplan-cases east-check-utilisation \
+  lite-check-floorplan lite-check-floorplan-cases east-check-floorplan east-check-floorplan-cases east-check-utilisation fast-check-utilisation \
   early-fast early-lite early-east lp-check-floorplan lp-check-floorplan-cases early-lp
 
 # BASE
@@ -39,7 +39,12 @@ check-floorplan-cases:
 # 90 MHZ GRADE
 # The grade keeps the base's outline and settings, so the base's case must fail with its options too.
 fast-check-floorplan: $(FAST)/place/mos.odb fast-check-floorplan-cases
-	$(CHECK_FLOORPLAN) $(FAST_FLOORPLAN) --stage place $(FAST)/place/mos.def
+	$(CHECK_FLOORPLAN) $(FAST_FLOORPLAN) $(addprefix --only ,outline macros keepouts pins layers scan) --stage place \
+	  $(FAST)/place/mos.def
+
+# As the reduced outline's, the utilisation is a step of its own.
+fast-check-utilisation: $(FAST)/place/mos.odb
+	$(CHECK_FLOORPLAN) $(FAST_FLOORPLAN) --only utilisation --stage place $(FAST)/place/mos.def
 
 fast-check-floorplan-cases:
 	$(call floorplan_case,$(FAST_FLOORPLAN),$(CASES)/floorplan_pin_east.def,pins,$(FAST)/cases/pin_east.log,snap_data[127] at x 1510)

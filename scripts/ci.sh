@@ -13,7 +13,7 @@ shared=(ci-shared synth place)
 lanes=(
   "mos 3 check-floorplan early equivalence scan-sim bench-ci reset-sweep-base reset-sweep-unmended"
   "east 2 east-place early-east east-check-floorplan east-check-utilisation model-test check-cases check-compare-pins four-state-metal"
-  "fast 3 fast-place equivalence-fast-place early-fast fast-check-floorplan bench-fast reset-sweep-fast"
+  "fast 3 fast-place equivalence-fast-place early-fast fast-check-floorplan fast-check-utilisation bench-fast reset-sweep-fast"
   "lite 3 lite-place equivalence-lite-place early-lite lite-check-floorplan bench-lite reset-sweep-lite"
   "lp 3 lp-place equivalence-lp-place early-lp lp-check-floorplan bench-lp reset-sweep-lp"
 )
