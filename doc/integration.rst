@@ -63,28 +63,36 @@ second AXI4-Lite edge after ``axi_rst_n`` falls, and stays low while the
 reset is held, because IRQ_STATUS and IRQ_ENABLE are held at 0 and core
 events are not recorded. The removal moves nothing at ``irq``, and it stays
 low afterwards until software writes IRQ_ENABLE and an enabled event
-occurs. The fall at the assertion is made by the flop's clear at the end of
-the reset tree, and it is timed to the east budget like a registered output:
-the synchroniser's clock edge launches it, and the clear-arc report times it
-through the tree and the clear arc to the pin. From release 1.7 every level
-meets that budget at ss, so the top level may sample ``irq`` on ``clk`` as
-any other east output.
+occurs.
 
-=========  ==============  ====================================
-level      slack at ss     layout
-=========  ==============  ====================================
-mos        +0.253 ns       release 1.3
-mos_east   +0.353 ns       release 1.7 late change
-mos_fast   +0.153 ns       release 1.7 late change
-mos_lite   +0.362 ns       release 1.7 late change
-mos_lp     +0.863 ns       release 1.7 clock stage
-=========  ==============  ====================================
+When ``rst_n`` falls, ``snap_ready``, ``res_valid`` and ``res_last`` go low
+at the second core edge after it, each through its own flop's clear, and stay
+low until the second core edge after ``rst_n`` rises. ``res_data`` is not
+cleared and carries nothing while ``res_valid`` is low, and a result cut off
+by the reset ends without ``res_last``.
 
-The figures are from ``make clear-arcs``, ``east-clear-arcs``,
-``fast-clear-arcs``, ``lite-clear-arcs`` and ``lp-clear-arcs`` on these
-layouts. Before the late
-change the fall reached the pin 0.306 ns (mos_east), 2.091 ns (mos_fast) and
-0.252 ns (mos_lite) after the budget.
+Each of these falls is made by a flop's clear at the end of a reset tree,
+launched by its synchroniser's clock edge, and is timed to its side's budget
+like a registered output, through the tree and the clear arc to the pin
+(``make clear-arcs`` and ``make core-clear-arcs``, and the levels' own
+targets). Every level meets those budgets at ss and ff, so the top level may
+sample ``irq``, ``snap_ready``, ``res_valid`` and ``res_last`` on ``clk``
+as any other output of their sides. The least slack at ss, from the whole
+sign-off of release 1.8:
+
+==========  ======================  ==========================  ==========================
+level       ``irq``, ss             core reset's ports, ss      core reset's ports, ff
+==========  ======================  ==========================  ==========================
+mos         +0.763 ns               +2.476 ns                   +1.172 ns
+mos_east    +1.000 ns               +2.258 ns                   +1.194 ns
+mos_fast    +0.342 ns               +0.378 ns                   +1.152 ns
+mos_lite    +1.380 ns               +2.863 ns                   +1.039 ns
+mos_lp      +0.924 ns               +1.259 ns                   +1.385 ns
+==========  ======================  ==========================  ==========================
+
+``irq`` has the east budget of 6.7 ns, ``snap_ready`` the north budget of
+5.3 ns, and ``res_valid`` and ``res_last`` the south budget of 6.0 ns. The
+core reset's columns give the least slack of the three ports.
 
 SRAM timing
 -----------
@@ -100,25 +108,26 @@ shrink by the hold slack over 0.90 (at ff). ``wmask0`` is tied to 1 and port 1
 is held off (``csb1`` at 1, ``addr1`` at 0), so neither carries a path. The
 figures come from ``make sram-paths`` and ``make east-sram-paths``
 (``build/mos/sram_paths/sram_paths.rpt`` and
-``build/mos_east/sram_paths/sram_paths.rpt``) in the release run of 1.0
-(commit ``5e5154e``, run record ``release_1_0``). The plan's timing section gives
-every column.
+``build/mos_east/sram_paths/sram_paths.rpt``) on release 1.8's final
+layouts (``runs/release_1_8.rst``). The plan's timing section gives
+every column of release 1.0's layouts.
 
 =========== ================== ======================== ========================
 class       macro arc          may grow, setup at ss    may grow, hold at ff
                                (base, reduced)          (base, reduced)
 =========== ================== ======================== ========================
-address     setup, hold time   6.831, 7.196 ns          0.446, 0.445 ns
-data        setup, hold time   7.456, 7.166 ns          0.467, 0.441 ns
-select      setup, hold time   7.561, 7.884 ns          0.868, 0.776 ns
-write       setup, hold time   7.875, 8.154 ns          0.727, 0.745 ns
-read        clock-to-output    4.423, 3.984 ns          may shrink 7.425,
-                                                        7.441 ns
+address     setup, hold time   7.078, 6.655 ns          0.458, 0.344 ns
+data        setup, hold time   7.131, 7.268 ns          0.456, 0.350 ns
+select      setup, hold time   7.048, 6.932 ns          0.810, 0.735 ns
+write       setup, hold time   7.326, 7.558 ns          0.676, 0.635 ns
+read        clock-to-output    4.611, 4.203 ns          may shrink 7.399,
+                                                        7.409 ns
 =========== ================== ======================== ========================
 
-The tightest is the hold time of the port 0 inputs at ff, with about 0.44 ns
-to spare in column B of either revision. A real fast view whose hold time exceeds the typical
-one by more than that needs delay on those inputs.
+The tightest is the hold time of the port 0 address and data inputs at ff,
+with about 0.34 ns to spare in the reduced revision and 0.46 ns in the base.
+A real fast view whose hold time exceeds the typical one by more than that
+needs delay on those inputs.
 
 Hand-off
 --------
@@ -442,8 +451,38 @@ incremental placement, which had pulled them up to 690 um into the channels.
 Results
 ^^^^^^^
 
-``make check-models`` and ``make check-east-models`` with the bound in place,
-on the views of the release run of 1.0 (commit ``5e5154e``), from
+Release 1.8's layouts, from each level's model check (``make check-models``,
+``check-east-models``, ``fast-check-models``, ``lite-check-models`` and
+``lp-check-models``) on its views of the release 1.8 run, 674 checks each:
+
+=========== ============ ============================== ================================ ====== ======
+level       corner       most optimistic                most pessimistic (allowed)       faults result
+=========== ============ ============================== ================================ ====== ======
+mos         ss_100C_1v60 +0.003 ns ``irq`` hold         -0.255 ns ``s_axi_wvalid``       0      PASS
+                                                        hold (0.487 ns)
+mos         ff_n40C_1v95 +0.001 ns ``snap_data[10]``    -0.091 ns ``s_axi_wdata[6]``     0      PASS
+                         setup                          hold (0.171 ns)
+mos_east    ss_100C_1v60 +0.003 ns ``snap_ready`` hold  -0.237 ns ``s_axi_wstrb[3]``     0      PASS
+                                                        hold (0.445 ns)
+mos_east    ff_n40C_1v95 +0.001 ns ``frame_sync``       -0.085 ns ``s_axi_wdata[21]``    0      PASS
+                         setup                          hold (0.161 ns)
+mos_fast    ss_100C_1v60 +0.004 ns ``s_axi_araddr[6]``  -0.267 ns ``s_axi_araddr[6]``    0      PASS
+                         hold                           setup (0.652 ns)
+mos_fast    ff_n40C_1v95 +0.003 ns ``s_axi_araddr[6]``  -0.097 ns ``s_axi_araddr[6]``    0      PASS
+                         hold                           setup (0.223 ns)
+mos_lite    ss_100C_1v60 +0.004 ns ``scan_out[6]`` hold -0.248 ns ``s_axi_wdata[15]``    0      PASS
+                                                        setup (0.431 ns)
+mos_lite    ff_n40C_1v95 +0.001 ns ``snap_data[109]``   -0.089 ns ``s_axi_araddr[9]``    0      PASS
+                         hold                           setup (0.228 ns)
+mos_lp      ss_100C_1v60 +0.003 ns ``res_data[30]``     -0.190 ns ``s_axi_araddr[5]``    0      PASS
+                         hold                           setup (0.539 ns)
+mos_lp      ff_n40C_1v95 +0.001 ns ``scan_in[3]``       -0.073 ns ``s_axi_araddr[8]``    0      PASS
+                         setup                          setup (0.189 ns)
+=========== ============ ============================== ================================ ====== ======
+
+The earlier releases' results follow. ``make check-models`` and ``make
+check-east-models`` with the bound in place, on the views of the release run
+of 1.0 (commit ``5e5154e``), from
 ``build/<revision>/model_check/<corner>/compare.log`` and ``compare.tsv``
 (674 checks on 337 ports each; ``clk``, ``scan_en``, ``test_mode`` and the
 unused address bits ``s_axi_araddr[1:0]`` and ``s_axi_awaddr[1:0]`` are timed
