@@ -699,7 +699,9 @@ endpoints under zero, at placement or on global routes. The classes that
 release 1.3 points to are these:
 
 * slot pointer to score value (``u_slots.solve_pointer`` to
-  ``u_score.score_value``), the base's worst signed-off path of release 1.3,
+  ``u_score.score_value``), the base's worst signed-off path of release 1.3;
+  from release 1.8 the scoring unit holds its settings, and the class ends
+  at the held settings (``u_score.held_*``),
 * the angle unit's feed into the rotation lane (``u_cordic.sine`` to the
   lane's ``sa_low``),
 * the working array's read muxes, into ``u_array.read_data_a`` and

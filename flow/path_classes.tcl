@@ -34,9 +34,11 @@ if {$stage eq "place"} {
 }
 
 # CLASSES
-# Each class is a set of start and end points; an empty side is left open.
+# Each class is a set of start and end points; an empty side is left open. From release 1.8 the scoring
+# unit holds its settings from a detection's first eigenvalue, so the slot pointer's path that ended at
+# the score value ends at the held settings.
 set classes {
-  "slot pointer to score value"  {cells u_slots.solve_pointer*}  {cells u_score.score_value*}
+  "slot pointer to held settings" {cells u_slots.solve_pointer*} {cells u_score.held_*}
   "angle unit into the lane"     {cells u_jacobi.u_cordic.sine*} {cells u_jacobi.gen_lane*.u_lane.sa_low*}
   "angle unit, any"              {cells u_jacobi.u_cordic.*}     {}
   "working array read muxes"     {}                              {cells u_jacobi.u_array.read_data_*}
