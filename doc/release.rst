@@ -1,6 +1,106 @@
 Release notes
 =============
 
+Release 1.8
+-----------
+
+Release 1.8 mends the scoring of a detection during a register-port reset,
+times both resets' assertion through the flops' clear and preset arcs on
+every level, and lays every level out again from the mended sources.
+
+* A register-port reset during a detection's scoring gave results that
+  neither settings set gives. The scoring unit now holds the criterion, floor
+  shift and offsets from the detection's first eigenvalue, and the slot
+  records the held criterion, so each result is scored wholly with one set:
+  the defaults if the reset acts at F - 1 or before, the detection's own set
+  if it acts at F or later, where F is R - 138 in the idle block. A sweep
+  bench of its own checks this on every level's sources in CI and fails on
+  the scoring unit before the mend (76 of 90 points).
+* The core reset's assertion is timed through the clear and preset arcs of
+  every flop on its tree, at ss and ff, to the output ports against their
+  budgets and to every register it does not reset (``make core-clear-arcs``
+  and the levels' own targets, in ``make signoff``). Registers whose value
+  taken at that edge is never used are listed with their reason and checked
+  by a probe that makes them unknown at each assertion.
+* Every layout stage that times now times the clear and preset arcs too, so
+  repair sees a late reset edge. The base and the reduced outline run the
+  derivative's clock stage (``flow/clock.tcl``); the grade's clock stage feeds
+  ``irq``'s clear pin from the root of its tree and lifts the clear pins of
+  flops on late paths; the low-power revision trims early leaves closer to
+  the median.
+* The MAX_SOURCES change is part of ``rtl/``. Release 1.3's metal patch and
+  release 1.7's late changes no longer make any delivered layout; their rules
+  stay in the tree outside the build and run at commit ``79ec1f4``. Every
+  level's hand-off views change in every layer; the outline, pins, straps
+  and identity stay.
+* The interface and plan documents settle nine points of wording (frame
+  event edge, word 9, ROT_MAX and the register-port reset, FRAMING and COUNTS
+  edges, the release of a dropped detection's set, the last-beat-to-header
+  count, and the set of a detection scored during a register-port reset).
+
+Figures
+~~~~~~~
+
+From the whole sign-off of release 1.8 (``runs/release_1_8.rst``): the
+sign-off command's runs with the release bars and each level's own checks in
+that run. Every level's layout is new, so no figure compares with a release
+before it.
+
+========================================  ==============  ==============  ==============  ==============  ==============
+figure                                    mos             mos_east        mos_fast        mos_lite        mos_lp
+========================================  ==============  ==============  ==============  ==============  ==============
+setup at ss (ns)                          +0.453          +0.512          +0.420          +1.151          +0.538
+hold at ff (ns)                           +0.063          +0.088          +0.065          +0.095          +0.092
+power (mW)                                99.11           99.49           110.97          91.64           66.67
+cell area (um2)                           603989          613186          620645          592535          610252
+wire length (m)                           3.018           2.848           3.036           2.971           3.002
+clk insertion at ss (ns)                  3.470 to 3.818  3.134 to 3.614  3.510 to 3.858  3.300 to 3.638  3.209 to 3.663
+clk skew at ss (ns)                       0.348           0.480           0.348           0.338           0.454
+``irq`` clear arc at ss (ns)              +0.763          +1.000          +0.342          +1.380          +0.924
+core reset to ports, ss (ns)              +2.476          +2.258          +0.378          +2.863          +1.259
+core reset to unreset registers, ss (ns)  +0.143          +0.323          +0.202          +0.917          +0.127
+noise, least margin (supply)              +0.035          +0.081          +0.003          +0.040          +0.063
+========================================  ==============  ==============  ==============  ==============  ==============
+
+Every level passes its clock targets by domain (0.5 ns of skew and 4.0 ns of
+insertion at ss), its models' check against the layout with 0 faults at ss
+and ff, its proof, scan shift and four-state runs, and both clear-arc reports
+with no failing and no excused path.
+
+The run record is ``runs/release_1_8.rst``.
+
+Open
+~~~~
+
+* CI lists two of its own steps open. The reduced outline's placement holds
+  51.5% utilisation against the floorplan check's 45 to 51% for the
+  specification's "about 48%", and the 90 MHz grade's placement 44.2% against
+  38 to 44% for the starting 41% (``runs/open_steps.txt``). The mended
+  netlist synthesises to 42,284 cells against the 38,000 planned.
+* The grade keeps the least margins: ``irq`` +0.342 ns and the core reset's
+  ports +0.378 ns at ss, and the register-port reset's root net
+  (``u_regs._0003_``), which now also feeds ``irq``'s clear pin across the die,
+  +0.003 of the supply to its noise margin held low.
+* The sweep bench covers one detection in the idle block with ``axi_clk_en``
+  running, on RTL. A detection that waits behind others, ``axi_clk_en`` held
+  low and the netlists are not swept.
+* The core reset's exception lists (52 registers, 54 in the grade) rest on a
+  probe in the bench's three reset runs, which shows only that the unknown
+  values reach no output there. No path needed them on the released layouts.
+* The whole run used the working build folder, not a clean checkout, and
+  after ``runs/signoff.csv`` was committed from it no second whole ``make
+  signoff`` with ``--release`` was made.
+* The whole run's last step (the derivative's path classes) failed on a
+  class that the mend had emptied. The class was mended and that step and
+  the others of its line passed by hand on the same build; the whole run
+  was not repeated.
+* The plan's SRAM figures for every column and several figures in the
+  integration notes' history are release 1.0's to 1.7's layouts, each named
+  with its run; the integration notes give release 1.8's where the SoC uses
+  them.
+* Carried: ``mos_lp``'s surviving mutants 104 and 109, and the items of
+  earlier releases.
+
 Release 1.7
 -----------
 
