@@ -89,3 +89,4 @@ clear_arcs_timed,2026-12-25,651eee9,ECO,0.037,0.000,0.115,,0,,layout stages time
 fast_reset_root,2026-12-25,bc2291b,route,-0.118,-0.118,0.117,583,0,620880,mos_fast irq's clear pin on the register-port root net by one buf_16 and 8 clear pins lifted two levels at 0.3 ns margin: one path left (step_select[8] into the rotation datapath)
 fast_reset_lift,2026-12-25,bc2291b,ECO,0.202,0.000,0.112,246,0,620645,mos_fast with 15 clear pins lifted at 0.6 ns margin: setup met at the ECO stage; irq clear arc +0.342 ns at ss
 base_clock_stage,2026-12-25,30c3026,ECO,0.143,0.000,0.093,139,0,603989,mos with flow/clock.tcl and the trunk link removed: clk 3.470 to 3.818 ns at ss skew 0.348 (was 3.501 to 4.066 skew 0.565); axi_clk 3.662 to 3.767; mos_lp trim at 0.15 ns: skew 0.454 (was 0.551)
+release_1_8,2026-12-25,e23ad2f,sign-off,0.420,0.000,0.063,0,0,,make signoff RECORD=1 THREADS=8 on the working build in 125 min: all five levels SIGNOFF PASS with the release bars after their recording runs; last step (derivative path classes) failed on an emptied class and passed by hand after 35fe845; build folder peak 16.6 GB
