@@ -247,24 +247,24 @@ function revision. The figures that the block measures are given for each,
 from the bench on each one's sources (the run records ``release_1_4`` and
 ``release_1_5``):
 
-=============================================== =============== =============== ===============
-figure                                          75 MHz          90 MHz          derivative
-                                                (``mos``)       (``mos_fast``)  (``mos_lite``)
-=============================================== =============== =============== ===============
-core clock                                      13.333 ns       11.111 ns       13.333 ns
-detection slots, STATUS [11:8] at most          12              12              6
-ROT_MAX after a detection                       37              37              37
-last beat to header, idle block                 6,651 cycles    6,651 cycles    6,651 cycles
-last beat to header, detections back to back    6,717 cycles    6,717 cycles    6,717 cycles
-scoring end R to header, idle block             2 cycles        2 cycles        2 cycles
-first and last result word written back         141 and 70      141 and 70      141 and 70
-before the header                               cycles          cycles          cycles
-=============================================== =============== =============== ===============
+============================================================== =============== =============== ===============
+figure                                                         75 MHz          90 MHz          derivative
+                                                               (``mos``)       (``mos_fast``)  (``mos_lite``)
+============================================================== =============== =============== ===============
+core clock                                                     13.333 ns       11.111 ns       13.333 ns
+detection slots, STATUS [11:8] at most                         12              12              6
+ROT_MAX after a detection                                      37              37              37
+cycles from the last beat moving to the header, idle block     6,651 cycles    6,651 cycles    6,651 cycles
+the same count, detections back to back (bench)                6,717 cycles    6,717 cycles    6,717 cycles
+scoring end R to header, idle block                            2 cycles        2 cycles        2 cycles
+first and last result word written back                        141 and 70      141 and 70      141 and 70
+before the header                                              cycles          cycles          cycles
+============================================================== =============== =============== ===============
 
-Last beat to header counts from the cycle in which the last beat moves to the
-cycle in which the header is first presented. The idle block gives 6,651 for
-every detection. The 6,717 is the bench's latency, measured with detections
-back to back.
+The count runs from the cycle in which the last beat moves to the cycle in
+which the header is first presented. The idle block gives 6,651 for every
+detection. The 6,717 is the bench's latency, measured with detections back
+to back.
 
 In the derivative the seventh first beat of a burst waits until a result's
 last beat frees a slot, and with the result stream held at most six results
