@@ -191,7 +191,8 @@ its ``record`` check (setup slack 0.453 ns against release 1.7's recorded
 run then renewed.
 
 Beside it, CI (``make ci``) on a clean checkout of ``1de2b0d`` passed 35
-steps with the two listed open, in 1,640 s on 4 cores. A first CI run, on
+steps with the two listed open, in 1,640 s on 4 cores, and after the run on
+``e123bd9`` the same in 877 s on 12 cores. A first CI run, on
 ``384d7ad``, failed three steps: the four-state bench runs on the unpatched
 bench, which expects release 1.2's identity (now dropped, since the patched
 copy runs them), the scan check of the reduced outline's placement, which
